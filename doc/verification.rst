@@ -1,0 +1,154 @@
+Verification
+============
+
+The testbench ``tb/karlo_tfm_tb.sv`` drives the top level through its ports
+and compares every result with vectors that the reference model writes. The
+lanes are tested where they stand, inside the top. Each run is selected by
+``+test=NAME`` and reads ``tests/cases/NAME.script.hex`` and
+``tests/cases/NAME.expect.hex``. A run ends with ``BENCH PASS`` or
+``BENCH FAIL`` and has a watchdog of its own.
+
+Regenerate the vectors with ``make vectors``, which runs
+``model/make_cases.py``. The files in ``tests/cases/`` are generated and are
+committed with their generator.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``workload``
+     - four interleaved lines of eight pixels, no back-pressure, all lanes;
+       prints ``FIGURE lane_cycles_per_pixel``
+   * - ``partial``
+     - one line on one lane, as in a single-line encoder scan
+   * - ``idle``
+     - configuration and tables loaded, no frame, clocks running
+   * - ``mbist``
+     - memory BIST from APB, every SRAM passes, one line a SRAM
+   * - ``registers``
+     - every register and both tables read back, unmapped addresses, reset
+       values
+   * - ``backpressure``
+     - ``thk_ready`` held low, then every lane back within 4,206 cycles a
+       pixel after one pixel
+   * - ``malformed``
+     - early ``wave_last``, missing ``wave_last``, the gate-error flag on
+       exactly the affected results, the error count
+   * - ``tracking``
+     - loss of lock on noise-only gates, a step change of thickness, walls at
+       ``S_min`` and ``S_max``
+   * - ``enables``
+     - lane enables changed in traffic, with one and with three lanes on four
+       interleaved lines, a line returning to a lane that still holds it
+   * - ``resets``
+     - each reset alone in mid-traffic at its minimum length, both together
+       from a random point, an access in the first cycle after each reset
+   * - ``frames``
+     - frame start with pixels still in the lanes, a one-line scan that
+       repeats its line number, change saturation at both limits, results of
+       one column back to back
+
+Script format
+-------------
+
+Both files hold one hexadecimal word a line, for ``$readmemh``. A script
+word holds an opcode in bits 31:24 and an argument ``A`` in bits 23:0, and
+some opcodes are followed by more words. The bench runs the script on the
+input side while a checker takes results on the output side. Each result is
+compared with the next word of the expect file, which holds 64-bit words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Words after it
+     - Action
+   * - 0x00
+     - ``END``
+     - none
+     - wait until every expected result has arrived, check that no other
+       result follows for 10,000 cycles, print the figures, pass
+   * - 0x01
+     - ``APB_WRITE``
+     - address, data
+     - write, then check ``apb_pslverr`` against ``A[0]``
+   * - 0x02
+     - ``APB_READ``
+     - address, data, mask
+     - read and compare the masked data. ``A[0]`` is the expected
+       ``apb_pslverr``. With ``A[1]`` set either response is accepted, and the
+       data is checked only without an error.
+   * - 0x03
+     - ``APB_POLL``
+     - address, data, mask, limit
+     - read until the masked data matches, failing after ``limit`` reads
+   * - 0x04
+     - ``GATE``
+     - tags, then ``A[8:0]`` data words
+     - send ``A[8:0]`` beats (1 to 256). ``A[9]`` sets ``wave_last`` on the
+       final beat. The tag word holds the line in bits 31:16 and the column
+       in bits 15:8.
+   * - 0x05
+     - ``IDLE``
+     - none
+     - keep the input idle for ``A`` cycles
+   * - 0x06
+     - ``WAIT_RESULTS``
+     - none
+     - wait until ``A`` results have arrived since the start
+   * - 0x07
+     - ``CORE_RESET``
+     - none
+     - hold ``rst_n`` low for ``A`` ns from a random point in a ``clk``
+       cycle, in the middle of whatever is in progress
+   * - 0x08
+     - ``EXPECT_FROM``
+     - none
+     - compare the next result with expect word ``A``, dropping the results
+       of the interrupted segment that never came
+   * - 0x09
+     - ``APB_RESET``
+     - none
+     - hold ``presetn`` low for ``A`` ns
+   * - 0x0A
+     - ``BOTH_RESET``
+     - none
+     - hold both resets low for ``A`` ns, starting at random points up to
+       ``A/2`` ns apart
+   * - 0x0B
+     - ``READY_MODE``
+     - none
+     - ``thk_ready``: 0 always high, 1 held low, 2 high half the time at
+       random
+   * - 0x0C
+     - ``PACING``
+     - none
+     - up to ``A`` idle cycles between beats, at random
+   * - 0x0D
+     - ``FIGURE_BEGIN``
+     - none
+     - results from here on count for ``lane_cycles_per_pixel``
+   * - 0x0E
+     - ``INTERVAL_LIMIT``
+     - none
+     - from the third result of each line after this word, each interval
+       between results of that line must be at most ``A`` cycles
+   * - 0x0F
+     - ``REPORT_BIST``
+     - none
+     - read ``STATUS`` and ``BIST_FAIL``, print one line for each SRAM, and
+       fail unless the BIST is done and every SRAM passed
+   * - 0x10
+     - ``APB_PARALLEL``
+     - address, data
+     - start an APB write and go on with the next word without waiting for it
+
+A command that follows a reset starts in the first ``clk`` cycle after that
+reset is released. While ``rst_n`` is low the bench checks that
+``wave_ready`` and ``thk_valid`` are low, and it accepts no result until the
+next ``EXPECT_FROM``.

@@ -338,7 +338,8 @@ bypassed, and every flop is reset directly by ``rst_n`` or ``presetn``.
      - 100 ns each
      - Both of the above, in any order or overlap.
 
-After a core reset you must write the configuration, reload both tables and
+Both clocks must run while a reset is held, because the minimum length is
+counted in their cycles. After a core reset you must write the configuration, reload both tables and
 issue a frame start before the next frame. The minimum length covers the
 two-stage synchronizers of both domains and the return of the APB handshake
 to idle.

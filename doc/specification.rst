@@ -10,8 +10,9 @@ work and is placed four times. The top level ``karlo_tfm`` holds the input,
 window, dealer, cosine server, result collector, APB interface, memory BIST,
 the clock and reset logic, three SRAMs and the four lanes.
 
-Ports and registers are listed in the interface description. This document
-gives the function, the arithmetic to the bit, the floorplan and the clocking.
+Ports and registers are listed in the interface description, and the
+floorplan and clocking in the floorplan description. This document gives the
+function and the arithmetic to the bit.
 The reference model in ``model/`` follows it and writes the testbench's
 vectors.
 

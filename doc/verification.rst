@@ -46,7 +46,8 @@ Runs
        interleaved lines, a line returning to a lane that still holds it
    * - ``resets``
      - each reset alone in mid-traffic at its minimum length, both together
-       from a random point, an access in the first cycle after each reset
+       from a random point, an access in the first cycle after each reset,
+       tables overwritten before each core reset and reloaded after it
    * - ``frames``
      - frame start with pixels still in the lanes, a one-line scan that
        repeats its line number, change saturation at both limits, results of

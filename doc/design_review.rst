@@ -1,0 +1,208 @@
+Design review
+=============
+
+The implementation plan was checked against the requirements before design
+work began. Each row below is a fault that was shown with a concrete case.
+Rows R1 to R13 are the findings of the design review of the implementation
+plan, and rows C1 to C6 come from a second reading of the plan. Every fix is
+part of the specification, the interface description or the floorplan and
+clocking description.
+
+The last column says whether the covering run has landed. A run named in
+code type is a testbench run from the section "Runs" of the verification
+description. The other entries are checks of the flow and of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 14 5
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - One line on one lane with no input gaps. The next gate's first beat is
+       accepted before the commit and a low ready from the lane have come back
+       across the window pipeline and the 1 mm dealer bus, so it overwrites a
+       full buffer.
+     - high
+     - The dealer holds two buffer credits a lane. A credit is taken at a
+       gate's first beat and returned by the lane's one-cycle
+       ``gate_release``.
+     - ``partial``, ``workload``
+     - planned
+   * - R2
+     - After the last pixel of a line or frame the lane holds no gate, so its
+       root clock gate closes during the turnaround. The fit and the result
+       freeze and the in-order collector waits forever. Clearing a lane
+       enable in the middle of a line does the same.
+     - high
+     - The lane clock gate stays open while ``lane_busy`` is high or the
+       dealer has a write or commit pending. Enables only choose the lane of
+       a new line, and a disabled lane finishes what it holds.
+     - ``partial`` and ``frames`` (every result drained at the end),
+       ``enables``
+     - planned
+   * - R3
+     - Four interleaved lines with lane 3 idle. Lines 0 and 3 alternate in
+       lane 0, whose single tracker restarts on every pixel and never locks.
+     - high
+     - A lane keeps tracker contexts for its four most recent lines, tagged
+       by line number.
+     - ``enables`` (one and three lanes on four lines)
+     - planned
+   * - R4
+     - After an output stall the lanes resume together and share the
+       single-port cosine SRAM read by read. They stay in step at about
+       4,284 cycles a pixel.
+     - medium
+     - The cosine server grants a lane all reads of its turnaround as one
+       burst, so the contention is paid once. The workload figure is taken
+       without back-pressure.
+     - ``backpressure``
+     - planned
+   * - R5
+     - A gate with ``wave_last`` on beat 200 is counted, but its result
+       leaves without a flag.
+     - medium
+     - The order FIFO carries the gate-error bit with the lane number.
+     - ``malformed``
+     - planned
+   * - R6
+     - BIST may start only while idle, when every lane clock gate is closed,
+       so the lanes never see ``bist_start`` and eight SRAMs stay untested.
+       In shift, scanned enables and the registered lane reset close gates
+       and pulse resets.
+     - high
+     - BIST and ``test_mode`` open every lane gate. The gates' test enable is
+       ``test_mode``, and in test mode the lane reset and the reset
+       synchronizers are bypassed by ``rst_n``.
+     - ``mbist`` on RTL and on every netlist, scan shift simulation through
+       every chain
+     - planned
+   * - R7
+     - A core reset at beat 100 of a gate. The held beat 100 is then taken
+       as beat 0, and from there on every gate spans two pixels. A gate
+       without ``wave_last`` overruns its buffer.
+     - high
+     - A gate ends at ``wave_last`` or at its 256th beat, takes its tags from
+       its first beat, and is zero-filled and flagged when malformed.
+     - ``resets``, ``malformed``
+     - planned
+   * - R8
+     - On loss of lock the step doubles to its maximum and the lowest
+       candidate reaches zero. The bins sit at DC and the divider gets K/0.
+     - medium
+     - The center is clamped so that every candidate lies between
+       ``S_min`` > 0 and ``S_max``, with ``(h0 + 7) * S_max`` below half the
+       sampling rate, and the divider saturates.
+     - ``tracking``
+     - planned
+   * - R9
+     - Two 700 um lane rows, a 180 um spine and two 17.5 um margins make
+       1,615 um, more than the 1,575 um outline.
+     - high
+     - The outline is 3,270 x 1,635 um, with a 500 um column and a 200 um
+       spine.
+     - floorplan check in CI on the placed lane and top
+     - planned
+   * - R10
+     - The 118.78 um tall previous-line SRAM with the platform's 40 um halo
+       needs 199 um, more than the spine, and its 346 pins on one edge
+       cannot escape.
+     - medium
+     - The previous-line SRAM is turned by 90 degrees in the west column
+       with its pins toward the logic. Spine macros get a 15 um halo. The
+       fallback is a 240 um spine that holds it.
+     - floorplan check in CI, global route of the top without overflow
+     - planned
+   * - R11
+     - The top has only horizontal TopMetal2 over the lanes, so the spine and
+       the south row are fed 880 um from the north edge. The column alone
+       uses about 0.7% of the top's 1.0%, and stock lane straps (2.2 um at
+       75.6 um) exceed the lane's 0.6%.
+     - high
+     - The lanes' TopMetal1 straps carry the current south. They are sized
+       for the pass-through current and are symmetric about the lane's
+       vertical center line. Their pass-through drop counts in the top's
+       share.
+     - IR drop at both levels with the five north taps as the only sources,
+       pass-through estimate recorded with the top's figure
+     - planned
+   * - R12
+     - The 2.9 ns budget, if counted from the clock port, would cap the
+       insertion delay near 2.95 ns.
+     - rejected
+     - None needed. Budgets count from the mean clock arrival at the port
+       registers. The lane clock pin moves to the center of its port edge,
+       which shortens the longest trunk.
+     - sign-off timing of the top (sdc and clocks)
+     - planned
+   * - R13
+     - The plan quoted 5.3 ns SRAM access and 0.9 ns hold. The Liberty gives
+       up to 5.46 ns (256x64) and 1.38 ns at the slow corner, and the fast
+       SRAM view is at -55 C.
+     - medium
+     - The plan uses the Liberty figures, keeps SRAM clock slew near 0.1 ns,
+       budgets hold buffers and reads the -55 C view for the fast corner.
+     - sign-off timing at both corners in every mode, SRAM read paths in the
+       run record
+     - planned
+   * - C1
+     - A wall whose spacing lies within half a maximum step of ``S_min`` or
+       ``S_max`` never locks. The clamp holds the widest comb in place and
+       the peak stays on the edge candidate.
+     - medium
+     - A strong peak at a clamped limit narrows the search, and at the
+       minimum step it is accepted as locked.
+     - ``tracking``
+     - planned
+   * - C2
+     - The port budgets had no stated clock reference, so a neighbour could
+       not tell how early its own registers must be clocked.
+     - medium
+     - Budgets count from the mean clock arrival at the port registers, as
+       in R12. The neighbours clock their registers with the latency that the
+       hand-off states for each corner, which the integration notes require.
+     - sign-off timing (sdc and clocks), latency per corner recorded at
+       clock tree synthesis
+     - open until the clock tree is built
+   * - C3
+     - The change between two 16-bit thicknesses needs 17 bits. With 40,000
+       followed by 2,000 it wrapped and read as a gain.
+     - high
+     - The difference is formed on 17 bits and saturated to 16.
+     - ``frames``
+     - planned
+   * - C4
+     - An asynchronous core reset during an SRAM access can corrupt its
+       contents, and software was not told to reload.
+     - medium
+     - SRAM contents are undefined after a core reset. Software reloads both
+       tables and issues a frame start.
+     - ``resets`` (tables overwritten before each core reset and reloaded
+       after)
+     - planned
+   * - C5
+     - A line that comes back to a lane that still holds its tracker context
+       resumes from stale state.
+     - high
+     - ``gate_new_line`` restarts tracking, and frame start empties the
+       dealer's line map.
+     - ``enables``, ``frames``
+     - planned
+   * - C6
+     - Frame start was not ordered against pixels still in the lanes, so
+       late results of one frame were compared with the next.
+     - medium
+     - Frame start applies at a gate boundary and passes through the order
+       FIFO as a mark.
+     - ``frames``
+     - planned
+
+Note that the ``resets`` run covers C4 only through the reload rule. The
+testbench drives the top through its ports and cannot corrupt the SRAM model
+itself, so it overwrites the tables before each core reset and checks that
+results are correct only after the reload.

@@ -1,0 +1,286 @@
+Floorplan and clocking
+======================
+
+The four ``fit_lane`` partitions form a 2 x 2 array in the east part of the
+die. A column about 500 um wide on the west side holds the input, the window
+unit, the APB interface, the output registers, the result collector and the
+clock root. A horizontal spine 200 um tall runs between the two lane rows and
+carries the dealer bus, the result bus and the cosine server. Every lane
+faces the spine with its port edge.
+
+The sizes below are estimates from the planned cell counts. When the
+synthesized areas are known, you get the new sizes from the formulas in
+`Lane size`_ and `Outline`_.
+
+Lane size
+---------
+
+A lane holds its standard cells at 54% utilization plus its two gate-buffer
+SRAMs (``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 x 118.78 um each). The
+SRAMs stand side by side along the far edge, so together with a 15 um halo
+toward the logic and at both ends they block
+
+.. code-block:: text
+
+   A_sram = (2 * 416.64 + 2 * 15) * (118.78 + 15) = 115,490 um2
+
+Utilization here means standard-cell area over the lane area that the SRAMs
+and their halo leave free. The lane area is therefore
+
+.. code-block:: text
+
+   A_lane = A_cells / 0.54 + A_sram
+
+The outline must stay twice as wide as tall (see `Outline`_), which ties the
+lane width ``W`` to its height ``H`` as ``W = 2H - 50 um``. Solving
+``H * (2H - 50) = A_lane`` gives
+
+.. code-block:: text
+
+   H = (50 + sqrt(2,500 + 8 * A_lane)) / 4
+   W = 2H - 50
+
+The planned lane of 1,350 x 700 um (945,000 um2) corresponds to about
+448,000 um2 of standard cells, or 25 um2 a cell for the estimated 18,000
+cells. This figure is an estimate until the lane is synthesized.
+
+Outline
+-------
+
+The height is two lane rows, the spine and the platform's 17.5 um core
+margin at the north and south edges:
+
+.. code-block:: text
+
+   2 * 700 + 200 + 2 * 17.5 = 1,635 um
+
+The width is the column, two lane columns, the core margins and two plain
+channels, one between the column and the west lanes and one between the lane
+columns. For a width of twice the height (3,270 um) the channels share
+3,270 - 35 - 500 - 2 * 1,350 = 35 um, so each is 17.5 um wide, below the
+30 um limit for plain channels. The same sum gives ``W = 2H - 50 um`` for any
+lane height.
+
+The spine height follows from the cosine SRAM (118.78 um tall) with a 15 um
+halo above and below, 148.78 um, plus about 25 um of standard cells on each
+side for the logic that serves it. The platform's default 40 um halo would
+need 199 um for the macro alone, which is why the spine macros use 15 um.
+
+Lane placement and pins
+-----------------------
+
+The lanes are placed R0 (west) and MY (east) in the north row and MX (west)
+and R180 (east) in the south row. In the lane's own frame the port edge is
+the south edge and the SRAMs lie along the north edge in orientation R0, so
+their pins (on the macro's bottom edge) face the lane's logic. The SRAM pair
+is centered on the lane's vertical center line.
+
+Lane ports sit on the port edge, grouped by interface, in mirror-image
+positions about its center, and ``clk`` is at the center. A mirrored copy
+then has its clock pin at the same place on the port edge and every pin group at the same
+distance from the center as in R0, so one set of port budgets and one trunk
+length rule hold for all four lanes.
+
+Lane port budgets
+-----------------
+
+Column and spine
+----------------
+
+The west column is 500 um wide. The previous-line SRAM
+(``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48 x 118.78 um) is turned by
+90 degrees and stands along the east side of the column in its south half,
+with its pin edge facing west toward the result collector. With its halo it
+takes 148.78 um of the width, and the remaining 351 um hold the column's
+logic and the window SRAM (``RM_IHPSG13_1P_256x16_c2_bm_bist``,
+236.8 x 118.78 um). The window SRAM is placed near the west edge beside the
+input registers, with its pins toward the window unit.
+
+The cosine SRAM is the only macro in the spine. It is placed at the spine's
+center, over the channel between the lane columns, so that it lies midway
+between the port-edge centers of the four lanes. Spine macros get a 15 um
+halo.
+
+The previous-line SRAM was moved out of the spine because its 346 pins on
+one 784 um edge need more room to escape than a 200 um spine leaves. If the
+turned macro cannot be reached or powered cleanly in the column, the
+fallback is a 240 um spine that holds it unturned. The outline then grows to
+3,270 x 1,675 um, because a width of twice the height would push the channels
+past 30 um.
+
+Top-level ports are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pins
+   * - waveform input (``wave_*``)
+     - west
+     - 59
+   * - thickness output (``thk_*``)
+     - south, within the column
+     - 66
+   * - APB (``apb_*``)
+     - south, within the column
+     - 81
+   * - ``clk``
+     - southwest corner
+     - 1
+   * - ``rst_n``, ``pclk``, ``presetn``
+     - south
+     - 3
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - 26
+   * - supplies
+     - north, TopMetal2
+     - 5 a rail
+
+A bus that runs more than about 1 mm gets a register stage. The dealer bus
+runs up to about 3 mm from the window unit to the east lanes, and the result
+and cosine buses run as far in the other direction, so each is registered in
+the spine.
+
+Clock
+-----
+
+The core clock enters at the southwest corner. A root buffer and the four
+lane clock gates are placed next to the port. Each gated clock runs as a
+trunk north through the column to the spine and then east along the spine
+to its lane's clock pin at the center of the port edge. Measured from the
+die corner, the trunks are about 1,930 um (southwest lane), 2,130 um
+(northwest), 3,300 um (southeast) and 3,500 um (northeast) long.
+
+The top's tree is balanced against the lanes. Each lane clock pin is a sink
+whose insertion delay is the lane's own tree, taken from the lane's timing
+view, and the top's registers and SRAMs are delayed to meet the lane
+registers. The targets apply to every register and SRAM clock pin of the
+flat design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - insertion delay from ``clk``
+     - at most 5.1 ns
+   * - skew
+     - at most 0.8 ns
+   * - SRAM clock pins
+     - up to 0.4 ns earlier than the registers
+   * - clock slew at SRAM clock pins
+     - about 0.1 ns
+
+The SRAM clock is allowed to run early because the 256x64 read takes up to
+5.46 ns at the slow corner, which leaves 7.35 - 0.221 - 5.46 = 1.67 ns for
+the wire to the capture register and its setup. An early SRAM clock adds to
+that margin and also eases hold at the SRAM inputs. Slew is kept near
+0.1 ns because the SRAMs' input hold requirement grows with clock slew, from
+about 0.92 ns at 0.1 ns up to 1.38 ns at the slow corner.
+
+Note that the top's sign-off counts skew and insertion delay over its own
+registers only. The flat figure over the lane registers comes from the flat
+timing run across both levels.
+
+The tightest path of the clock plan is ``lane_busy`` to its lane clock gate.
+The gate sits at the root and is clocked early, while ``lane_busy`` is
+launched by a lane register clocked at the full insertion delay and travels
+back up to 3.5 mm. The enable must therefore arrive within one period minus
+that difference in clock arrival. The lane's share of this path is in
+`Lane port budgets`_.
+
+Power grid
+----------
+
+The lane's grid ends in its TopMetal1 straps, which are its supply pins, and
+the top's TopMetal2 straps cross them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Direction
+     - Use
+   * - ``fit_lane``
+     - Metal1
+     - horizontal
+     - standard-cell rails
+   * - ``fit_lane``
+     - Metal5
+     - horizontal
+     - straps crossing the SRAMs' Metal4 supply pins
+   * - ``fit_lane``
+     - TopMetal1
+     - vertical
+     - straps, the lane's supply pins
+   * - ``karlo_tfm``
+     - Metal1
+     - horizontal
+     - standard-cell rails in the column and the spine
+   * - ``karlo_tfm``
+     - Metal5
+     - horizontal
+     - straps crossing the Metal4 supply pins of the unturned SRAMs
+   * - ``karlo_tfm``
+     - TopMetal1
+     - vertical
+     - straps in the column, the spine and the channels
+   * - ``karlo_tfm``
+     - TopMetal2
+     - horizontal
+     - straps over the whole die, five taps a rail on the north edge
+
+The turned previous-line SRAM has its Metal4 supply pins running east to
+west, parallel to Metal5. It is therefore fed from the column's vertical
+TopMetal1 straps through stacked vias.
+
+The supplies enter only at the north taps, and over the lanes the top has
+only horizontal TopMetal2. Current for the spine and the south row must
+therefore flow south through the north lanes' TopMetal1 straps and the
+column. At an estimated full load of 100 mW the engine draws 83 mA at
+1.2 V, and the spine and the south row take about half of it. The straps of
+one north lane are sized to pass 40 mA, almost all of that half, so the
+drop stays within budget when the current divides unevenly between the two
+north lanes and the column.
+
+The IR budget is 2% at 1.25 times full load, which is 1.6% (19.2 mV at
+1.2 V) at the workload's power. The top is allowed 1.0% (12 mV) and the lane
+0.6% (7.2 mV), since the two drops add. The pass-through drop in the lanes'
+straps counts in the top's share, and 0.3% (3.6 mV) of it is set aside for
+this. With TopMetal1 at 0.021 ohm per square over the 700 um lane height,
+the straps of one net need a total width of
+
+.. code-block:: text
+
+   40 mA * 0.021 ohm * 700 um / 3.6 mV = 163 um
+
+which is 12% of the lane width for each net. Stock straps (2.2 um at a
+75.6 um pitch, about 39 um in total) would drop 15 mV, more than the
+lane's whole share.
+
+The lane's straps are placed symmetrically about its vertical center line,
+with the same net at positions ``x`` and ``W - x``. A mirrored lane then
+presents its VDD and VSS straps in the same places as an unmirrored one, and
+the top's spine straps line up with the straps of the lanes on both sides.
+
+The five TopMetal2 taps of each rail are spread evenly along the north edge,
+one in each fifth of the width, with VDD and VSS taps side by side.
+
+Throughput
+----------
+
+A lane computes for 4,096 cycles a pixel (512 samples, each held for eight
+cycles) and then needs at most 110 cycles of turnaround, so it takes
+4,206 cycles a pixel. With four lanes busy on interleaved lines the engine
+delivers a pixel every 4,206 / 4 = 1,052 cycles on average, or about
+129,000 pixels a second at 136 MHz. A single line keeps only one lane busy,
+at 4,206 cycles a pixel.
+
+The shared units have room at this rate. The input takes a gate in
+512 cycles (256 beats, one every second cycle), which is 49% of the
+1,052-cycle interval. The cosine server is busy for one burst of 32 reads a
+lane per pixel, 128 of every 4,206 cycles. The number of datapaths changes
+the bins (24 to 40) but not the cycles a pixel.

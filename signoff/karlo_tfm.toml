@@ -1,0 +1,44 @@
+include = "signoff/karlo_tfm.limits.toml"
+design = "designs/karlo_tfm.json"
+patience = 4
+
+[files]
+synth = "build/karlo_tfm/1_synth.v"
+odb = "build/karlo_tfm/6_final.odb"
+gds = "build/karlo_tfm/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/karlo_tfm/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/karlo_tfm/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/karlo_tfm/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "fit_lane"
+lef = "build/fit_lane/views/fit_lane.lef"
+gds = "build/fit_lane/6_final.gds"
+lib = { slow = "build/fit_lane/views/fit_lane_slow.lib", typical = "build/fit_lane/views/fit_lane_typ.lib", fast = "build/fit_lane/views/fit_lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+[power]
+workload = "test=workload"

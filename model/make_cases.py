@@ -1,0 +1,713 @@
+#!/usr/bin/env python3
+# Karlo-TFM testbench vectors
+
+import argparse
+import math
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from karlo_model import (  # noqa: E402
+    COLUMNS, COMMAND_BIST_START, COMMAND_CLEAR_ERRORS, COMMAND_FRAME_START, COSINE_BASE,
+    CONFIG_REGISTERS, Engine, GATE_BEATS, GATE_SAMPLES, ID_VALUE, LANES, REG_BIST_FAIL,
+    REG_COMMAND, REG_GATE_ERRORS, REG_HARMONIC, REG_ID, REG_LANE_ENABLE,
+    REG_LOCK_THRESHOLD, REG_POWER_SHIFT, REG_SPACING_MAX, REG_SPACING_MIN,
+    REG_SPACING_NOMINAL, REG_STATUS, REG_STEP, REG_THICKNESS_SCALE, STATUS_BIST_DONE,
+    STATUS_IDLE, TABLE_WORDS, WINDOW_BASE, cosine_table, hann_window, unpack_result,
+)
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+OP_END = 0x00
+OP_APB_WRITE = 0x01
+OP_APB_READ = 0x02
+OP_APB_POLL = 0x03
+OP_GATE = 0x04
+OP_IDLE = 0x05
+OP_WAIT_RESULTS = 0x06
+OP_CORE_RESET = 0x07
+OP_EXPECT_FROM = 0x08
+OP_APB_RESET = 0x09
+OP_BOTH_RESET = 0x0A
+OP_READY_MODE = 0x0B
+OP_PACING = 0x0C
+OP_FIGURE_BEGIN = 0x0D
+OP_INTERVAL_LIMIT = 0x0E
+OP_REPORT_BIST = 0x0F
+OP_APB_PARALLEL = 0x10
+
+# Timing estimates in clk cycles
+CLK_NS = 7.35
+APB_CYCLES = 20
+LANE_CYCLES = 4206
+RELEASE_CYCLES = 4100
+COMMIT_CYCLES = 40
+RESULT_CYCLES = 40
+BIST_CYCLES = 12000
+END_CYCLES = 10000
+CONFIG_PAUSE = 200
+RESET_NS = 100
+
+BASE_CONFIG = {
+    REG_HARMONIC: 2,
+    REG_SPACING_NOMINAL: 8000,
+    REG_SPACING_MIN: 4000,
+    REG_SPACING_MAX: 14000,
+    REG_STEP: (3 << 8) | 16,
+    REG_LOCK_THRESHOLD: 4_000_000,
+    REG_POWER_SHIFT: 4,
+    REG_THICKNESS_SCALE: 80_000_000,
+    REG_LANE_ENABLE: 0xF,
+}
+
+
+class Random:
+    def __init__(self, seed):
+        self.state = (seed * 2654435761 + 0x9E3779B9) & 0xFFFFFFFF or 1
+        for _ in range(4):
+            self.next()
+
+    def next(self):
+        x = self.state
+        x ^= (x << 13) & 0xFFFFFFFF
+        x ^= x >> 17
+        x ^= (x << 5) & 0xFFFFFFFF
+        self.state = x
+        return x
+
+    def uniform(self):
+        return self.next() / 2**32
+
+    def noise(self):
+        return sum(self.uniform() for _ in range(4)) - 2.0
+
+
+# Synthetic gates
+
+def resonance_gate(spacing, seed, harmonic=2, amplitude=9000.0, noise=150.0):
+    random = Random(seed)
+    amplitude *= 0.85 + 0.3 * random.uniform()
+    onset = 32 + int(16 * random.uniform())
+    decay = 100.0
+    centre = harmonic + 3.5
+    tones = []
+    if spacing:
+        for order in range(1, 64):
+            frequency = order * spacing / 2**18
+            if frequency >= 0.5:
+                break
+            weight = math.exp(-((order - centre) / 4.0) ** 2)
+            tones.append((frequency, weight, 2 * math.pi * random.uniform()))
+
+    samples = []
+    for n in range(GATE_SAMPLES):
+        value = 0.0
+        t = n - onset
+        if t >= 0 and tones:
+            envelope = amplitude * math.exp(-t / decay)
+            value = envelope * sum(w * math.cos(2 * math.pi * f * t + p) for f, w, p in tones)
+        value += noise * random.noise()
+        samples.append(max(-32768, min(32767, round(value))))
+    return pack_words(samples)
+
+
+def pack_words(samples):
+    return [(samples[2 * b] & 0xFFFF) | ((samples[2 * b + 1] & 0xFFFF) << 16)
+            for b in range(GATE_BEATS)]
+
+
+def noise_gate(seed, level=1500.0):
+    return resonance_gate(0, seed, noise=level)
+
+
+def map_thickness(line, column):
+    return 10000 + 350 * math.sin(2 * math.pi * (column + 3 * line) / 96) + 120 * math.cos(line / 5)
+
+
+def map_spacing(line, column, scale=80_000_000):
+    return scale / map_thickness(line, column)
+
+
+def garbage_words(seed, count):
+    random = Random(seed)
+    return [random.next() for _ in range(count)]
+
+
+# Script builder with the model and a rough timing estimate
+
+class Script:
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.words = []
+        self.engine = Engine()
+        self.now = 0
+        self.lane_free = [0] * LANES
+        self.lane_starts = [[] for _ in range(LANES)]
+        self.result_times = []
+        self.last_result = 0
+        self.unsettled = []
+        self.last_gate_end = 0
+        self.after_core_reset = False
+
+    def emit(self, opcode, argument=0, *extra):
+        self.words.append((opcode << 24) | (argument & 0xFFFFFF))
+        self.words.extend(word & 0xFFFFFFFF for word in extra)
+
+    # Register access
+
+    def apb_write(self, address, data, error=None):
+        self.check_quiet(address)
+        expected = self.engine.apb_write(address, data)
+        if error is not None and error != expected:
+            raise AssertionError(f"{self.name}: write {address:#x} error {expected}")
+        self.emit(OP_APB_WRITE, expected, address, data)
+        self.now += APB_CYCLES
+
+    def apb_read(self, address, data=None, mask=0xFFFFFFFF, either=False):
+        value, error = self.engine.apb_read(address)
+        if data is not None and (data & mask) != (value & mask):
+            raise AssertionError(f"{self.name}: read {address:#x} gives {value:#x}")
+        self.emit(OP_APB_READ, (int(either) << 1) | error, address, value & mask, mask)
+        self.now += APB_CYCLES
+
+    def apb_poll(self, address, data, mask, limit):
+        self.emit(OP_APB_POLL, 0, address, data, mask, limit)
+        self.now += BIST_CYCLES
+
+    def apb_parallel(self, address, data):
+        self.engine.apb_write(address, data)
+        self.emit(OP_APB_PARALLEL, 0, address, data)
+
+    def configure(self, config):
+        for address, value in config.items():
+            self.apb_write(address, value, error=0)
+
+    def load_tables(self, window=None, cosine=None, stride=1):
+        for index, value in enumerate(window or hann_window()):
+            if index % stride == 0:
+                self.apb_write(WINDOW_BASE + 4 * index, value, error=0)
+        for index, value in enumerate(cosine or cosine_table()):
+            if index % stride == 0:
+                self.apb_write(COSINE_BASE + 4 * index, value, error=0)
+
+    # Overwrite every second word to keep the run short
+    def spoil_tables(self, seed):
+        self.load_tables(garbage_words(seed, TABLE_WORDS), garbage_words(seed + 1, TABLE_WORDS),
+                         stride=2)
+
+    def frame_start(self):
+        self.apb_write(REG_COMMAND, COMMAND_FRAME_START, error=0)
+
+    def setup(self, config=None, frame=True):
+        self.configure(config or BASE_CONFIG)
+        self.load_tables()
+        if frame:
+            self.frame_start()
+
+    # Hold configuration and cosine writes until every accepted pixel has started
+    def check_quiet(self, address):
+        if address == REG_LANE_ENABLE or not (address in CONFIG_REGISTERS or COSINE_BASE <= address):
+            return
+        if not all(self.unsettled):
+            raise AssertionError(f"{self.name}: write {address:#x} may meet a waiting pixel")
+        if self.unsettled and self.now - self.last_gate_end < CONFIG_PAUSE:
+            raise AssertionError(f"{self.name}: write {address:#x} too close to traffic")
+
+    # Input traffic
+
+    def gate(self, line, column, words, beats=GATE_BEATS, last=True):
+        starts_gate = self.engine.partial is None
+        produced = len(self.engine.results)
+        self.engine.send_beats(line, column, words[:beats], last)
+        self.emit(OP_GATE, (int(last) << 9) | beats, (line << 16) | (column << 8), *words[:beats])
+
+        # Wait for a buffer credit of the lane
+        start = self.now
+        if starts_gate:
+            starts = self.lane_starts[self.engine.started_lane]
+            if len(starts) >= 2:
+                start = max(start, starts[-2] + RELEASE_CYCLES)
+        self.now = start + 2 * beats
+        for gate, _ in self.engine.pixels[produced:]:
+            self.pixel_timing(gate.lane)
+        self.last_gate_end = self.now
+
+    def pixel_timing(self, lane):
+        start = max(self.now + COMMIT_CYCLES, self.lane_free[lane])
+        self.unsettled.append(self.lane_free[lane] <= self.now - 100)
+        self.lane_free[lane] = start + LANE_CYCLES
+        self.lane_starts[lane].append(start)
+        done = max(start + LANE_CYCLES + RESULT_CYCLES, self.last_result + 2)
+        self.last_result = done
+        self.result_times.append(done)
+
+    def resonance(self, line, column, spacing=None, **options):
+        if spacing is None:
+            spacing = map_spacing(line, column)
+        seed = (self.seed << 20) ^ (line << 8) ^ column
+        self.gate(line, column, resonance_gate(spacing, seed, **options))
+
+    def idle(self, cycles):
+        self.emit(OP_IDLE, cycles)
+        self.now += cycles
+
+    def pause(self):
+        self.idle(CONFIG_PAUSE)
+
+    def wait_results(self):
+        if self.after_core_reset:
+            raise AssertionError(f"{self.name}: WAIT_RESULTS after a core reset")
+        count = len(self.engine.results)
+        self.emit(OP_WAIT_RESULTS, count)
+        if self.result_times:
+            self.now = max(self.now, self.result_times[-1])
+        self.unsettled = []
+
+    # Drain by time where the result count is no longer exact
+    def drain(self):
+        busy = max(self.result_times[-1] if self.result_times else 0, self.now)
+        cycles = int((busy - self.now) * 1.25) + 1000
+        self.idle(cycles)
+        self.unsettled = []
+
+    # Resets
+
+    def reset_timing(self):
+        self.now += int(RESET_NS / CLK_NS) + 4
+        self.lane_free = [self.now] * LANES
+        self.lane_starts = [[] for _ in range(LANES)]
+        self.result_times = []
+        self.last_result = self.now
+        self.unsettled = []
+
+    def core_reset(self, both=False):
+        self.emit(OP_BOTH_RESET if both else OP_CORE_RESET, RESET_NS)
+        self.engine.core_reset()
+        self.after_core_reset = True
+        self.reset_timing()
+
+    def apb_reset(self):
+        self.emit(OP_APB_RESET, RESET_NS)
+        self.engine.apb_reset()
+        self.now += int(RESET_NS / CLK_NS)
+
+    def expect_from(self):
+        self.emit(OP_EXPECT_FROM, len(self.engine.results))
+
+    # Output side and figures
+
+    def ready_mode(self, mode):
+        self.emit(OP_READY_MODE, mode)
+
+    def pacing(self, cycles):
+        self.emit(OP_PACING, cycles)
+
+    def figure_begin(self):
+        self.emit(OP_FIGURE_BEGIN)
+
+    def interval_limit(self, cycles):
+        self.emit(OP_INTERVAL_LIMIT, cycles)
+
+    def report_bist(self):
+        self.emit(OP_REPORT_BIST)
+
+    def end(self):
+        self.emit(OP_END)
+        if self.result_times:
+            self.now = max(self.now, self.result_times[-1])
+        self.now += END_CYCLES
+
+    # Files
+
+    def script_text(self):
+        return "".join(f"{word:08x}\n" for word in self.words)
+
+    def expect_text(self):
+        return "".join(f"{word:016x}\n" for word in self.engine.results)
+
+
+# Runs
+
+def run_workload():
+    script = Script("workload", 1)
+    script.setup()
+    script.figure_begin()
+    for column in range(8):
+        for line in range(100, 104):
+            script.resonance(line, column)
+    script.end()
+    return script
+
+
+def run_partial():
+    script = Script("partial", 2)
+    script.setup()
+    for column in range(8):
+        script.resonance(200, column)
+    script.end()
+    return script
+
+
+def run_idle():
+    script = Script("idle", 3)
+    script.setup(frame=False)
+    script.idle(20000)
+    script.apb_read(REG_STATUS, STATUS_IDLE, 0x1FF)
+    script.end()
+    return script
+
+
+def run_mbist():
+    script = Script("mbist", 4)
+    script.configure(BASE_CONFIG)
+    script.apb_read(REG_STATUS, STATUS_IDLE, 0x1FF)
+    script.apb_write(REG_COMMAND, COMMAND_BIST_START, error=0)
+    script.apb_poll(REG_STATUS, STATUS_BIST_DONE, STATUS_BIST_DONE, 4000)
+    script.report_bist()
+    script.apb_read(REG_BIST_FAIL, 0)
+    script.load_tables()
+    script.frame_start()
+    for column in range(2):
+        for line in range(300, 304):
+            script.resonance(line, column)
+    script.end()
+    return script
+
+
+def run_registers():
+    script = Script("registers", 5)
+
+    # Check reset values
+    for address, value in (
+            (REG_ID, ID_VALUE), (REG_COMMAND, 0), (REG_STATUS, 0x1),
+            (REG_GATE_ERRORS, 0), (REG_BIST_FAIL, 0)):
+        script.apb_read(address, value)
+    for address, (value, _) in CONFIG_REGISTERS.items():
+        script.apb_read(address, value)
+
+    # Check masks with three patterns
+    for pattern in (0xFFFFFFFF, 0x00000000, 0xA5A5A5A5, 0x5A5A5A5A):
+        for address in CONFIG_REGISTERS:
+            script.apb_write(address, pattern, error=0)
+        for address, (_, mask) in CONFIG_REGISTERS.items():
+            script.apb_read(address, pattern & mask)
+
+    # Check command reads zero and byte lanes are ignored
+    script.apb_write(REG_COMMAND, COMMAND_CLEAR_ERRORS, error=0)
+    script.apb_read(REG_COMMAND, 0)
+    script.apb_write(REG_LANE_ENABLE, 0x6, error=0)
+    script.apb_read(REG_LANE_ENABLE | 0x2, 0x6)
+    script.apb_read(REG_ID | 0x3, ID_VALUE)
+
+    # Check unmapped addresses
+    for address in (0x038, 0x100, 0x3FC, 0xC00, 0xFFC):
+        script.apb_write(address, 0xFFFFFFFF, error=1)
+        script.apb_read(address, 0)
+
+    # Write both tables with data in every bit and read them back
+    window = garbage_words(51, TABLE_WORDS)
+    cosine = garbage_words(52, TABLE_WORDS)
+    script.load_tables(window, cosine)
+    for index in range(TABLE_WORDS):
+        script.apb_read(WINDOW_BASE + 4 * index, window[index] & 0xFFFF)
+    for index in range(TABLE_WORDS):
+        script.apb_read(COSINE_BASE + 4 * index, cosine[index])
+
+    script.apb_read(REG_ID, ID_VALUE)
+    script.end()
+    return script
+
+
+def run_backpressure():
+    script = Script("backpressure", 6)
+    script.setup()
+    lines = range(400, 404)
+
+    # Stretch the output at random
+    script.ready_mode(2)
+    for column in range(2):
+        for line in lines:
+            script.resonance(line, column)
+    script.wait_results()
+
+    # Queue two pixels a line with the output held
+    script.ready_mode(1)
+    for column in range(2, 4):
+        for line in lines:
+            script.resonance(line, column)
+    script.idle(9000)
+    script.ready_mode(0)
+
+    # Allow one pixel to refill, then hold every lane to its pixel time
+    for line in lines:
+        script.resonance(line, 4)
+    script.interval_limit(4206)
+    for column in range(5, 8):
+        for line in lines:
+            script.resonance(line, column)
+    script.end()
+    return script
+
+
+def run_malformed():
+    script = Script("malformed", 7)
+    script.setup()
+    script.pacing(2)
+
+    def clean(line, column):
+        return resonance_gate(map_spacing(line, column), (7 << 20) ^ (line << 8) ^ column)
+
+    # Interleave three lines, each with one malformed gate
+    script.gate(500, 0, clean(500, 0))
+    script.gate(501, 0, clean(501, 0))
+    script.gate(502, 0, clean(502, 0), beats=1)
+    script.gate(500, 1, clean(500, 1), beats=200)
+    script.gate(501, 1, clean(501, 1), last=False)
+    script.gate(502, 1, clean(502, 1))
+    script.gate(500, 2, clean(500, 2))
+    script.gate(501, 2, clean(501, 2))
+    script.gate(502, 2, clean(502, 2))
+    script.pacing(0)
+
+    # Read the count and clear it
+    script.pause()
+    script.apb_read(REG_GATE_ERRORS, 3)
+    script.apb_write(REG_COMMAND, COMMAND_CLEAR_ERRORS, error=0)
+    script.apb_read(REG_GATE_ERRORS, 0)
+
+    # Count again after the clear
+    script.gate(500, 3, clean(500, 3), beats=255)
+    script.gate(501, 3, clean(501, 3))
+    script.pause()
+    script.apb_read(REG_GATE_ERRORS, 1)
+    script.end()
+    return script
+
+
+TRACKING_CONFIG = dict(BASE_CONFIG)
+TRACKING_CONFIG.update({
+    REG_SPACING_MIN: 7232,
+    REG_SPACING_MAX: 8768,
+    REG_STEP: (4 << 8) | 16,
+})
+
+
+def run_tracking():
+    script = Script("tracking", 8)
+    script.setup(TRACKING_CONFIG)
+    spacing_min = TRACKING_CONFIG[REG_SPACING_MIN]
+    spacing_max = TRACKING_CONFIG[REG_SPACING_MAX]
+
+    # Lose lock on noise, then relock after a step
+    noise_line = [8200.0] * 2 + [None] * 4 + [8300.0] * 4
+    # Step within a locked line
+    step_line = [7800.0] * 3 + [8150.0] * 5
+    # Walls within half a maximum step of the limits
+    low_wall = [spacing_min + 6.0] * 6
+    high_wall = [spacing_max - 40.0] * 6
+
+    plans = {600: noise_line, 601: step_line, 602: low_wall, 603: high_wall}
+    for column in range(max(len(plan) for plan in plans.values())):
+        for line, plan in plans.items():
+            if column >= len(plan):
+                continue
+            seed = (8 << 20) ^ (line << 8) ^ column
+            if plan[column] is None:
+                script.gate(line, column, noise_gate(seed))
+            else:
+                script.gate(line, column, resonance_gate(plan[column], seed))
+    script.end()
+    return script
+
+
+def run_enables():
+    script = Script("enables", 9)
+    config = dict(BASE_CONFIG)
+    config[REG_LANE_ENABLE] = 0x1
+    script.setup(config)
+    lines = range(700, 704)
+
+    # Four lines on one lane
+    for column in range(2):
+        for line in lines:
+            script.resonance(line, column)
+
+    # Three lanes while lane 0 still works
+    script.pause()
+    script.apb_write(REG_LANE_ENABLE, 0xE, error=0)
+    for column in range(2, 4):
+        for line in lines:
+            script.resonance(line, column)
+
+    # Line 700 returns to lane 0, which still holds it
+    script.pause()
+    script.apb_write(REG_LANE_ENABLE, 0x1, error=0)
+    for column in range(4, 6):
+        script.resonance(700, column)
+    script.end()
+    return script
+
+
+def run_resets():
+    script = Script("resets", 10)
+    script.setup()
+
+    # Reset the APB side during a write with lanes busy
+    for column in range(2):
+        for line in (800, 801):
+            script.resonance(line, column)
+    script.apb_parallel(REG_LANE_ENABLE, 0xF)
+    script.apb_reset()
+    script.apb_read(REG_LANE_ENABLE, 0xF, either=True)
+    script.resonance(802, 0)
+    for line in (800, 801):
+        script.resonance(line, 2)
+    script.wait_results()
+
+    # Overwrite the tables, then reset the core in the middle of a gate
+    script.spoil_tables(101)
+    script.resonance(810, 0)
+    script.resonance(811, 0)
+    script.resonance(810, 1)
+    interrupted = resonance_gate(8000.0, 0x812)
+    script.gate(812, 200, interrupted, beats=100, last=False)
+    script.core_reset()
+    script.apb_read(REG_LANE_ENABLE, 0xF, either=True)
+    script.expect_from()
+    script.gate(812, 200, interrupted[100:], beats=156)
+    script.pause()
+    script.setup()
+
+    # Traffic after the reload
+    for column in range(2):
+        for line in (820, 821):
+            script.resonance(line, column)
+    script.drain()
+
+    # Overwrite the tables and reset both domains with lanes busy
+    script.spoil_tables(103)
+    script.resonance(830, 0)
+    script.resonance(831, 0)
+    script.core_reset(both=True)
+    script.apb_read(REG_LANE_ENABLE, 0xF, either=True)
+    script.expect_from()
+    script.resonance(832, 201)
+    script.pause()
+    script.setup()
+    for column in range(2):
+        for line in (840, 841):
+            script.resonance(line, column)
+    script.end()
+    return script
+
+
+def run_frames():
+    script = Script("frames", 11)
+    script.setup()
+
+    # Frame start with pixels still in the lanes
+    for column in range(2):
+        for line in (900, 901):
+            script.resonance(line, column)
+    script.pause()
+    script.frame_start()
+
+    # One-line scan that repeats its line number
+    for column in range(4):
+        script.resonance(902, column)
+    script.pause()
+    script.frame_start()
+    for column in range(4):
+        script.resonance(902, column)
+    script.wait_results()
+
+    # Saturate the change at both limits
+    script.apb_write(REG_THICKNESS_SCALE, 320_000_000, error=0)
+    script.resonance(920, 10, 8000.0)
+    script.pause()
+    script.apb_write(REG_THICKNESS_SCALE, 16_000_000, error=0)
+    script.resonance(921, 10, 8000.0)
+    script.pause()
+    script.apb_write(REG_THICKNESS_SCALE, 320_000_000, error=0)
+    script.resonance(922, 10, 8000.0)
+    script.pause()
+    script.apb_write(REG_THICKNESS_SCALE, BASE_CONFIG[REG_THICKNESS_SCALE], error=0)
+
+    # Results of one column back to back
+    script.ready_mode(1)
+    for line in (930, 931, 932):
+        script.resonance(line, 20)
+    script.idle(5000)
+    script.ready_mode(0)
+    script.end()
+    return script
+
+
+RUNS = {
+    "workload": run_workload,
+    "partial": run_partial,
+    "idle": run_idle,
+    "mbist": run_mbist,
+    "registers": run_registers,
+    "backpressure": run_backpressure,
+    "malformed": run_malformed,
+    "tracking": run_tracking,
+    "enables": run_enables,
+    "resets": run_resets,
+    "frames": run_frames,
+}
+
+
+def summary(script):
+    results = [unpack_result(word) for word in script.engine.results]
+    locked = sum(r["lock"] for r in results)
+    errors = sum(r["gate_error"] for r in results)
+    widths = sorted({r["width"] for r in results})
+    return (f"{len(results)} results ({locked} locked, {errors} gate errors, widths {widths}), "
+            f"{len(script.words)} script words, about {script.now:,} cycles")
+
+
+def build(names, check):
+    stale = []
+    for name in names:
+        script = RUNS[name]()
+        files = {CASES / f"{name}.script.hex": script.script_text(),
+                 CASES / f"{name}.expect.hex": script.expect_text()}
+        for path, text in files.items():
+            if check:
+                if not path.exists() or path.read_text() != text:
+                    stale.append(path.name)
+            else:
+                path.parent.mkdir(parents=True, exist_ok=True)
+                path.write_text(text)
+        print(f"{name}: {summary(script)}", flush=True)
+    return stale
+
+
+def main_check():
+    return build(list(RUNS), check=True)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vectors into tests/cases")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in tests/cases instead of writing them")
+    parser.add_argument("runs", nargs="*", help="runs to build (default: all)")
+    arguments = parser.parse_args()
+    unknown = [name for name in arguments.runs if name not in RUNS]
+    if unknown:
+        parser.error("unknown run " + ", ".join(unknown))
+
+    stale = build(arguments.runs or list(RUNS), arguments.check)
+    if arguments.check:
+        if stale:
+            print("stale vectors: " + ", ".join(stale))
+            return 1
+        print("vectors match the model")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,380 @@
+# Reference model checks
+
+import math
+import sys
+from dataclasses import replace
+from pathlib import Path
+
+import numpy
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import karlo_model as km  # noqa: E402
+import make_cases as mc  # noqa: E402
+
+TABLE = km.cosine_table()
+WINDOW = km.hann_window()
+
+BASE = km.Config(harmonic=2, spacing_nominal=8000, spacing_min=4000, spacing_max=14000,
+                 step_min=16, step_shift_max=3, lock_threshold=4_000_000, power_shift=4,
+                 thickness_scale=80_000_000)
+
+
+def gate(line, column, words, new_line=False):
+    result = km.Gate(line, column, words, 0, 0, new_line)
+    result.windowed = km.window_gate(km.unpack_words(words), WINDOW)
+    return result
+
+
+def run_line(lane, line, spacings, config, seed=1):
+    results = []
+    for column, spacing in enumerate(spacings):
+        words = mc.resonance_gate(spacing, (seed << 20) ^ (line << 8) ^ column)
+        results.append(lane.process(gate(line, column, words, column == 0), config, TABLE))
+    return results
+
+
+# Window and cosine
+
+def test_window_rounds_down():
+    assert km.window_gate([-1, 1, 32767, -32768], [1, 1, 65535, 65535]) == [-1, 0, 32766, -32768]
+
+
+def test_window_is_symmetric():
+    samples = list(range(-256, 256))
+    weights = [n + 1 for n in range(256)]
+    windowed = km.window_gate(samples, weights)
+    assert windowed[3] == (samples[3] * 4) >> 16
+    assert windowed[508] == (samples[508] * 4) >> 16
+
+
+def test_cosine_table_entries():
+    assert TABLE[0] == (((-1) & 0xFFFF) << 16) | 32767
+    assert TABLE[128] & 0xFFFF == 23170
+    assert TABLE[255] == (((-201) & 0xFFFF) << 16) | 201
+
+
+@pytest.mark.parametrize("step, expected", [
+    (0x0000, 65534),
+    (0x2000, 46340),
+    (0x4000, -6),
+    (0x8000, -65534),
+    (0xC000, 6),
+    (0xFFFF, 65534),
+])
+def test_cosine_quadrant_edges(step, expected):
+    assert km.coefficient(step, TABLE) == expected
+
+
+def test_cosine_accuracy_over_every_step():
+    worst = max(abs(km.coefficient(step, TABLE) / 32768 - 2 * math.cos(2 * math.pi * step / 65536))
+                for step in range(65536))
+    assert worst < 4e-4
+
+
+def test_phase_step_wraps():
+    assert km.phase_step(9, 14000) == (9 * 14000) >> 2
+    assert km.phase_step(31, 65535) == ((31 * 65535) >> 2) & 0xFFFF
+
+
+# Goertzel and bin power
+
+@pytest.mark.parametrize("bin_index", [17, 64, 150])
+def test_goertzel_matches_dft(bin_index):
+    step = bin_index * 128
+    samples = [round(8000 * math.cos(2 * math.pi * bin_index * n / 512 + 0.3))
+               + round(300 * math.sin(2 * math.pi * 91 * n / 512)) for n in range(512)]
+    coeff = km.coefficient(step, TABLE)
+    s1, s2 = km.goertzel(samples, coeff)
+    shift = 10
+    power = km.bin_power(s1, s2, coeff, shift) * 4**shift
+    reference = abs(numpy.fft.fft(samples)[bin_index]) ** 2
+    assert abs(power - reference) / reference < 0.01
+
+
+def test_goertzel_wraps_at_32_bits():
+    s1, _ = km.goertzel([32767] * 512, 65534)
+    assert -2**31 <= s1 < 2**31
+
+
+def test_bin_power_saturates_and_clamps():
+    assert km.bin_power(2**31 - 1, 0, 0, 0) == 32767 * 32767
+    assert km.bin_power(-2**31, 0, 0, 0) == 32768 * 32768
+    assert km.bin_power(1000, 1000, 65534, 0) == 2 * 1000**2 - ((65534 * 1000) >> 15) * 1000
+    assert km.bin_power(0, 0, 0, 0) == 0
+    assert km.bin_power(-32768 << 1, 32767 << 1, -131072, 1) == 0
+    assert km.bin_power(-32768 << 1, -32768 << 1, -131072, 1) == 0xFFFFFFFF
+
+
+def test_comb_energy_truncates_each_power():
+    assert km.comb_energy([7] * 8) == 0
+    assert km.comb_energy([15] * 8) == 8
+
+
+# Candidates and fit
+
+@pytest.mark.parametrize("center, expected", [
+    (3000, [4000, 4256, 4512, 4768]),
+    (8000, [7616, 7872, 8128, 8384]),
+    (20000, [13232, 13488, 13744, 14000]),
+])
+def test_center_clamp(center, expected):
+    assert km.candidates(center, 3, BASE)[1] == expected
+
+
+def test_clamp_at_minimum_step():
+    assert km.candidates(4000, 0, BASE) == (4048, [4000, 4032, 4064, 4096])
+
+
+def test_interior_fit_by_hand():
+    spacings = [7968, 8000, 8032, 8064]
+    fit = km.comb_fit([100, 300, 250, 50], spacings, 8016, 0, replace(BASE, lock_threshold=200))
+    assert (fit.lock, fit.spacing, fit.next_center, fit.next_width) == (1, 8009, 8009, 0)
+
+
+def test_fit_outcomes():
+    config = replace(BASE, lock_threshold=200)
+    spacings = [7616, 7872, 8128, 8384]
+    edge = km.comb_fit([300, 250, 100, 50], spacings, 8000, 2, config)
+    assert (edge.lock, edge.spacing, edge.next_center, edge.next_width) == (0, 7616, 7616, 3)
+    weak = km.comb_fit([150, 190, 100, 50], spacings, 8000, 3, config)
+    assert (weak.lock, weak.spacing, weak.next_center, weak.next_width) == (0, 7872, 8000, 3)
+    tie = km.comb_fit([50, 300, 300, 50], spacings, 8000, 1, config)
+    assert tie.peak == 1 and tie.spacing == 7872 + ((128 * 32) >> 7)
+
+
+def test_at_limit_rule():
+    config = replace(BASE, lock_threshold=200)
+    low = [4000, 4256, 4512, 4768]
+    narrowing = km.comb_fit([300, 100, 80, 50], low, 4384, 3, config)
+    assert (narrowing.lock, narrowing.next_center, narrowing.next_width) == (0, 4000, 2)
+    locked = km.comb_fit([300, 100, 80, 50], [4000, 4032, 4064, 4096], 4048, 0, config)
+    assert (locked.lock, locked.spacing, locked.next_width) == (1, 4000, 0)
+    high = km.comb_fit([50, 80, 100, 300], [13232, 13488, 13744, 14000], 13616, 3, config)
+    assert (high.lock, high.spacing, high.next_width) == (0, 14000, 2)
+    without = km.comb_fit([300, 100, 80, 50], low, 4384, 3, config, at_limit_rule=False)
+    assert (without.lock, without.next_width) == (0, 3)
+
+
+def test_thickness_division():
+    assert km.thickness(0, 80_000_000) == (0xFFFF, 1)
+    assert km.thickness(1000, 80_000_000) == (0xFFFF, 1)
+    assert km.thickness(8000, 80_000_000) == (10000, 0)
+    assert km.thickness(7, 65535 * 7 + 6) == (65535, 0)
+    assert km.thickness(7, 65536 * 7) == (0xFFFF, 1)
+
+
+# Lane behaviour on synthetic gates
+
+def test_clean_line_locks_within_one_percent():
+    truth = [80_000_000 / mc.map_thickness(5, c) for c in range(6)]
+    results = run_line(km.Lane(0), 5, truth, BASE)
+    assert results[0].width == BASE.step_shift_max
+    for result, spacing in list(zip(results, truth))[3:]:
+        assert result.lock == 1
+        assert abs(result.thickness - 80_000_000 / spacing) / (80_000_000 / spacing) < 0.01
+
+
+def test_noise_widens_to_maximum():
+    lane = km.Lane(0)
+    run_line(lane, 9, [8200.0] * 3, BASE)
+    widths = []
+    for column in range(3, 8):
+        result = lane.process(gate(9, column, mc.noise_gate(column)), BASE, TABLE)
+        widths.append(result.width)
+        assert result.lock == 0
+    assert widths[-1] == BASE.step_shift_max
+
+
+LIMITS = replace(BASE, spacing_min=7232, spacing_max=8768, step_shift_max=4)
+
+
+@pytest.mark.parametrize("spacing", [7232 + 6.0, 8768 - 40.0])
+def test_walls_at_limits_lock(spacing):
+    results = run_line(km.Lane(0), 3, [spacing] * 8, LIMITS)
+    assert results[-1].lock == 1
+    assert abs(results[-1].spacing - spacing) <= 8
+
+
+@pytest.mark.parametrize("spacing", [7232 + 6.0, 8768 - 40.0])
+def test_walls_never_lock_without_limit_rule(spacing):
+    results = run_line(km.Lane(0, at_limit_rule=False), 3, [spacing] * 12, LIMITS)
+    assert not any(result.lock for result in results)
+    assert {result.width for result in results} == {LIMITS.step_shift_max}
+
+
+def test_least_recently_used_ages():
+    entries = km.reset_entries()
+    expected = {10: [0, 1, 2, 3], 11: [1, 0, 2, 3], 12: [2, 1, 0, 3], 13: [3, 2, 1, 0]}
+    for line, ages in expected.items():
+        index = km.choose_entry(entries, line)
+        entries[index].valid = True
+        entries[index].line = line
+        km.touch_entry(entries, index)
+        assert [e.age for e in entries] == ages
+
+    steps = [(11, 1, [3, 0, 2, 1]), (14, 0, [0, 1, 3, 2]), (12, 2, [1, 2, 0, 3]),
+             (15, 3, [2, 3, 1, 0])]
+    for line, chosen, ages in steps:
+        index = km.choose_entry(entries, line)
+        assert index == chosen
+        entries[index].valid = True
+        entries[index].line = line
+        km.touch_entry(entries, index)
+        assert [e.age for e in entries] == ages
+    assert [e.line for e in entries] == [14, 11, 12, 15]
+
+
+def test_new_line_mark_restarts_tracking():
+    words = mc.resonance_gate(8100.0, 99)
+    widths = []
+    for honour in (True, False):
+        lane = km.Lane(0, honour_new_line=honour)
+        run_line(lane, 4, [8100.0] * 4, BASE)
+        widths.append(lane.process(gate(4, 9, words, new_line=True), BASE, TABLE).width)
+    assert widths[0] == BASE.step_shift_max
+    assert widths[1] < BASE.step_shift_max
+
+
+# Engine: dealing, gates, results
+
+def loaded_engine(config=None, **options):
+    engine = km.Engine(**options)
+    registers = config or mc.BASE_CONFIG
+    for address, value in registers.items():
+        engine.apb_write(address, value)
+    for index, value in enumerate(WINDOW):
+        engine.apb_write(km.WINDOW_BASE + 4 * index, value)
+    for index, value in enumerate(TABLE):
+        engine.apb_write(km.COSINE_BASE + 4 * index, value)
+    engine.apb_write(km.REG_COMMAND, km.COMMAND_FRAME_START)
+    return engine
+
+
+def test_change_saturates_on_17_bits():
+    assert km.line_change(2000, 40000) == -32768
+    assert km.line_change(40000, 2000) == 32767
+    assert km.line_change(65535, 0) == 32767
+    assert km.line_change(0, 65535) == -32768
+    assert km.line_change(100, 150) == -50
+
+
+def test_result_layout():
+    pixel = km.PixelResult(0x1234, 0x56, 0x789A, 1, 0, 5, 1)
+    word = km.pack_result(pixel, -32768, 1, 1)
+    assert word == 0x1234_56_789A_8000_00 | 0b10110111
+    assert km.unpack_result(word)["change"] == -32768
+
+
+def test_round_robin_and_line_map():
+    engine = loaded_engine()
+    words = mc.resonance_gate(8000.0, 5)
+    for line in (1, 2, 3, 4, 5, 1, 6):
+        engine.send_beats(line, 0, words, True)
+    lanes = [(g.line, g.lane, g.new_line) for g, _ in engine.pixels]
+    assert lanes == [(1, 0, True), (2, 1, True), (3, 2, True), (4, 3, True),
+                     (5, 0, True), (1, 1, True), (6, 2, True)]
+
+
+def test_disabled_lane_moves_line():
+    engine = loaded_engine()
+    words = mc.resonance_gate(8000.0, 5)
+    engine.send_beats(7, 0, words, True)
+    engine.apb_write(km.REG_LANE_ENABLE, 0x6)
+    engine.send_beats(7, 1, words, True)
+    engine.send_beats(8, 1, words, True)
+    assert [(g.lane, g.new_line) for g, _ in engine.pixels] == [(0, True), (1, True), (2, True)]
+
+
+def test_gate_shapes():
+    engine = loaded_engine()
+    words = mc.resonance_gate(8000.0, 5)
+    engine.send_beats(1, 0, words[:200], True)
+    engine.send_beats(1, 1, words, False)
+    engine.send_beats(1, 2, words[:100], False)
+    engine.send_beats(1, 3, words[100:], True)
+    errors = [(g.column, g.error) for g, _ in engine.pixels]
+    assert errors == [(0, 1), (1, 1), (2, 0)]
+    assert engine.pixels[0][0].words[200:] == [0] * 56
+    assert engine.apb_read(km.REG_GATE_ERRORS) == (2, 0)
+
+
+def test_frame_start_waits_for_gate_boundary():
+    engine = loaded_engine()
+    words = mc.resonance_gate(8000.0, 5)
+    engine.send_beats(1, 0, words, True)
+    engine.send_beats(2, 0, words[:10], False)
+    engine.apb_write(km.REG_COMMAND, km.COMMAND_FRAME_START)
+    engine.send_beats(2, 0, words[10:], True)
+    engine.send_beats(3, 0, words, True)
+    results = [km.unpack_result(w) for w in engine.results]
+    assert results[1]["previous_valid"] == 1 and results[2]["previous_valid"] == 0
+    assert engine.pixels[2][0].lane == 0
+
+
+def test_previous_line_change():
+    engine = loaded_engine()
+    for line in (10, 11):
+        engine.send_beats(line, 4, mc.resonance_gate(8000.0 + 40 * line, line), True)
+    first, second = (km.unpack_result(w) for w in engine.results)
+    assert second["previous_valid"] == 1
+    assert second["change"] == second["thickness"] - first["thickness"]
+
+
+def test_undefined_tables_are_detected():
+    engine = km.Engine()
+    for address, value in mc.BASE_CONFIG.items():
+        engine.apb_write(address, value)
+    engine.apb_write(km.REG_COMMAND, km.COMMAND_FRAME_START)
+    with pytest.raises(km.ModelError):
+        engine.send_beats(1, 0, mc.resonance_gate(8000.0, 5), True)
+
+
+def test_reset_configuration_gate_is_table_independent():
+    engine = loaded_engine()
+    engine.core_reset()
+    engine.send_beats(1, 7, mc.resonance_gate(8000.0, 5), True)
+    assert engine.results[-1] == (1 << 48) | (7 << 40) | (0xFFFF << 24) | 0xC1
+
+
+def test_registers():
+    engine = km.Engine()
+    assert engine.apb_read(km.REG_ID) == (km.ID_VALUE, 0)
+    assert engine.apb_read(km.REG_STATUS) == (1, 0)
+    assert engine.apb_write(0x038, 1) == 1
+    assert engine.apb_read(0xC00) == (0, 1)
+    engine.apb_write(km.REG_STEP, 0xFFFFFFFF)
+    assert engine.apb_read(km.REG_STEP) == (0x7FF, 0)
+
+
+# Committed vectors
+
+ARGUMENT_WORDS = {mc.OP_APB_WRITE: 2, mc.OP_APB_READ: 3, mc.OP_APB_POLL: 4, mc.OP_APB_PARALLEL: 2}
+
+
+@pytest.mark.parametrize("name", list(mc.RUNS))
+def test_script_structure(name):
+    words = [int(text, 16) for text in (mc.CASES / f"{name}.script.hex").read_text().split()]
+    expected = len((mc.CASES / f"{name}.expect.hex").read_text().split())
+    position = 0
+    while True:
+        opcode = words[position] >> 24
+        argument = words[position] & 0xFFFFFF
+        assert opcode <= mc.OP_APB_PARALLEL
+        position += 1
+        if opcode == mc.OP_END:
+            break
+        if opcode == mc.OP_GATE:
+            assert 1 <= argument & 0x1FF <= 256
+            assert words[position] & 0xFF == 0
+            position += 1 + (argument & 0x1FF)
+        elif opcode in (mc.OP_EXPECT_FROM, mc.OP_WAIT_RESULTS):
+            assert argument <= expected
+        else:
+            position += ARGUMENT_WORDS.get(opcode, 0)
+    assert position == len(words)
+
+
+def test_vectors_match_model():
+    assert mc.main_check() == []

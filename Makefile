@@ -28,3 +28,4 @@ mutants:
 
 # Flow stages of both levels
 -include flow/flow.mk
+-include flow/karlo_tfm/views.mk

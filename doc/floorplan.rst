@@ -84,6 +84,72 @@ length rule hold for all four lanes.
 Lane port budgets
 -----------------
 
+Lane ports are timed, like the top's, from the mean clock arrival at the
+lane's port registers. A budget is the time that the top's side of a path
+takes from that reference, and the lane keeps the rest of the 7.35 ns period
+after 0.221 ns of setup uncertainty. The figures below use the slow corner:
+about 0.32 ns from clock to output of a ``sg13g2_dfrbp_1``, and about
+0.52 ns for each millimetre of wire driven by a ``sg13g2_buf_4`` (2.1 ohm
+and 0.17 fF a micrometre), both raised by the 5% derate.
+
+Every lane input except ``rst_n`` is launched by a register in the spine,
+0.2 to 1 mm from the lane pin, and every output except ``lane_busy`` is
+captured by one. The top's side takes (0.32 + 0.52) x 1.05 = 0.88 ns for
+1 mm, plus up to 0.5 ns between the clock of the spine register and the
+lane registers' mean, which is the allowance for port registers in a block
+with macros. That is 1.38 ns, and the budget is 1.5 ns each way. The lane
+then has 5.63 ns between its pin and its register.
+
+``rst_n`` comes from the top's reset register next to the clock root, up to
+3.5 mm away. That register is clocked ahead of the lane, so 0.32 +
+3.5 x 0.52 = 2.14 ns, or 2.25 ns with derate, bounds its arrival. The budget
+is 2.5 ns, which leaves the lane 4.63 ns to spread the reset to its flops.
+
+``lane_busy`` is the enable of the lane's root clock gate at the southwest
+corner. The gate is clocked ahead of the lane registers by the trunk and the
+lane's own tree, about 3 ns, and the enable crosses up to 3.5 mm (1.91 ns
+with derate) and needs about 0.2 ns of setup at the gate. That is 5.1 ns,
+and the budget is 5.5 ns. The lane keeps 1.63 ns, which is enough only for a
+register placed next to the port and its output buffer, so ``lane_busy``
+must come straight from a register. The top must keep the gate's clock no
+more than 3.4 ns ahead of the lane registers' mean.
+
+Minimum delays are 0 ns both ways. The top's own clock-to-output and wire
+must cover any early clock at its port registers. In ``shift`` every port
+gets 12 ns, which is the top's 10 ns budget plus the wire across the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Budget (``func``, ``mbist``)
+     - Budget (``shift``)
+   * - ``gate_*`` except ``gate_release``, ``cos_req_ready``,
+       ``cos_rsp_*``, ``res_ready``, ``cfg_*``, ``bist_start``,
+       ``test_mode``, ``scan_en``, ``scan_in``
+     - in
+     - 1.5 ns
+     - 12 ns
+   * - ``gate_release``, ``cos_req_valid``, ``cos_req_addr``,
+       ``res_valid``, ``res_data``, ``bist_done``, ``bist_fail``,
+       ``scan_out``
+     - out
+     - 1.5 ns
+     - 12 ns
+   * - ``rst_n``
+     - in
+     - 2.5 ns
+     - 12 ns
+   * - ``lane_busy``
+     - out
+     - 5.5 ns
+     - 12 ns
+
+Every input is driven by a ``sg13g2_buf_4``, clock included, and every
+output drives 20 fF, which is about 100 um of wire and the input of the
+buffer that the top places in the spine.
+
 Column and spine
 ----------------
 
@@ -281,6 +347,6 @@ at 4,206 cycles a pixel.
 
 The shared units have room at this rate. The input takes a gate in
 512 cycles (256 beats, one every second cycle), which is 49% of the
-1,052-cycle interval. The cosine server is busy for one burst of 32 reads a
-lane per pixel, 128 of every 4,206 cycles. The number of datapaths changes
+1,052-cycle interval. The cosine server is busy for one burst of 24 reads a
+lane per pixel (``DATAPATHS`` = 3), 96 of every 4,206 cycles. The number of datapaths changes
 the bins (24 to 40) but not the cycles a pixel.

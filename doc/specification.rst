@@ -209,8 +209,8 @@ All products are exact. The comb energy of datapath ``j`` is the 32-bit sum
 Candidates
 ~~~~~~~~~~
 
-A lane with ``D`` datapaths (the parameter ``DATAPATHS``, 3 to 5) evaluates
-``D`` candidate spacings around a center ``C`` with a half step
+A lane with ``D`` datapaths (the parameter ``DATAPATHS``, 3 to 5, set to 3)
+evaluates ``D`` candidate spacings around a center ``C`` with a half step
 ``h = STEP_MIN << k``, where ``k`` (0 to 7) is the search width. The center is
 first clamped so that every candidate lies between ``S_min`` and ``S_max``:
 
@@ -221,10 +221,18 @@ first clamped so that every candidate lies between ``S_min`` and ``S_max``:
    C'   = min(max(C, lo), hi)
    S[j] = (C' + (2j - D + 1) * h) mod 2**16      for j = 0 .. D-1
 
-``lo``, ``hi`` and ``C'`` are computed as signed integers. The configuration
-must keep ``S_max - S_min`` at or above ``2 * (D - 1) * (STEP_MIN << K_max)``
-and ``S_min`` above zero. Datapath ``j`` evaluates candidate ``S[j]`` on its
-eight harmonics.
+``lo``, ``hi`` and ``C'`` are computed as signed integers. Datapath ``j``
+evaluates candidate ``S[j]`` on its eight harmonics.
+
+The configuration must keep ``S_min`` above zero and ``S_max - S_min`` at or
+above ``2 * (D - 1) * (STEP_MIN << K_max)``. With the two equal, the widest
+comb reaches both limits. Keep ``S_max / S_min`` below ``(h0 + 6) / (h0 + 5)``
+as well (8/7 for ``h0 = 2``). A comb at a simple ratio of a wall's spacing,
+such as 6/5 or 7/6, lines up one harmonic with the wall and can collect more
+than the lock threshold, so a wider range lets a wall far from every first
+candidate lock on that sidelobe. For a quick first lock, keep the widest
+candidate pitch ``2 * (STEP_MIN << K_max)`` near 300 or below, about the width
+of the comb's main lobe.
 
 Comb fit and lock
 ~~~~~~~~~~~~~~~~~
@@ -400,11 +408,11 @@ most 4,206 cycles a pixel. The turnaround is budgeted as follows.
    * - next center and candidates
      - 4
    * - 8 x D cosine reads, with the round trip
-     - 44
+     - 36
    * - load coefficients
      - 4
-   * - total with D = 4
-     - 92
+   * - total with D = 3
+     - 84
 
 The cosine server grants a lane all ``8 x D`` reads of its turnaround as one
 burst. Lanes that finish together are delayed once, by up to ``8 x D`` cycles

@@ -4,7 +4,7 @@ import math
 from dataclasses import dataclass, field
 
 LANES = 4
-DATAPATHS = 4
+DATAPATHS = 3
 HARMONICS = 8
 CONTEXTS = 4
 GATE_BEATS = 256

@@ -10,7 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from karlo_model import (  # noqa: E402
     COLUMNS, COMMAND_BIST_START, COMMAND_CLEAR_ERRORS, COMMAND_FRAME_START, COSINE_BASE,
-    CONFIG_REGISTERS, Engine, GATE_BEATS, GATE_SAMPLES, ID_VALUE, LANES, REG_BIST_FAIL,
+    CONFIG_REGISTERS, DATAPATHS, Engine, GATE_BEATS, GATE_SAMPLES, ID_VALUE, LANES, REG_BIST_FAIL,
     REG_COMMAND, REG_GATE_ERRORS, REG_HARMONIC, REG_ID, REG_LANE_ENABLE,
     REG_LOCK_THRESHOLD, REG_POWER_SHIFT, REG_SPACING_MAX, REG_SPACING_MIN,
     REG_SPACING_NOMINAL, REG_STATUS, REG_STEP, REG_THICKNESS_SCALE, STATUS_BIST_DONE,
@@ -486,11 +486,16 @@ def run_malformed():
     return script
 
 
+# Give the widest comb exactly the span S_min to S_max, so both walls meet an edge
+# candidate on their first pixel, and keep S_max / S_min below (h0 + 6) / (h0 + 5).
+# A wider range lets a comb at (m + 1) / m times a wall spacing win and lock there.
+TRACKING_LIMITS = {3: (7488, 8512, 4), 4: (7616, 8384, 3), 5: (7488, 8512, 3)}
+
 TRACKING_CONFIG = dict(BASE_CONFIG)
 TRACKING_CONFIG.update({
-    REG_SPACING_MIN: 7232,
-    REG_SPACING_MAX: 8768,
-    REG_STEP: (4 << 8) | 16,
+    REG_SPACING_MIN: TRACKING_LIMITS[DATAPATHS][0],
+    REG_SPACING_MAX: TRACKING_LIMITS[DATAPATHS][1],
+    REG_STEP: (TRACKING_LIMITS[DATAPATHS][2] << 8) | 16,
 })
 
 

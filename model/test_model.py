@@ -114,46 +114,112 @@ def test_comb_energy_truncates_each_power():
 
 # Candidates and fit
 
-@pytest.mark.parametrize("center, expected", [
-    (3000, [4000, 4256, 4512, 4768]),
-    (8000, [7616, 7872, 8128, 8384]),
-    (20000, [13232, 13488, 13744, 14000]),
+DATAPATH_COUNTS = (3, 4, 5)
+
+
+def test_datapaths_in_range():
+    assert km.DATAPATHS in DATAPATH_COUNTS
+
+
+@pytest.mark.parametrize("datapaths, center, expected", [
+    (3, 3000, [4000, 4256, 4512]),
+    (3, 8000, [7744, 8000, 8256]),
+    (3, 20000, [13488, 13744, 14000]),
+    (4, 3000, [4000, 4256, 4512, 4768]),
+    (4, 8000, [7616, 7872, 8128, 8384]),
+    (4, 20000, [13232, 13488, 13744, 14000]),
+    (5, 3000, [4000, 4256, 4512, 4768, 5024]),
+    (5, 8000, [7488, 7744, 8000, 8256, 8512]),
+    (5, 20000, [12976, 13232, 13488, 13744, 14000]),
 ])
-def test_center_clamp(center, expected):
-    assert km.candidates(center, 3, BASE)[1] == expected
+def test_center_clamp(datapaths, center, expected):
+    assert km.candidates(center, 3, BASE, datapaths)[1] == expected
 
 
-def test_clamp_at_minimum_step():
-    assert km.candidates(4000, 0, BASE) == (4048, [4000, 4032, 4064, 4096])
+@pytest.mark.parametrize("datapaths, expected", [
+    (3, (4032, [4000, 4032, 4064])),
+    (4, (4048, [4000, 4032, 4064, 4096])),
+    (5, (4064, [4000, 4032, 4064, 4096, 4128])),
+])
+def test_clamp_at_minimum_step(datapaths, expected):
+    assert km.candidates(4000, 0, BASE, datapaths) == expected
 
 
-def test_interior_fit_by_hand():
-    spacings = [7968, 8000, 8032, 8064]
-    fit = km.comb_fit([100, 300, 250, 50], spacings, 8016, 0, replace(BASE, lock_threshold=200))
+def test_model_uses_configured_datapaths():
+    assert len(km.candidates(8000, 3, BASE)[1]) == km.DATAPATHS
+    assert km.candidates(8000, 3, BASE) == km.candidates(8000, 3, BASE, km.DATAPATHS)
+
+
+# Peak at 300 between 100 and 250 with h = 16: frac = 150 * 128 // 250 = 76, offset = 9
+@pytest.mark.parametrize("energies, spacings, clamped", [
+    ([100, 300, 250], [7984, 8000, 8016], 8000),
+    ([100, 300, 250, 50], [7968, 8000, 8032, 8064], 8016),
+    ([20, 100, 300, 250, 50], [7936, 7968, 8000, 8032, 8064], 8000),
+])
+def test_interior_fit_by_hand(energies, spacings, clamped):
+    fit = km.comb_fit(energies, spacings, clamped, 0, replace(BASE, lock_threshold=200))
     assert (fit.lock, fit.spacing, fit.next_center, fit.next_width) == (1, 8009, 8009, 0)
 
 
-def test_fit_outcomes():
-    config = replace(BASE, lock_threshold=200)
-    spacings = [7616, 7872, 8128, 8384]
-    edge = km.comb_fit([300, 250, 100, 50], spacings, 8000, 2, config)
-    assert (edge.lock, edge.spacing, edge.next_center, edge.next_width) == (0, 7616, 7616, 3)
-    weak = km.comb_fit([150, 190, 100, 50], spacings, 8000, 3, config)
-    assert (weak.lock, weak.spacing, weak.next_center, weak.next_width) == (0, 7872, 8000, 3)
-    tie = km.comb_fit([50, 300, 300, 50], spacings, 8000, 1, config)
-    assert tie.peak == 1 and tie.spacing == 7872 + ((128 * 32) >> 7)
+FIT_CASES = {
+    3: dict(spacings=[7744, 8000, 8256], edge=[300, 250, 100], weak=[190, 150, 100],
+            tie=[50, 300, 300], weak_spacing=7744, tie_peak=1),
+    4: dict(spacings=[7616, 7872, 8128, 8384], edge=[300, 250, 100, 50],
+            weak=[190, 150, 100, 50], tie=[50, 300, 300, 50], weak_spacing=7616, tie_peak=1),
+    5: dict(spacings=[7488, 7744, 8000, 8256, 8512], edge=[300, 250, 100, 50, 20],
+            weak=[190, 150, 100, 50, 20], tie=[50, 50, 300, 300, 50], weak_spacing=7488,
+            tie_peak=2),
+}
 
 
-def test_at_limit_rule():
+@pytest.mark.parametrize("datapaths", DATAPATH_COUNTS)
+def test_fit_outcomes(datapaths):
+    case = FIT_CASES[datapaths]
     config = replace(BASE, lock_threshold=200)
-    low = [4000, 4256, 4512, 4768]
-    narrowing = km.comb_fit([300, 100, 80, 50], low, 4384, 3, config)
+    spacings = case["spacings"]
+
+    # Check a strong edge peak away from the limits
+    edge = km.comb_fit(case["edge"], spacings, 8000, 2, config)
+    assert (edge.lock, edge.spacing, edge.next_center, edge.next_width) == (0, spacings[0],
+                                                                            spacings[0], 3)
+
+    # Check that a weak peak keeps the clamped center
+    weak = km.comb_fit(case["weak"], spacings, 8000, 3, config)
+    assert (weak.lock, weak.spacing, weak.next_center, weak.next_width) == (
+        0, case["weak_spacing"], 8000, 3)
+
+    # Check that a tie takes the lower index and a full half step
+    tie = km.comb_fit(case["tie"], spacings, 8000, 1, config)
+    assert tie.peak == case["tie_peak"]
+    assert tie.spacing == spacings[case["tie_peak"]] + ((128 * 32) >> 7)
+
+
+LIMIT_CASES = {
+    3: dict(low=[4000, 4256, 4512], low_center=4256, narrow=[4000, 4032, 4064],
+            narrow_center=4032, high=[13488, 13744, 14000], high_center=13744),
+    4: dict(low=[4000, 4256, 4512, 4768], low_center=4384, narrow=[4000, 4032, 4064, 4096],
+            narrow_center=4048, high=[13232, 13488, 13744, 14000], high_center=13616),
+    5: dict(low=[4000, 4256, 4512, 4768, 5024], low_center=4512,
+            narrow=[4000, 4032, 4064, 4096, 4128], narrow_center=4064,
+            high=[12976, 13232, 13488, 13744, 14000], high_center=13488),
+}
+
+
+@pytest.mark.parametrize("datapaths", DATAPATH_COUNTS)
+def test_at_limit_rule(datapaths):
+    case = LIMIT_CASES[datapaths]
+    config = replace(BASE, lock_threshold=200)
+    falling = [300, 100, 80, 50, 40][:datapaths]
+    rising = falling[::-1]
+
+    narrowing = km.comb_fit(falling, case["low"], case["low_center"], 3, config)
     assert (narrowing.lock, narrowing.next_center, narrowing.next_width) == (0, 4000, 2)
-    locked = km.comb_fit([300, 100, 80, 50], [4000, 4032, 4064, 4096], 4048, 0, config)
+    locked = km.comb_fit(falling, case["narrow"], case["narrow_center"], 0, config)
     assert (locked.lock, locked.spacing, locked.next_width) == (1, 4000, 0)
-    high = km.comb_fit([50, 80, 100, 300], [13232, 13488, 13744, 14000], 13616, 3, config)
+    high = km.comb_fit(rising, case["high"], case["high_center"], 3, config)
     assert (high.lock, high.spacing, high.next_width) == (0, 14000, 2)
-    without = km.comb_fit([300, 100, 80, 50], low, 4384, 3, config, at_limit_rule=False)
+    without = km.comb_fit(falling, case["low"], case["low_center"], 3, config,
+                          at_limit_rule=False)
     assert (without.lock, without.next_width) == (0, 3)
 
 
@@ -187,21 +253,45 @@ def test_noise_widens_to_maximum():
     assert widths[-1] == BASE.step_shift_max
 
 
-LIMITS = replace(BASE, spacing_min=7232, spacing_max=8768, step_shift_max=4)
+# Wall configuration per datapath count. The widest comb spans exactly S_min to S_max,
+# so a wall near a limit meets an edge candidate on the first pixel. S_max / S_min also
+# stays below (h0 + 6) / (h0 + 5), because a comb at (m + 1) / m times the wall spacing
+# lines up one harmonic with the wall and, up to that ratio, passes the lock threshold.
+WALL_LIMITS = {3: (7488, 8512, 4), 4: (7616, 8384, 3), 5: (7488, 8512, 3)}
+WALL_OFFSETS = (6, 40, 100)
+
+LIMITS = replace(BASE, spacing_min=WALL_LIMITS[km.DATAPATHS][0],
+                 spacing_max=WALL_LIMITS[km.DATAPATHS][1],
+                 step_shift_max=WALL_LIMITS[km.DATAPATHS][2])
+
+WALLS = ([LIMITS.spacing_min + offset for offset in WALL_OFFSETS]
+         + [LIMITS.spacing_max - offset for offset in WALL_OFFSETS])
 
 
-@pytest.mark.parametrize("spacing", [7232 + 6.0, 8768 - 40.0])
+@pytest.mark.parametrize("datapaths", DATAPATH_COUNTS)
+def test_wall_limits_follow_configuration_rules(datapaths):
+    spacing_min, spacing_max, width = WALL_LIMITS[datapaths]
+    harmonic = BASE.harmonic
+    assert spacing_max - spacing_min == 2 * (datapaths - 1) * (BASE.step_min << width)
+    assert spacing_max * (harmonic + 5) < spacing_min * (harmonic + 6)
+    assert (harmonic + 7) * spacing_max < 2**17
+    assert max(WALL_OFFSETS) < BASE.step_min << width
+
+
+@pytest.mark.parametrize("spacing", WALLS)
 def test_walls_at_limits_lock(spacing):
-    results = run_line(km.Lane(0), 3, [spacing] * 8, LIMITS)
+    results = run_line(km.Lane(0), 3, [float(spacing)] * 8, LIMITS)
+    assert results[0].width == LIMITS.step_shift_max
     assert results[-1].lock == 1
     assert abs(results[-1].spacing - spacing) <= 8
 
 
-@pytest.mark.parametrize("spacing", [7232 + 6.0, 8768 - 40.0])
+@pytest.mark.parametrize("spacing", WALLS)
 def test_walls_never_lock_without_limit_rule(spacing):
-    results = run_line(km.Lane(0, at_limit_rule=False), 3, [spacing] * 12, LIMITS)
+    results = run_line(km.Lane(0, at_limit_rule=False), 3, [float(spacing)] * 12, LIMITS)
     assert not any(result.lock for result in results)
     assert {result.width for result in results} == {LIMITS.step_shift_max}
+    assert {result.spacing for result in results} <= {LIMITS.spacing_min, LIMITS.spacing_max}
 
 
 def test_least_recently_used_ages():

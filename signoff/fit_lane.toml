@@ -30,3 +30,30 @@ reason = "scan chains are stitched by the flow after global placement"
 
 [power]
 workload = "test=workload"
+
+# Lane port budgets, derived from the top's floorplan
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "mbist"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "lane_busy"
+modes = ["func", "mbist"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -34,6 +34,24 @@ lef = "build/fit_lane/views/fit_lane.lef"
 gds = "build/fit_lane/6_final.gds"
 lib = { slow = "build/fit_lane/views/fit_lane_slow.lib", typical = "build/fit_lane/views/fit_lane_typ.lib", fast = "build/fit_lane/views/fit_lane_fast.lib" }
 
+# Scan ports outside shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Clock, reset and test ports outside shift, which carry no timed data there
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,7 +1,7 @@
 // Fit lane
 
 module fit_lane #(
-  parameter int DATAPATHS = 4
+  parameter int DATAPATHS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

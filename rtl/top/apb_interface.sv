@@ -76,8 +76,10 @@ module apb_interface (
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+    end else if (start && local_answer) begin
+      state <= RESPOND;
     end else if (start) begin
-      state <= local_answer ? RESPOND : WAIT;
+      state <= WAIT;
     end else if (core_done || core_lost) begin
       state <= RESPOND;
     end else if (state == RESPOND && (apb_penable || !apb_psel)) begin

@@ -142,11 +142,17 @@ module core_registers (
           end
         end
         ACCESS: begin
-          state <= is_table && !bist_running ? TABLE : ANSWER;
+          if (is_table && !bist_running) begin
+            state <= TABLE;
+          end else begin
+            state <= ANSWER;
+          end
         end
         TABLE: begin
-          if (table_grant) begin
-            state <= access_write ? ANSWER : READ_WAIT;
+          if (table_grant && access_write) begin
+            state <= ANSWER;
+          end else if (table_grant) begin
+            state <= READ_WAIT;
           end else if (!request_sync) begin
             state <= IDLE;
           end

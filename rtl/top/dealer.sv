@@ -38,16 +38,17 @@ module dealer (
   logic [1:0]  map_lane [4];
   logic [1:0]  map_age  [4];
 
-  logic [3:0]  hit;
+  logic        hit_any;
+  logic [1:0]  hit_lane;
+  logic [1:0]  entry;
   logic        lookup_ready;
   logic [1:0]  last_lane;
   logic [1:0]  target_lane;
   logic [1:0]  credit [4];
   logic [3:0]  commit_delay [3];
 
-  logic        hit_any;
+  logic [3:0]  hit;
   logic [1:0]  hit_entry;
-  logic [1:0]  hit_lane;
   logic        continuing;
   logic [1:0]  round_robin_lane;
   logic [1:0]  chosen_lane;
@@ -57,19 +58,55 @@ module dealer (
   logic [1:0]  free_entry;
   logic        free_any;
   logic [1:0]  oldest_entry;
-  logic [1:0]  entry;
   logic [3:0]  lane_grant;
 
-  // Compare the line with the map
+  // Look up the line in the map
   // The map changes only at a grant or a frame start, and neither can fall
-  // between this compare and the decision that uses it.
+  // between this lookup and the decision that uses it.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      hit[i] = map_valid[i] && map_line[i] == start_line;
+    end
+  end
+
+  always_comb begin
+    hit_entry = 2'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (hit[i]) begin
+        hit_entry = 2'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    free_any   = 1'b0;
+    free_entry = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (!map_valid[i]) begin
+        free_any   = 1'b1;
+        free_entry = 2'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    oldest_entry = 2'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (map_age[i] == 2'd3) begin
+        oldest_entry = 2'(i);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit <= 4'd0;
+      hit_any  <= 1'b0;
+      hit_lane <= 2'd0;
+      entry    <= 2'd0;
     end else if (start_request) begin
-      for (int i = 0; i < 4; i++) begin
-        hit[i] <= map_valid[i] && map_line[i] == start_line;
-      end
+      hit_any  <= hit != 4'd0;
+      hit_lane <= map_lane[hit_entry];
+      entry    <= hit != 4'd0 ? hit_entry : free_any ? free_entry : oldest_entry;
     end
   end
 
@@ -82,17 +119,6 @@ module dealer (
   end
 
   // Choose the lane
-  always_comb begin
-    hit_entry = 2'd0;
-    for (int i = 0; i < 4; i++) begin
-      if (hit[i]) begin
-        hit_entry = 2'(i);
-      end
-    end
-  end
-
-  assign hit_any    = hit != 4'd0;
-  assign hit_lane   = map_lane[hit_entry];
   assign continuing = hit_any && lane_enable[hit_lane];
 
   always_comb begin
@@ -115,29 +141,6 @@ module dealer (
       start_grant <= grant;
     end
   end
-
-  // Pick the map entry
-  always_comb begin
-    free_any   = 1'b0;
-    free_entry = 2'd0;
-    for (int i = 3; i >= 0; i--) begin
-      if (!map_valid[i]) begin
-        free_any   = 1'b1;
-        free_entry = 2'(i);
-      end
-    end
-  end
-
-  always_comb begin
-    oldest_entry = 2'd0;
-    for (int i = 0; i < 4; i++) begin
-      if (map_age[i] == 2'd3) begin
-        oldest_entry = 2'(i);
-      end
-    end
-  end
-
-  assign entry = hit_any ? hit_entry : free_any ? free_entry : oldest_entry;
 
   // Update the map
   always_ff @(posedge clk or negedge rst_n) begin

@@ -32,18 +32,20 @@ module result_collector (
   } state_t;
 
   state_t      state;
-  logic [1:0]  head_lane;
+  logic [1:0]  take_lane;
+  logic        take_error;
   logic [15:0] result_line;
   logic [7:0]  result_column;
   logic [15:0] result_thickness;
   logic [5:0]  result_flags;
-  logic        result_error;
   logic        previous_match;
   logic [16:0] change_wide;
   logic [7:0]  clear_address;
 
   logic        head_mark;
-  logic [45:0] head_result;
+  logic [1:0]  head_lane;
+  logic        start_take;
+  logic [45:0] lane_result;
   logic        taken;
   logic [32:0] previous_entry;
   logic [15:0] change;
@@ -54,8 +56,20 @@ module result_collector (
 
   assign head_mark   = fifo_head[3];
   assign head_lane   = fifo_head[1:0];
-  assign head_result = res_data[46 * head_lane +: 46];
-  assign taken       = state == TAKE && res_valid[head_lane] && res_ready[head_lane];
+  assign start_take  = state == IDLE && !fifo_empty && !head_mark && !thk_valid;
+  assign lane_result = res_data[46 * take_lane +: 46];
+  assign taken       = state == TAKE && (res_valid & res_ready) != 4'd0;
+
+  // Hold the head entry while its result is awaited
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_lane  <= 2'd0;
+      take_error <= 1'b0;
+    end else if (start_take) begin
+      take_lane  <= head_lane;
+      take_error <= fifo_head[2];
+    end
+  end
 
   // Step through each result
   always_ff @(posedge clk or negedge rst_n) begin
@@ -66,7 +80,7 @@ module result_collector (
         IDLE: begin
           if (!fifo_empty && head_mark) begin
             state <= CLEAR;
-          end else if (!fifo_empty && !thk_valid) begin
+          end else if (start_take) begin
             state <= TAKE;
           end
         end
@@ -104,7 +118,7 @@ module result_collector (
       res_ready <= 4'd0;
     end else if (state == IDLE || taken) begin
       for (int i = 0; i < 4; i++) begin
-        res_ready[i] <= state == IDLE && !fifo_empty && !head_mark && !thk_valid && head_lane == 2'(i);
+        res_ready[i] <= start_take && head_lane == 2'(i);
       end
     end
   end
@@ -116,13 +130,11 @@ module result_collector (
       result_column    <= 8'd0;
       result_thickness <= 16'd0;
       result_flags     <= 6'd0;
-      result_error     <= 1'b0;
     end else if (taken) begin
-      result_line      <= head_result[45:30];
-      result_column    <= head_result[29:22];
-      result_thickness <= head_result[21:6];
-      result_flags     <= head_result[5:0];
-      result_error     <= fifo_head[2];
+      result_line      <= lane_result[45:30];
+      result_column    <= lane_result[29:22];
+      result_thickness <= lane_result[21:6];
+      result_flags     <= lane_result[5:0];
     end
   end
 
@@ -157,7 +169,7 @@ module result_collector (
     if (!rst_n) begin
       thk_data <= 64'd0;
     end else if (state == WRITE) begin
-      thk_data <= {result_line, result_column, result_thickness, change, result_flags[5:4], result_error, result_flags[3:1], previous_match, result_flags[0]};
+      thk_data <= {result_line, result_column, result_thickness, change, result_flags[5:4], take_error, result_flags[3:1], previous_match, result_flags[0]};
     end
   end
 

@@ -1,0 +1,92 @@
+# Flow stages of both levels
+
+FLOW_THREADS ?= 4
+FLOW_LEVELS ?= fit_lane karlo_tfm
+OPENROAD ?= openroad
+ORFS_ARGS ?=
+
+# Sources by level
+fit_lane_SOURCES ?= $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
+karlo_tfm_SOURCES ?= $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv))
+
+# Inputs of every own stage
+STAGE_COMMON = flow/scripts/common.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# Stage rules of one level
+# Each stage depends on a content stamp of its inputs, which scripts/stamp.sh
+# rewrites only when a digest moves, so a touched file redoes nothing.
+define level_rules
+$(1)_BUILD := build/$(1)
+$(1)_ORFS := $$(CURDIR)/build/$(1)/orfs
+$(1)_ORFS_RESULTS := $$($(1)_ORFS)/results/ihp-sg13g2/$(1)/base
+$(1)_SETTINGS := flow/$(1)/config.mk flow/$(1)/stages.tcl $$(sort $$(wildcard constraints/$(1)/*.sdc))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-macros $(1)-pins $(1)-pdn $(1)-place $(1)-check
+
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+$(1)-macros: build/$(1)/3_macros.odb
+$(1)-pins: build/$(1)/4_pins.odb
+$(1)-pdn: build/$(1)/5_pdn.odb
+$(1)-place: build/$(1)/6_place.odb
+
+build/$(1)/1_synth.hash: FORCE
+	@scripts/stamp.sh $$@ $$($(1)_SOURCES) flow/$(1)/config.mk flow/scripts/synth.tcl $$(sort $$(wildcard constraints/$(1)/*.sdc))
+
+build/$(1)/1_synth.v: build/$(1)/1_synth.hash
+	@echo "flow: $(1) synthesis"
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@rm -rf $$($(1)_ORFS)/results $$($(1)_ORFS)/logs
+	/usr/bin/time -f "flow: $(1) synthesis took %e s" \
+	  $$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
+	  WORK_HOME=$$($(1)_ORFS) PROJECT_ROOT=$$(CURDIR) NUM_CORES=$$(FLOW_THREADS) $$(ORFS_ARGS) \
+	  do-yosys-canonicalize do-yosys > build/$(1)/logs/1_synth.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/1_synth.log; exit 1; }
+	@grep "^flow:\|^synth:" build/$(1)/logs/1_synth.log || true
+	cp $$($(1)_ORFS)/reports/ihp-sg13g2/$(1)/base/synth_stat.txt build/$(1)/reports/1_synth_stat.txt
+	cp $$($(1)_ORFS_RESULTS)/1_2_yosys.v $$@
+
+build/$(1)/2_floorplan.hash: build/$(1)/1_synth.v FORCE
+	@scripts/stamp.sh $$@ build/$(1)/1_synth.v flow/scripts/floorplan.tcl $$(STAGE_COMMON) $$($(1)_SETTINGS)
+
+build/$(1)/3_macros.hash: build/$(1)/2_floorplan.odb FORCE
+	@scripts/stamp.sh $$@ build/$(1)/2_floorplan.odb flow/scripts/macro_place.tcl $$(STAGE_COMMON) $$($(1)_SETTINGS)
+
+build/$(1)/4_pins.hash: build/$(1)/3_macros.odb FORCE
+	@scripts/stamp.sh $$@ build/$(1)/3_macros.odb flow/scripts/pin_place.tcl $$(STAGE_COMMON) $$($(1)_SETTINGS)
+
+build/$(1)/5_pdn.hash: build/$(1)/4_pins.odb FORCE
+	@scripts/stamp.sh $$@ build/$(1)/4_pins.odb flow/scripts/pdn.tcl $$(STAGE_COMMON) $$($(1)_SETTINGS)
+
+build/$(1)/6_place.hash: build/$(1)/5_pdn.odb FORCE
+	@scripts/stamp.sh $$@ build/$(1)/5_pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $$(STAGE_COMMON) $$($(1)_SETTINGS)
+
+build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.hash
+	$$(call run_stage,$(1),floorplan,2_floorplan)
+build/$(1)/3_macros.odb: build/$(1)/3_macros.hash
+	$$(call run_stage,$(1),macro_place,3_macros)
+build/$(1)/4_pins.odb: build/$(1)/4_pins.hash
+	$$(call run_stage,$(1),pin_place,4_pins)
+build/$(1)/5_pdn.odb: build/$(1)/5_pdn.hash
+	$$(call run_stage,$(1),pdn,5_pdn)
+build/$(1)/6_place.odb: build/$(1)/6_place.hash
+	$$(call run_stage,$(1),place,6_place)
+
+$(1)-check: build/$(1)/6_place.odb
+	FLOW_LEVEL=$(1) CHECK_DB=build/$(1)/6_place.odb $$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+endef
+
+# Run one own stage from the project root
+define run_stage
+	@echo "flow: $(1) $(2)"
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	FLOW_LEVEL=$(1) FLOW_THREADS=$(FLOW_THREADS) /usr/bin/time -f "flow: $(1) $(2) took %e s" \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/$(2).tcl \
+	  > build/$(1)/logs/$(3).log 2>&1 || { tail -30 build/$(1)/logs/$(3).log; exit 1; }
+	@grep "^flow:\|^$(2):" build/$(1)/logs/$(3).log || true
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))

@@ -9,6 +9,9 @@ JOBS ?= 8
 
 all: vectors
 
+# Checks of every landing
+test: model-test check-vectors bench mutants fit_lane-check early
+
 # Reference model and vectors
 vectors:
 	$(PYTHON) model/make_cases.py
@@ -25,6 +28,11 @@ bench:
 
 mutants:
 	$(SIGNOFF) run signoff/karlo_tfm.toml -j $(JOBS) --only mutants --out build/signoff/mutants
+
+# Constraints and taps of both levels before routing
+early: build/fit_lane/6_place.odb build/karlo_tfm/1_synth.v
+	$(SIGNOFF) run signoff/fit_lane.toml -j $(JOBS) --early build/fit_lane/6_place.odb --out build/signoff/early-fit_lane
+	$(SIGNOFF) run signoff/karlo_tfm.toml -j $(JOBS) --early build/karlo_tfm/1_synth.v --out build/signoff/early-karlo_tfm
 
 # Flow stages of both levels
 -include flow/flow.mk

@@ -60,3 +60,7 @@ reason = "scan chains are stitched by the flow after global placement"
 
 [power]
 workload = "test=workload"
+
+[[fault]]
+patch = "tests/faults/stuck_sram_bit.patch"
+fails = "bench"

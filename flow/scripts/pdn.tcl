@@ -46,6 +46,20 @@ if {[info exists pdn_grid_script]} {
     -offset $vdd_offset -nets VDD -extend_to_boundary
   add_pdn_stripe -grid core -layer $pdn_strap_layer -width $pdn_strap_width -pitch $pdn_strap_pitch \
     -offset $vss_offset -nets VSS -extend_to_boundary
+
+  # Add edge straps
+  # A net whose outermost strap lies more than a quarter pitch from the core
+  # edge gets one more strap of its own at each edge, because the Metal1
+  # rails beyond it are fed from one end only.
+  foreach net {VDD VSS} first [list $vdd_first $vss_first] {
+    set gap [expr {$first - $half_width - $core_left}]
+    if {$gap > $pdn_strap_pitch / 4.0} {
+      add_pdn_stripe -grid core -layer $pdn_strap_layer -width $pdn_strap_width \
+        -pitch [expr {$core_right - $core_left - $pdn_strap_width}] -offset $half_width \
+        -number_of_straps 2 -nets $net -extend_to_boundary
+      puts [format "pdn: %s edge straps, %.2f um from the core edge to the next" $net $gap]
+    }
+  }
   add_pdn_connect -grid core -layers [list Metal1 $pdn_strap_layer]
 
   # Build the SRAM grid

@@ -40,12 +40,13 @@ build/$(1)/1_synth.v: build/$(1)/1_synth.hash
 	@echo "flow: $(1) synthesis"
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@rm -rf $$($(1)_ORFS)/results $$($(1)_ORFS)/logs
-	/usr/bin/time -f "flow: $(1) synthesis took %e s" \
-	  $$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
+	@start=$$$$(date +%s); \
+	$$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
 	  WORK_HOME=$$($(1)_ORFS) PROJECT_ROOT=$$(CURDIR) NUM_CORES=$$(FLOW_THREADS) $$(ORFS_ARGS) \
 	  do-yosys-canonicalize do-yosys > build/$(1)/logs/1_synth.log 2>&1 \
-	  || { tail -30 build/$(1)/logs/1_synth.log; exit 1; }
-	@grep "^flow:\|^synth:" build/$(1)/logs/1_synth.log || true
+	  || { tail -30 build/$(1)/logs/1_synth.log; exit 1; }; \
+	grep "^synth:" build/$(1)/logs/1_synth.log; \
+	echo "flow: $(1) synthesis took $$$$(( $$$$(date +%s) - start )) s"
 	cp $$($(1)_ORFS)/reports/ihp-sg13g2/$(1)/base/synth_stat.txt build/$(1)/reports/1_synth_stat.txt
 	cp $$($(1)_ORFS_RESULTS)/1_2_yosys.v $$@
 
@@ -83,10 +84,11 @@ endef
 define run_stage
 	@echo "flow: $(1) $(2)"
 	@mkdir -p build/$(1)/logs build/$(1)/reports
-	FLOW_LEVEL=$(1) FLOW_THREADS=$(FLOW_THREADS) /usr/bin/time -f "flow: $(1) $(2) took %e s" \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/$(2).tcl \
-	  > build/$(1)/logs/$(3).log 2>&1 || { tail -30 build/$(1)/logs/$(3).log; exit 1; }
-	@grep "^flow:\|^$(2):" build/$(1)/logs/$(3).log || true
+	@start=$$(date +%s); \
+	FLOW_LEVEL=$(1) FLOW_THREADS=$(FLOW_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+	  flow/scripts/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 || { tail -30 build/$(1)/logs/$(3).log; exit 1; }; \
+	grep "^flow:\|^$(2):\|^scan:" build/$(1)/logs/$(3).log; \
+	echo "flow: $(1) $(2) took $$(( $$(date +%s) - start )) s"
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))

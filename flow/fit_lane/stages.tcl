@@ -2,6 +2,7 @@
 
 set design fit_lane
 set flow_sdc constraints/fit_lane/flow.sdc
+set strict_constraints 1
 
 # Views
 set stdcell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
@@ -12,6 +13,8 @@ set slow_libs [list $stdcell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib $sram_di
 set fast_libs [list $stdcell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram}_fast_1p32V_m55C.lib]
 
 # Floorplan
+# The core keeps the planned lane's proportions of 1,350 by 700 um, and its
+# area is what 54% utilization gives for the cells and SRAMs.
 set core_utilization 0.54
 set core_aspect [expr {700.0 / 1350.0}]
 set core_margin 10.0
@@ -38,6 +41,8 @@ set pin_sides [list [dict create edge south layer Metal2 pitch 1.92 gap 7.68 cen
 }]]
 
 # Power grid
+# The TopMetal1 straps also carry at least 40 mA through to the south row of
+# lanes, so they are far wider than the platform's 2.2 um.
 set pdn_pin_layers {TopMetal1}
 set pdn_rail_width 0.44
 set pdn_strap_layer TopMetal1
@@ -48,5 +53,6 @@ set pdn_macro_width 2.0
 set pdn_macro_pitch 10.0
 
 # Placement
+# Signals route from Metal2, since Metal1 holds the rails and the cells' pins.
 set place_density 0.64
 set routing_layers Metal2-TopMetal1

@@ -19,11 +19,45 @@ proc read_libraries {} {
   }
 }
 
+# Stop on a gap in the constraints
+# A level that sets strict_constraints stops here, and any other level only
+# reports the gap.
+proc constraint_gap {message} {
+  if {[info exists ::strict_constraints] && $::strict_constraints} {
+    error "flow: $message"
+  }
+  puts "flow: WARNING $message"
+}
+
+# Read the flow constraints
+# A warning while reading, such as a pattern that matches no port, means
+# that the timing is not the one intended.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::flow_sdc
+  set messages [utl::teeStringEnd]
+  if {[regexp {WARNING|ERROR} $messages]} {
+    constraint_gap "$::flow_sdc reads with warnings"
+  }
+}
+
+# Check for unconstrained endpoints and other gaps
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set messages [string trim [utl::teeStringEnd]]
+  if {$messages ne ""} {
+    constraint_gap "check_setup finds gaps in the constraints"
+  } else {
+    puts "flow: constraints cover every endpoint"
+  }
+}
+
 # Open the previous stage
 proc open_stage {database} {
   read_libraries
   read_db $::build_dir/$database
-  read_sdc $::flow_sdc
+  read_constraints
   source $::platform_dir/setRC.tcl
   puts "flow: read $::build_dir/$database"
 }

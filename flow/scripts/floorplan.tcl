@@ -11,7 +11,7 @@ foreach lef $macro_lefs {
 read_libraries
 read_verilog $build_dir/1_synth.v
 link_design $design
-read_sdc $flow_sdc
+read_constraints
 source $platform_dir/setRC.tcl
 puts "floorplan: linked $design"
 

@@ -86,6 +86,8 @@ foreach row $macro_rows {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Check that macros are legal
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+set placed {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -97,6 +99,19 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     error "macro_place: [$inst getName] is not fixed"
   }
+  lassign [$inst getLocation] x y
+  if {$grid > 0 && ($x % $grid || $y % $grid)} {
+    error "macro_place: [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $placed {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macro_place: [$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend placed $inst
 }
+puts "macro_place: [llength $placed] macros legal"
 
 close_stage 3_macros

@@ -48,17 +48,22 @@ if {[info exists pdn_grid_script]} {
     -offset $vss_offset -nets VSS -extend_to_boundary
 
   # Add edge straps
-  # A net whose outermost strap lies more than a quarter pitch from the core
-  # edge gets one more strap of its own at each edge, because the Metal1
-  # rails beyond it are fed from one end only.
-  foreach net {VDD VSS} first [list $vdd_first $vss_first] {
-    set gap [expr {$first - $half_width - $core_left}]
-    if {$gap > $pdn_strap_pitch / 4.0} {
-      add_pdn_stripe -grid core -layer $pdn_strap_layer -width $pdn_strap_width \
-        -pitch [expr {$core_right - $core_left - $pdn_strap_width}] -offset $half_width \
-        -number_of_straps 2 -nets $net -extend_to_boundary
-      puts [format "pdn: %s edge straps, %.2f um from the core edge to the next" $net $gap]
+  # Metal1 rails beyond a net's outermost strap are fed from one end only.
+  # Each net whose outermost strap lies more than a quarter pitch from the
+  # core edge gets one more strap at each edge, the farther net outside.
+  set gaps [list [list VDD [expr {$vdd_first - $half_width - $core_left}]] \
+                 [list VSS [expr {$vss_first - $half_width - $core_left}]]]
+  set inset $half_width
+  foreach entry [lsort -real -decreasing -index 1 $gaps] {
+    lassign $entry net gap
+    if {$gap <= $pdn_strap_pitch / 4.0} {
+      continue
     }
+    add_pdn_stripe -grid core -layer $pdn_strap_layer -width $pdn_strap_width \
+      -pitch [expr {$core_right - $core_left - 2 * $inset}] -offset $inset \
+      -number_of_straps 2 -nets $net -extend_to_boundary
+    puts [format "pdn: %s edge straps %.2f um inside the core, %.2f um from the next" $net [expr {$inset - $half_width}] $gap]
+    set inset [expr {$inset + $pdn_strap_width + 4.0}]
   }
   add_pdn_connect -grid core -layers [list Metal1 $pdn_strap_layer]
 

@@ -39,4 +39,5 @@ puts "place: setup repaired"
 
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_constraints
 close_stage 6_place

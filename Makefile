@@ -5,12 +5,12 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all test vectors check-vectors model-test bench mutants early signoff
+.PHONY: all test vectors check-vectors model-test bench coverage mutants early signoff
 
 all: vectors
 
 # Checks of every landing
-test: model-test check-vectors bench mutants fit_lane-check early
+test: model-test check-vectors bench coverage mutants fit_lane-check early
 
 # Reference model and vectors
 vectors:
@@ -25,6 +25,9 @@ model-test:
 # Function checks of the top level, which also test the lanes where they stand
 bench:
 	$(SIGNOFF) run signoff/karlo_tfm.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+
+coverage:
+	$(SIGNOFF) run signoff/karlo_tfm.toml -j $(JOBS) --only coverage --out build/signoff/coverage
 
 mutants:
 	$(SIGNOFF) run signoff/karlo_tfm.toml -j $(JOBS) --only mutants --out build/signoff/mutants

@@ -8,9 +8,11 @@ plan, and rows C1 to C6 come from a second reading of the plan. Every fix is
 part of the specification, the interface description or the floorplan and
 clocking description.
 
-The last column says whether the covering run has landed. A run named in
-code type is a testbench run from the section "Runs" of the verification
-description. The other entries are checks of the flow and of sign-off.
+The last column says whether the covering run has landed, and names the
+run record that shows it. A run named in code type in the fourth column is a
+testbench run from the section "Runs" of the verification description. The
+other entries are checks of the flow and of sign-off. Rows still marked
+planned wait for runs that have not been made.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +34,7 @@ description. The other entries are checks of the flow and of sign-off.
        gate's first beat and returned by the lane's one-cycle
        ``gate_release``.
      - ``partial``, ``workload``
-     - planned
+     - passes in ``bench``
    * - R2
      - After the last pixel of a line or frame the lane holds no gate, so its
        root clock gate closes during the turnaround. The fit and the result
@@ -44,7 +46,7 @@ description. The other entries are checks of the flow and of sign-off.
        a new line, and a disabled lane finishes what it holds.
      - ``partial`` and ``frames`` (every result drained at the end),
        ``enables``
-     - planned
+     - passes in ``bench``
    * - R3
      - Four interleaved lines with lane 3 idle. Lines 0 and 3 alternate in
        lane 0, whose single tracker restarts on every pixel and never locks.
@@ -52,7 +54,7 @@ description. The other entries are checks of the flow and of sign-off.
      - A lane keeps tracker contexts for its four most recent lines, tagged
        by line number.
      - ``enables`` (one and three lanes on four lines)
-     - planned
+     - passes in ``bench``
    * - R4
      - After an output stall the lanes resume together and share the
        single-port cosine SRAM read by read. They stay in step at about
@@ -62,14 +64,14 @@ description. The other entries are checks of the flow and of sign-off.
        burst, so the contention is paid once. The workload figure is taken
        without back-pressure.
      - ``backpressure``
-     - planned
+     - passes in ``bench``
    * - R5
      - A gate with ``wave_last`` on beat 200 is counted, but its result
        leaves without a flag.
      - medium
      - The order FIFO carries the gate-error bit with the lane number.
      - ``malformed``
-     - planned
+     - passes in ``bench``
    * - R6
      - BIST may start only while idle, when every lane clock gate is closed,
        so the lanes never see ``bist_start`` and eight SRAMs stay untested.
@@ -90,7 +92,7 @@ description. The other entries are checks of the flow and of sign-off.
      - A gate ends at ``wave_last`` or at its 256th beat, takes its tags from
        its first beat, and is zero-filled and flagged when malformed.
      - ``resets``, ``malformed``
-     - planned
+     - passes in ``bench``
    * - R8
      - On loss of lock the step doubles to its maximum and the lowest
        candidate reaches zero. The bins sit at DC and the divider gets K/0.
@@ -99,7 +101,7 @@ description. The other entries are checks of the flow and of sign-off.
        ``S_min`` > 0 and ``S_max``, with ``(h0 + 7) * S_max`` below half the
        sampling rate, and the divider saturates.
      - ``tracking``
-     - planned
+     - passes in ``bench``
    * - R9
      - Two 700 um lane rows, a 180 um spine and two 17.5 um margins make
        1,615 um, more than the 1,575 um outline.
@@ -107,7 +109,7 @@ description. The other entries are checks of the flow and of sign-off.
      - The outline is 3,270 x 1,635 um, with a 500 um column and a 200 um
        spine.
      - floorplan check in CI on the placed lane and top
-     - planned
+     - passes at placement in ``fit_lane_place`` and ``karlo_tfm_place``
    * - R10
      - The 118.78 um tall previous-line SRAM with the platform's 40 um halo
        needs 199 um, more than the spine, and its 346 pins on one edge
@@ -117,7 +119,8 @@ description. The other entries are checks of the flow and of sign-off.
        with its pins toward the logic. Spine macros get a 15 um halo. The
        fallback is a 240 um spine that holds it.
      - floorplan check in CI, global route of the top without overflow
-     - planned
+     - passes at placement in ``karlo_tfm_place``. Global route not run in
+       the flow, and a trial route overflowed.
    * - R11
      - The top has only horizontal TopMetal2 over the lanes, so the spine and
        the south row are fed 880 um from the north edge. The column alone
@@ -158,7 +161,7 @@ description. The other entries are checks of the flow and of sign-off.
      - A strong peak at a clamped limit narrows the search, and at the
        minimum step it is accepted as locked.
      - ``tracking``
-     - planned
+     - passes in ``bench``
    * - C2
      - The port budgets had no stated clock reference, so a neighbour could
        not tell how early its own registers must be clocked.
@@ -175,7 +178,7 @@ description. The other entries are checks of the flow and of sign-off.
      - high
      - The difference is formed on 17 bits and saturated to 16.
      - ``frames``
-     - planned
+     - passes in ``bench``
    * - C4
      - An asynchronous core reset during an SRAM access can corrupt its
        contents, and software was not told to reload.
@@ -184,7 +187,7 @@ description. The other entries are checks of the flow and of sign-off.
        tables and issues a frame start.
      - ``resets`` (tables overwritten before each core reset and reloaded
        after)
-     - planned
+     - passes in ``bench``
    * - C5
      - A line that comes back to a lane that still holds its tracker context
        resumes from stale state.
@@ -192,7 +195,7 @@ description. The other entries are checks of the flow and of sign-off.
      - ``gate_new_line`` restarts tracking, and frame start empties the
        dealer's line map.
      - ``enables``, ``frames``
-     - planned
+     - passes in ``bench``
    * - C6
      - Frame start was not ordered against pixels still in the lanes, so
        late results of one frame were compared with the next.
@@ -200,7 +203,7 @@ description. The other entries are checks of the flow and of sign-off.
      - Frame start applies at a gate boundary and passes through the order
        FIFO as a mark.
      - ``frames``
-     - planned
+     - passes in ``bench``
 
 Note that the ``resets`` run covers C4 only through the reload rule. The
 testbench drives the top through its ports and cannot corrupt the SRAM model

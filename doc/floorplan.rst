@@ -2,64 +2,76 @@ Floorplan and clocking
 ======================
 
 The four ``fit_lane`` partitions form a 2 x 2 array in the east part of the
-die. A column about 500 um wide on the west side holds the input, the window
+die. A column about 580 um wide on the west side holds the input, the window
 unit, the APB interface, the output registers, the result collector and the
 clock root. A horizontal spine 200 um tall runs between the two lane rows and
 carries the dealer bus, the result bus and the cosine server. Every lane
 faces the spine with its port edge.
 
-The sizes below are estimates from the planned cell counts. When the
-synthesized areas are known, you get the new sizes from the formulas in
-`Lane size`_ and `Outline`_.
+The lane and outline sizes below are measured on the placed lane
+(``fit_lane_place``) and the placed top (``karlo_tfm_place``), both described
+in the run records. The top's figures come from a run that is still being
+refined. Power, IR drop and clock figures are estimates until the clock tree
+and the routed views exist.
 
 Lane size
 ---------
 
-A lane holds its standard cells at 54% utilization plus its two gate-buffer
-SRAMs (``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 x 118.78 um each). The
-SRAMs stand side by side along the far edge, so together with a 15 um halo
-toward the logic and at both ends they block
+A lane holds its standard cells and its two gate-buffer SRAMs
+(``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 x 118.78 um each, 98,977 um2
+together). Utilization counts cells and macros over the core, as the flow
+and sign-off count it, and the target is 54%. The synthesized lane has
+552,503 um2 of cells once the synthesis buffers are removed, so
 
 .. code-block:: text
 
-   A_sram = (2 * 416.64 + 2 * 15) * (118.78 + 15) = 115,490 um2
+   A_core = (A_cells + A_sram) / 0.54
+          = (552,503 + 98,977) / 0.54 = 1,206,444 um2
 
-Utilization here means standard-cell area over the lane area that the SRAMs
-and their halo leave free. The lane area is therefore
-
-.. code-block:: text
-
-   A_lane = A_cells / 0.54 + A_sram
-
-The outline must stay twice as wide as tall (see `Outline`_), which ties the
-lane width ``W`` to its height ``H`` as ``W = 2H - 50 um``. Solving
-``H * (2H - 50) = A_lane`` gives
+The core keeps the planned lane's proportions of 1,350 by 700 um:
 
 .. code-block:: text
 
-   H = (50 + sqrt(2,500 + 8 * A_lane)) / 4
-   W = 2H - 50
+   W_core = sqrt(A_core * 1,350 / 700) = 1,525.3 um  ->  1,525.44 um (even sites)
+   H_core = A_core / W_core            =   790.9 um  ->    790.02 um (209 rows)
 
-The planned lane of 1,350 x 700 um (945,000 um2) corresponds to about
-448,000 um2 of standard cells, or 25 um2 a cell for the estimated 18,000
-cells. This figure is an estimate until the lane is synthesized.
+A margin of 10 um, rounded up to 10.08 um of sites and 11.34 um of rows,
+gives a die of 1,545.60 x 812.70 um. This is 1.45 times the area of the
+planned 1,350 x 700 um lane, because a datapath synthesizes to about
+8,600 cells instead of the planned 3,000 (see the run record of the
+``DATAPATHS`` sizing). After placement the lane holds 3,794 buffers more and
+its utilization is 56.5%.
+
+The SRAMs stand side by side along the north edge with a 20.16 um gap
+between them and a 20.16 um halo toward the logic.
 
 Outline
 -------
 
-The height is two lane rows, the spine and the platform's 17.5 um core
-margin at the north and south edges:
+The core height is two lane rows and the 200 um spine, rounded up to whole
+rows. The platform's 17.5 um margin becomes 18.90 um of rows at the north
+and south edges:
 
 .. code-block:: text
 
-   2 * 700 + 200 + 2 * 17.5 = 1,635 um
+   H_core = 2 * 812.70 + 200 = 1,825.40 um  ->  1,825.74 um (483 rows)
+   H_die  = 1,825.74 + 2 * 18.90          = 1,863.54 um
 
-The width is the column, two lane columns, the core margins and two plain
-channels, one between the column and the west lanes and one between the lane
-columns. For a width of twice the height (3,270 um) the channels share
-3,270 - 35 - 500 - 2 * 1,350 = 35 um, so each is 17.5 um wide, below the
-30 um limit for plain channels. The same sum gives ``W = 2H - 50 um`` for any
-lane height.
+The die is twice as wide as tall. With 17.76 um margins at the west and east
+edges the core is 3,691.68 um wide. The two lane columns and the 20.16 um
+channel between them take 3,111.36 um, and the west column takes the rest:
+
+.. code-block:: text
+
+   W_die    = 2 * 1,863.54 = 3,727.08 um  ->  3,727.20 um (sites)
+   W_column = 3,691.68 - 2 * 1,545.60 - 20.16 = 580.32 um
+
+The column must be at least 500 um wide. If a later lane grows so that
+500 um no longer fits, the die becomes wider than twice its height. The
+outline is 3,727.20 x 1,863.54 um, against about 3,270 x 1,635 um planned,
+and the spine between the lane rows is 200.34 um tall. The channel of
+20.16 um is below the 30 um limit for plain channels, and the west lanes
+abut the column.
 
 The spine height follows from the cosine SRAM (118.78 um tall) with a 15 um
 halo above and below, 148.78 um, plus about 25 um of standard cells on each
@@ -153,14 +165,14 @@ buffer that the top places in the spine.
 Column and spine
 ----------------
 
-The west column is 500 um wide. The previous-line SRAM
+The west column is 580.32 um wide. The previous-line SRAM
 (``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48 x 118.78 um) is turned by
-90 degrees and stands along the east side of the column in its south half,
-with its pin edge facing west toward the result collector. With its halo it
-takes 148.78 um of the width, and the remaining 351 um hold the column's
-logic and the window SRAM (``RM_IHPSG13_1P_256x16_c2_bm_bist``,
-236.8 x 118.78 um). The window SRAM is placed near the west edge beside the
-input registers, with its pins toward the window unit.
+90 degrees and stands along the west edge of the column in its north part.
+The window SRAM (``RM_IHPSG13_1P_256x16_c2_bm_bist``, 236.8 x 118.78 um) is
+turned the same way and stands below it, beside the input pins. Both have
+their pin edge facing east, toward the column's logic. With a 15 um halo
+they take 133.78 um of the width, and the remaining 446.54 um hold the
+column's logic.
 
 The cosine SRAM is the only macro in the spine. It is placed at the spine's
 center, over the channel between the lane columns, so that it lies midway
@@ -171,8 +183,7 @@ The previous-line SRAM was moved out of the spine because its 346 pins on
 one 784 um edge need more room to escape than a 200 um spine leaves. If the
 turned macro cannot be reached or powered cleanly in the column, the
 fallback is a 240 um spine that holds it unturned. The outline then grows to
-3,270 x 1,675 um, because a width of twice the height would push the channels
-past 30 um.
+about 3,810 x 1,905 um.
 
 Top-level ports are placed as follows.
 
@@ -215,9 +226,12 @@ Clock
 The core clock enters at the southwest corner. A root buffer and the four
 lane clock gates are placed next to the port. Each gated clock runs as a
 trunk north through the column to the spine and then east along the spine
-to its lane's clock pin at the center of the port edge. Measured from the
-die corner, the trunks are about 1,930 um (southwest lane), 2,130 um
-(northwest), 3,300 um (southeast) and 3,500 um (northeast) long.
+to its lane's clock pin at the center of the port edge. From the clock
+port at 29.76 um on the south edge, a trunk climbs 932 um to the middle of
+the spine, runs east to the lane's clock pin and turns 100 um to the port
+edge. That is about 2,370 um to both west lanes and 3,940 um to both east
+lanes, since the clock pins of a north and a south lane face each other
+across the spine. These lengths are estimated from the placed outline.
 
 The top's tree is balanced against the lanes. Each lane clock pin is a sink
 whose insertion delay is the lane's own tree, taken from the lane's timing
@@ -316,16 +330,23 @@ The IR budget is 2% at 1.25 times full load, which is 1.6% (19.2 mV at
 1.2 V) at the workload's power. The top is allowed 1.0% (12 mV) and the lane
 0.6% (7.2 mV), since the two drops add. The pass-through drop in the lanes'
 straps counts in the top's share, and 0.3% (3.6 mV) of it is set aside for
-this. With TopMetal1 at 0.021 ohm per square over the 700 um lane height,
-the straps of one net need a total width of
+this. With TopMetal1 at 0.021 ohm per square over the 790 um lane core, the
+straps of one net need a total width of
 
 .. code-block:: text
 
-   40 mA * 0.021 ohm * 700 um / 3.6 mV = 163 um
+   40 mA * 0.021 ohm * 790 um / 3.6 mV = 184 um
 
-which is 12% of the lane width for each net. Stock straps (2.2 um at a
-75.6 um pitch, about 39 um in total) would drop 15 mV, more than the
-lane's whole share.
+The lane has 12 um straps, one of each net every 90 um, and an edge strap
+of each net. That is 19 VDD and 18 VSS straps over the full height, 228 um
+and 216 um, or 14% of the lane width for each net. Stock straps (2.2 um at a
+75.6 um pitch, about 39 um in total) would drop 17 mV, more than the lane's
+whole share.
+
+A static estimate on the placed lane at about 94 mW with default activity
+gives 0.51% on VDD and 0.61% on VSS at the slow corner. The VSS figure is
+0.01% over the lane's share and is not yet the workload's power. The top's
+drop has not been analyzed.
 
 The lane's straps are placed symmetrically about its vertical center line,
 with the same net at positions ``x`` and ``W - x``. A mirrored lane then
@@ -343,7 +364,8 @@ cycles) and then needs at most 110 cycles of turnaround, so it takes
 4,206 cycles a pixel. With four lanes busy on interleaved lines the engine
 delivers a pixel every 4,206 / 4 = 1,052 cycles on average, or about
 129,000 pixels a second at 136 MHz. A single line keeps only one lane busy,
-at 4,206 cycles a pixel.
+at 4,206 cycles a pixel. The testbench measures 4,170 lane cycles a pixel
+on the workload.
 
 The shared units have room at this rate. The input takes a gate in
 512 cycles (256 beats, one every second cycle), which is 49% of the

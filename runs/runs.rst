@@ -1,0 +1,61 @@
+Runs
+====
+
+Every run below was made on the project machine from the tree as it stood
+at the time. Timing is setup at the slow corner with ideal clocks, because
+no clock tree has been built yet. Area is the die outline and the standard
+cell area. "Not run" means that the stage which produces the figure has not
+been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (slow)
+     - TNS
+     - Hold
+     - Overflow
+     - DRC count
+     - Area
+   * - `datapaths <datapaths.rst>`_
+     - ``fit_lane``
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 35,499 cells
+   * - `fit_lane_place <fit_lane_place.rst>`_
+     - ``fit_lane``
+     - detailed placement
+     - +0.022 ns
+     - 0 ns
+     - not run
+     - not run in the flow (0 in a trial route)
+     - not run
+     - 1,545.60 x 812.70 um, 581,691 um2 of cells
+   * - `karlo_tfm_place <karlo_tfm_place.rst>`_
+     - ``karlo_tfm``
+     - detailed placement
+     - +0.280 ns
+     - 0 ns
+     - not run
+     - not run in the flow (10,440 in a trial route)
+     - not run
+     - 3,727.20 x 1,863.54 um, 136,314 um2 of top cells
+   * - `bench <bench.rst>`_
+     - ``karlo_tfm`` RTL
+     - testbench, mutants, fault
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+
+The ``karlo_tfm_place`` figures come from a run that is still being refined.
+Its lane views were taken from an earlier build of ``fit_lane_place`` with the
+same floorplan.

@@ -117,6 +117,16 @@ def pack_words(samples):
             for b in range(GATE_BEATS)]
 
 
+# Put a full-scale spike of random sign in the last word, where a flat window keeps it
+def spiked_gate(spacing, seed):
+    words = resonance_gate(spacing, seed)
+    random = Random(seed ^ 0x5A5A)
+    high = 0x7FFF if random.next() & 1 else 0x8001
+    low = 0x7FFF if random.next() & 1 else 0x8001
+    words[-1] = (high << 16) | low
+    return words
+
+
 def noise_gate(seed, level=1500.0):
     return resonance_gate(0, seed, noise=level)
 
@@ -176,9 +186,9 @@ class Script:
         self.emit(OP_APB_POLL, 0, address, data, mask, limit)
         self.now += BIST_CYCLES
 
-    def apb_parallel(self, address, data):
+    def apb_parallel(self, address, data, either=False):
         self.engine.apb_write(address, data)
-        self.emit(OP_APB_PARALLEL, 0, address, data)
+        self.emit(OP_APB_PARALLEL, int(either) << 1, address, data)
 
     def configure(self, config):
         for address, value in config.items():
@@ -191,6 +201,10 @@ class Script:
         for index, value in enumerate(cosine or cosine_table()):
             if index % stride == 0:
                 self.apb_write(COSINE_BASE + 4 * index, value, error=0)
+
+    def load_window(self, window):
+        for index, value in enumerate(window):
+            self.apb_write(WINDOW_BASE + 4 * index, value, error=0)
 
     # Overwrite every second word to keep the run short
     def spoil_tables(self, seed):
@@ -369,9 +383,23 @@ def run_mbist():
     script.apb_read(REG_BIST_FAIL, 0)
     script.load_tables()
     script.frame_start()
+    lines = range(0xA5A4, 0xA5A8)
     for column in range(2):
-        for line in range(300, 304):
+        for line in lines:
             script.resonance(line, column)
+    script.wait_results()
+
+    # Send one pixel a lane at a time to idle lanes
+    for column in range(2, 4):
+        for line in lines:
+            script.resonance(line, column)
+            script.wait_results()
+
+    # Load a flat window and end every gate with a spike
+    script.load_window([0xFFFF] * TABLE_WORDS)
+    for column in range(4, 6):
+        for line in lines:
+            script.gate(line, column, spiked_gate(map_spacing(line, column), (4 << 20) ^ (line << 8) ^ column))
     script.end()
     return script
 
@@ -423,7 +451,7 @@ def run_registers():
 def run_backpressure():
     script = Script("backpressure", 6)
     script.setup()
-    lines = range(400, 404)
+    lines = range(0xFFFC, 0x10000)
 
     # Stretch the output at random
     script.ready_mode(2)
@@ -499,6 +527,17 @@ TRACKING_CONFIG.update({
 })
 
 
+# Use a high first harmonic, where (h0 + 7) * S_max must stay below 2**17 and
+# S_max / S_min below 23/22. The comb's main lobe is about 50 wide here, so the steps are small.
+HIGH_HARMONIC_CONFIG = {
+    REG_HARMONIC: 17,
+    REG_SPACING_NOMINAL: 5100,
+    REG_SPACING_MIN: 5000,
+    REG_SPACING_MAX: 5200,
+    REG_STEP: (1 << 8) | 8,
+}
+
+
 def run_tracking():
     script = Script("tracking", 8)
     script.setup(TRACKING_CONFIG)
@@ -523,8 +562,28 @@ def run_tracking():
                 script.gate(line, column, noise_gate(seed))
             else:
                 script.gate(line, column, resonance_gate(plan[column], seed))
+    script.wait_results()
+
+    # Track four lines on every lane with h0 = 17
+    script.configure(HIGH_HARMONIC_CONFIG)
+    first = len(script.engine.results)
+    lines = range(0x9C40, 0x9C44)
+    for column in range(4):
+        for line in lines:
+            spacing = 5070 + 20 * (line - lines[0]) + 2 * column
+            seed = (8 << 20) ^ (line << 8) ^ column
+            script.gate(line, column, resonance_gate(spacing, seed, harmonic=17))
+    check_locked(script, first, lines, from_column=2)
     script.end()
     return script
+
+
+def check_locked(script, first, lines, from_column):
+    for word in script.engine.results[first:]:
+        result = unpack_result(word)
+        if result["line"] in lines and result["column"] >= from_column and not result["lock"]:
+            raise AssertionError(f"{script.name}: line {result['line']:#x} column "
+                                 f"{result['column']} is not locked")
 
 
 def run_enables():
@@ -569,6 +628,13 @@ def run_resets():
     script.resonance(802, 0)
     for line in (800, 801):
         script.resonance(line, 2)
+
+    # Reset the APB side again during handshakes, then read other registers
+    for count in range(6):
+        script.apb_parallel(REG_LANE_ENABLE, 0xF)
+        script.apb_reset()
+        script.apb_read(REG_SPACING_MIN, BASE_CONFIG[REG_SPACING_MIN], either=True)
+        script.apb_read(REG_SPACING_MAX, BASE_CONFIG[REG_SPACING_MAX])
     script.wait_results()
 
     # Overwrite the tables, then reset the core in the middle of a gate
@@ -604,6 +670,18 @@ def run_resets():
     for column in range(2):
         for line in (840, 841):
             script.resonance(line, column)
+    script.drain()
+
+    # Reset the core while a write crosses to it, at several points of the handshake
+    for delay in (3, 5, 7, 9, 11, 13):
+        script.apb_parallel(REG_LANE_ENABLE, 0xF, either=True)
+        script.idle(delay)
+        script.core_reset()
+        script.apb_read(REG_SPACING_MIN, CONFIG_REGISTERS[REG_SPACING_MIN][0], either=True)
+        script.idle(50)
+        script.apb_read(REG_SPACING_MAX, CONFIG_REGISTERS[REG_SPACING_MAX][0])
+        script.apb_read(REG_LANE_ENABLE, 0xF)
+    script.expect_from()
     script.end()
     return script
 

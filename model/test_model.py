@@ -253,6 +253,32 @@ def test_noise_widens_to_maximum():
     assert widths[-1] == BASE.step_shift_max
 
 
+HIGH = replace(BASE, harmonic=17, spacing_nominal=5100, spacing_min=5000, spacing_max=5200,
+               step_min=8, step_shift_max=1)
+
+
+def test_high_harmonic_follows_configuration_rules():
+    registers = mc.HIGH_HARMONIC_CONFIG
+    assert HIGH.harmonic == registers[mc.REG_HARMONIC] >= 16
+    assert (HIGH.spacing_min, HIGH.spacing_max) == (registers[mc.REG_SPACING_MIN],
+                                                    registers[mc.REG_SPACING_MAX])
+    assert (HIGH.harmonic + 7) * HIGH.spacing_max < 2**17
+    assert HIGH.spacing_max * (HIGH.harmonic + 5) < HIGH.spacing_min * (HIGH.harmonic + 6)
+    assert HIGH.spacing_max - HIGH.spacing_min >= 4 * (HIGH.step_min << HIGH.step_shift_max)
+
+
+@pytest.mark.parametrize("truth", [5070, 5090, 5110, 5130])
+def test_high_harmonic_line_locks(truth):
+    lane = km.Lane(0)
+    results = []
+    for column in range(5):
+        words = mc.resonance_gate(truth + 2 * column, (12 << 20) ^ column, harmonic=17)
+        results.append(lane.process(gate(17, column, words, column == 0), HIGH, TABLE))
+    for column, result in list(enumerate(results))[2:]:
+        assert result.lock == 1
+        assert abs(result.spacing - (truth + 2 * column)) <= 10
+
+
 # Wall configuration per datapath count. The widest comb spans exactly S_min to S_max,
 # so a wall near a limit meets an edge candidate on the first pixel. S_max / S_min also
 # stays below (h0 + 6) / (h0 + 5), because a comb at (m + 1) / m times the wall spacing

@@ -28,7 +28,8 @@ which are described in `runs/`.
 |---|---|---|---|
 | lane cycles a pixel (workload) | at most 4,206 | 4,170 | `bench` |
 | testbench runs | 11 of 11 pass | 11 of 11 (15 of 15 items) | `bench` |
-| mutants caught, all modules / control | 85% / 70% | MUTANTS_FIGURES | `bench` |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | `bench` |
+| coverage, lines / branches | 90% / 90% | 99.0% / 98.6% | `bench` |
 | memory BIST on a faulty SRAM model | fails | cosine SRAM and 8 buffers reported failed | `bench` |
 | cells a lane (`DATAPATHS` = 3) | about 18,000 planned | 33,666 placed, 37,460 with buffers | `datapaths`, `fit_lane_place` |
 | cells in all | about 85,000 planned | 140,358 placed, 157,306 with buffers | `datapaths` |
@@ -92,7 +93,7 @@ Python 3.11 with pytest, and the IHP SG13G2 PDK in `$PDK_ROOT`.
   `signoff run` at both levels.
 - Power, IR drop, insertion delay and skew figures, which need the routed
   design.
-- Coverage, scan shift simulation and the four-state reset simulation as
-  project scripts.
+- The scan shift simulation and the four-state reset simulation as project
+  scripts.
 - The locked planned sizes are twice the requirements' estimates (listed in
   `signoff/pending`).

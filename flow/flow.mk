@@ -92,3 +92,44 @@ define run_stage
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# Back-end stages of one level
+# They run for the levels in BACKEND_LEVELS, and the final database and GDS
+# keep the names that sign-off reads.
+BACKEND_LEVELS ?= fit_lane
+STAGE_BACKEND = flow/scripts/common.tcl flow/scripts/backend.tcl
+
+define backend_rules
+$(1)_BACKEND_SETTINGS := $$($(1)_SETTINGS) flow/$(1)/backend.tcl
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-finish
+
+$(1)-cts: build/$(1)/7_cts.odb
+$(1)-grt: build/$(1)/8_grt.odb
+$(1)-route: build/$(1)/9_route.odb
+$(1)-finish: build/$(1)/6_final.gds
+
+build/$(1)/7_cts.hash: build/$(1)/6_place.odb FORCE
+	@scripts/stamp.sh $$@ build/$(1)/6_place.odb flow/scripts/cts.tcl $$(STAGE_BACKEND) $$($(1)_BACKEND_SETTINGS)
+
+build/$(1)/8_grt.hash: build/$(1)/7_cts.odb FORCE
+	@scripts/stamp.sh $$@ build/$(1)/7_cts.odb flow/scripts/global_route.tcl $$(STAGE_BACKEND) $$($(1)_BACKEND_SETTINGS)
+
+build/$(1)/9_route.hash: build/$(1)/8_grt.odb FORCE
+	@scripts/stamp.sh $$@ build/$(1)/8_grt.odb flow/scripts/detail_route.tcl $$(STAGE_BACKEND) $$($(1)_BACKEND_SETTINGS)
+
+build/$(1)/10_finish.hash: build/$(1)/9_route.odb FORCE
+	@scripts/stamp.sh $$@ build/$(1)/9_route.odb flow/scripts/finish.tcl $$(STAGE_BACKEND) $$($(1)_BACKEND_SETTINGS)
+
+build/$(1)/7_cts.odb: build/$(1)/7_cts.hash
+	$$(call run_stage,$(1),cts,7_cts)
+build/$(1)/8_grt.odb: build/$(1)/8_grt.hash
+	$$(call run_stage,$(1),global_route,8_grt)
+build/$(1)/9_route.odb: build/$(1)/9_route.hash
+	$$(call run_stage,$(1),detail_route,9_route)
+build/$(1)/6_final.gds: build/$(1)/10_finish.hash
+	$$(call run_stage,$(1),finish,10_finish)
+build/$(1)/6_final.odb: build/$(1)/6_final.gds
+endef
+
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_rules,$(level))))

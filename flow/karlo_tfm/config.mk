@@ -31,13 +31,10 @@ export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # Lane views
-# The estimate holds the lane's ports on an outline of LANE_WIDTH x
-# LANE_HEIGHT and has no timing. Once the lane is placed, its abstract and
-# Liberty views take over.
+# Once the lane has an abstract, its LEF and Liberty views stand in for it.
+# Until then the lane RTL is read for its ports only, as a black box, and
+# the estimated abstract has no timing.
 LANE_VIEWS = $(PROJECT_ROOT)/build/fit_lane/views
-export LANE_WIDTH ?= 1350
-export LANE_HEIGHT ?= 700
-# Until then the lane RTL is read for its ports only, as a black box.
 ifneq ($(wildcard $(LANE_VIEWS)/fit_lane.lef),)
   export LANE_LEF = $(LANE_VIEWS)/fit_lane.lef
   LANE_SLOW_LIB = $(LANE_VIEWS)/fit_lane_slow.lib

@@ -20,9 +20,9 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
 # Write the abstract
-# The lane is placed but not routed, so its own routing layers are blocked
-# over the whole outline except a 1 um band at the port edge. TopMetal1 is
-# blocked between the supply straps only, which stay open for the top's vias.
+# The lane's own routing layers are blocked over the whole outline except a
+# 1 um band at the port edge. TopMetal1 is blocked between the supply straps
+# only, which stay open for the top's vias.
 if {$corner eq "lef"} {
     set band [expr {round(1.0 * $dbu)}]
     foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -74,9 +74,16 @@ read_sdc $::env(LANE_SDC)
 rename set_driving_cell ""
 rename lane_views_set_driving_cell set_driving_cell
 
-# Estimate parasitics
+# Extract parasitics of the routed lane
+# A lane that is only placed gets estimates instead.
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+if {[grt::have_detailed_route $block]} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    puts "lane_views: parasitics extracted from the routed lane"
+} else {
+    estimate_parasitics -placement
+    puts "lane_views: parasitics estimated from placement"
+}
 
 # Write the timing model
 # The source latency stays out of the model, because the top's tree drives

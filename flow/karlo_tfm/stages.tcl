@@ -46,7 +46,9 @@ set row_height 3.78
 set core_margin 17.5
 set margin_x [expr {$site_width * ceil($core_margin / $site_width)}]
 set margin_y [expr {$row_height * ceil($core_margin / $row_height)}]
-set spine_height 200.0
+# The spine is 240 um, because at 200 um global routing overflowed 978 times
+# around the cosine SRAM and across the lane channel, and at 240 um not once.
+set spine_height 240.0
 set lane_channel 20.16
 set column_min 500.0
 set core_height [expr {$row_height * ceil((2 * $lane_height + $spine_height) / $row_height)}]

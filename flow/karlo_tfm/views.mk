@@ -1,15 +1,20 @@
 # Lane views for the top level
 
 LANE_VIEWS_DIR = build/fit_lane/views
-LANE_VIEW_INPUTS = build/fit_lane/6_place.odb flow/karlo_tfm/lane_views.tcl $(wildcard constraints/fit_lane/*.sdc)
+# The latest lane database is used: the finished lane, else the routed one,
+# else the one with its clock tree, else the placed one. A lane without its
+# clock tree gives views with a meaningless clock latency.
+LANE_ODB = $(firstword $(wildcard build/fit_lane/6_final.odb build/fit_lane/9_route.odb \
+             build/fit_lane/8_grt.odb build/fit_lane/7_cts.odb) build/fit_lane/6_place.odb)
+LANE_VIEW_INPUTS = $(LANE_ODB) flow/karlo_tfm/lane_views.tcl $(wildcard constraints/fit_lane/*.sdc)
 
 .PHONY: lane-views lane-estimate
 
 # Abstract and one Liberty view a corner, each corner in its own session
 lane-views: $(LANE_VIEWS_DIR)/fit_lane.lef $(foreach corner,slow typ fast,$(LANE_VIEWS_DIR)/fit_lane_$(corner).lib)
 
-# The placed lane is taken as it stands, so that asking for its views never
-# reruns the lane's own stages.
+# The lane database is taken as it stands, so that asking for its views
+# never reruns the lane's own stages.
 $(LANE_VIEWS_DIR)/views.hash: FORCE
 	@scripts/stamp.sh $@ $(LANE_VIEW_INPUTS)
 
@@ -22,7 +27,7 @@ $(LANE_VIEWS_DIR)/fit_lane_%.lib: $(LANE_VIEWS_DIR)/views.hash
 define lane_view
 	@echo "flow: fit_lane $(1) view"
 	@mkdir -p $(LANE_VIEWS_DIR) build/fit_lane/logs
-	VIEW_CORNER=$(1) LANE_VIEWS_DIR=$(LANE_VIEWS_DIR) LANE_ODB=build/fit_lane/6_place.odb \
+	VIEW_CORNER=$(1) LANE_VIEWS_DIR=$(LANE_VIEWS_DIR) LANE_ODB=$(LANE_ODB) \
 	  LANE_SDC=constraints/fit_lane/func.sdc \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/karlo_tfm/lane_views.tcl \
 	  > build/fit_lane/logs/views_$(1).log 2>&1 || { tail -20 build/fit_lane/logs/views_$(1).log; exit 1; }

@@ -1,0 +1,49 @@
+# Lane back-end settings
+
+# Cells
+# The platform bars these from timing repair, and fill keeps to the plain
+# fill cells because decap cells break M1.b next to the rails.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_cell sg13g2_antennanp
+
+# Clock tree
+# The Liberty fanout limit of 8 holds on clock nets too, so a leaf cluster
+# takes at most 8 sinks and the trunk is buffered every 100 um.
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set sram_clock_pins {A_CLK B_CLK}
+set sram_early_target 0.25
+set sram_early_limit 0.4
+
+# Timing repair
+# A setup margin at the tree stage made repair_timing string 40 rebuffer
+# cells on one side path and leave it 1 ns short, so the margin is kept for
+# global route, where it covers the moves of the last legalization.
+set cts_setup_margin 0.0
+set grt_setup_margin 0.05
+set hold_margin 0.03
+
+# Electrical repair
+# Sign-off holds SRAM input slew to 0.595 ns against the view's 0.6, so slew
+# and capacitance are repaired with a margin on the routes.
+set slew_margin 10
+set cap_margin 10
+
+# Global route
+# Metal2 and Metal3 carry the pin access and are derated the most, which
+# also keeps detailed routing short.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set congestion_iterations 100
+set antenna_iterations 5
+set antenna_margin 10
+
+# Detailed route
+set route_end_iteration 64
+set route_antenna_rounds 3
+
+# Parasitics of the routed lane
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

@@ -1,0 +1,141 @@
+# Shared back-end steps
+
+source flow/$level/backend.tcl
+
+# Open a stage after the tree
+# Port budgets follow the built tree, so the SDC is read with
+# clock_tree_built set, and every clock is propagated.
+proc open_clocked_stage {database} {
+  set ::clock_tree_built 1
+  open_stage $database
+  set_propagated_clock [all_clocks]
+  set_dont_use $::dont_use_cells
+}
+
+# Keep the routing layers of the placement
+proc set_layers_from_block {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+  set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+  set_routing_layers -signal $lowest-$highest -clock $lowest-$highest
+  return [list $lowest $highest]
+}
+
+# Report setup and hold at both corners
+proc report_corners {stage} {
+  set report $::build_dir/reports/$stage.rpt
+  set channel [open $report a]
+  foreach corner {slow fast} {
+    set line [format "%s corner setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+    puts "flow: $line"
+    puts $channel $line
+  }
+  close $channel
+  report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 10 -format end >> $report
+  report_checks -corner slow -path_delay max -sort_by_slack -fields {fanout cap slew} -digits 3 >> $report
+  report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 10 -format end >> $report
+  report_checks -corner fast -path_delay min -sort_by_slack -fields {fanout cap slew} -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+# Report the clock at registers and SRAMs
+# A register's arrival is the mean of its rise at early and late, as the
+# port budgets take it. SRAM clock pins may run early by up to
+# sram_early_limit, never late.
+proc report_clock_arrival {stage} {
+  set report $::build_dir/reports/$stage.rpt
+  set channel [open $report a]
+  set pins {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*" *] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] in $::sram_clock_pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  set late 0
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival clk $corner]
+    set line [format "%s corner mean register clock arrival %.3f ns" $corner $mean]
+    puts "flow: $line"
+    puts $channel $line
+    foreach pin $pins {
+      set arrival [sta::time_sta_ui [clock_pin_arrival $pin $corner]]
+      set slew [get_property $pin slew_max_rise]
+      set offset [expr {$arrival - $mean}]
+      set line [format "%s corner %s arrival %.3f ns (%+.3f ns from the mean), slew %.3f ns" \
+        $corner [get_full_name $pin] $arrival $offset $slew]
+      puts "flow: $line"
+      puts $channel $line
+      if {$offset > 0.0 || $offset < -$::sram_early_limit} {
+        incr late
+      }
+    }
+  }
+  close $channel
+  if {$late} {
+    puts "flow: WARNING $late SRAM clock arrivals lie outside 0 to -$::sram_early_limit ns of the mean"
+  }
+  report_clock_skew -setup >> $report
+}
+
+# Arrival of the rising clock at one corner
+proc clock_pin_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $corner " [$path tag]]} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    error "flow: no clock arrival at [get_full_name $pin] at the $corner corner"
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# Route globally and count the overflow
+# global_route stops on overflow that its extra passes can't remove, and
+# otherwise prints a table whose total line gives the overflow left.
+proc route_and_count_overflow {congestion_report} {
+  file delete $congestion_report
+  puts "global_route: routing"
+  utl::teeStringBegin
+  global_route -congestion_iterations $::congestion_iterations \
+    -congestion_report_file $congestion_report -verbose
+  set messages [utl::teeStringEnd]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $messages \
+      -> horizontal vertical overflow]} {
+    error "flow: no overflow total in the global route report"
+  }
+  puts "flow: global route overflow $overflow (horizontal $horizontal, vertical $vertical)"
+  return $overflow
+}
+
+# Extract parasitics and annotate both corners
+# Parasitics from extract_parasitics reach neither corner of a two-corner
+# session, so they go through a SPEF that each corner reads.
+proc extract_and_annotate {spef} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  utl::teeStringBegin
+  report_parasitic_annotation
+  set messages [utl::teeStringEnd]
+  if {![regexp {Found (\d+) unannotated drivers} $messages -> unannotated]} {
+    error "flow: no parasitic annotation report"
+  }
+  puts "flow: parasitics from $spef, $unannotated drivers unannotated"
+}

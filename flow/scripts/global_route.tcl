@@ -1,0 +1,56 @@
+# Global route
+
+source flow/scripts/common.tcl
+source flow/scripts/backend.tcl
+open_clocked_stage 7_cts.odb
+set_layers_from_block
+
+# Derate the layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally
+set congestion_report $build_dir/reports/8_grt_congestion.rpt
+puts "global_route: pin access"
+pin_access
+route_and_count_overflow $congestion_report
+
+# Report the routes as built
+estimate_parasitics -global_routing
+report_corners 8_grt_routed
+
+# Repair slew and capacitance on the routes
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+puts "global_route: design repaired"
+
+# Repair setup and hold on the routes
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -verbose
+detailed_placement
+check_placement -verbose
+puts "global_route: timing repaired"
+
+# Route globally again
+# Incremental routes skip the extra passes that remove overflow, so the
+# repaired lane is routed afresh and its overflow is counted.
+grt::clear_route_guides
+route_and_count_overflow $congestion_report
+estimate_parasitics -global_routing
+report_corners 8_grt_rerouted
+
+# Repair antennas
+repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $build_dir/reports/8_grt_antennas.rpt
+puts "global_route: antennas repaired"
+
+estimate_parasitics -global_routing
+check_constraints
+close_stage 8_grt
+report_corners 8_grt
+report_clock_arrival 8_grt

@@ -40,12 +40,12 @@ been run.
    * - `karlo_tfm_place <karlo_tfm_place.rst>`_
      - ``karlo_tfm``
      - detailed placement
-     - +0.280 ns
+     - +0.011 ns
      - 0 ns
      - not run
-     - not run in the flow (10,440 in a trial route)
+     - not run in the flow (0 in a trial route)
      - not run
-     - 3,727.20 x 1,863.54 um, 136,314 um2 of top cells
+     - 3,810.24 x 1,905.12 um, 137,074 um2 of top cells
    * - `bench <bench.rst>`_
      - ``karlo_tfm`` RTL
      - testbench, mutants, fault
@@ -56,6 +56,5 @@ been run.
      - not run
      - not run
 
-The ``karlo_tfm_place`` figures come from a run that is still being refined.
-Its lane views were taken from an earlier build of ``fit_lane_place`` with the
-same floorplan.
+The ``karlo_tfm_place`` figures come from its third placement, with the
+views of the routed lane. The trial global routes ran outside the flow.

@@ -32,9 +32,10 @@ which are described in `runs/`.
 | coverage, lines / branches | 90% / 90% | 99.0% / 98.6% | `bench` |
 | memory BIST on a faulty SRAM model | fails | cosine SRAM and 8 buffers reported failed | `bench` |
 | cells a lane (`DATAPATHS` = 3) | about 18,000 planned | 33,666 placed, 37,460 with buffers | `datapaths`, `fit_lane_place` |
-| cells in all | about 85,000 planned | 140,358 placed, 157,306 with buffers | `datapaths` |
+| cells in all | about 85,000 planned | 140,358 placed, 157,403 with buffers | `datapaths`, `karlo_tfm_place` |
 | lane setup at the slow corner, placed | WNS no worse than -0.37 ns | +0.022 ns, TNS 0 | `fit_lane_place` |
-| top setup at the slow corner, placed | WNS no worse than -0.37 ns | +0.280 ns, TNS 0 | `karlo_tfm_place` |
+| top setup at the slow corner, placed | WNS no worse than -0.37 ns | +0.011 ns, TNS 0 | `karlo_tfm_place` |
+| die outline | about twice as wide as tall | 3,810.24 x 1,905.12 um | `karlo_tfm_place` |
 | lane utilization at the floorplan | 54% | 54.1% (56.5% placed) | `fit_lane_place` |
 | flops behind clock gates | at least 90% | 97.8% in the lane | `fit_lane_place` |
 | insertion delay and skew | 5.1 ns and 0.8 ns | not measured (no clock tree) | |

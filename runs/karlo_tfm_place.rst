@@ -24,9 +24,9 @@ its planned site.
    macro_place: u_window_unit.u_window_memory.macro at (17.76, 740.88) to (136.54, 977.68) R90
    pdn: five VDD taps on TopMetal2 from x 82.76 to 3766.40 um at y 1866.22 um
    pdn: five VSS taps on TopMetal2 from x 32.76 to 3782.40 um at y 1846.22 um
-   flow: cells 7563 (5694 without buffers), buffers 1869, flops 1225, scan flops 1225, clock gates 82, macros 7
+   flow: cells 8005 (6070 without buffers), buffers 1935, flops 1225, scan flops 1225, clock gates 82, macros 7
    flow: die 3810.24 x 1905.12 um, core 3774.72 x 1867.32 um, utilization 75.7%
-   flow: slow corner setup WNS 0.011 ns, TNS 0.000 ns
+   flow: slow corner setup WNS 0.038 ns, TNS 0.000 ns
 
 The spine was first 200 um tall. A trial global route of that placement
 overflowed around the cosine SRAM and at the mouth of the lane channel (978
@@ -82,13 +82,42 @@ at its site and in an allowed orientation, both channels 20.16 um, no cell
 within 15 um of a macro, five VDD and five VSS pins on TopMetal2, and all
 1,225 flops on the scan chains.
 
+Tie cells and constraints
+-------------------------
+
+The third placement reported 345 max slew violations. One tie cell drove
+every mask input (``A_BM``, ``A_BIST_BM``) of an SRAM, and the worst pin of
+the previous-line SRAM saw 17.55 ns against a 0.38 ns limit. The placement
+stage now gives every tied pin its own tie cell (``repair_tie_fanout``), which
+adds 376 tie cells and leaves no slew, capacitance or fanout violation.
+
+The flow's constraints left ``test_mode`` and ``scan_en`` without an input
+delay, so the top's flow only warned about two unconstrained inputs. Both
+now have a delay, and the top stops on any gap as the lane does. A first try
+gave ``test_mode`` the 2 ns scan budget, which made a test-only path into
+``u_lane1`` the worst at -0.254 ns. ``test_mode`` is static in every mode, so
+it is now timed only to the clock edge, and the placement closes at
++0.038 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Slew violations
+     - Setup WNS (slow)
+   * - 3, one tie cell a net
+     - 345
+     - +0.011 ns
+   * - 4, a tie cell a pin, test_mode at 2 ns
+     - 0
+     - -0.254 ns
+   * - 4, a tie cell a pin, test_mode at the edge
+     - 0
+     - +0.038 ns
+
 Open items
 ----------
 
-* The placed top reports 345 max slew violations. The worst are the mask
-  inputs (``A_BM``, ``A_BIST_BM``) of the previous-line SRAM at 10.57 ns
-  against 0.38 ns, and the cosine and window SRAMs show the same pattern.
-  These nets must be buffered before the clock tree is built.
 * The global-route figures come from a trial session outside the flow.
 * Clock tree, hold, detailed routing, DRC and IR drop of the top have not
   been run.

@@ -37,15 +37,24 @@ been run.
      - not run in the flow (0 in a trial route)
      - not run
      - 1,545.60 x 812.70 um, 581,691 um2 of cells
+   * - `fit_lane_route <fit_lane_route.rst>`_
+     - ``fit_lane``
+     - GDS, full sign-off on the first routed database
+     - +0.190 ns (flow), +0.079 ns (sign-off)
+     - 0 ns
+     - -0.008 ns fast (flow), +0.014 ns (sign-off)
+     - 0
+     - 0 router violations; KLayout DRC passed on the first routed database
+     - 1,545.60 x 812.70 um, 649,704 um2 of cells
    * - `karlo_tfm_place <karlo_tfm_place.rst>`_
      - ``karlo_tfm``
      - detailed placement
-     - +0.011 ns
+     - +0.038 ns
      - 0 ns
      - not run
      - not run in the flow (0 in a trial route)
      - not run
-     - 3,810.24 x 1,905.12 um, 137,074 um2 of top cells
+     - 3,810.24 x 1,905.12 um, 140,435 um2 of top cells
    * - `bench <bench.rst>`_
      - ``karlo_tfm`` RTL
      - testbench, mutants, fault
@@ -56,5 +65,6 @@ been run.
      - not run
      - not run
 
-The ``karlo_tfm_place`` figures come from its third placement, with the
-views of the routed lane. The trial global routes ran outside the flow.
+The ``karlo_tfm_place`` figures come from its fourth placement, with the
+views of the routed lane, a tie cell for every tied pin and strict
+constraints in the flow. The trial global routes ran outside the flow.

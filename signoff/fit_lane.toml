@@ -22,6 +22,18 @@ sdc = ["constraints/fit_lane/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The top's SRAMs, which the top-level testbench simulates around the lane
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's clock gates take their test enable from scan_en and its reset comes bypassed from the top, so test_mode has no load inside the lane; the pin keeps the lane's port list equal to the plan's"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

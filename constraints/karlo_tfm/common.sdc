@@ -91,6 +91,15 @@ set_input_delay {*}$apb_reference -max $scan_budget [get_ports {scan_in[11]}]
 set_output_delay {*}$apb_reference -min 0.0 [get_ports {scan_out[11]}]
 set_output_delay {*}$apb_reference -max $scan_budget [get_ports {scan_out[11]}]
 
+# Test controls in the flow
+# The flow leaves test_mode and scan_en free. test_mode is static in every
+# mode, so it is timed only to the clock edge; scan_en gets the scan budget.
+if {$sdc_mode eq "flow"} {
+    set_input_delay {*}$core_reference 0.0 [get_ports test_mode]
+    set_input_delay {*}$core_reference -min 0.0 [get_ports scan_en]
+    set_input_delay {*}$core_reference -max $scan_budget [get_ports scan_en]
+}
+
 # Resets
 if {$shift_mode} {
     # Time the resets as inputs in shift, where they reach every flop directly.

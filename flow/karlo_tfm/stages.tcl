@@ -3,6 +3,7 @@
 set design karlo_tfm
 set ::env(KARLO_TFM_CONSTRAINTS) [file normalize constraints/karlo_tfm]
 set flow_sdc flow/karlo_tfm/flow.sdc
+set strict_constraints 1
 
 # Views
 set stdcell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib

@@ -4,6 +4,27 @@ source flow/scripts/common.tcl
 source flow/scripts/backend.tcl
 open_clocked_stage 9_route.odb
 
+# Remove tie cells that drive nothing
+# Scan stitching and the rewired clock-gate enables leave tie cells without
+# loads. The one that tied a scan output keeps the port's name on its net,
+# which the final netlist would show as a second driver of the port.
+set removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      break
+    }
+  }
+}
+puts "finish: $removed unloaded tie cells removed"
+
 # Fill the rows
 filler_placement $fill_cells
 check_placement

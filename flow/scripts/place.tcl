@@ -18,6 +18,12 @@ global_placement -density $place_density -timing_driven -routability_driven
 # Stitch scan chains by location
 stitch_scan_chains
 
+# Give every tied pin its own tie cell
+# A single tie cell drives all mask pins of an SRAM, which breaks the slew
+# limit by tens of nanoseconds.
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
+
 # Buffer ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports

@@ -19,10 +19,12 @@ previous-line and window SRAMs turned by 90 degrees.
 
 The RTL, testbench, reference model, constraints and flow through detailed
 placement of both levels are in place, and the design is **not signed off**.
-No clock tree, routing, GDS or full sign-off run exists yet, so every layout,
-power, IR-drop and clock figure of the specification is still open. The
-figures below come from commit `FIGURES_COMMIT` and the runs named in each row,
-which are described in `runs/`.
+The lane also has a clock tree, routing and a GDS (run `fit_lane_route`), and
+one full `signoff run` of it gave SIGNOFF FAIL on slack, electrical and
+structure, with every layout and deck check passing. The top has no clock
+tree, routing or GDS yet, so its power, IR-drop and clock figures are open.
+The figures below come from commit `FIGURES_COMMIT` and the runs named in
+each row, which are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,17 +34,19 @@ which are described in `runs/`.
 | coverage, lines / branches | 90% / 90% | 99.0% / 98.6% | `bench` |
 | memory BIST on a faulty SRAM model | fails | cosine SRAM and 8 buffers reported failed | `bench` |
 | cells a lane (`DATAPATHS` = 3) | about 18,000 planned | 33,666 placed, 37,460 with buffers | `datapaths`, `fit_lane_place` |
-| cells in all | about 85,000 planned | 140,358 placed, 157,403 with buffers | `datapaths`, `karlo_tfm_place` |
+| cells in all | about 85,000 planned | 140,734 placed, 157,845 with buffers | `datapaths`, `karlo_tfm_place` |
 | lane setup at the slow corner, placed | WNS no worse than -0.37 ns | +0.022 ns, TNS 0 | `fit_lane_place` |
-| top setup at the slow corner, placed | WNS no worse than -0.37 ns | +0.011 ns, TNS 0 | `karlo_tfm_place` |
+| top setup at the slow corner, placed | WNS no worse than -0.37 ns | +0.038 ns, TNS 0 | `karlo_tfm_place` |
 | die outline | about twice as wide as tall | 3,810.24 x 1,905.12 um | `karlo_tfm_place` |
 | lane utilization at the floorplan | 54% | 54.1% (56.5% placed) | `fit_lane_place` |
 | flops behind clock gates | at least 90% | 97.8% in the lane | `fit_lane_place` |
-| insertion delay and skew | 5.1 ns and 0.8 ns | not measured (no clock tree) | |
+| lane routed, sign-off timing | setup and hold 0 ns or more | setup +0.079 ns, hold +0.014 ns | `fit_lane_route` |
+| lane clock arrival, slow corner | part of the 5.1 ns | 1.99 ns mean at the registers | `fit_lane_route` |
+| insertion delay and skew, flat | 5.1 ns and 0.8 ns | not measured (no top clock tree) | |
 | idle and partial power against full load | 15% and 40% | not measured (no routed design) | |
 | static IR drop, top and lane | 1.0% and 0.6% | lane estimate 0.61% on VSS at default activity | `fit_lane_place` |
 | SRAM enabled without access | none | not measured | |
-| DRC and LVS | clean | not run | |
+| DRC and LVS | clean | lane passes (first routed database); top not run | `fit_lane_route` |
 
 The lane is almost twice its planned size because a Goertzel datapath
 synthesizes to about 8,600 cells instead of the planned 3,000. `DATAPATHS` is
@@ -90,8 +94,9 @@ Python 3.11 with pytest, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Open items
 
-- Clock trees, routing, GDS, hand-off views from a routed lane, and a full
-  `signoff run` at both levels.
+- The top's clock tree, routing and GDS, and a full `signoff run` at both
+  levels on the final databases. The lane's open sign-off items are in
+  `signoff/pending`.
 - Power, IR drop, insertion delay and skew figures, which need the routed
   design.
 - The scan shift simulation and the four-state reset simulation as project

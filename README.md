@@ -23,7 +23,7 @@ The lane also has a clock tree, routing and a GDS (run `fit_lane_route`), and
 one full `signoff run` of it gave SIGNOFF FAIL on slack, electrical and
 structure, with every layout and deck check passing. The top has no clock
 tree, routing or GDS yet, so its power, IR-drop and clock figures are open.
-The figures below come from commit `FIGURES_COMMIT` and the runs named in
+The figures below come from commit `03157e4` and the runs named in
 each row, which are described in `runs/`.
 
 | Target | Limit | Measured | Run |

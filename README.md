@@ -33,8 +33,8 @@ each row, which are described in `runs/`.
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | `bench` |
 | coverage, lines / branches | 90% / 90% | 99.0% / 98.6% | `bench` |
 | memory BIST on a faulty SRAM model | fails | cosine SRAM and 8 buffers reported failed | `bench` |
-| cells a lane (`DATAPATHS` = 3) | about 18,000 planned | 33,666 placed, 37,460 with buffers | `datapaths`, `fit_lane_place` |
-| cells in all | about 85,000 planned | 140,734 placed, 157,845 with buffers | `datapaths`, `karlo_tfm_place` |
+| cells a lane (`DATAPATHS` = 3) | about 18,000 planned | 33,881 placed, 37,675 with buffers | `fit_lane_place` |
+| cells in all | about 85,000 planned | 141,594 placed, 158,705 with buffers | `fit_lane_place`, `karlo_tfm_place` |
 | lane setup at the slow corner, placed | WNS no worse than -0.37 ns | +0.022 ns, TNS 0 | `fit_lane_place` |
 | top setup at the slow corner, placed | WNS no worse than -0.37 ns | +0.038 ns, TNS 0 | `karlo_tfm_place` |
 | die outline | about twice as wide as tall | 3,810.24 x 1,905.12 um | `karlo_tfm_place` |

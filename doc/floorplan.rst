@@ -2,9 +2,9 @@ Floorplan and clocking
 ======================
 
 The four ``fit_lane`` partitions form a 2 x 2 array in the east part of the
-die. A column about 580 um wide on the west side holds the input, the window
+die. A column about 660 um wide on the west side holds the input, the window
 unit, the APB interface, the output registers, the result collector and the
-clock root. A horizontal spine 200 um tall runs between the two lane rows and
+clock root. A horizontal spine 240 um tall runs between the two lane rows and
 carries the dealer bus, the result bus and the cosine server. Every lane
 faces the spine with its port edge.
 
@@ -48,28 +48,28 @@ between them and a 20.16 um halo toward the logic.
 Outline
 -------
 
-The core height is two lane rows and the 200 um spine, rounded up to whole
+The core height is two lane rows and the 240 um spine, rounded up to whole
 rows. The platform's 17.5 um margin becomes 18.90 um of rows at the north
 and south edges:
 
 .. code-block:: text
 
-   H_core = 2 * 812.70 + 200 = 1,825.40 um  ->  1,825.74 um (483 rows)
-   H_die  = 1,825.74 + 2 * 18.90          = 1,863.54 um
+   H_core = 2 * 812.70 + 240 = 1,865.40 um  ->  1,867.32 um (494 rows)
+   H_die  = 1,867.32 + 2 * 18.90          = 1,905.12 um
 
 The die is twice as wide as tall. With 17.76 um margins at the west and east
-edges the core is 3,691.68 um wide. The two lane columns and the 20.16 um
+edges the core is 3,774.72 um wide. The two lane columns and the 20.16 um
 channel between them take 3,111.36 um, and the west column takes the rest:
 
 .. code-block:: text
 
-   W_die    = 2 * 1,863.54 = 3,727.08 um  ->  3,727.20 um (sites)
-   W_column = 3,691.68 - 2 * 1,545.60 - 20.16 = 580.32 um
+   W_die    = 2 * 1,905.12 = 3,810.24 um
+   W_column = 3,774.72 - 2 * 1,545.60 - 20.16 = 663.36 um
 
 The column must be at least 500 um wide. If a later lane grows so that
 500 um no longer fits, the die becomes wider than twice its height. The
-outline is 3,727.20 x 1,863.54 um, against about 3,270 x 1,635 um planned,
-and the spine between the lane rows is 200.34 um tall. The channel of
+outline is 3,810.24 x 1,905.12 um, against about 3,270 x 1,635 um planned,
+and the spine between the lane rows is 241.92 um tall. The channel of
 20.16 um is below the 30 um limit for plain channels, and the west lanes
 abut the column.
 
@@ -77,6 +77,10 @@ The spine height follows from the cosine SRAM (118.78 um tall) with a 15 um
 halo above and below, 148.78 um, plus about 25 um of standard cells on each
 side for the logic that serves it. The platform's default 40 um halo would
 need 199 um for the macro alone, which is why the spine macros use 15 um.
+A 200 um spine was tried first: its trial global route overflowed around
+the cosine SRAM and at the mouth of the lane channel (978 in all), so the
+spine takes the plan's 240 um fallback height, which routes without
+overflow (run ``karlo_tfm_place``).
 
 Lane placement and pins
 -----------------------
@@ -165,13 +169,13 @@ buffer that the top places in the spine.
 Column and spine
 ----------------
 
-The west column is 580.32 um wide. The previous-line SRAM
+The west column is 663.36 um wide. The previous-line SRAM
 (``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48 x 118.78 um) is turned by
 90 degrees and stands along the west edge of the column in its north part.
 The window SRAM (``RM_IHPSG13_1P_256x16_c2_bm_bist``, 236.8 x 118.78 um) is
 turned the same way and stands below it, beside the input pins. Both have
 their pin edge facing east, toward the column's logic. With a 15 um halo
-they take 133.78 um of the width, and the remaining 446.54 um hold the
+they take 133.78 um of the width, and the remaining 529.58 um hold the
 column's logic.
 
 The cosine SRAM is the only macro in the spine. It is placed at the spine's
@@ -180,10 +184,9 @@ between the port-edge centers of the four lanes. Spine macros get a 15 um
 halo.
 
 The previous-line SRAM was moved out of the spine because its 346 pins on
-one 784 um edge need more room to escape than a 200 um spine leaves. If the
-turned macro cannot be reached or powered cleanly in the column, the
-fallback is a 240 um spine that holds it unturned. The outline then grows to
-about 3,810 x 1,905 um.
+one 784 um edge need more room to escape than the spine leaves. The spine
+is 240 um tall for the cosine SRAM's routing alone, and the previous-line
+SRAM stays turned in the column.
 
 Top-level ports are placed as follows.
 
@@ -227,10 +230,10 @@ The core clock enters at the southwest corner. A root buffer and the four
 lane clock gates are placed next to the port. Each gated clock runs as a
 trunk north through the column to the spine and then east along the spine
 to its lane's clock pin at the center of the port edge. From the clock
-port at 29.76 um on the south edge, a trunk climbs 932 um to the middle of
-the spine, runs east to the lane's clock pin and turns 100 um to the port
-edge. That is about 2,370 um to both west lanes and 3,940 um to both east
-lanes, since the clock pins of a north and a south lane face each other
+port at 29.76 um on the south edge, a trunk climbs about 950 um to the
+middle of the spine, runs east to the lane's clock pin and turns 120 um to
+the port edge. That is about 2,500 um to both west lanes and 4,070 um to
+both east lanes, since the clock pins of a north and a south lane face each other
 across the spine. These lengths are estimated from the placed outline.
 
 The top's tree is balanced against the lanes. Each lane clock pin is a sink

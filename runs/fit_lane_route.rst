@@ -275,3 +275,32 @@ Open items
 * The lane abstract that the top reads has no antenna values for the lane's
   pins, so antennas on nets that cross the lane edge are not seen by the
   top's check.
+
+Full sign-off on the final database
+-----------------------------------
+
+``signoff run signoff/fit_lane.toml -j 12 --record`` on the second run's
+``6_final.odb`` and ``6_final.gds`` (about 25 minutes, most of it in DRC)
+passed 26 checks, among them bench, gatesim, coverage, mutants, equiv, rtl,
+structure, crossings, slack, clocks, routing, antenna, power, ir, drc and
+lvs. It left ``electrical`` open on its pending row and failed ``design`` and
+``record``.
+
+.. code-block:: text
+
+   OPEN  electrical   25 of 28 items passed
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst buffer.g_ram[0].ram/macro/A_WEN 0.691 ns (at most 0.5952)
+   FAIL  design       13 of 14 items passed
+           fail macros: 2 macros of the RTL are missing from "macros": RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row fit_lane:record: remove the row
+   figures: synth_cells=35497 power_mw=29.918 setup_slack_ns=0.079239 hold_slack_ns=0.013572
+
+The design file now lists the top's two other SRAMs, which the top-level
+testbench simulates around the lane, and the record row is gone, since the
+run wrote ``runs/signoff.csv``. Both were then checked with
+``--only lock,design``. The lane's power in the workload is 29.9 mW, and the
+static drop passes its 0.6% limit with the lane's TopMetal1 pins as the
+sources. The database was made before the placement stage added a tie cell
+for every tied pin, so a rebuild from the current scripts differs from it by
+215 tie cells. The slew on the two SRAM inputs is still open.

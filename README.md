@@ -19,9 +19,10 @@ previous-line and window SRAMs turned by 90 degrees.
 
 The RTL, testbench, reference model, constraints and flow through detailed
 placement of both levels are in place, and the design is **not signed off**.
-The lane also has a clock tree, routing and a GDS (run `fit_lane_route`), and
-one full `signoff run` of it gave SIGNOFF FAIL on slack, electrical and
-structure, with every layout and deck check passing. The top has no clock
+The lane also has a clock tree, routing and a GDS (run `fit_lane_route`).
+Its full `signoff run` on the final database passed 26 checks, DRC and LVS
+among them, and left only the slew on two SRAM inputs open, once two
+configuration faults that it found were fixed. The top has no clock
 tree, routing or GDS yet, so its power, IR-drop and clock figures are open.
 The figures below come from commit `03157e4` and the runs named in
 each row, which are described in `runs/`.
@@ -44,9 +45,11 @@ each row, which are described in `runs/`.
 | lane clock arrival, slow corner | part of the 5.1 ns | 1.99 ns mean at the registers | `fit_lane_route` |
 | insertion delay and skew, flat | 5.1 ns and 0.8 ns | not measured (no top clock tree) | |
 | idle and partial power against full load | 15% and 40% | not measured (no routed design) | |
-| static IR drop, top and lane | 1.0% and 0.6% | lane estimate 0.61% on VSS at default activity | `fit_lane_place` |
+| static IR drop, top | 1.0% | not measured | |
 | SRAM enabled without access | none | not measured | |
-| DRC and LVS | clean | lane passes (first routed database); top not run | `fit_lane_route` |
+| DRC and LVS | clean | lane passes; top not run | `fit_lane_route` |
+| lane power in the workload | | 29.9 mW | `fit_lane_route` |
+| lane static IR drop | 0.6% | passes (`ir` check) | `fit_lane_route` |
 
 The lane is almost twice its planned size because a Goertzel datapath
 synthesizes to about 8,600 cells instead of the planned 3,000. `DATAPATHS` is

@@ -24,8 +24,10 @@ Its full `signoff run` on the final database passed 26 checks, DRC and LVS
 among them, and left only the slew on two SRAM inputs open, once two
 configuration faults that it found were fixed. The top has no clock
 tree, routing or GDS yet, so its power, IR-drop and clock figures are open.
-The figures below come from commit `03157e4` and the runs named in
-each row, which are described in `runs/`.
+The figures below come from commit `03157e4`, whose RTL, constraints and
+flow scripts are those of this commit, and from the runs named in each row,
+which are described in `runs/`. The routed lane predates the placement
+stage's tie-cell change (run `fit_lane_route`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

@@ -39,4 +39,4 @@ early: build/fit_lane/6_place.odb build/karlo_tfm/1_synth.v
 
 # Flow stages of both levels
 -include flow/flow.mk
--include flow/karlo_tfm/views.mk
+-include flow/views.mk

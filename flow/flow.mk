@@ -96,11 +96,11 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 # Back-end stages of one level
 # They run for the levels in BACKEND_LEVELS, and the final database and GDS
 # keep the names that sign-off reads.
-BACKEND_LEVELS ?= fit_lane
+BACKEND_LEVELS ?= fit_lane karlo_tfm
 STAGE_BACKEND = flow/scripts/common.tcl flow/scripts/backend.tcl
 
 define backend_rules
-$(1)_BACKEND_SETTINGS := $$($(1)_SETTINGS) flow/$(1)/backend.tcl
+$(1)_BACKEND_SETTINGS = $$($(1)_SETTINGS) flow/$(1)/backend.tcl
 
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-finish
 

@@ -28,9 +28,9 @@ set grt_setup_margin 0.05
 set hold_margin 0.03
 
 # Electrical repair
-# Sign-off holds SRAM input slew to 0.595 ns against the view's 0.6, so slew
-# and capacitance are repaired with a margin on the routes.
-set slew_margin 10
+# Detailed routing added up to 0.15 ns to the slew at SRAM inputs, whose
+# limit is 0.595 ns, so slew is repaired with a 25% margin on the routes.
+set slew_margin 25
 set cap_margin 10
 
 # Global route

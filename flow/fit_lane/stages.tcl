@@ -9,6 +9,7 @@ set stdcell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram RM_IHPSG13_1P_256x32_c2_bm_bist
 set macro_lefs [list $sram_dir/lef/$sram.lef]
+set macro_gds [list $sram_dir/gds/$sram.gds]
 set slow_libs [list $stdcell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram}_slow_1p08V_125C.lib]
 set fast_libs [list $stdcell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram}_fast_1p32V_m55C.lib]
 
@@ -56,3 +57,8 @@ set pdn_macro_pitch 10.0
 # Signals route from Metal2, since Metal1 holds the rails and the cells' pins.
 set place_density 0.64
 set routing_layers Metal2-TopMetal1
+
+# SRAM inputs
+# A driver farther than this from an SRAM input gets a buffer under the pin.
+set sram_input_reach 60.0
+set sram_input_buffer sg13g2_buf_4

@@ -15,8 +15,10 @@ set srams [list $window_sram $cosine_sram $previous_sram]
 set macro_lefs {}
 set slow_libs [list $stdcell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib]
 set fast_libs [list $stdcell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set macro_gds [list build/fit_lane/6_final.gds]
 foreach sram $srams {
   lappend macro_lefs $sram_dir/lef/$sram.lef
+  lappend macro_gds $sram_dir/gds/$sram.gds
   lappend slow_libs $sram_dir/lib/${sram}_slow_1p08V_125C.lib
   lappend fast_libs $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
 }
@@ -136,3 +138,8 @@ set pdn_rail_width 0.44
 # Placement
 set place_density 0.60
 set routing_layers Metal2-TopMetal2
+
+# SRAM inputs
+# A driver farther than this from an SRAM input gets a buffer under the pin.
+set sram_input_reach 60.0
+set sram_input_buffer sg13g2_buf_4

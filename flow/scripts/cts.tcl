@@ -6,6 +6,42 @@ open_stage 6_place.odb
 set_dont_use $dont_use_cells
 set_layers_from_block
 
+# Move the lane gates next to the clock port
+# A level with lane gates feeds them straight from the port, and every other
+# sink hangs below a root buffer beside them.
+if {[info exists lane_gates]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_box [[$block findBTerm $clock_port] getBBox]
+  set core [$block getCoreArea]
+  set root_x [expr {max([$port_box xMin], [$core xMin]) + round([lindex $clock_root_offset 0] * $dbu)}]
+  set root_y [expr {max([$port_box yMax], [$core yMin]) + round([lindex $clock_root_offset 1] * $dbu)}]
+  set gate_pins {}
+  set slot 0
+  foreach cell [get_cells $lane_gates] {
+    set inst [sta::sta_to_db_inst $cell]
+    $inst setLocation [expr {$root_x + $slot * round(10.0 * $dbu)}] [expr {$root_y + round(8.0 * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend gate_pins [get_full_name [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
+    incr slot
+  }
+
+  # Buffer the rest of the root
+  set root_loads {}
+  foreach pin [get_pins -of_objects [get_nets $clock_port] -filter "direction == input"] {
+    if {[get_full_name $pin] ni $gate_pins} {
+      lappend root_loads $pin
+    }
+  }
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins $root_loads \
+    -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
+    -buffer_name clock_root -net_name clock_root
+  set root_driver [get_pins -of_objects [get_nets -of_objects [lindex $root_loads 0]] -filter "direction == output"]
+  set clock_root_cell [get_full_name [get_cells -of_objects $root_driver]]
+  detailed_placement
+  puts "cts: [llength $gate_pins] lane gates at the clock port, [llength $root_loads] sinks below $clock_root_cell"
+}
+
 # Build the tree from the clock pin
 puts "cts: clock tree from [get_full_name [get_ports clk]]"
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
@@ -26,6 +62,50 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners 7_cts_tree
 report_clock_arrival 7_cts_tree
+
+# Balance the top's tree against the lanes
+# The lanes' registers lie one lane insertion delay, the midpoint of the
+# clock tree paths in the slow view, behind the lane clock pins. Buffers go
+# in after the root buffer until the top's registers meet them.
+if {[info exists lane_gates]} {
+  set view [open $lane_views/fit_lane_slow.lib]
+  set text [read $view]
+  close $view
+  set pattern {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+  foreach side {min max} {
+    if {![regexp [string map [list SIDE $side] $pattern] $text -> lane_insertion_$side]} {
+      error "cts: no ${side}_clock_tree_path in $lane_views/fit_lane_slow.lib"
+    }
+  }
+  set lane_insertion [expr {($lane_insertion_min + $lane_insertion_max) / 2.0}]
+  set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == fit_lane" *] -filter "lib_pin_name == $lane_clock_pin"]
+  set lane_arrival 0.0
+  foreach pin $lane_pins {
+    set lane_arrival [expr {$lane_arrival + [sta::time_sta_ui [clock_pin_arrival $pin slow]] / [llength $lane_pins]}]
+  }
+  set lane_registers [expr {$lane_arrival + $lane_insertion}]
+  set root_net [get_nets -of_objects [get_pins -of_objects [get_cells $clock_root_cell] -filter "direction == output"]]
+  set chain 0
+  set step 0.0
+  while {1} {
+    set gap [expr {$lane_registers - [mean_clock_arrival clk slow]}]
+    if {$gap <= $step / 2.0 || $chain >= 60} {
+      break
+    }
+    set before [mean_clock_arrival clk slow]
+    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins -of_objects $root_net -filter "direction == input"] \
+      -location [list [expr {$root_x / double($dbu) + 4.0}] [expr {$root_y / double($dbu) + 16.0}]] \
+      -buffer_name clock_balance -net_name clock_balance
+    estimate_parasitics -placement
+    set step [expr {[mean_clock_arrival clk slow] - $before}]
+    incr chain
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "cts: lane clock pins at %.3f ns, lane insertion %.3f ns, lane registers at %.3f ns" \
+    $lane_arrival $lane_insertion $lane_registers]
+  puts [format "cts: %d balance buffers, top registers at %.3f ns" $chain [mean_clock_arrival clk slow]]
+}
 
 # Clock the SRAMs early
 # The tree builder balances each SRAM clock pin to the registers through a

@@ -52,7 +52,7 @@ puts "finish: wrote $lyt"
 
 # Stream the GDS with the kit's layer map
 # The SRAM views hold empty bit-cell placeholders, which are let through.
-set gds_files [list $platform_dir/gds/sg13g2_stdcell.gds $sram_dir/gds/$sram.gds]
+set gds_files [list $platform_dir/gds/sg13g2_stdcell.gds {*}$macro_gds]
 set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 file delete $final_gds
 puts "finish: streaming $final_gds"

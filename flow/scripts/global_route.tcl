@@ -10,6 +10,49 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Protect the hardened blocks' pins with diodes
+# Their abstracts carry no antenna data, so check_antennas can't see a long
+# net into a block. A diode goes beside every block input and beside every
+# gate that a block output drives.
+if {[info exists diode_blocks]} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $diode_blocks} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set targets [list $iterm]
+      } else {
+        set targets {}
+        foreach sink [$net getITerms] {
+          if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+            lappend targets $sink
+          }
+        }
+      }
+      foreach target $targets {
+        set box [$target getBBox]
+        set diode [odb::dbInst_create $block $diode_master block_diode_$diodes]
+        $diode setLocation [$box xMin] [$box yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr diodes
+      }
+    }
+  }
+  global_connect
+  detailed_placement
+  check_placement
+  puts "global_route: $diodes diodes at the pins of [join $diode_blocks]"
+}
+
 # Route globally
 set congestion_report $build_dir/reports/8_grt_congestion.rpt
 puts "global_route: pin access"

@@ -28,6 +28,41 @@ repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# Buffer SRAM inputs next to their pins
+# A shared SRAM input driven from far away reached 0.69 ns of slew after
+# detailed routing, over the SRAM view's 0.595 ns, although placement had
+# repaired it. Each input whose driver lies farther than sram_input_reach
+# gets its own buffer under the pin.
+set sram_buffers 0
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*" *] \
+    -filter "direction == input"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [$box yMin]
+  set reach [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / 1000.0}]
+  if {$reach <= $sram_input_reach} {
+    continue
+  }
+  set name sram_input_buffer_$sram_buffers
+  insert_buffer -buffer_cell $sram_input_buffer -load_pins [list $pin] \
+    -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0 - 2.0}]] \
+    -buffer_name $name -net_name ${name}_net
+  incr sram_buffers
+}
+puts "place: $sram_buffers SRAM inputs buffered at their pins"
+estimate_parasitics -placement
+repair_design
 puts "place: design repaired"
 
 # Place in detail

@@ -1,0 +1,56 @@
+# Top-level back-end settings
+
+# Cells
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_cell sg13g2_antennanp
+
+# Clock root
+# The lane gates take the clock straight from the port in the southwest
+# corner. Every other sink hangs below a root buffer, and a chain of
+# buffers after it delays the top's own tree until its registers meet the
+# lanes' registers, whose insertion delay comes from the lane's timing view.
+set clock_port clk
+set lane_gates {u_clock_reset.u_lane_gate*.latch_gate}
+set lane_clock_pin clk
+set lane_views build/fit_lane/views
+set clock_root_buffer sg13g2_buf_16
+set balance_buffer sg13g2_buf_8
+set clock_root_offset {20.0 8.0}
+
+# Clock tree
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set sram_clock_pins {A_CLK B_CLK}
+set sram_early_target 0.25
+set sram_early_limit 0.4
+
+# Timing repair
+set cts_setup_margin 0.0
+set grt_setup_margin 0.05
+set hold_margin 0.03
+
+# Electrical repair
+# Detailed routing added up to 0.15 ns to the slew at SRAM inputs, whose
+# limit is 0.595 ns, so slew is repaired with a 25% margin on the routes.
+set slew_margin 25
+set cap_margin 10
+
+# Global route
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set congestion_iterations 100
+set antenna_iterations 5
+set antenna_margin 10
+
+# Detailed route
+set route_end_iteration 64
+set route_antenna_rounds 3
+
+# Parasitics
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Hardened blocks whose pins get antenna diodes
+set diode_blocks {fit_lane}

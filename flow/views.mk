@@ -1,0 +1,74 @@
+# Hand-off views
+
+# Each view is written in a session of its own from the level's final
+# database, so that every Liberty view holds the delays of one corner only.
+VIEW_KINDS = lef slow typ fast sdc netlist
+fit_lane_VIEW_ENV = VIEW_STRAP_LAYER=TopMetal1 VIEW_SDC=constraints/fit_lane/func.sdc
+fit_lane_VIEW_INPUTS =
+karlo_tfm_VIEW_ENV = VIEW_SDC=constraints/karlo_tfm/func.sdc VIEW_BLOCK_LIBS=build/fit_lane/views/fit_lane_CORNER.lib
+karlo_tfm_VIEW_INPUTS = $(foreach corner,slow typ fast,build/fit_lane/views/fit_lane_$(corner).lib)
+
+.PHONY: handoff lane-views lane-estimate
+
+handoff: $(foreach level,fit_lane karlo_tfm,$(level)-views build/$(level)/6_final.gds)
+lane-views: fit_lane-views
+
+define view_rules
+.PHONY: $(1)-views
+$(1)-views: build/$(1)/views/$(1).lef $(foreach corner,slow typ fast,build/$(1)/views/$(1)_$(corner).lib) \
+            build/$(1)/views/$(1).sdc build/$(1)/views/$(1).v
+
+build/$(1)/views/views.hash: build/$(1)/6_final.odb $$($(1)_VIEW_INPUTS) FORCE
+	@scripts/stamp.sh $$@ build/$(1)/6_final.odb flow/scripts/views.tcl $$(wildcard constraints/$(1)/*.sdc) $$($(1)_VIEW_INPUTS)
+
+build/$(1)/views/$(1).lef: build/$(1)/views/views.hash
+	$$(call write_view,$(1),lef)
+build/$(1)/views/$(1)_%.lib: build/$(1)/views/views.hash
+	$$(call write_view,$(1),$$*)
+build/$(1)/views/$(1).sdc: build/$(1)/views/views.hash
+	$$(call write_view,$(1),sdc)
+build/$(1)/views/$(1).v: build/$(1)/views/views.hash
+	$$(call write_view,$(1),netlist)
+endef
+
+define write_view
+	@echo "flow: $(1) $(2) view"
+	@mkdir -p build/$(1)/views build/$(1)/logs
+	$($(1)_VIEW_ENV) VIEW_LEVEL=$(1) VIEW_KIND=$(2) VIEW_DIR=build/$(1)/views VIEW_ODB=build/$(1)/6_final.odb \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/views.tcl \
+	  > build/$(1)/logs/views_$(2).log 2>&1 || { tail -20 build/$(1)/logs/views_$(2).log; exit 1; }
+	@grep "^views:" build/$(1)/logs/views_$(2).log
+endef
+
+$(foreach level,fit_lane karlo_tfm,$(eval $(call view_rules,$(level))))
+
+# Estimated lane abstract
+# The top starts from the lane's RTL ports on an estimated outline, and the
+# placed lane's abstract replaces it once lane-views has run.
+LANE_ESTIMATE_WIDTH ?= 1350
+LANE_ESTIMATE_HEIGHT ?= 700
+LANE_CELL_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+lane-estimate: build/karlo_tfm/fit_lane_estimate.lef
+
+build/karlo_tfm/fit_lane_estimate.hash: FORCE
+	@scripts/stamp.sh $@ $(sort $(wildcard rtl/lane/*.sv rtl/common/*.sv)) flow/karlo_tfm/lane_estimate.tcl flow/views.mk
+
+build/karlo_tfm/fit_lane_estimate.lef: build/karlo_tfm/fit_lane_estimate.hash
+	@echo "flow: fit_lane estimated abstract"
+	@mkdir -p build/karlo_tfm/logs
+	yosys -q -p "read_liberty -lib $(LANE_CELL_LIBS); read_slang --top fit_lane $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv)); \
+	  blackbox fit_lane; select =fit_lane; write_verilog -blackboxes -selected build/karlo_tfm/fit_lane_ports.v" \
+	  > build/karlo_tfm/logs/fit_lane_ports.log 2>&1 || { tail -20 build/karlo_tfm/logs/fit_lane_ports.log; exit 1; }
+	LANE_WIDTH=$(LANE_ESTIMATE_WIDTH) LANE_HEIGHT=$(LANE_ESTIMATE_HEIGHT) LANE_PORTS=build/karlo_tfm/fit_lane_ports.v \
+	  LANE_LEF=$@ TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  SC_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/karlo_tfm/lane_estimate.tcl \
+	  > build/karlo_tfm/logs/fit_lane_estimate.log 2>&1 || { tail -20 build/karlo_tfm/logs/fit_lane_estimate.log; exit 1; }
+	@grep "^lane_estimate:" build/karlo_tfm/logs/fit_lane_estimate.log
+
+# Redo the top's stages when the lane's views or GDS change
+KARLO_LANE_VIEWS = build/fit_lane/views/fit_lane.lef build/fit_lane/views/fit_lane_slow.lib build/fit_lane/views/fit_lane_fast.lib
+karlo_tfm_SETTINGS += $(KARLO_LANE_VIEWS)
+build/karlo_tfm/2_floorplan.hash: $(KARLO_LANE_VIEWS)
+build/karlo_tfm/10_finish.hash: build/fit_lane/6_final.gds

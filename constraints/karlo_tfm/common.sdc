@@ -98,6 +98,13 @@ if {$sdc_mode eq "flow"} {
     set_input_delay {*}$core_reference 0.0 [get_ports test_mode]
     set_input_delay {*}$core_reference -min 0.0 [get_ports scan_en]
     set_input_delay {*}$core_reference -max $scan_budget [get_ports scan_en]
+
+    # Time scan_en into the APB domain against pclk alone. Its delay on clk
+    # would otherwise cross to pclk and carry the core tree's latency into
+    # the one-period bound between the clocks.
+    set_input_delay {*}$apb_reference -add_delay -min 0.0 [get_ports scan_en]
+    set_input_delay {*}$apb_reference -add_delay -max $scan_budget [get_ports scan_en]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # Resets

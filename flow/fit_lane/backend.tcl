@@ -18,6 +18,7 @@ set cts_buffer_distance 100
 set sram_clock_pins {A_CLK B_CLK}
 set sram_early_target 0.25
 set sram_early_limit 0.4
+set sram_delay_buffer sg13g2_buf_2
 
 # Timing repair
 # A setup margin at the tree stage made repair_timing string 40 rebuffer

@@ -19,14 +19,19 @@ set balance_buffer sg13g2_buf_8
 set clock_root_offset {20.0 8.0}
 
 # Clock tree
+# The trunks to the lanes run up to 4 mm, so clock nets use Metal4 and up
+# and are estimated on Metal5.
+set clock_layers Metal4-TopMetal2
+set clock_wire_layer Metal5
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 300
 set sram_clock_pins {A_CLK B_CLK}
 set sram_early_target 0.25
 set sram_early_limit 0.4
+set sram_delay_buffer sg13g2_buf_2
 
 # Timing repair
 set cts_setup_margin 0.0

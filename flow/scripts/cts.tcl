@@ -20,8 +20,22 @@ if {[info exists lane_gates]} {
   set slot 0
   foreach cell [get_cells $lane_gates] {
     set inst [sta::sta_to_db_inst $cell]
-    $inst setLocation [expr {$root_x + $slot * round(10.0 * $dbu)}] [expr {$root_y + round(8.0 * $dbu)}]
+    set gate_x [expr {$root_x + $slot * round(10.0 * $dbu)}]
+    set gate_y [expr {$root_y + round(8.0 * $dbu)}]
+    $inst setLocation $gate_x $gate_y
     $inst setPlacementStatus PLACED
+
+    # Move the enable logic along
+    # Repair skips the gating check, so the gate's enable is driven from
+    # beside the gate and the long wires are its inputs, which repair_design
+    # buffers.
+    set enable_driver [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]] \
+      -filter "direction == output"]
+    if {[llength [get_pins -of_objects [get_nets -of_objects $enable_driver] -filter "direction == input"]] == 1} {
+      set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $enable_driver]]
+      $driver_inst setLocation $gate_x [expr {$gate_y + round(4.0 * $dbu)}]
+      $driver_inst setPlacementStatus PLACED
+    }
     lappend gate_pins [get_full_name [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
     incr slot
   }
@@ -38,6 +52,10 @@ if {[info exists lane_gates]} {
     -buffer_name clock_root -net_name clock_root
   set root_driver [get_pins -of_objects [get_nets -of_objects [lindex $root_loads 0]] -filter "direction == output"]
   set clock_root_cell [get_full_name [get_cells -of_objects $root_driver]]
+
+  # Buffer the gate enables that now run to the corner
+  estimate_parasitics -placement
+  repair_design
   detailed_placement
   puts "cts: [llength $gate_pins] lane gates at the clock port, [llength $root_loads] sinks below $clock_root_cell"
 }
@@ -112,7 +130,8 @@ if {[info exists lane_gates]} {
 # chain of delay buffers. Each pin is moved up its chain while it stays
 # within sram_early_target ahead of the register mean, which eases hold at
 # the SRAM inputs and gives the read path the same time. A chain buffer
-# left without loads is removed.
+# left without loads is removed, and a pin that the tree clocks too early
+# gets delay buffers.
 set mean [mean_clock_arrival clk slow]
 set removed 0
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*" *] \
@@ -139,6 +158,15 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
       incr removed
     }
     estimate_parasitics -placement
+  }
+
+  # Delay a pin that runs more than sram_early_limit ahead
+  set delays 0
+  while {[sta::time_sta_ui [clock_pin_arrival $pin slow]] - $mean < -$sram_early_limit && $delays < 10} {
+    insert_buffer -buffer_cell $sram_delay_buffer -load_pins [list $pin] \
+      -buffer_name sram_clock_delay -net_name sram_clock_delay
+    estimate_parasitics -placement
+    incr delays
   }
   puts [format "cts: %s at %+.3f ns from the register mean" [get_full_name $pin] \
     [expr {[sta::time_sta_ui [clock_pin_arrival $pin slow]] - $mean}]]

@@ -5,12 +5,12 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all test vectors check-vectors model-test bench coverage mutants early signoff
+.PHONY: all test vectors check-vectors model-test bench coverage mutants early signoff reset-x-rtl scan-shift-placed
 
 all: vectors
 
 # Checks of every landing
-test: model-test check-vectors bench coverage mutants fit_lane-check early
+test: model-test check-vectors bench coverage mutants fit_lane-check early reset-x-rtl scan-shift-placed
 
 # Reference model and vectors
 vectors:
@@ -37,6 +37,61 @@ early: build/fit_lane/6_place.odb build/karlo_tfm/1_synth.v
 	$(SIGNOFF) run signoff/fit_lane.toml -j $(JOBS) --early build/fit_lane/6_place.odb --out build/signoff/early-fit_lane
 	$(SIGNOFF) run signoff/karlo_tfm.toml -j $(JOBS) --early build/karlo_tfm/1_synth.v --out build/signoff/early-karlo_tfm
 
+# Four-state reset simulation of both RTL levels
+reset-x-rtl:
+	$(PYTHON) scripts/reset_x.py --level rtl
+
+# Scan shift through the placed lane's chains
+scan-shift-placed: build/fit_lane/6_place.odb
+	$(PYTHON) scripts/scan_shift.py --level fit_lane --lane build/fit_lane/6_place.odb
+
 # Flow stages of both levels
 -include flow/flow.mk
 -include flow/views.mk
+
+# Own checks of the final databases
+# Sign-off writes each level's parasitics at both corners, and the flat
+# checks read them.
+FLAT_PARASITICS = FLAT_TOP_SPEF=build/signoff/karlo_tfm/parasitics/CORNER.spef \
+                  FLAT_LANE_SPEF=build/signoff/fit_lane/parasitics/CORNER.spef
+OWN_CHECKS = scan-shift reset-x flat-timing clock-spread pass-through
+
+.PHONY: $(OWN_CHECKS) own-checks
+
+scan-shift: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
+	$(PYTHON) scripts/scan_shift.py --lane build/fit_lane/6_final.odb --top build/karlo_tfm/6_final.odb
+
+reset-x: build/fit_lane/6_final.odb
+	$(PYTHON) scripts/reset_x.py --lane-netlist build/fit_lane/6_final.odb
+
+flat-timing: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
+	$(FLAT_PARASITICS) sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+clock-spread: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
+	$(FLAT_PARASITICS) sta -no_init -no_splash -exit scripts/clock_spread.tcl
+
+pass-through: build/fit_lane/6_final.odb
+	$(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/pass_through.tcl
+
+# Every own check, each run even when one before it fails
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# Sign-off of both levels
+# Both levels are built to GDS with their hand-off views, sign-off runs on
+# each, and the own checks follow. Every part runs, and the target fails if
+# any part failed.
+signoff: handoff
+	@failed=""; \
+	for level in fit_lane karlo_tfm; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and the own checks ran without a failure"
+

@@ -1,0 +1,248 @@
+#!/usr/bin/env python3
+# Four-state reset simulation
+
+import argparse
+import json
+import math
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+from scan_shift import Failure, run, say, write_netlist
+
+ROOT = Path(__file__).resolve().parent.parent
+BENCH_FOLDER = ROOT / "scripts" / "reset_x"
+PDK_REF = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+CELL_MODELS = PDK_REF / "sg13g2_stdcell" / "verilog"
+SRAM_MODELS = PDK_REF / "sg13g2_sram" / "verilog"
+SRAMS = ["RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
+
+# Reset length and clocks (Interface, section Resets)
+RESET_NS = 100.0
+CLK_NS = 7.35
+PCLK_NS = 20.0
+CYCLE_LIMIT = 20000
+
+# Outputs that must be known after reset, and data outputs with their qualifier
+# The top's outputs may wait for both two-stage synchronizers and the lane
+# reset register: 4 clk cycles, or 3 pclk cycles on the APB side.
+TOP_LATENCY = math.ceil(max(4 * CLK_NS, 3 * PCLK_NS) / CLK_NS)
+TOP_CONTROL = ["wave_ready", "thk_valid", "apb_pready", "apb_pslverr", "scan_out"]
+TOP_DATA = {"thk_data": "thk_valid", "apb_prdata": "apb_pready"}
+LANE_LATENCY = 1
+LANE_CONTROL = ["gate_release", "cos_req_valid", "res_valid", "lane_busy", "bist_done", "bist_fail", "scan_out"]
+LANE_DATA = {"cos_req_addr": "cos_req_valid", "res_data": "res_valid"}
+
+
+def design_files(level):
+    return [ROOT / name for name in json.loads((ROOT / "designs" / f"{level}.json").read_text())["files"]]
+
+
+def mutate(spec, build):
+    # Drop one register's reset from a copy of an RTL file
+    path, signal = spec.rsplit(":", 1)
+    text = (ROOT / path).read_text()
+    for block in re.finditer(r"if \(!\w+\) begin\n(.*?)\n\s*end", text, re.S):
+        lines = block.group(1).split("\n")
+        kept = [line for line in lines if not re.match(rf"\s*{re.escape(signal)}\s*<=", line)]
+        if len(kept) != len(lines):
+            copy = build / "mutant" / Path(path).name
+            copy.parent.mkdir(parents=True, exist_ok=True)
+            copy.write_text(text[:block.start(1)] + "\n".join(kept) + text[block.end(1):])
+            say(f"reset_x: mutant: reset of {signal} removed from a copy of {path}")
+            return (ROOT / path).resolve(), copy
+    raise Failure(f"no reset of {signal} found in {path}")
+
+
+def delayed_cell_models(build):
+    # Give every flop and latch output 10 ps, so that flops behind a later
+    # clock-tree leaf don't take the new value of an earlier one.
+    copy = build / "sg13g2_stdcell_delayed.v"
+    text = (CELL_MODELS / "sg13g2_stdcell.v").read_text()
+    text, count = re.subn(r"\bbuf \((Q|Q_N), ", r"buf #0.01 (\1, ", text)
+    if count == 0:
+        raise Failure("no flop outputs found in the cell models")
+    copy.write_text(text)
+    return [copy, CELL_MODELS / "sg13g2_udp.v"]
+
+
+def read_trace(path):
+    lines = path.read_text().splitlines()
+    names = lines[0].split()[1:]
+    release = None
+    values = {name: [] for name in names}
+    cycles = []
+    for line in lines[1:]:
+        fields = line.split()
+        if fields[0] == "release":
+            release = int(fields[1])
+            continue
+        if len(fields) != len(names) + 1:
+            raise Failure(f"{path}: odd line '{line}'")
+        cycles.append(int(fields[0]))
+        for name, value in zip(names, fields[1:]):
+            values[name].append(value)
+    if release is None:
+        raise Failure(f"{path}: the reset was never released")
+    return cycles, values, release
+
+
+def known(value):
+    return set(value) <= {"0", "1"}
+
+
+def first_known(cycles, samples):
+    # First cycle from which the output stays 0 or 1
+    first = None
+    for cycle, value in zip(cycles, samples):
+        if not known(value):
+            first = None
+        elif first is None:
+            first = cycle
+    return first
+
+
+def read_assertions(log, release_ns):
+    # Icarus reports a failed immediate assertion as ERROR with its time in ps
+    failures = []
+    lines = log.read_text(errors="replace").splitlines()
+    for index, line in enumerate(lines):
+        if line.startswith("ERROR:"):
+            detail = lines[index + 1] if index + 1 < len(lines) else ""
+            match = re.search(r"Time:\s*(\d+)\s+Scope:\s*(\S+)", detail)
+            if not match:
+                raise Failure(f"{log}: cannot read the time of '{line}'")
+            failures.append((int(match.group(1)) / 1000.0, line.split(":", 1)[1].strip(), match.group(2)))
+    before = [failure for failure in failures if failure[0] <= release_ns]
+    after = [failure for failure in failures if failure[0] > release_ns]
+    return before, after
+
+
+def simulate(name, top_level, sources, build, control, data, latency):
+    build.mkdir(parents=True, exist_ok=True)
+    say(f"reset_x: {name}: compiling {len(sources)} files")
+    command = ["iverilog", "-g2012", "-o", str(build / "reset.vvp"), "-s", "reset_tb",
+               f"-Preset_tb.RESET_NS={RESET_NS}", f"-Preset_tb.CYCLE_LIMIT={CYCLE_LIMIT}", "-DFUNCTIONAL"]
+    if top_level:
+        command.append("-DTOP_LEVEL")
+    command += [str(BENCH_FOLDER / "reset_tb.sv")] + [str(source) for source in sources]
+    seconds = run(command, build / "compile.log")
+    say(f"reset_x: {name}: compiled in {seconds:.0f} s, simulating")
+    seconds = run(["vvp", "-n", str(build / "reset.vvp")], build / "sim.log", cwd=build)
+    say(f"reset_x: {name}: simulated in {seconds:.0f} s")
+    log = (build / "sim.log").read_text(errors="replace")
+    for line in log.splitlines():
+        if line.startswith("reset_tb:"):
+            say(f"reset_x: {name}: {line[len('reset_tb: '):]}")
+
+    if "BIST done" not in log:
+        raise Failure(f"{name}: the BIST did not finish within {CYCLE_LIMIT} clk cycles")
+    cycles, values, release = read_trace(build / "outputs.txt")
+    release_ns = float(re.search(r"released at ([\d.]+) ns", log).group(1))
+    window = release + latency
+    if cycles[-1] < window + 100:
+        raise Failure(f"{name}: the run ended in cycle {cycles[-1]}, too soon after the release in cycle {release}")
+    say(f"reset_x: {name}: reset released in cycle {release}, outputs checked from cycle {window} to {cycles[-1]}")
+    failures = []
+
+    # Control outputs known through the window
+    for output in control:
+        samples = values[output]
+        first = first_known(cycles, samples)
+        unknown = [cycle for cycle, value in zip(cycles, samples) if cycle >= window and not known(value)]
+        where = "never" if first is None else f"from cycle {first} ({first - release:+d} from the release)"
+        verdict = "ok" if not unknown else f"FAIL, unknown in {len(unknown)} cycles from cycle {unknown[0]}"
+        say(f"reset_x: {name}: {output} known {where}: {verdict}")
+        if unknown:
+            failures.append(f"{name}: {output} unknown in cycle {unknown[0]}, {unknown[0] - release} after the release")
+
+    # Data outputs only while their qualifier is high
+    for output, qualifier in data.items():
+        samples = values[output]
+        first = first_known(cycles, samples)
+        qualified = [cycle for cycle, value, valid in zip(cycles, samples, values[qualifier])
+                     if cycle >= window and valid == "1" and not known(value)]
+        where = "never" if first is None else f"from cycle {first} ({first - release:+d} from the release)"
+        verdict = "ok" if not qualified else f"FAIL, unknown with {qualifier} high in cycle {qualified[0]}"
+        say(f"reset_x: {name}: {output} (data, read with {qualifier}) known {where}: {verdict}")
+        if qualified:
+            failures.append(f"{name}: {output} unknown with {qualifier} high in cycle {qualified[0]}")
+
+    # Assertions
+    before, after = read_assertions(build / "sim.log", release_ns)
+    if before:
+        say(f"reset_x: {name}: note: {len(before)} assertion failures before the release, first at "
+            f"{before[0][0]:.2f} ns ({before[0][1]}, {before[0][2]}); state is undefined there, so they are not counted")
+    for when, where, scope in after[:5]:
+        say(f"reset_x: {name}: assertion failed at {when:.2f} ns, after the release ({where}, {scope})")
+    if after:
+        failures.append(f"{name}: {len(after)} assertion failures after the release")
+    if not before and not after:
+        say(f"reset_x: {name}: no assertion failed")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check that no control output is unknown after reset, in four-state simulation.")
+    parser.add_argument("--level", choices=["rtl", "netlist", "all"], default="all",
+                        help="the RTL of both levels, the lane's netlist, or all three")
+    parser.add_argument("--lane-netlist", default="build/fit_lane/6_final.odb", help="database or netlist of fit_lane")
+    parser.add_argument("--out", default="build/own/reset")
+    parser.add_argument("--mutate", nargs="?", const="rtl/lane/lane_sequencer.sv:res_valid", metavar="FILE:SIGNAL",
+                        help="remove the reset of one register from a copy of an RTL file")
+    args = parser.parse_args()
+
+    os.chdir(ROOT)
+    out = Path(args.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    sram_files = [SRAM_MODELS / f"{sram}.v" for sram in SRAMS] + [SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+    cell_files = [CELL_MODELS / "sg13g2_stdcell.v", CELL_MODELS / "sg13g2_udp.v"]
+    failures = []
+    start = time.time()
+    try:
+        if args.mutate and args.level == "netlist":
+            raise Failure("--mutate changes the RTL, which --level netlist does not simulate")
+        replaced = mutate(args.mutate, out) if args.mutate else None
+
+        def rtl(level):
+            files = design_files(level)
+            if replaced:
+                files = [replaced[1] if file.resolve() == replaced[0] else file for file in files]
+            return files
+
+        runs = []
+        if args.level in ("rtl", "all"):
+            runs.append(("karlo_tfm RTL", True, rtl("karlo_tfm") + sram_files + cell_files, TOP_CONTROL, TOP_DATA, TOP_LATENCY))
+            runs.append(("fit_lane RTL", False, rtl("fit_lane") + sram_files + cell_files, LANE_CONTROL, LANE_DATA, LANE_LATENCY))
+        for name, top_level, sources, control, data, latency in runs:
+            try:
+                failures += simulate(name, top_level, sources, out / name.replace(" ", "_"), control, data, latency)
+            except Failure as error:
+                failures.append(str(error))
+        if args.level in ("netlist", "all"):
+            build = out / "fit_lane_netlist"
+            build.mkdir(parents=True, exist_ok=True)
+            try:
+                netlist = write_netlist(args.lane_netlist, build / "fit_lane.v", "reset_x")
+                sources = [netlist] + delayed_cell_models(build) + sram_files
+                failures += simulate("fit_lane netlist", False, sources, build, LANE_CONTROL, LANE_DATA, LANE_LATENCY)
+            except Failure as error:
+                failures.append(str(error))
+    except (Failure, subprocess.TimeoutExpired, OSError) as error:
+        failures.append(str(error))
+
+    say(f"reset_x: took {time.time() - start:.0f} s")
+    if failures:
+        for failure in failures:
+            say(f"reset_x: failed: {failure}")
+        say("reset_x: FAIL")
+        return 1
+    say("reset_x: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

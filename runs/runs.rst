@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run below was made on the project machine from the tree as it stood
-at the time. Timing is setup at the slow corner with ideal clocks, because
-no clock tree has been built yet. Area is the die outline and the standard
+at the time. Timing is setup at the slow corner, with ideal clocks before
+the clock tree and propagated clocks after it. Area is the die outline and the standard
 cell area. "Not run" means that the stage which produces the figure has not
 been run.
 
@@ -46,6 +46,15 @@ been run.
      - 0
      - 0 router violations; KLayout DRC passed on the first routed database
      - 1,545.60 x 812.70 um, 649,704 um2 of cells
+   * - `fit_lane_final <fit_lane_final.rst>`_
+     - ``fit_lane``
+     - GDS, views, full sign-off (SIGNOFF PASS)
+     - +0.207 ns (flow), +0.116 ns (sign-off)
+     - 0 ns
+     - -0.005 ns fast (flow), +0.008 ns (sign-off)
+     - 0
+     - 0 router violations, KLayout DRC passes
+     - 1,545.60 x 812.70 um, 652,964 um2 of cells
    * - `karlo_tfm_place <karlo_tfm_place.rst>`_
      - ``karlo_tfm``
      - detailed placement

@@ -1,14 +1,14 @@
 name,figure,value
 fit_lane,bench_lane_cycles_per_pixel,4170
-fit_lane,cell_area_um2,649653
+fit_lane,cell_area_um2,652964
 fit_lane,core_area_um2,1.20513e+06
 fit_lane,die_area_um2,1.25611e+06
 fit_lane,excepted_endpoints,0
 fit_lane,exceptions,6
-fit_lane,hold_slack_ns,0.013572
+fit_lane,hold_slack_ns,0.007598
 fit_lane,period_ns,7.35
-fit_lane,power_mw,29.918
-fit_lane,setup_slack_ns,0.079239
+fit_lane,power_mw,29.9455
+fit_lane,setup_slack_ns,0.116428
 fit_lane,synth_cells,35497
 fit_lane,timed_endpoints,40440
-fit_lane,wire_length_um,1.70298e+06
+fit_lane,wire_length_um,1.71077e+06

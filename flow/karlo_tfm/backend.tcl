@@ -28,6 +28,10 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 300
+set subtree_percentile 0.95
+set subtree_delay_cell sg13g2_dlygate4sd3_1
+set subtree_buffer sg13g2_buf_4
+set subtree_passes {first 0.7 0.12 0.15 second 0.0 0.12 0.08}
 set sram_clock_pins {A_CLK B_CLK}
 set sram_early_target 0.25
 set sram_early_limit 0.4
@@ -43,6 +47,11 @@ set hold_margin 0.03
 # limit is 0.595 ns, so slew is repaired with a 25% margin on the routes.
 set slew_margin 25
 set cap_margin 10
+
+# Legalization after repair
+# Repair on the global routes puts wire buffers along nets that cross the
+# lanes, where there are no rows, so they may move up to a lane's size.
+set legalize_args {-max_displacement {1600 900}}
 
 # Global route
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}

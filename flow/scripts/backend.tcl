@@ -1,6 +1,9 @@
 # Shared back-end steps
 
 source flow/$level/backend.tcl
+if {![info exists legalize_args]} {
+  set legalize_args {}
+}
 
 # Open a stage after the tree
 # Port budgets follow the built tree, so the SDC is read with

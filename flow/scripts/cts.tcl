@@ -81,6 +81,77 @@ estimate_parasitics -placement
 report_corners 7_cts_tree
 report_clock_arrival 7_cts_tree
 
+# Even out the subtrees
+# The tree builder balances the clock gates' input pins against the
+# ungated registers, so every gated subtree adds its own depth, and the
+# top's registers spread over 2.4 ns. The registers below each clock gate,
+# and the ungated ones of each leaf buffer, form a subtree. Every subtree
+# whose registers arrive earlier than the subtree_percentile of all
+# registers gets delay cells and then buffers in front, in two passes.
+if {[info exists subtree_percentile]} {
+  set subtrees [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} {
+      continue
+    }
+    set root "leaf [get_full_name [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]"
+    set cursor $pin
+    for {set depth 0} {$depth < 100} {incr depth} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $cursor] -filter "direction == output"]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[string match sg13g2_*lgcp* $master]} {
+        set root "gate [get_full_name [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]"
+        break
+      }
+      if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        break
+      }
+      set cursor [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    dict lappend subtrees $root $pin
+  }
+  foreach {pass coarse_step fine_step least_gap} $subtree_passes {
+    set arrivals {}
+    set means [dict create]
+    dict for {root sinks} $subtrees {
+      set total 0.0
+      foreach sink $sinks {
+        set arrival [sta::time_sta_ui [clock_pin_arrival $sink slow]]
+        lappend arrivals $arrival
+        set total [expr {$total + $arrival}]
+      }
+      dict set means $root [expr {$total / [llength $sinks]}]
+    }
+    set arrivals [lsort -real $arrivals]
+    set target [lindex $arrivals [expr {int($subtree_percentile * [llength $arrivals])}]]
+    set inserted 0
+    dict for {root mean} $means {
+      set gap [expr {$target - $mean}]
+      if {$gap < $least_gap} {
+        continue
+      }
+      lassign $root kind name
+      set loads [expr {$kind eq "gate" ? [get_pins $name] : [dict get $subtrees $root]}]
+      set coarse [expr {$coarse_step > 0 ? int($gap / $coarse_step) : 0}]
+      set fine [expr {int(round(($gap - $coarse * $coarse_step) / $fine_step))}]
+      for {set step 0} {$step < $coarse + $fine} {incr step} {
+        set master [expr {$step < $coarse ? $subtree_delay_cell : $subtree_buffer}]
+        insert_buffer -buffer_cell $master -load_pins $loads -buffer_name subtree_delay -net_name subtree_delay
+        incr inserted
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "cts: subtree pass %s, %d subtrees, target %.3f ns, %d cells inserted, registers from %.3f to %.3f ns" \
+      $pass [dict size $subtrees] $target $inserted [lindex $arrivals 0] [lindex $arrivals end]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Balance the top's tree against the lanes
 # The lanes' registers lie one lane insertion delay, the midpoint of the
 # clock tree paths in the slow view, behind the lane clock pins. Buffers go

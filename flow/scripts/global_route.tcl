@@ -48,7 +48,7 @@ if {[info exists diode_blocks]} {
     }
   }
   global_connect
-  detailed_placement
+  detailed_placement {*}$legalize_args
   check_placement
   puts "global_route: $diodes diodes at the pins of [join $diode_blocks]"
 }
@@ -66,7 +66,7 @@ report_corners 8_grt_routed
 # Repair slew and capacitance on the routes
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalize_args
 global_route -end_incremental -congestion_report_file $congestion_report
 puts "global_route: design repaired"
 
@@ -74,7 +74,7 @@ puts "global_route: design repaired"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -verbose
-detailed_placement
+detailed_placement {*}$legalize_args
 check_placement -verbose
 puts "global_route: timing repaired"
 

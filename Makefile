@@ -5,12 +5,12 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all test vectors check-vectors model-test bench coverage mutants early signoff reset-x-rtl scan-shift-placed
+.PHONY: all test vectors check-vectors model-test bench coverage mutants early signoff reset-x-rtl scan-shift-placed sram-enables-rtl
 
 all: vectors
 
 # Checks of every landing
-test: model-test check-vectors bench coverage mutants fit_lane-check early reset-x-rtl scan-shift-placed
+test: model-test check-vectors bench coverage mutants fit_lane-check early reset-x-rtl scan-shift-placed sram-enables-rtl
 
 # Reference model and vectors
 vectors:
@@ -41,6 +41,10 @@ early: build/fit_lane/6_place.odb build/karlo_tfm/1_synth.v
 reset-x-rtl:
 	$(PYTHON) scripts/reset_x.py --level rtl
 
+# SRAM enables in every testbench run on the RTL
+sram-enables-rtl:
+	$(PYTHON) scripts/sram_enables.py
+
 # Scan shift through the placed lane's chains
 scan-shift-placed: build/fit_lane/6_place.odb
 	$(PYTHON) scripts/scan_shift.py --level fit_lane --lane build/fit_lane/6_place.odb
@@ -54,7 +58,7 @@ scan-shift-placed: build/fit_lane/6_place.odb
 # checks read them.
 FLAT_PARASITICS = FLAT_TOP_SPEF=build/signoff/karlo_tfm/parasitics/CORNER.spef \
                   FLAT_LANE_SPEF=build/signoff/fit_lane/parasitics/CORNER.spef
-OWN_CHECKS = scan-shift reset-x flat-timing clock-spread pass-through
+OWN_CHECKS = scan-shift reset-x flat-timing clock-spread pass-through workload-power sram-enables clock-gates
 
 .PHONY: $(OWN_CHECKS) own-checks
 
@@ -72,6 +76,18 @@ clock-spread: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
 
 pass-through: build/fit_lane/6_final.odb
 	$(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/pass_through.tcl
+
+# Power of the full, partial and idle workloads from the final netlists
+workload-power: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
+	$(PYTHON) scripts/workload_power.py --threads 3
+
+# SRAM enables on the final netlists, after the power run that shares its
+# simulation folder
+sram-enables: workload-power
+	$(PYTHON) scripts/sram_enables.py --gate --threads 3
+
+clock-gates: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
+	$(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/clock_gate_share.tcl
 
 # Every own check, each run even when one before it fails
 own-checks:

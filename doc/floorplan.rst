@@ -10,9 +10,8 @@ faces the spine with its port edge.
 
 The lane and outline sizes below are measured on the placed lane
 (``fit_lane_place``) and the placed top (``karlo_tfm_place``), both described
-in the run records. The top's figures come from a run that is still being
-refined. Power, IR drop and clock figures are estimates until the clock tree
-and the routed views exist.
+in the run records. Clock, power and IR-drop figures of the routed design
+are in the run records ``fit_lane_final`` and ``karlo_tfm_route``.
 
 Lane size
 ---------
@@ -43,7 +42,11 @@ planned 1,350 x 700 um lane, because a datapath synthesizes to about
 its utilization is 56.5%.
 
 The SRAMs stand side by side along the north edge with a 20.16 um gap
-between them and a 20.16 um halo toward the logic.
+between them and a 20.16 um halo toward the logic. Every SRAM input whose
+driver lies more than 60 um away gets a ``sg13g2_buf_4`` under its pin,
+because the detours of detailed routing at the pin edge otherwise took the
+slew past the SRAM view's 0.595 ns limit. The top's SRAMs are treated the
+same way.
 
 Outline
 -------
@@ -236,11 +239,25 @@ the port edge. That is about 2,500 um to both west lanes and 4,070 um to
 both east lanes, since the clock pins of a north and a south lane face each other
 across the spine. These lengths are estimated from the placed outline.
 
-The top's tree is balanced against the lanes. Each lane clock pin is a sink
-whose insertion delay is the lane's own tree, taken from the lane's timing
-view, and the top's registers and SRAMs are delayed to meet the lane
-registers. The targets apply to every register and SRAM clock pin of the
-flat design.
+The top's tree is built in four steps by the clock-tree stage.
+
+#. The four lane gates, and the cell that drives each gate's enable, are
+   placed next to the clock port and take the clock straight from it.
+   Every other sink hangs below a root buffer beside them.
+#. The tree builder buffers the rest, with clock nets on Metal4 and above
+   and a buffer at least every 300 um of trunk. A buffer every 100 um made
+   the trunk to the east lanes 2.2 ns long.
+#. The tree builder balances the clock gates' input pins against the
+   ungated registers, so each gated subtree adds its own depth. Every
+   subtree that arrives earlier than the 95th percentile of all register
+   arrivals gets delay cells and buffers in front of its clock gate or leaf
+   buffer.
+#. Buffers are added after the root buffer until the top's registers meet
+   the lanes' registers. A lane's registers lie one lane insertion delay
+   behind its clock pin, and that delay is the midpoint of the clock tree
+   paths in the lane's slow timing view.
+
+The targets apply to every register and SRAM clock pin of the flat design.
 
 .. list-table::
    :header-rows: 1

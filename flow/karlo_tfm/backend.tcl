@@ -66,5 +66,7 @@ set route_antenna_rounds 3
 # Parasitics
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-# Hardened blocks whose pins get antenna diodes
+# Hardened blocks whose pins get antenna diodes and whose area the top's
+# routes avoid
 set diode_blocks {fit_lane}
+set block_route_layers {TopMetal1 TopMetal2}

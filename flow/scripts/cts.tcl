@@ -49,7 +49,7 @@ if {[info exists lane_gates]} {
   }
   insert_buffer -buffer_cell $clock_root_buffer -load_pins $root_loads \
     -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
-    -buffer_name clock_root -net_name clock_root
+    -buffer_name clock_root -net_name clock_root_net
   set root_driver [get_pins -of_objects [get_nets -of_objects [lindex $root_loads 0]] -filter "direction == output"]
   set clock_root_cell [get_full_name [get_cells -of_objects $root_driver]]
 
@@ -85,13 +85,14 @@ report_clock_arrival 7_cts_tree
 # The tree builder balances the clock gates' input pins against the
 # ungated registers, so every gated subtree adds its own depth, and the
 # top's registers spread over 2.4 ns. The registers below each clock gate,
-# and the ungated ones of each leaf buffer, form a subtree. Every subtree
+# and the ungated ones of each leaf buffer, form a subtree. The lanes are
+# left to the balance step below. Every subtree
 # whose registers arrive earlier than the subtree_percentile of all
 # registers gets delay cells and then buffers in front, in two passes.
 if {[info exists subtree_percentile]} {
   set subtrees [dict create]
   foreach pin [sta::all_registers -clock_pins] {
-    if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} {
+    if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk" || [[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
       continue
     }
     set root "leaf [get_full_name [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]"
@@ -140,7 +141,7 @@ if {[info exists subtree_percentile]} {
       set fine [expr {int(round(($gap - $coarse * $coarse_step) / $fine_step))}]
       for {set step 0} {$step < $coarse + $fine} {incr step} {
         set master [expr {$step < $coarse ? $subtree_delay_cell : $subtree_buffer}]
-        insert_buffer -buffer_cell $master -load_pins $loads -buffer_name subtree_delay -net_name subtree_delay
+        insert_buffer -buffer_cell $master -load_pins $loads -buffer_name subtree_delay -net_name subtree_delay_net
         incr inserted
       }
     }
@@ -184,7 +185,7 @@ if {[info exists lane_gates]} {
     set before [mean_clock_arrival clk slow]
     insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins -of_objects $root_net -filter "direction == input"] \
       -location [list [expr {$root_x / double($dbu) + 4.0}] [expr {$root_y / double($dbu) + 16.0}]] \
-      -buffer_name clock_balance -net_name clock_balance
+      -buffer_name clock_balance -net_name clock_balance_net
     estimate_parasitics -placement
     set step [expr {[mean_clock_arrival clk slow] - $before}]
     incr chain
@@ -233,9 +234,9 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
 
   # Delay a pin that runs more than sram_early_limit ahead
   set delays 0
-  while {[sta::time_sta_ui [clock_pin_arrival $pin slow]] - $mean < -$sram_early_limit && $delays < 10} {
+  while {[sta::time_sta_ui [clock_pin_arrival $pin slow]] - $mean < -$sram_early_limit && $delays < 30} {
     insert_buffer -buffer_cell $sram_delay_buffer -load_pins [list $pin] \
-      -buffer_name sram_clock_delay -net_name sram_clock_delay
+      -buffer_name sram_clock_delay -net_name sram_clock_delay_net
     estimate_parasitics -placement
     incr delays
   }

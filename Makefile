@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all test vectors check-vectors model-test bench coverage mutants early signoff reset-x-rtl scan-shift-placed sram-enables-rtl
+.PHONY: all test vectors check-vectors model-test bench coverage mutants early signoff pictures reset-x-rtl scan-shift-placed sram-enables-rtl
 
 all: vectors
 
@@ -111,3 +111,8 @@ signoff: handoff
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels and the own checks ran without a failure"
 
+
+# Layout pictures of the run records, made from the final GDS
+pictures: build/fit_lane/6_final.gds build/karlo_tfm/6_final.gds
+	klayout -zz -r scripts/layout_picture.py -rd gds_file=build/fit_lane/6_final.gds -rd png_file=runs/fit_lane_final.png -rd width_px=900
+	klayout -zz -r scripts/layout_picture.py -rd gds_file=build/karlo_tfm/6_final.gds -rd png_file=runs/karlo_tfm_route.png -rd width_px=1200

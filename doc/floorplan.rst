@@ -244,9 +244,10 @@ The top's tree is built in four steps by the clock-tree stage.
 #. The four lane gates, and the cell that drives each gate's enable, are
    placed next to the clock port and take the clock straight from it.
    Every other sink hangs below a root buffer beside them.
-#. The tree builder buffers the rest, with clock nets on Metal4 and above
-   and a buffer at least every 300 um of trunk. A buffer every 100 um made
-   the trunk to the east lanes 2.2 ns long.
+#. The tree builder buffers the rest with a buffer every 300 um of trunk,
+   and every clock wire longer than 300 um is split again. A buffer every
+   100 um made the trunk to the east lanes 2.2 ns long, and segments of a
+   millimetre gave over 4 ns of slew once routed.
 #. The tree builder balances the clock gates' input pins against the
    ungated registers, so each gated subtree adds its own depth. Every
    subtree that arrives earlier than the 95th percentile of all register

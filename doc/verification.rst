@@ -153,3 +153,61 @@ A command that follows a reset starts in the first ``clk`` cycle after that
 reset is released. While ``rst_n`` is low the bench checks that
 ``wave_ready`` and ``thk_valid`` are low, and it accepts no result until the
 next ``EXPECT_FROM``.
+
+Own checks
+----------
+
+Sign-off runs the testbench on the RTL and on both netlists, and it checks
+coverage, mutants, equivalence and timing of each level. The scripts below
+cover what it does not measure. Each prints its progress and ends with a
+``PASS`` or ``FAIL`` line, and a missing input is a failure. ``make
+signoff`` runs all of them after both sign-off runs, and ``make test`` runs
+the first three on the RTL and the placed lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - What it checks
+   * - ``reset-x-rtl``, ``reset-x``
+     - ``scripts/reset_x.py``
+     - Icarus from an all-X start, resets held for their minimum length:
+       every control output of both levels is 0 or 1 from the end of reset,
+       on the RTL and on the lane's final netlist
+   * - ``sram-enables-rtl``, ``sram-enables``
+     - ``scripts/sram_enables.py``
+     - no SRAM is enabled in a cycle without a read or write, over every
+       testbench run, on the RTL and on the final netlists
+   * - ``scan-shift-placed``, ``scan-shift``
+     - ``scripts/scan_shift.py``
+     - every chain traced from ``scan_in`` to ``scan_out``, every scan flop
+       on exactly one chain, and a pattern shifted through each chain of the
+       flat design in shift mode
+   * - ``flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - setup and hold of the top with the four lane netlists, each level's
+       sign-off parasitics, every mode at both corners
+   * - ``clock-spread``
+     - ``scripts/clock_spread.tcl``
+     - insertion delay from ``clk`` (at most 5.1 ns) and skew (at most
+       0.8 ns) over every register and SRAM clock pin of the flat design
+   * - ``clock-gates``
+     - ``scripts/clock_gate_share.tcl``
+     - at least 90% of the flops of the flat design behind clock gates
+   * - ``workload-power``
+     - ``scripts/workload_power.py``
+     - standard-cell power of the final netlists at the typical corner in
+       ``workload``, ``partial`` and ``idle``, each with its own activity
+       from a gate-level run, idle at most 15% and partial at most 40% of
+       full load
+   * - ``pass-through``
+     - ``scripts/pass_through.tcl``
+     - the drop along the north lanes' TopMetal1 straps for the current of
+       the spine and the south lanes, which counts in the top's share
+
+Each script was seen to fail on a bad input: a cut chain link and a clock
+gate held closed (scan), a register without its reset (four-state), an
+SRAM held enabled (enables), every flop moved ahead of its gate (clock
+gates), tighter limits (power, skew, pass-through) and a missing database
+(all).

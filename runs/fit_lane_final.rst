@@ -5,6 +5,12 @@ The lane was rebuilt from synthesis to GDS with the scripts of commit
 ``d2d0d65`` on 8 threads, and its full sign-off run passed. This is the lane
 whose views and GDS the top reads.
 
+.. image:: fit_lane_final.png
+
+The picture shows the metal layers of the final GDS, made by ``make
+pictures``. The two gate-buffer SRAMs stand along the north edge, and the
+TopMetal1 supply straps run north to south every 90 um.
+
 Cause and fix
 -------------
 

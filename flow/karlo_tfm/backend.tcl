@@ -19,10 +19,9 @@ set balance_buffer sg13g2_buf_8
 set clock_root_offset {20.0 8.0}
 
 # Clock tree
-# The trunks to the lanes run up to 4 mm, so clock nets use Metal4 and up
-# and are estimated on Metal5.
-set clock_layers Metal4-TopMetal2
-set clock_wire_layer Metal5
+# The trunks to the lanes run up to 4 mm, so they are buffered at least
+# every 300 um.
+set clock_wire_max 300
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8

@@ -22,10 +22,6 @@ proc set_layers_from_block {} {
   set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
   set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
   set_routing_layers -signal $lowest-$highest -clock $lowest-$highest
-  if {[info exists ::clock_layers]} {
-    set_routing_layers -signal $lowest-$highest -clock $::clock_layers
-    set_wire_rc -clock -layer $::clock_wire_layer
-  }
   return [list $lowest $highest]
 }
 

@@ -68,6 +68,13 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 puts "cts: tree built"
 
+# Buffer the long clock wires
+# The tree builder leaves a trunk with one sink, such as a lane's, in
+# segments of about a millimetre, which routed at over 4 ns of slew.
+if {[info exists clock_wire_max]} {
+  repair_clock_nets -max_wire_length $clock_wire_max
+}
+
 # Legalize the clock buffers
 estimate_parasitics -placement
 detailed_placement

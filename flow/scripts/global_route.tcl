@@ -81,8 +81,25 @@ route_and_count_overflow $congestion_report
 estimate_parasitics -global_routing
 report_corners 8_grt_routed
 
+# Repair with room to legalize
+# Repair legalizes its own buffers within the default distance, and one put
+# on a route over a lane can't be placed there. The design is then
+# legalized with legalize_args and the repair is run again.
+proc repair_with_room {script} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {uplevel 1 $script} message]} {
+      return
+    }
+    if {![string match *DPL-0036* $message] || $attempt == 3} {
+      error $message
+    }
+    puts "global_route: repair stopped at legalization, legalizing with $::legalize_args"
+    detailed_placement {*}$::legalize_args
+  }
+}
+
 # Repair slew and capacitance on the routes
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_with_room {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 global_route -start_incremental
 detailed_placement {*}$legalize_args
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -90,8 +107,8 @@ puts "global_route: design repaired"
 
 # Repair setup and hold on the routes
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -verbose
+repair_with_room {repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose}
+repair_with_room {repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -verbose}
 detailed_placement {*}$legalize_args
 check_placement -verbose
 puts "global_route: timing repaired"

@@ -53,6 +53,10 @@ set cap_margin 10
 set legalize_args {-max_displacement {1600 900}}
 
 # Global route
+# Timing repair on the global routes stopped on congestion in its own
+# incremental routes, so the top goes to detailed routing as repaired at the
+# clock tree and keeps one global route.
+set grt_repair_timing 0
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
 set congestion_iterations 100
 set antenna_iterations 5

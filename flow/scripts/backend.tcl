@@ -4,6 +4,9 @@ source flow/$level/backend.tcl
 if {![info exists legalize_args]} {
   set legalize_args {}
 }
+if {![info exists grt_repair_timing]} {
+  set grt_repair_timing 1
+}
 
 # Open a stage after the tree
 # Port budgets follow the built tree, so the SDC is read with

@@ -106,20 +106,24 @@ global_route -end_incremental -congestion_report_file $congestion_report
 puts "global_route: design repaired"
 
 # Repair setup and hold on the routes
-estimate_parasitics -global_routing
-repair_with_room {repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose}
-repair_with_room {repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -verbose}
-detailed_placement {*}$legalize_args
-check_placement -verbose
-puts "global_route: timing repaired"
+# A level may leave timing to the routed database, where repair's own
+# incremental routes stopped on congestion at the top.
+if {$grt_repair_timing} {
+  estimate_parasitics -global_routing
+  repair_with_room {repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose}
+  repair_with_room {repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -verbose}
+  detailed_placement {*}$legalize_args
+  check_placement -verbose
+  puts "global_route: timing repaired"
 
-# Route globally again
-# Incremental routes skip the extra passes that remove overflow, so the
-# repaired lane is routed afresh and its overflow is counted.
-grt::clear_route_guides
-route_and_count_overflow $congestion_report
-estimate_parasitics -global_routing
-report_corners 8_grt_rerouted
+  # Route globally again
+  # Incremental routes skip the extra passes that remove overflow, so the
+  # repaired lane is routed afresh and its overflow is counted.
+  grt::clear_route_guides
+  route_and_count_overflow $congestion_report
+  estimate_parasitics -global_routing
+  report_corners 8_grt_rerouted
+}
 
 # Repair antennas
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin

@@ -64,3 +64,37 @@ workload = "test=workload"
 [[fault]]
 patch = "tests/faults/stuck_sram_bit.patch"
 fails = "bench"
+
+# Inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers and table words are 32 bits wide and word aligned, so the two low address bits select nothing"
+
+# Crossings between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge", "core_down"]
+reason = "the APB request, its acknowledge and the core-in-reset flag each pass a two-stage bit_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_core_reset_sync.stage1", "u_clock_reset.u_core_reset_sync.stage2"]
+reason = "the core reset is asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_clock_reset.u_apb_reset_sync.stage1", "u_clock_reset.u_apb_reset_sync.stage2"]
+reason = "the APB reset is asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write", "request_wdata", "request_address"]
+reason = "the APB side holds the access from the rising request until the acknowledge returns, and the core samples it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_error", "response_rdata"]
+reason = "the core holds its answer from the acknowledge until the request falls, and the APB side takes it only after the synchronized acknowledge"

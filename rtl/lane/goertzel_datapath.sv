@@ -309,10 +309,12 @@ module goertzel_datapath (
   logic       streaming;
   logic       checking;
 
+  // Start the checks once a gate has passed, because the pipeline
+  // registers without a reset may hold any value until then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       checking <= 1'b0;
-    end else begin
+    end else if (sample_last) begin
       checking <= 1'b1;
     end
   end

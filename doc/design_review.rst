@@ -83,7 +83,10 @@ planned wait for runs that have not been made.
        synchronizers are bypassed by ``rst_n``.
      - ``mbist`` on RTL and on every netlist, scan shift simulation through
        every chain
-     - planned
+     - ``mbist`` passes on the RTL and on the lane's final netlist
+       (``fit_lane_final``). The scan shift passes through all 12 chains of
+       the flat design with both final netlists, and ``mbist`` passes on the
+       top's final netlist (``karlo_tfm_route``).
    * - R7
      - A core reset at beat 100 of a gate. The held beat 100 is then taken
        as beat 0, and from there on every gate spans two pixels. A gate
@@ -119,8 +122,8 @@ planned wait for runs that have not been made.
        with its pins toward the logic. Spine macros get a 15 um halo. The
        fallback is a 240 um spine that holds it.
      - floorplan check in CI, global route of the top without overflow
-     - passes at placement in ``karlo_tfm_place``. Global route not run in
-       the flow, and a trial route overflowed.
+     - passes at placement in ``karlo_tfm_place``. The top's global route
+       ends without overflow (``karlo_tfm_route``).
    * - R11
      - The top has only horizontal TopMetal2 over the lanes, so the spine and
        the south row are fed 880 um from the north edge. The column alone
@@ -133,7 +136,9 @@ planned wait for runs that have not been made.
        share.
      - IR drop at both levels with the five north taps as the only sources,
        pass-through estimate recorded with the top's figure
-     - planned
+     - the lane's drop passes its 0.6% (``fit_lane_final``). The top, fed
+       only at its five taps, drops 1.46% on VDD against 1.0%, and the
+       pass-through adds 0.18% (``karlo_tfm_route``). Open.
    * - R12
      - The 2.9 ns budget, if counted from the clock port, would cap the
        insertion delay near 2.95 ns.
@@ -142,7 +147,8 @@ planned wait for runs that have not been made.
        registers. The lane clock pin moves to the center of its port edge,
        which shortens the longest trunk.
      - sign-off timing of the top (sdc and clocks)
-     - planned
+     - ``sdc`` passes at both levels. The routed top's ``clocks`` check
+       fails only on clock slew at 32 registers (``karlo_tfm_route``).
    * - R13
      - The plan quoted 5.3 ns SRAM access and 0.9 ns hold. The Liberty gives
        up to 5.46 ns (256x64) and 1.38 ns at the slow corner, and the fast
@@ -152,7 +158,9 @@ planned wait for runs that have not been made.
        budgets hold buffers and reads the -55 C view for the fast corner.
      - sign-off timing at both corners in every mode, SRAM read paths in the
        run record
-     - planned
+     - ``slack`` passes on the lane in every mode at both corners
+       (``fit_lane_final``). The top misses setup by 2.4 ns and hold at the
+       previous-line SRAM's inputs by 0.09 ns (``karlo_tfm_route``). Open.
    * - C1
      - A wall whose spacing lies within half a maximum step of ``S_min`` or
        ``S_max`` never locks. The clamp holds the widest comb in place and
@@ -171,7 +179,8 @@ planned wait for runs that have not been made.
        hand-off states for each corner, which the integration notes require.
      - sign-off timing (sdc and clocks), latency per corner recorded at
        clock tree synthesis
-     - open until the clock tree is built
+     - the lane's views give its clock tree path at each corner, 1.327 to
+       1.862 ns slow and 0.583 to 0.822 ns fast (``fit_lane_final``)
    * - C3
      - The change between two 16-bit thicknesses needs 17 bits. With 40,000
        followed by 2,000 it wrapped and read as a gain.

@@ -64,6 +64,15 @@ been run.
      - not run in the flow (0 in a trial route)
      - not run
      - 3,810.24 x 1,905.12 um, 140,435 um2 of top cells
+   * - `karlo_tfm_route <karlo_tfm_route.rst>`_
+     - ``karlo_tfm``
+     - GDS with the lanes merged, full sign-off (SIGNOFF FAIL)
+     - -1.688 ns (flow), -2.445 ns (sign-off)
+     - -12.2 ns (flow)
+     - -0.095 ns fast (flow), -0.093 ns (sign-off)
+     - 0
+     - 0 router violations, 57 KLayout DRC errors in the TopMetal2 grid
+     - 3,810.24 x 1,905.12 um, 190,619 um2 of top cells
    * - `bench <bench.rst>`_
      - ``karlo_tfm`` RTL
      - testbench, mutants, fault

@@ -37,7 +37,7 @@ sources with `make`, the lane's GDS is merged into the top's, and a full
   and the pass-through drop, which follow from the top's open items.
 
 Every miss stands in `signoff/pending` with its figure and cause. The
-figures below come from commit {{COMMIT}}, whose scripts built both
+figures below come from runs made with the scripts of commit `76d9391`, which built both
 databases, except that the lane was built with the scripts of `d2d0d65`,
 whose later changes touch only the top's steps, and the top's clock tree
 was built before its global-route settings last changed (see

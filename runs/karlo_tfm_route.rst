@@ -164,3 +164,8 @@ Stage records
 The top's clock tree was built before the last global-route setting
 changed and was kept with ``make -o``, because that setting does not enter
 the clock-tree stage. The lane database comes from ``fit_lane_final``.
+
+The routing-resource table of the global router showed the same TopMetal1
+and TopMetal2 capacity with and without the region adjustments over the
+lanes, so whether they take effect has not been shown. Legalization passed
+once repair was allowed the wider distance.

@@ -21,7 +21,7 @@ The design is **not signed off**. Both levels are routed to GDS from the
 sources with `make`, the lane's GDS is merged into the top's, and a full
 `signoff run` has been made at both levels.
 
-- `fit_lane`: SIGNOFF PASS, all 28 applicable checks (run `fit_lane_final`).
+- `fit_lane`: SIGNOFF PASS, all 29 applicable checks (run `fit_lane_final`).
 - `karlo_tfm`: SIGNOFF FAIL on its first routed database (run
   `karlo_tfm_route`). 22 checks pass, DRC-clean except the grid, LVS passes
   with the lanes merged. Setup misses by 2.4 ns and hold by 0.09 ns, the

@@ -4,9 +4,10 @@ Design review
 The implementation plan was checked against the requirements before design
 work began. Each row below is a fault that was shown with a concrete case.
 Rows R1 to R13 are the findings of the design review of the implementation
-plan, and rows C1 to C6 come from a second reading of the plan. Every fix is
-part of the specification, the interface description or the floorplan and
-clocking description.
+plan, and rows C1 to C6 come from a second reading of the plan. Row C7 comes
+from a gate-level simulation from a random start state. Every fix is part of
+the specification, the interface description or the floorplan and clocking
+description.
 
 The last column says whether the covering run has landed, and names the
 run record that shows it. A run named in code type in the fourth column is a
@@ -41,9 +42,10 @@ planned wait for runs that have not been made.
        freeze and the in-order collector waits forever. Clearing a lane
        enable in the middle of a line does the same.
      - high
-     - The lane clock gate stays open while ``lane_busy`` is high or the
-       dealer has a write or commit pending. Enables only choose the lane of
-       a new line, and a disabled lane finishes what it holds.
+     - The lane clock gate stays open while ``lane_busy`` is high, the
+       dealer has a write or commit pending, or the lane is held in reset.
+       Enables only choose the lane of a new line, and a disabled lane
+       finishes what it holds.
      - ``partial`` and ``frames`` (every result drained at the end),
        ``enables``
      - passes in ``bench``
@@ -213,6 +215,18 @@ planned wait for runs that have not been made.
        FIFO as a mark.
      - ``frames``
      - passes in ``bench``
+   * - C7
+     - From a random start state the lane reset can be low from power-up.
+       A lane whose gate stays closed through reset is never clocked in
+       reset, keeps the request that its random state holds, and takes the
+       cosine SRAM from the APB port, whose write then times out.
+     - medium
+     - Each lane gate stays open while its lane reset is held, so the lanes
+       are clocked in reset as the top is. The datapath's simulation checks
+       start only after a reset has been seen.
+     - ``gatesim`` from random start states on the synthesized and final
+       netlists
+     - planned
 
 Note that the ``resets`` run covers C4 only through the reload rule. The
 testbench drives the top through its ports and cannot corrupt the SRAM model

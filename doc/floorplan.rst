@@ -247,7 +247,10 @@ The top's tree is built in four steps by the clock-tree stage.
 #. The tree builder buffers the rest with a buffer every 300 um of trunk,
    and every clock wire longer than 300 um is split again. A buffer every
    100 um made the trunk to the east lanes 2.2 ns long, and segments of a
-   millimetre gave over 4 ns of slew once routed.
+   millimetre gave over 4 ns of slew once routed. The tree builder leaves
+   some nets with up to 32 sinks, so every clock net with more than eight
+   sinks is split by location into groups of at most eight, each behind its
+   own buffer.
 #. The tree builder balances the clock gates' input pins against the
    ungated registers, so each gated subtree adds its own depth. Every
    subtree that arrives earlier than the 95th percentile of all register

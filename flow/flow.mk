@@ -60,7 +60,8 @@ build/$(1)/4_pins.hash: build/$(1)/3_macros.odb FORCE
 	@scripts/stamp.sh $$@ build/$(1)/3_macros.odb flow/scripts/pin_place.tcl $$(STAGE_COMMON) $$($(1)_SETTINGS)
 
 build/$(1)/5_pdn.hash: build/$(1)/4_pins.odb FORCE
-	@scripts/stamp.sh $$@ build/$(1)/4_pins.odb flow/scripts/pdn.tcl $$(STAGE_COMMON) $$($(1)_SETTINGS)
+	@scripts/stamp.sh $$@ build/$(1)/4_pins.odb flow/scripts/pdn.tcl $$(wildcard flow/$(1)/grid.tcl flow/$(1)/taps.tcl) \
+	  $$(STAGE_COMMON) $$($(1)_SETTINGS)
 
 build/$(1)/6_place.hash: build/$(1)/5_pdn.odb FORCE
 	@scripts/stamp.sh $$@ build/$(1)/5_pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $$(STAGE_COMMON) $$($(1)_SETTINGS)
@@ -85,7 +86,7 @@ define run_stage
 	@echo "flow: $(1) $(2)"
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@start=$$(date +%s); \
-	FLOW_LEVEL=$(1) FLOW_THREADS=$(FLOW_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+	$(4) FLOW_LEVEL=$(1) FLOW_THREADS=$(FLOW_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
 	  flow/scripts/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 || { tail -30 build/$(1)/logs/$(3).log; exit 1; }; \
 	grep "^flow:\|^$(2):\|^scan:" build/$(1)/logs/$(3).log; \
 	echo "flow: $(1) $(2) took $$(( $$(date +%s) - start )) s"
@@ -95,18 +96,22 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
 # Back-end stages of one level
 # They run for the levels in BACKEND_LEVELS, and the final database and GDS
-# keep the names that sign-off reads.
+# keep the names that sign-off reads. A level in ECO_LEVELS gets an ECO
+# stage on its routed database, which the finish stage then reads.
 BACKEND_LEVELS ?= fit_lane karlo_tfm
+ECO_LEVELS ?=
 STAGE_BACKEND = flow/scripts/common.tcl flow/scripts/backend.tcl
 
 define backend_rules
 $(1)_BACKEND_SETTINGS = $$($(1)_SETTINGS) flow/$(1)/backend.tcl
+$(1)_FINISH_INPUT = $(if $(filter $(1),$(ECO_LEVELS)),9_eco.odb,9_route.odb)
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-finish
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-finish
 
 $(1)-cts: build/$(1)/7_cts.odb
 $(1)-grt: build/$(1)/8_grt.odb
 $(1)-route: build/$(1)/9_route.odb
+$(1)-eco: build/$(1)/9_eco.odb
 $(1)-finish: build/$(1)/6_final.gds
 
 build/$(1)/7_cts.hash: build/$(1)/6_place.odb FORCE
@@ -118,8 +123,11 @@ build/$(1)/8_grt.hash: build/$(1)/7_cts.odb FORCE
 build/$(1)/9_route.hash: build/$(1)/8_grt.odb FORCE
 	@scripts/stamp.sh $$@ build/$(1)/8_grt.odb flow/scripts/detail_route.tcl $$(STAGE_BACKEND) $$($(1)_BACKEND_SETTINGS)
 
-build/$(1)/10_finish.hash: build/$(1)/9_route.odb FORCE
-	@scripts/stamp.sh $$@ build/$(1)/9_route.odb flow/scripts/finish.tcl $$(STAGE_BACKEND) $$($(1)_BACKEND_SETTINGS)
+build/$(1)/9_eco.hash: build/$(1)/9_route.odb FORCE
+	@scripts/stamp.sh $$@ build/$(1)/9_route.odb flow/scripts/eco.tcl $$(STAGE_BACKEND) $$($(1)_BACKEND_SETTINGS)
+
+build/$(1)/10_finish.hash: build/$(1)/$$($(1)_FINISH_INPUT) FORCE
+	@scripts/stamp.sh $$@ build/$(1)/$$($(1)_FINISH_INPUT) flow/scripts/finish.tcl $$(STAGE_BACKEND) $$($(1)_BACKEND_SETTINGS)
 
 build/$(1)/7_cts.odb: build/$(1)/7_cts.hash
 	$$(call run_stage,$(1),cts,7_cts)
@@ -127,8 +135,10 @@ build/$(1)/8_grt.odb: build/$(1)/8_grt.hash
 	$$(call run_stage,$(1),global_route,8_grt)
 build/$(1)/9_route.odb: build/$(1)/9_route.hash
 	$$(call run_stage,$(1),detail_route,9_route)
+build/$(1)/9_eco.odb: build/$(1)/9_eco.hash
+	$$(call run_stage,$(1),eco,9_eco)
 build/$(1)/6_final.gds: build/$(1)/10_finish.hash
-	$$(call run_stage,$(1),finish,10_finish)
+	$$(call run_stage,$(1),finish,10_finish,FLOW_STAGE_INPUT=$$($(1)_FINISH_INPUT))
 build/$(1)/6_final.odb: build/$(1)/6_final.gds
 endef
 

@@ -7,7 +7,7 @@ fit_lane,excepted_endpoints,0
 fit_lane,exceptions,6
 fit_lane,hold_slack_ns,0.007598
 fit_lane,period_ns,7.35
-fit_lane,power_mw,29.9455
+fit_lane,power_mw,29.9485
 fit_lane,setup_slack_ns,0.116428
 fit_lane,synth_cells,35497
 fit_lane,timed_endpoints,40440

@@ -19,14 +19,18 @@ set balance_buffer sg13g2_buf_8
 set clock_root_offset {20.0 8.0}
 
 # Clock tree
-# The trunks to the lanes run up to 4 mm, so they are buffered at least
-# every 300 um.
-set clock_wire_max 300
+# The trunks to the lanes run up to 4 mm. The tree above the leaf nets is
+# routed from Metal4 up, whose resistance is a quarter of the lower layers',
+# so a buffer every millimetre keeps the slew low. Limited to the two top
+# metals, the tree's 900 short nets overflowed them.
+set clock_layers {Metal4 TopMetal2}
+set clock_wire_max 1000
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 300
+set cts_buffer_distance 1000
+set clock_fanout_buffer sg13g2_buf_8
 set subtree_percentile 0.95
 set subtree_delay_cell sg13g2_dlygate4sd3_1
 set subtree_buffer sg13g2_buf_4
@@ -73,3 +77,10 @@ set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 # routes avoid
 set diode_blocks {fit_lane}
 set block_route_layers {TopMetal1 TopMetal2}
+
+# ECO
+# Setup is repaired with a margin on the flow's extraction, which reads
+# the long nets faster than sign-off does.
+set eco_setup_margin 0.2
+set reset_ports {rst_n presetn}
+set diode_reach 20.0

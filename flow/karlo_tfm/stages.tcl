@@ -138,6 +138,7 @@ set pdn_rail_width 0.44
 # Placement
 set place_density 0.60
 set routing_layers Metal2-TopMetal2
+set clock_port_cells {u_clock_reset.u_lane_gate*.latch_gate}
 
 # SRAM inputs
 # A driver farther than this from an SRAM input gets a buffer under the pin.

@@ -19,12 +19,19 @@ proc open_clocked_stage {database} {
 }
 
 # Keep the routing layers of the placement
+# A level that sets clock_layers routes its clock tree above its leaf nets
+# there, and its clock wires are estimated on the lowest of those layers.
 proc set_layers_from_block {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
   set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-  set_routing_layers -signal $lowest-$highest -clock $lowest-$highest
+  if {[info exists ::clock_layers]} {
+    set_routing_layers -signal $lowest-$highest -clock [join $::clock_layers -]
+    set_wire_rc -clock -layer [lindex $::clock_layers 0]
+  } else {
+    set_routing_layers -signal $lowest-$highest -clock $lowest-$highest
+  }
   return [list $lowest $highest]
 }
 

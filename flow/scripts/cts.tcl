@@ -75,6 +75,87 @@ if {[info exists clock_wire_max]} {
   repair_clock_nets -max_wire_length $clock_wire_max
 }
 
+# Split wide clock nets
+# The tree builder leaves some nets with up to 32 sinks despite the cluster
+# size, which breaks the fanout limit and the clock slew. Each such net's
+# sinks are split by location into groups of at most cts_cluster_size, and
+# every group gets a buffer, so all sinks of the net keep the same depth.
+proc split_by_location {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lsort -real [lmap item $items {lindex $item 0}]]
+  set ys [lsort -real [lmap item $items {lindex $item 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+if {[info exists clock_fanout_buffer]} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set split 0
+  for {set round 0} {$round < 3} {incr round} {
+    set nets [list [get_nets clk]]
+    set seen [dict create [get_full_name [lindex $nets 0]] 1]
+    set wide {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      set net [lindex $nets $index]
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $loads] > $cts_cluster_size} {
+        lappend wide $net
+      }
+      foreach load $loads {
+        set cell [get_cells -of_objects $load]
+        set master [get_property $cell ref_name]
+        if {![regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} $master]} {
+          continue
+        }
+        if {[string match *lgcp* $master] && [get_property $load lib_pin_name] ne "CLK"} {
+          continue
+        }
+        set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {$next in {"" NULL}} {
+          continue
+        }
+        if {![dict exists $seen [get_full_name $next]]} {
+          dict set seen [get_full_name $next] 1
+          lappend nets $next
+        }
+      }
+    }
+    if {![llength $wide]} {
+      break
+    }
+    foreach net $wide {
+      set items {}
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+        if {!$found} {
+          lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+        }
+        lappend items [list $x $y $load]
+      }
+      foreach group [split_by_location $items $cts_cluster_size] {
+        set x 0.0
+        set y 0.0
+        set pins {}
+        foreach item $group {
+          set x [expr {$x + [lindex $item 0] / double([llength $group])}]
+          set y [expr {$y + [lindex $item 1] / double([llength $group])}]
+          lappend pins [lindex $item 2]
+        }
+        insert_buffer -buffer_cell $clock_fanout_buffer -load_pins $pins \
+          -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+          -buffer_name clock_fanout -net_name clock_fanout_net
+        incr split
+      }
+    }
+  }
+  puts "cts: $split buffers split wide clock nets"
+}
+
 # Legalize the clock buffers
 estimate_parasitics -placement
 detailed_placement
@@ -163,7 +244,10 @@ if {[info exists subtree_percentile]} {
 # Balance the top's tree against the lanes
 # The lanes' registers lie one lane insertion delay, the midpoint of the
 # clock tree paths in the slow view, behind the lane clock pins. Buffers go
-# in after the root buffer until the top's registers meet them.
+# in after the root buffer until the top's registers meet them, or in front
+# of the lane gates when the top's registers are the later ones. The second
+# also gives the gates' enables from the top's registers that much more
+# time.
 if {[info exists lane_gates]} {
   set view [open $lane_views/fit_lane_slow.lib]
   set text [read $view]
@@ -197,11 +281,38 @@ if {[info exists lane_gates]} {
     set step [expr {[mean_clock_arrival clk slow] - $before}]
     incr chain
   }
+  set gate_pins [get_pins -of_objects [get_cells $lane_gates] -filter "lib_pin_name == CLK"]
+  set gate_chain 0
+  set step 0.0
+  while {1} {
+    set lane_arrival 0.0
+    foreach pin $lane_pins {
+      set lane_arrival [expr {$lane_arrival + [sta::time_sta_ui [clock_pin_arrival $pin slow]] / [llength $lane_pins]}]
+    }
+    set gap [expr {[mean_clock_arrival clk slow] - $lane_arrival - $lane_insertion}]
+    if {$gap <= $step / 2.0 || $gate_chain >= 60} {
+      break
+    }
+    foreach pin $gate_pins {
+      insert_buffer -buffer_cell $balance_buffer -load_pins [list $pin] \
+        -location [list [expr {$root_x / double($dbu) + 12.0}] [expr {$root_y / double($dbu) + 4.0}]] \
+        -buffer_name lane_gate_balance -net_name lane_gate_balance_net
+    }
+    estimate_parasitics -placement
+    set before $lane_arrival
+    set lane_arrival 0.0
+    foreach pin $lane_pins {
+      set lane_arrival [expr {$lane_arrival + [sta::time_sta_ui [clock_pin_arrival $pin slow]] / [llength $lane_pins]}]
+    }
+    set step [expr {$lane_arrival - $before}]
+    incr gate_chain
+  }
   detailed_placement
   estimate_parasitics -placement
   puts [format "cts: lane clock pins at %.3f ns, lane insertion %.3f ns, lane registers at %.3f ns" \
-    $lane_arrival $lane_insertion $lane_registers]
-  puts [format "cts: %d balance buffers, top registers at %.3f ns" $chain [mean_clock_arrival clk slow]]
+    $lane_arrival $lane_insertion [expr {$lane_arrival + $lane_insertion}]]
+  puts [format "cts: %d balance buffers after the root, %d before the lane gates, top registers at %.3f ns" \
+    $chain $gate_chain [mean_clock_arrival clk slow]]
 }
 
 # Clock the SRAMs early

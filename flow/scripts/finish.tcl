@@ -2,7 +2,7 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/backend.tcl
-open_clocked_stage 9_route.odb
+open_clocked_stage [expr {[info exists ::env(FLOW_STAGE_INPUT)] ? $::env(FLOW_STAGE_INPUT) : "9_route.odb"}]
 
 # Remove tie cells that drive nothing
 # Scan stitching and the rewired clock-gate enables leave tie cells without

@@ -11,9 +11,32 @@ lassign [split $routing_layers -] lowest highest
 $block setMinRoutingLayer [[$tech findLayer $lowest] getRoutingLevel]
 $block setMaxRoutingLayer [[$tech findLayer $highest] getRoutingLevel]
 
+# Hold the port cells at the clock port
+# The clock tree stage puts these cells next to the clock port. Holding them
+# there through global placement draws their enable logic after them.
+set port_cells {}
+if {[info exists clock_port_cells]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set port_box [[$block findBTerm clk] getBBox]
+  set core [$block getCoreArea]
+  set cell_x [expr {max([$port_box xMin], [$core xMin]) + round(20.0 * $dbu)}]
+  set cell_y [expr {[$core yMin] + round(16.0 * $dbu)}]
+  foreach cell [get_cells $clock_port_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    $inst setLocation $cell_x $cell_y
+    $inst setPlacementStatus FIRM
+    lappend port_cells $inst
+    set cell_x [expr {$cell_x + round(10.0 * $dbu)}]
+  }
+  puts "place: [llength $port_cells] cells held at the clock port"
+}
+
 # Place globally
 puts "place: global placement"
 global_placement -density $place_density -timing_driven -routability_driven
+foreach inst $port_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # Stitch scan chains by location
 stitch_scan_chains

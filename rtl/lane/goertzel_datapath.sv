@@ -308,12 +308,16 @@ module goertzel_datapath (
   logic [2:0] stage8_bin;
   logic       streaming;
   logic       checking;
+  bit         reset_seen = 1'b0;
 
-  // Start the checks once a gate has passed, because the pipeline
-  // registers without a reset may hold any value until then.
+  // Start the checks once a gate has passed after a reset, because the
+  // pipeline registers without a reset may hold any value until then. A
+  // random start can hold rst_n low from time zero without a falling edge,
+  // so reset_seen, which every simulation starts at zero, guards checking.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       checking <= 1'b0;
+      reset_seen <= 1'b1;
     end else if (sample_last) begin
       checking <= 1'b1;
     end
@@ -342,13 +346,13 @@ module goertzel_datapath (
   end
 
   always @(posedge clk) begin
-    if (checking && loop_step && !first) begin
+    if (reset_seen && checking && loop_step && !first) begin
       assert (stage8_bin == bin);
     end
-    if (checking && streaming) begin
+    if (reset_seen && checking && streaming) begin
       assert (sample_valid);
     end
-    if (checking && sample_first) begin
+    if (reset_seen && checking && sample_first) begin
       assert (!scale_pass && !cross_pass && !flush_pass);
     end
   end

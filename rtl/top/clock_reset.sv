@@ -17,6 +17,7 @@ module clock_reset (
 );
 
   logic [3:0] lane_reset_q;
+  logic [3:0] lane_reset_hold;
   logic [3:0] lane_clock_enable;
 
   // Synchronize both resets
@@ -55,8 +56,22 @@ module clock_reset (
     end
   end
 
+  // Hold the lane gates open in reset
+  // Keep each lane gate open while its reset is held and one cycle after,
+  // so that every lane is clocked in reset as the top is. A lane whose reset
+  // is low from power-up otherwise sees no reset edge in a two-state
+  // simulation. The hold has its own flop, placed by the gates, because the
+  // lane reset flop sits by the trunks, too far away for the gating check.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lane_reset_hold <= 4'b1111;
+    end else begin
+      lane_reset_hold <= ~lane_reset_q;
+    end
+  end
+
   // Gate the lane clocks
-  assign lane_clock_enable = lane_busy | lane_open | {4{bist_active}};
+  assign lane_clock_enable = lane_busy | lane_open | {4{bist_active}} | lane_reset_hold;
 
   clock_gate u_lane_gate0 (
     .clk         (clk),

@@ -243,11 +243,15 @@ The top's tree is built in four steps by the clock-tree stage.
 
 #. The four lane gates, and the cell that drives each gate's enable, are
    placed next to the clock port and take the clock straight from it.
-   Every other sink hangs below a root buffer beside them.
-#. The tree builder buffers the rest with a buffer every 300 um of trunk,
-   and every clock wire longer than 300 um is split again. A buffer every
-   100 um made the trunk to the east lanes 2.2 ns long, and segments of a
-   millimetre gave over 4 ns of slew once routed. The tree builder leaves
+   Every other sink hangs below a root buffer beside them. The gates are
+   already held there during global placement, so that their enable logic
+   is placed around them.
+#. The tree builder buffers the rest with a buffer every millimetre of
+   trunk, and every clock wire longer than a millimetre is split again.
+   Every clock net above the leaf nets is routed on Metal4 to TopMetal2,
+   whose resistance is a quarter of the lower layers'. On the lower layers
+   a buffer every 300 um put the lane clock pins at 2.4 ns, and segments of
+   a millimetre gave over 4 ns of slew once routed. The tree builder leaves
    some nets with up to 32 sinks, so every clock net with more than eight
    sinks is split by location into groups of at most eight, each behind its
    own buffer.
@@ -256,10 +260,13 @@ The top's tree is built in four steps by the clock-tree stage.
    subtree that arrives earlier than the 95th percentile of all register
    arrivals gets delay cells and buffers in front of its clock gate or leaf
    buffer.
-#. Buffers are added after the root buffer until the top's registers meet
-   the lanes' registers. A lane's registers lie one lane insertion delay
-   behind its clock pin, and that delay is the midpoint of the clock tree
-   paths in the lane's slow timing view.
+#. The top's registers and the lanes' registers are brought together. A
+   lane's registers lie one lane insertion delay behind its clock pin, and
+   that delay is the midpoint of the clock tree paths in the lane's slow
+   timing view. Buffers go in after the root buffer when the top's
+   registers are early, and in front of the four lane gates when they are
+   late. The second also gives the gates' enables from the top's registers
+   that much more time.
 
 The targets apply to every register and SRAM clock pin of the flat design.
 
@@ -369,13 +376,23 @@ whole share.
 
 A static estimate on the placed lane at about 94 mW with default activity
 gives 0.51% on VDD and 0.61% on VSS at the slow corner. The VSS figure is
-0.01% over the lane's share and is not yet the workload's power. The top's
-drop has not been analyzed.
+0.01% over the lane's share and is not yet the workload's power.
 
 The lane's straps are placed symmetrically about its vertical center line,
 with the same net at positions ``x`` and ``W - x``. A mirrored lane then
-presents its VDD and VSS straps in the same places as an unmirrored one, and
-the top's spine straps line up with the straps of the lanes on both sides.
+presents its VDD and VSS straps in the same places as an unmirrored one.
+Every second lane strap of each net continues through the spine at the
+lane's own position and width, and overlaps the 1.64 um edge pins of the
+lanes above and below it. North lane, spine and south lane then form one
+strap, and the south row is fed straight down. The spine straps take about
+15% of TopMetal1 there. When the spine straps were placed on their own
+100 um pitch, none met a lane strap, the south row was fed only through the
+column and the channel, and the top's drop on VDD was 1.46%.
+
+TopMetal2 lines wider than 2.5 um need 5 um of space to another line over a
+parallel run of 50 um, while the router knows only the layer's 2 um. Every
+TopMetal2 strap therefore carries a routing blockage 3 um wider on each
+side.
 
 The five TopMetal2 taps of each rail are spread evenly along the north edge,
 one in each fifth of the width, with VDD and VSS taps side by side.

@@ -22,7 +22,7 @@ define level_rules
 $(1)_BUILD := build/$(1)
 $(1)_ORFS := $$(CURDIR)/build/$(1)/orfs
 $(1)_ORFS_RESULTS := $$($(1)_ORFS)/results/ihp-sg13g2/$(1)/base
-$(1)_SETTINGS := flow/$(1)/config.mk flow/$(1)/stages.tcl $$(sort $$(wildcard constraints/$(1)/*.sdc))
+$(1)_SETTINGS := flow/$(1)/config.mk flow/$(1)/stages.tcl $$(wildcard flow/$(1)/flow.sdc) $$(sort $$(wildcard constraints/$(1)/*.sdc))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-macros $(1)-pins $(1)-pdn $(1)-place $(1)-check
 

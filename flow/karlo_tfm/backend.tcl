@@ -42,7 +42,7 @@ set sram_delay_buffer sg13g2_buf_2
 
 # Timing repair
 set cts_setup_margin 0.0
-set grt_setup_margin 0.05
+set grt_setup_margin 0.2
 set hold_margin 0.03
 
 # Electrical repair
@@ -57,11 +57,11 @@ set cap_margin 10
 set legalize_args {-max_displacement {1600 900}}
 
 # Global route
-# Timing repair on the global routes stopped on congestion in its own
-# incremental routes, so the top goes to detailed routing as repaired at the
-# clock tree and keeps one global route.
-set grt_repair_timing 0
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+# East-west traffic between the column and the east lanes passes the cosine
+# SRAM in the middle of the spine. With Metal3 derated by half, 15 rounds
+# left 1,474 overflows there, and with the adjustments below 17.
+set grt_repair_timing 1
+set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.1 TopMetal1 0.15 TopMetal2 0.15}
 set congestion_iterations 100
 set antenna_iterations 5
 set antenna_margin 10

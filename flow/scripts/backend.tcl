@@ -32,6 +32,15 @@ proc set_layers_from_block {} {
   } else {
     set_routing_layers -signal $lowest-$highest -clock $lowest-$highest
   }
+
+  # Restore the cut resistances of the technology LEF
+  # The platform's setRC.tcl gives Via1 to Via4 2 ohm a cut, against the
+  # LEF's 20 ohm, which sign-off uses, so routed nets were read too fast.
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0.0} {
+      set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}]
+    }
+  }
   return [list $lowest $highest]
 }
 

@@ -71,7 +71,9 @@ set route_end_iteration 64
 set route_antenna_rounds 3
 
 # Parasitics
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# The kit's extraction rules read the top's long nets about 0.4 ns slower
+# than the platform's, as sign-off does.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Hardened blocks whose pins get antenna diodes and whose area the top's
 # routes avoid
@@ -79,8 +81,10 @@ set diode_blocks {fit_lane}
 set block_route_layers {TopMetal1 TopMetal2}
 
 # ECO
-# Setup is repaired with a margin on the flow's extraction, which reads
-# the long nets faster than sign-off does.
-set eco_setup_margin 0.2
+# The hold margin covers the change from estimated to routed parasitics on
+# the nets that the ECO changes, which took 0.16 ns at the slow corner.
+set eco_setup_margin 0.1
+set eco_hold_margin 0.15
+set clock_late_limit 0.35
 set reset_ports {rst_n presetn}
 set diode_reach 20.0

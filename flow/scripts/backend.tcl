@@ -44,6 +44,95 @@ proc set_layers_from_block {} {
   return [list $lowest $highest]
 }
 
+# Repair with room to legalize
+# Repair legalizes its own buffers within the default distance, and one put
+# on a route over a lane can't be placed there. The design is then
+# legalized with legalize_args and the repair is run again.
+proc repair_with_room {script} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {uplevel 1 $script} message]} {
+      return
+    }
+    if {![string match *DPL-0036* $message] || $attempt == 3} {
+      error $message
+    }
+    puts "flow: repair stopped at legalization, legalizing with $::legalize_args"
+    detailed_placement {*}$::legalize_args
+  }
+}
+
+# Pins that need an antenna diode
+# A hardened block's abstract carries no antenna data, so check_antennas
+# can't see a long net into a block. Every block input and every gate input
+# that a block output drives gets a diode beside it.
+proc block_diode_targets {} {
+  set diode_master [[ord::get_db] findMaster $::antenna_cell]
+  set targets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::diode_blocks} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend targets $iterm
+        continue
+      }
+      foreach sink [$net getITerms] {
+        set master [[$sink getInst] getMaster]
+        if {[$sink isInputSignal] && ![$master isBlock] && $master ne $diode_master} {
+          lappend targets $sink
+        }
+      }
+    }
+  }
+  return $targets
+}
+
+# Route in detail with antenna rounds
+# Each antenna round reruns the first passes of the router, so the rounds
+# are few. Returns the router's marker count.
+proc route_in_detail {stage} {
+  set route_args [list -output_drc $::build_dir/reports/${stage}_drc.rpt \
+    -droute_end_iter $::route_end_iteration -verbose 1]
+  detailed_route {*}$route_args
+  set round 0
+  while {[check_antennas] && $round < $::route_antenna_rounds} {
+    incr round
+    puts "flow: antenna round $round"
+    repair_antennas $::antenna_cell -iterations $::antenna_iterations -ratio_margin $::antenna_margin
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::build_dir/reports/${stage}_antennas.rpt
+  set markers [drt::detailed_route_num_drvs]
+  puts "flow: $markers routing violations after the $stage route"
+  return $markers
+}
+
+# Put an antenna diode beside a pin
+proc place_diode {target name} {
+  set box [$target getBBox]
+  set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::antenna_cell] $name]
+  $diode setLocation [$box xMin] [$box yMin]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$target getNet]
+}
+
+# Save a routed stage and report it
+# extract_parasitics drops the router's patches, so the database is written
+# before the extraction.
+proc save_routed_stage {stage} {
+  write_db $::build_dir/$stage.odb
+  puts "flow: wrote $::build_dir/$stage.odb"
+  extract_and_annotate $::build_dir/$stage.spef
+  report_stage $stage
+  report_corners $stage
+  report_clock_arrival $stage
+}
+
 # Report setup and hold at both corners
 proc report_corners {stage} {
   set report $::build_dir/reports/$stage.rpt

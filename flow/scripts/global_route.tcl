@@ -11,41 +11,11 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Protect the hardened blocks' pins with diodes
-# Their abstracts carry no antenna data, so check_antennas can't see a long
-# net into a block. A diode goes beside every block input and beside every
-# gate that a block output drives.
 if {[info exists diode_blocks]} {
-  set block [ord::get_db_block]
-  set diode_master [[ord::get_db] findMaster $antenna_cell]
   set diodes 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $diode_blocks} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {[$iterm isInputSignal]} {
-        set targets [list $iterm]
-      } else {
-        set targets {}
-        foreach sink [$net getITerms] {
-          if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-            lappend targets $sink
-          }
-        }
-      }
-      foreach target $targets {
-        set box [$target getBBox]
-        set diode [odb::dbInst_create $block $diode_master block_diode_$diodes]
-        $diode setLocation [$box xMin] [$box yMin]
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect $net
-        incr diodes
-      }
-    }
+  foreach target [block_diode_targets] {
+    place_diode $target block_diode_$diodes
+    incr diodes
   }
   global_connect
   detailed_placement {*}$legalize_args
@@ -80,23 +50,6 @@ route_and_count_overflow $congestion_report
 # Report the routes as built
 estimate_parasitics -global_routing
 report_corners 8_grt_routed
-
-# Repair with room to legalize
-# Repair legalizes its own buffers within the default distance, and one put
-# on a route over a lane can't be placed there. The design is then
-# legalized with legalize_args and the repair is run again.
-proc repair_with_room {script} {
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {uplevel 1 $script} message]} {
-      return
-    }
-    if {![string match *DPL-0036* $message] || $attempt == 3} {
-      error $message
-    }
-    puts "global_route: repair stopped at legalization, legalizing with $::legalize_args"
-    detailed_placement {*}$::legalize_args
-  }
-}
 
 # Repair slew and capacitance on the routes
 repair_with_room {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}

@@ -115,4 +115,4 @@ signoff: handoff
 # Layout pictures of the run records, made from the final GDS
 pictures: build/fit_lane/6_final.gds build/karlo_tfm/6_final.gds
 	klayout -zz -r scripts/layout_picture.py -rd gds_file=build/fit_lane/6_final.gds -rd png_file=runs/fit_lane_final.png -rd width_px=900
-	klayout -zz -r scripts/layout_picture.py -rd gds_file=build/karlo_tfm/6_final.gds -rd png_file=runs/karlo_tfm_route.png -rd width_px=1200
+	klayout -zz -r scripts/layout_picture.py -rd gds_file=build/karlo_tfm/6_final.gds -rd png_file=runs/karlo_tfm_final.png -rd width_px=1200

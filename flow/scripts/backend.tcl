@@ -61,6 +61,31 @@ proc repair_with_room {script} {
   }
 }
 
+# Derate the routing layers
+# Repair puts wire buffers along a route that crosses a hardened block,
+# where there are no rows to legalize them, so the blocks' upper layers get
+# no capacity.
+proc set_route_adjustments {} {
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {![info exists ::diode_blocks]} {
+    return
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::diode_blocks} {
+      continue
+    }
+    set box [$inst getBBox]
+    set region [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+      [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+    foreach layer $::block_route_layers {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+  }
+  puts "flow: no capacity on $::block_route_layers over [join $::diode_blocks]"
+}
+
 # Pins that need an antenna diode
 # A hardened block's abstract carries no antenna data, so check_antennas
 # can't see a long net into a block. Every block input and every gate input
@@ -109,6 +134,18 @@ proc route_in_detail {stage} {
   check_antennas -report_file $::build_dir/reports/${stage}_antennas.rpt
   set markers [drt::detailed_route_num_drvs]
   puts "flow: $markers routing violations after the $stage route"
+
+  # Count nets without wires
+  # The router leaves a net without guides open and reports no marker.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr markers
+      puts "flow: [$net getName] has no wires"
+    }
+  }
   return $markers
 }
 

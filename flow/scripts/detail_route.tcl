@@ -12,16 +12,4 @@ if {![grt::have_routes]} {
 puts "detail_route: routing $lowest to $highest"
 set markers [route_in_detail 9_route]
 
-# Count open nets
-set open_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr open_nets
-  }
-}
-puts "flow: $open_nets signal nets without wires"
-
 save_routed_stage 9_route

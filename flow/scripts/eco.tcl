@@ -28,27 +28,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_d
 puts [format "eco: start with %d slew, %d capacitance and %d fanout misses" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
-# Record the placement and connections of every net
-# A net whose pins later differ in cell, master, place or orientation
-# loses its wire, so the router takes it again.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set routed_pins [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set routed_pins [$net getName] [net_pins $net]
-  }
-}
+# Record the masters before the repair
 set old_masters [dict create]
 foreach inst [$block getInsts] {
   dict set old_masters [$inst getName] [[$inst getMaster] getName]
@@ -247,31 +227,21 @@ report_corners 9_eco_repaired
 puts [format "eco: repaired with %d slew, %d capacitance and %d fanout misses" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
-# Route the changed nets globally
-# The incremental route starts only now, because repair stopped inside it
-# with GRT-0703 on the nets that it had changed. Each changed net is
-# reconnected once so that the global router takes it again, and loses
-# its wire.
-global_route -start_incremental
+# Route globally afresh
+# An incremental global route left 540 new nets without guides, which the
+# detailed router then left open without a marker. Every signal wire is
+# therefore removed, and the whole design is routed again from new guides.
 set rewired 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $routed_pins $name] && [dict get $routed_pins $name] eq [net_pins $net])} {
-    continue
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  if {[$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rewired
   }
 }
-puts "eco: wires of $rewired changed nets removed"
-global_route -end_incremental -congestion_report_file $build_dir/reports/9_eco_congestion.rpt
-puts "eco: global routes updated"
+puts "eco: wires of $rewired nets removed"
+set_route_adjustments
+pin_access
+route_and_count_overflow $build_dir/reports/9_eco_congestion.rpt
 
 # Route in detail
 puts "eco: routing $lowest to $highest"

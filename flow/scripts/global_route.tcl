@@ -5,11 +5,6 @@ source flow/scripts/backend.tcl
 open_clocked_stage 7_cts.odb
 set_layers_from_block
 
-# Derate the layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
 # Protect the hardened blocks' pins with diodes
 if {[info exists diode_blocks]} {
   set diodes 0
@@ -23,23 +18,8 @@ if {[info exists diode_blocks]} {
   puts "global_route: $diodes diodes at the pins of [join $diode_blocks]"
 }
 
-# Keep the top's routes off the lanes
-# Repair puts wire buffers along a route that crosses a lane, where there
-# are no rows to legalize them, so the lanes' upper layers get no capacity.
-if {[info exists diode_blocks]} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $diode_blocks} {
-      continue
-    }
-    set box [$inst getBBox]
-    set region [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
-      [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
-    foreach layer $block_route_layers {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
-    }
-  }
-  puts "global_route: no capacity on $block_route_layers over [join $diode_blocks]"
-}
+# Derate the layers
+set_route_adjustments
 
 # Route globally
 set congestion_report $build_dir/reports/8_grt_congestion.rpt

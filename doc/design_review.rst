@@ -88,7 +88,7 @@ planned wait for runs that have not been made.
      - ``mbist`` passes on the RTL and on the lane's final netlist
        (``fit_lane_final``). The scan shift passes through all 12 chains of
        the flat design with both final netlists, and ``mbist`` passes on the
-       top's final netlist (``karlo_tfm_route``).
+       top's final netlist (``karlo_tfm_route``, ``karlo_tfm_final``).
    * - R7
      - A core reset at beat 100 of a gate. The held beat 100 is then taken
        as beat 0, and from there on every gate spans two pixels. A gate
@@ -125,7 +125,7 @@ planned wait for runs that have not been made.
        fallback is a 240 um spine that holds it.
      - floorplan check in CI, global route of the top without overflow
      - passes at placement in ``karlo_tfm_place``. The top's global route
-       ends without overflow (``karlo_tfm_route``).
+       ends without overflow (``karlo_tfm_route``, ``karlo_tfm_final``).
    * - R11
      - The top has only horizontal TopMetal2 over the lanes, so the spine and
        the south row are fed 880 um from the north edge. The column alone
@@ -138,9 +138,10 @@ planned wait for runs that have not been made.
        share.
      - IR drop at both levels with the five north taps as the only sources,
        pass-through estimate recorded with the top's figure
-     - the lane's drop passes its 0.6% (``fit_lane_final``). The top, fed
-       only at its five taps, drops 1.46% on VDD against 1.0%, and the
-       pass-through adds 0.18% (``karlo_tfm_route``). Open.
+     - the lane's drop passes its 0.6% (``fit_lane_final``). With the
+       spine straps continuing the lanes' straps, the top, fed only at its
+       five taps, drops 0.39% on VDD and 0.34% on VSS, and the pass-through
+       adds 0.18% and 0.19% (``karlo_tfm_final``).
    * - R12
      - The 2.9 ns budget, if counted from the clock port, would cap the
        insertion delay near 2.95 ns.
@@ -149,8 +150,8 @@ planned wait for runs that have not been made.
        registers. The lane clock pin moves to the center of its port edge,
        which shortens the longest trunk.
      - sign-off timing of the top (sdc and clocks)
-     - ``sdc`` passes at both levels. The routed top's ``clocks`` check
-       fails only on clock slew at 32 registers (``karlo_tfm_route``).
+     - ``sdc`` and ``clocks`` pass at both levels (``fit_lane_final``,
+       ``karlo_tfm_final``).
    * - R13
      - The plan quoted 5.3 ns SRAM access and 0.9 ns hold. The Liberty gives
        up to 5.46 ns (256x64) and 1.38 ns at the slow corner, and the fast
@@ -161,8 +162,10 @@ planned wait for runs that have not been made.
      - sign-off timing at both corners in every mode, SRAM read paths in the
        run record
      - ``slack`` passes on the lane in every mode at both corners
-       (``fit_lane_final``). The top misses setup by 2.4 ns and hold at the
-       previous-line SRAM's inputs by 0.09 ns (``karlo_tfm_route``). Open.
+       (``fit_lane_final``). The top meets hold in every mode, and the
+       SRAM read paths meet setup. Three setup endpoints on configuration
+       nets to the east lanes miss by up to 0.46 ns (``karlo_tfm_final``).
+       Open.
    * - C1
      - A wall whose spacing lies within half a maximum step of ``S_min`` or
        ``S_max`` never locks. The clamp holds the widest comb in place and
@@ -226,7 +229,8 @@ planned wait for runs that have not been made.
        start only after a reset has been seen.
      - ``gatesim`` from random start states on the synthesized and final
        netlists
-     - planned
+     - passes, all 22 gate-level items from four start states
+       (``karlo_tfm_final``)
 
 Note that the ``resets`` run covers C4 only through the reload rule. The
 testbench drives the top through its ports and cannot corrupt the SRAM model

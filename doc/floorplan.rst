@@ -11,7 +11,7 @@ faces the spine with its port edge.
 The lane and outline sizes below are measured on the placed lane
 (``fit_lane_place``) and the placed top (``karlo_tfm_place``), both described
 in the run records. Clock, power and IR-drop figures of the routed design
-are in the run records ``fit_lane_final`` and ``karlo_tfm_route``.
+are in the run records ``fit_lane_final`` and ``karlo_tfm_final``.
 
 Lane size
 ---------

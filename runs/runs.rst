@@ -73,6 +73,15 @@ been run.
      - 0
      - 0 router violations, 57 KLayout DRC errors in the TopMetal2 grid
      - 3,810.24 x 1,905.12 um, 190,619 um2 of top cells
+   * - `karlo_tfm_final <karlo_tfm_final.rst>`_
+     - ``karlo_tfm``
+     - GDS after the ECO stage, full sign-off (SIGNOFF FAIL)
+     - -0.151 ns (flow), -0.463 ns (sign-off)
+     - -0.35 ns (flow)
+     - +0.068 ns fast (flow), +0.126 ns (sign-off)
+     - 0
+     - 0 router violations, KLayout DRC passes
+     - 3,810.24 x 1,905.12 um, 213,773 um2 of top cells
    * - `bench <bench.rst>`_
      - ``karlo_tfm`` RTL
      - testbench, mutants, fault

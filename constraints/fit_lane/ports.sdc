@@ -1,7 +1,10 @@
 # Lane ports
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The top drives the clock pin from the last sg13g2_buf_16 of a TopMetal
+# trunk.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports clk]
 set_load 0.020 [all_outputs]
 
 # Port groups

@@ -9,12 +9,19 @@ set antenna_cell sg13g2_antennanp
 
 # Clock tree
 # The Liberty fanout limit of 8 holds on clock nets too, so a leaf cluster
-# takes at most 8 sinks and the trunk is buffered every 100 um.
+# takes at most 8 sinks and the trunk is buffered every 100 um. The tree
+# builder left the registers of the gated and ungated subtrees 0.5 ns
+# apart, which alone took most of the flat skew target, so the early
+# subtrees are delayed as at the top.
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
+set subtree_percentile 0.95
+set subtree_delay_cell sg13g2_dlygate4sd3_1
+set subtree_buffer sg13g2_buf_4
+set subtree_passes {first 0.7 0.12 0.15 second 0.0 0.12 0.08}
 set sram_clock_pins {A_CLK B_CLK}
 set sram_early_target 0.25
 set sram_early_limit 0.4
@@ -23,16 +30,23 @@ set sram_delay_buffer sg13g2_buf_2
 # Timing repair
 # A setup margin at the tree stage made repair_timing string 40 rebuffer
 # cells on one side path and leave it 1 ns short, so the margin is kept for
-# global route, where it covers the moves of the last legalization.
+# global route. There it covers the last legalization and the extraction
+# of sign-off, which read a datapath path 0.27 ns slower than the routes'
+# estimate.
 set cts_setup_margin 0.0
-set grt_setup_margin 0.05
-set hold_margin 0.03
+set grt_setup_margin 0.2
+# The hold margin covers the lane's flat context, where the clock pin is
+# driven by the top's trunk and four endpoints read 0.026 ns less hold
+# slack than the lane alone.
+set hold_margin 0.08
 
 # Electrical repair
 # Detailed routing added up to 0.15 ns to the slew at SRAM inputs, whose
 # limit is 0.595 ns, so slew is repaired with a 25% margin on the routes.
+# An SRAM data output read 67 fF after extraction against its 64 fF limit
+# with a 10% margin, so capacitance has 20%.
 set slew_margin 25
-set cap_margin 10
+set cap_margin 20
 
 # Global route
 # Metal2 and Metal3 carry the pin access and are derated the most, which
@@ -47,4 +61,5 @@ set route_end_iteration 64
 set route_antenna_rounds 3
 
 # Parasitics of the routed lane
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# The kit's extraction rules are the ones that sign-off uses.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

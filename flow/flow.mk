@@ -12,6 +12,12 @@ karlo_tfm_SOURCES ?= $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.s
 # Inputs of every own stage
 STAGE_COMMON = flow/scripts/common.tcl
 
+# Views of the hardened blocks that a level places
+# The top is placed on the routed lane's abstract and timing views, so a
+# new lane rebuilds the top from its floorplan.
+karlo_tfm_BLOCK_VIEWS = build/fit_lane/views/fit_lane.lef build/fit_lane/views/fit_lane_slow.lib \
+                        build/fit_lane/views/fit_lane_fast.lib
+
 .PHONY: FORCE
 FORCE:
 
@@ -50,8 +56,8 @@ build/$(1)/1_synth.v: build/$(1)/1_synth.hash
 	cp $$($(1)_ORFS)/reports/ihp-sg13g2/$(1)/base/synth_stat.txt build/$(1)/reports/1_synth_stat.txt
 	cp $$($(1)_ORFS_RESULTS)/1_2_yosys.v $$@
 
-build/$(1)/2_floorplan.hash: build/$(1)/1_synth.v FORCE
-	@scripts/stamp.sh $$@ build/$(1)/1_synth.v flow/scripts/floorplan.tcl $$(STAGE_COMMON) $$($(1)_SETTINGS)
+build/$(1)/2_floorplan.hash: build/$(1)/1_synth.v $$($(1)_BLOCK_VIEWS) FORCE
+	@scripts/stamp.sh $$@ build/$(1)/1_synth.v $$($(1)_BLOCK_VIEWS) flow/scripts/floorplan.tcl $$(STAGE_COMMON) $$($(1)_SETTINGS)
 
 build/$(1)/3_macros.hash: build/$(1)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $$@ build/$(1)/2_floorplan.odb flow/scripts/macro_place.tcl $$(STAGE_COMMON) $$($(1)_SETTINGS)
@@ -103,7 +109,7 @@ ECO_LEVELS ?= karlo_tfm
 STAGE_BACKEND = flow/scripts/common.tcl flow/scripts/backend.tcl
 
 define backend_rules
-$(1)_BACKEND_SETTINGS = $$($(1)_SETTINGS) flow/$(1)/backend.tcl
+$(1)_BACKEND_SETTINGS = $$($(1)_SETTINGS) flow/$(1)/backend.tcl $$(wildcard flow/$(1)/clock_*.tcl)
 $(1)_FINISH_INPUT = $(if $(filter $(1),$(ECO_LEVELS)),9_eco.odb,9_route.odb)
 
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-finish

@@ -5,24 +5,28 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell sg13g2_antennanp
 
-# Clock root
-# The lane gates take the clock straight from the port in the southwest
-# corner. Every other sink hangs below a root buffer, and a chain of
-# buffers after it delays the top's own tree until its registers meet the
-# lanes' registers, whose insertion delay comes from the lane's timing view.
+# Clock plan
+# The four lane gates take the clock straight from the port in the
+# southwest corner, and every other sink hangs below a root buffer beside
+# them. Each lane gate drives its own trunk of large buffers, and the root
+# buffer a trunk to the hub of the top's sinks, below which the tree
+# builder builds the top's local tree. Trunk nets run at twice the width
+# and spacing.
 set clock_port clk
 set lane_gates {u_clock_reset.u_lane_gate*.latch_gate}
 set lane_clock_pin clk
 set lane_views build/fit_lane/views
 set clock_root_buffer sg13g2_buf_16
-set balance_buffer sg13g2_buf_8
 set clock_root_offset {20.0 8.0}
+set clock_plan_script flow/karlo_tfm/clock_plan.tcl
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 800.0
+set trunk_column_x 600.0
+set trunk_lane_offset 20.0
 
-# Clock tree
-# The trunks to the lanes run up to 4 mm. The tree above the leaf nets is
-# routed from Metal4 up, whose resistance is a quarter of the lower layers',
-# so a buffer every millimetre keeps the slew low. Limited to the two top
-# metals, the tree's 900 short nets overflowed them.
+# Local trees
+# Clock nets above the leaf nets are routed from Metal4 up, whose
+# resistance is a quarter of the lower layers'.
 set clock_layers {Metal4 TopMetal2}
 set clock_wire_max 1000
 set cts_root_buffer sg13g2_buf_16
@@ -39,6 +43,12 @@ set sram_clock_pins {A_CLK B_CLK}
 set sram_early_target 0.25
 set sram_early_limit 0.4
 set sram_delay_buffer sg13g2_buf_2
+
+# Balance
+# The lane trunks are evened out first, then the top's registers and the
+# lanes' registers are brought together.
+set clock_balance_script flow/karlo_tfm/clock_balance.tcl
+set balance_buffer sg13g2_buf_8
 
 # Timing repair
 set cts_setup_margin 0.0
@@ -86,5 +96,6 @@ set block_route_layers {TopMetal1 TopMetal2}
 set eco_setup_margin 0.1
 set eco_hold_margin 0.15
 set clock_late_limit 0.35
+set eco_rounds 3
 set reset_ports {rst_n presetn}
 set diode_reach 20.0

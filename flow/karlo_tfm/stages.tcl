@@ -137,6 +137,11 @@ set pdn_rail_width 0.44
 
 # Placement
 set place_density 0.60
+# A net longer than max_wire_length gets a repeater at placement, so that
+# a detour of its route can't leave a long wire unbuffered. At 600 um the
+# 1,261 repeaters crowded the rows beside the cosine SRAM and global route
+# overflowed there.
+set max_wire_length 1500
 set routing_layers Metal2-TopMetal2
 set clock_port_cells {u_clock_reset.u_lane_gate*.latch_gate}
 

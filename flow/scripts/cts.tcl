@@ -6,66 +6,41 @@ open_stage 6_place.odb
 set_dont_use $dont_use_cells
 set_layers_from_block
 
-# Move the lane gates next to the clock port
-# A level with lane gates feeds them straight from the port, and every other
-# sink hangs below a root buffer beside them.
-if {[info exists lane_gates]} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set port_box [[$block findBTerm $clock_port] getBBox]
-  set core [$block getCoreArea]
-  set root_x [expr {max([$port_box xMin], [$core xMin]) + round([lindex $clock_root_offset 0] * $dbu)}]
-  set root_y [expr {max([$port_box yMax], [$core yMin]) + round([lindex $clock_root_offset 1] * $dbu)}]
-  set gate_pins {}
-  set slot 0
-  foreach cell [get_cells $lane_gates] {
-    set inst [sta::sta_to_db_inst $cell]
-    set gate_x [expr {$root_x + $slot * round(10.0 * $dbu)}]
-    set gate_y [expr {$root_y + round(8.0 * $dbu)}]
-    $inst setLocation $gate_x $gate_y
-    $inst setPlacementStatus PLACED
-
-    # Move the enable logic along
-    # Repair skips the gating check, so the gate's enable is driven from
-    # beside the gate and the long wires are its inputs, which repair_design
-    # buffers.
-    set enable_driver [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]] \
-      -filter "direction == output"]
-    if {[llength [get_pins -of_objects [get_nets -of_objects $enable_driver] -filter "direction == input"]] == 1} {
-      set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $enable_driver]]
-      $driver_inst setLocation $gate_x [expr {$gate_y + round(4.0 * $dbu)}]
-      $driver_inst setPlacementStatus PLACED
-    }
-    lappend gate_pins [get_full_name [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
-    incr slot
+# Split a set of sinks by location
+# Each item is {x y pin}. Halves are cut across the longer side until no
+# group holds more than limit items.
+proc split_by_location {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
   }
-
-  # Buffer the rest of the root
-  set root_loads {}
-  foreach pin [get_pins -of_objects [get_nets $clock_port] -filter "direction == input"] {
-    if {[get_full_name $pin] ni $gate_pins} {
-      lappend root_loads $pin
-    }
-  }
-  insert_buffer -buffer_cell $clock_root_buffer -load_pins $root_loads \
-    -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
-    -buffer_name clock_root -net_name clock_root_net
-  set root_driver [get_pins -of_objects [get_nets -of_objects [lindex $root_loads 0]] -filter "direction == output"]
-  set clock_root_cell [get_full_name [get_cells -of_objects $root_driver]]
-
-  # Buffer the gate enables that now run to the corner
-  estimate_parasitics -placement
-  repair_design
-  detailed_placement
-  puts "cts: [llength $gate_pins] lane gates at the clock port, [llength $root_loads] sinks below $clock_root_cell"
+  set xs [lsort -real [lmap item $items {lindex $item 0}]]
+  set ys [lsort -real [lmap item $items {lindex $item 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
 }
 
-# Build the tree from the clock pin
-puts "cts: clock tree from [get_full_name [get_ports clk]]"
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+# Build the tree
+# A level with its own clock plan builds its trunks and taps in
+# clock_plan_script, which names the nets that get local trees in
+# clock_tree_nets.
+if {[info exists clock_plan_script]} {
+  source $clock_plan_script
+  puts "cts: local trees below [llength $clock_tree_nets] nets"
+  clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -repair_clock_nets \
+    -clk_nets $clock_tree_nets
+} else {
+  puts "cts: clock tree from [get_full_name [get_ports clk]]"
+  clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+}
 puts "cts: tree built"
 
 # Buffer the long clock wires
@@ -80,19 +55,6 @@ if {[info exists clock_wire_max]} {
 # size, which breaks the fanout limit and the clock slew. Each such net's
 # sinks are split by location into groups of at most cts_cluster_size, and
 # every group gets a buffer, so all sinks of the net keep the same depth.
-proc split_by_location {items limit} {
-  if {[llength $items] <= $limit} {
-    return [list $items]
-  }
-  set xs [lsort -real [lmap item $items {lindex $item 0}]]
-  set ys [lsort -real [lmap item $items {lindex $item 1}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-  set sorted [lsort -real -index $axis $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_location [lrange $sorted $half end] $limit]]
-}
-
 if {[info exists clock_fanout_buffer]} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set split 0
@@ -241,79 +203,11 @@ if {[info exists subtree_percentile]} {
   estimate_parasitics -placement
 }
 
-# Balance the top's tree against the lanes
-# The lanes' registers lie one lane insertion delay, the midpoint of the
-# clock tree paths in the slow view, behind the lane clock pins. Buffers go
-# in after the root buffer until the top's registers meet them, or in front
-# of the lane gates when the top's registers are the later ones. The second
-# also gives the gates' enables from the top's registers that much more
-# time.
-if {[info exists lane_gates]} {
-  set view [open $lane_views/fit_lane_slow.lib]
-  set text [read $view]
-  close $view
-  set pattern {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-  foreach side {min max} {
-    if {![regexp [string map [list SIDE $side] $pattern] $text -> lane_insertion_$side]} {
-      error "cts: no ${side}_clock_tree_path in $lane_views/fit_lane_slow.lib"
-    }
-  }
-  set lane_insertion [expr {($lane_insertion_min + $lane_insertion_max) / 2.0}]
-  set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == fit_lane" *] -filter "lib_pin_name == $lane_clock_pin"]
-  set lane_arrival 0.0
-  foreach pin $lane_pins {
-    set lane_arrival [expr {$lane_arrival + [sta::time_sta_ui [clock_pin_arrival $pin slow]] / [llength $lane_pins]}]
-  }
-  set lane_registers [expr {$lane_arrival + $lane_insertion}]
-  set root_net [get_nets -of_objects [get_pins -of_objects [get_cells $clock_root_cell] -filter "direction == output"]]
-  set chain 0
-  set step 0.0
-  while {1} {
-    set gap [expr {$lane_registers - [mean_clock_arrival clk slow]}]
-    if {$gap <= $step / 2.0 || $chain >= 60} {
-      break
-    }
-    set before [mean_clock_arrival clk slow]
-    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins -of_objects $root_net -filter "direction == input"] \
-      -location [list [expr {$root_x / double($dbu) + 4.0}] [expr {$root_y / double($dbu) + 16.0}]] \
-      -buffer_name clock_balance -net_name clock_balance_net
-    estimate_parasitics -placement
-    set step [expr {[mean_clock_arrival clk slow] - $before}]
-    incr chain
-  }
-  set gate_pins [get_pins -of_objects [get_cells $lane_gates] -filter "lib_pin_name == CLK"]
-  set gate_chain 0
-  set step 0.0
-  while {1} {
-    set lane_arrival 0.0
-    foreach pin $lane_pins {
-      set lane_arrival [expr {$lane_arrival + [sta::time_sta_ui [clock_pin_arrival $pin slow]] / [llength $lane_pins]}]
-    }
-    set gap [expr {[mean_clock_arrival clk slow] - $lane_arrival - $lane_insertion}]
-    if {$gap <= $step / 2.0 || $gate_chain >= 60} {
-      break
-    }
-    foreach pin $gate_pins {
-      insert_buffer -buffer_cell $balance_buffer -load_pins [list $pin] \
-        -location [list [expr {$root_x / double($dbu) + 12.0}] [expr {$root_y / double($dbu) + 4.0}]] \
-        -buffer_name lane_gate_balance -net_name lane_gate_balance_net
-    }
-    estimate_parasitics -placement
-    set before $lane_arrival
-    set lane_arrival 0.0
-    foreach pin $lane_pins {
-      set lane_arrival [expr {$lane_arrival + [sta::time_sta_ui [clock_pin_arrival $pin slow]] / [llength $lane_pins]}]
-    }
-    set step [expr {$lane_arrival - $before}]
-    incr gate_chain
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  puts [format "cts: lane clock pins at %.3f ns, lane insertion %.3f ns, lane registers at %.3f ns" \
-    $lane_arrival $lane_insertion [expr {$lane_arrival + $lane_insertion}]]
-  puts [format "cts: %d balance buffers after the root, %d before the lane gates, top registers at %.3f ns" \
-    $chain $gate_chain [mean_clock_arrival clk slow]]
+# Balance the level's own trunks
+if {[info exists clock_balance_script]} {
+  source $clock_balance_script
 }
+
 
 # Clock the SRAMs early
 # The tree builder balances each SRAM clock pin to the registers through a

@@ -32,7 +32,11 @@ estimate_parasitics -global_routing
 report_corners 8_grt_routed
 
 # Repair slew and capacitance on the routes
-repair_with_room {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
+set repair_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+if {[info exists max_wire_length]} {
+  lappend repair_args -max_wire_length $max_wire_length
+}
+repair_with_room {repair_design {*}$repair_args}
 global_route -start_incremental
 detailed_placement {*}$legalize_args
 global_route -end_incremental -congestion_report_file $congestion_report

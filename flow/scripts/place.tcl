@@ -48,9 +48,15 @@ repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 
 # Buffer ports and repair slew, capacitance and fanout
+# A level that sets max_wire_length gets repeaters on every longer wire, so
+# that a long net keeps its delay whatever route it takes.
+set repair_args {}
+if {[info exists max_wire_length]} {
+  set repair_args [list -max_wire_length $max_wire_length]
+}
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design {*}$repair_args
 
 # Buffer SRAM inputs next to their pins
 # A shared SRAM input driven from far away reached 0.69 ns of slew after
@@ -85,7 +91,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
 }
 puts "place: $sram_buffers SRAM inputs buffered at their pins"
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_args
 puts "place: design repaired"
 
 # Place in detail

@@ -2,52 +2,426 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/backend.tcl
-open_clocked_stage 9_route.odb
+if {![info exists eco_rounds]} {
+  set eco_rounds 3
+}
+
+# Format a line of the round table
+proc format_row {row} {
+  lassign $row round figures added resized rerouted markers seconds
+  format "%-6s %10.3f %10.3f %10.3f %6d %6d %7d %6d %8d %9d %8d %5ds" $round \
+    [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures hold_wns] \
+    [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout] \
+    $added $resized $rerouted $markers $seconds
+}
+
+# Read and write the state that a round hands on
+proc status_file {round} {
+  return $::build_dir/9_eco_round$round.status
+}
+
+proc write_status {status} {
+  set channel [open [status_file $::round] w]
+  puts $channel $status
+  close $channel
+}
+
+proc read_status {round} {
+  if {![file exists [status_file $round]]} {
+    error "eco: round $round left no [status_file $round]"
+  }
+  set channel [open [status_file $round]]
+  set status [string trim [read $channel]]
+  close $channel
+  return $status
+}
+
+# Run each round in an OpenROAD session of its own
+# A second round in one session aborted inside the global router's pin
+# access (DRT-0073 thrown in a worker thread, which no catch can take), so
+# each round opens the database that the round before wrote.
+if {![info exists ::env(ECO_ROUND)]} {
+  set rows {}
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    file delete [status_file $round]
+    set ::env(ECO_ROUND) $round
+    exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/scripts/eco.tcl >@ stdout 2>@ stderr
+    set status [read_status $round]
+    if {[dict exists $status row]} {
+      lappend rows [dict get $status row]
+    }
+    if {[dict get $status state] eq "saved"} {
+      break
+    }
+  }
+  if {[dict get $status state] ne "saved"} {
+    error "eco: no round saved 9_eco"
+  }
+  set final [dict get $status final]
+
+  # Tabulate the rounds
+  set table [list [format "%-6s %10s %10s %10s %6s %6s %7s %6s %8s %9s %8s %6s" round "setup WNS" "setup TNS" "hold WNS" \
+    slew cap fanout added resized rerouted markers time]]
+  foreach row $rows {
+    lappend table [format_row $row]
+  }
+  lappend table [format "%-6s %10.3f %10.3f %10.3f %6d %6d %7d" final \
+    [dict get $final setup_wns] [dict get $final setup_tns] [dict get $final hold_wns] \
+    [dict get $final slew] [dict get $final capacitance] [dict get $final fanout]]
+  set channel [open $build_dir/reports/9_eco_rounds.rpt w]
+  foreach line $table {
+    puts "eco: $line"
+    puts $channel $line
+  }
+  close $channel
+  exit
+}
+
+# Open the input of the round
+set round $::env(ECO_ROUND)
+set input [expr {$round == 1 ? "9_route.odb" : "9_eco_round[expr {$round - 1}].odb"}]
+open_clocked_stage $input
 lassign [set_layers_from_block] lowest highest
 set block [ord::get_db_block]
-
-# Extract in a session of its own
-# extract_parasitics leaves wires that the router rejects (DRT-1010 on
-# non-orthogonal wires), so a second OpenROAD extracts the routed database.
-set start_spef $build_dir/9_eco_start.spef
-set extract_script $build_dir/9_eco_extract.tcl
-set channel [open $extract_script w]
-puts $channel "read_db $build_dir/9_route.odb"
-puts $channel "define_process_corner -ext_model_index 0 nominal"
-puts $channel "extract_parasitics -ext_model_file $rcx_rules"
-puts $channel "write_spef $start_spef"
-close $channel
-exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) $extract_script \
-  > $build_dir/logs/9_eco_extract.log 2>@1
-foreach corner {slow fast} {
-  read_spef -corner $corner $start_spef
-}
-puts "flow: parasitics from $start_spef"
-report_corners 9_eco_start
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/reports/9_eco_start.rpt
-puts [format "eco: start with %d slew, %d capacitance and %d fanout misses" \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-
-# Record the masters before the repair
-set old_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set old_masters [$inst getName] [[$inst getMaster] getName]
-}
-
 set antenna_master [[ord::get_db] findMaster $antenna_cell]
+set status [dict create state routed markers 0]
+set previous {}
+if {$round > 1} {
+  set previous [read_status [expr {$round - 1}]]
+  dict set status markers [dict get $previous markers]
+}
+
+# Mean register clock arrival
+# The shared procedures call it, and it is defined here only where they
+# lack it. A register's arrival is the mean of its early and late rise.
+if {[info commands mean_clock_arrival] eq ""} {
+  proc mean_clock_arrival {clock corner} {
+    set arrivals {}
+    foreach pin [sta::all_registers -clock_pins] {
+      if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]
+          || [get_name [lindex [get_property $pin clocks] 0]] ne $clock} {
+        continue
+      }
+      lappend arrivals [sta::time_sta_ui [clock_pin_arrival $pin $corner]]
+    }
+    if {![llength $arrivals]} {
+      error "eco: no register on clock $clock"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+}
+
+# Extract a routed database and annotate both corners
+# extract_parasitics leaves wires that the router rejects (DRT-1010 on
+# non-orthogonal wires), so a second OpenROAD extracts each round's input.
+proc extract_in_child {database stage} {
+  set spef $::build_dir/$stage.spef
+  set script $::build_dir/${stage}_extract.tcl
+  set log $::build_dir/logs/${stage}_extract.log
+  set channel [open $script w]
+  puts $channel "read_db $database"
+  puts $channel "define_process_corner -ext_model_index 0 nominal"
+  puts $channel "extract_parasitics -ext_model_file $::rcx_rules"
+  puts $channel "write_spef $spef"
+  close $channel
+  file delete $spef
+  exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) $script > $log 2>@1
+  if {![file exists $spef]} {
+    error "eco: no $spef written, see $log"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  utl::teeStringBegin
+  report_parasitic_annotation
+  set messages [utl::teeStringEnd]
+  if {![regexp {Found (\d+) unannotated drivers} $messages -> unannotated]} {
+    error "eco: no parasitic annotation report"
+  }
+  puts "eco: parasitics from $spef, $unannotated drivers unannotated"
+}
+
+# Report the misses of a round
+# Timing is updated by report_corners first, because the violation counts
+# crash on a graph without arrivals.
+proc round_figures {stage} {
+  file delete $::build_dir/reports/$stage.rpt
+  report_corners $stage
+  report_checks -from [get_ports $::reset_ports] -path_delay min -corner fast -format end \
+    -group_path_count 5 >> $::build_dir/reports/$stage.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::build_dir/reports/$stage.rpt
+  set figures [dict create \
+    setup_wns [sta::worst_slack -corner slow -max] \
+    setup_tns [sta::total_negative_slack -corner slow -max] \
+    hold_wns [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}] \
+    hold_tns [expr {[sta::total_negative_slack -corner slow -min] + [sta::total_negative_slack -corner fast -min]}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  dict set figures electrical [expr {[dict get $figures slew] + [dict get $figures capacitance] \
+    + [dict get $figures fanout]}]
+  set setup_wns [expr {min([sta::worst_slack -corner slow -max], [sta::worst_slack -corner fast -max])}]
+  dict set figures clean [expr {$setup_wns >= 0.0 && [dict get $figures hold_wns] >= 0.0
+    && [dict get $figures electrical] == 0}]
+  return $figures
+}
+
+# Tell whether a round improved on the one before
+proc round_gains {before after} {
+  foreach key {setup_wns setup_tns hold_wns hold_tns} {
+    if {[dict get $after $key] > [dict get $before $key] + 0.001} {
+      return 1
+    }
+  }
+  return [expr {[dict get $after electrical] < [dict get $before electrical]}]
+}
+
+# Pins of a net
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Signal nets with pins to join
+proc routed_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Signal nets that the router left without wires
+proc nets_without_wires {} {
+  set open {}
+  foreach net [routed_nets] {
+    if {[$net getWire] eq "NULL"} {
+      lappend open $net
+    }
+  }
+  return $open
+}
+
+# Hand nets to the incremental global route
+# The router updates only nets that change while it runs, so each net is
+# taken off one of its pins and put back, after its wire is removed.
+proc reroute_nets {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+
+# Nets on the cells within reach of a net's pins
+proc neighbour_nets {net reach} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set neighbours [dict create]
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set other [$iterm getNet]
+        if {$other ne "NULL" && ![$other isSpecial] && [$other getSigType] ni {POWER GROUND}} {
+          dict set neighbours [$other getName] $other
+        }
+      }
+      break
+    }
+  }
+  return [dict values $neighbours]
+}
+
+# Route in detail, past pins without access
+# On a routed block the router can stop with DRT-1231 on a pin that it
+# finds no access point for, on nets that the ECO did not touch. The wires
+# of those nets are removed, the nets are routed globally again, and the
+# route is repeated.
+proc route_round {} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {route_in_detail 9_eco} result]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
+      return $result
+    }
+    if {![string match *DRT-1231* $result] || $attempt == 3} {
+      error $result
+    }
+    set stuck [dict create]
+    foreach {match name} [regexp -all -inline -line {No access point for (\S+)} $messages] {
+      set name [string trimright [regsub {^PIN/} $name {}] .]
+      set iterm [$::block findITerm $name]
+      set net NULL
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      } elseif {[$::block findBTerm $name] ne "NULL"} {
+        set net [[$::block findBTerm $name] getNet]
+      }
+      if {$net ne "NULL"} {
+        dict set stuck [$net getName] $net
+      }
+    }
+    if {![dict size $stuck]} {
+      error "eco: the router stopped with DRT-1231 and names no pin that can be found"
+    }
+    puts "eco: pins without access on [dict size $stuck] nets ([join [dict keys $stuck] { }]), routing them again"
+    global_route -start_incremental
+    reroute_nets [dict values $stuck]
+    global_route -end_incremental
+  }
+}
+
+# Route the nets left open
+# A net without guides gets no wires and no marker from the router. Such a
+# net is routed again alone, then with the nets around its pins, and the
+# stage stops if any is left open after that.
+proc close_open_nets {markers} {
+  foreach scope {alone neighbours} {
+    set open [nets_without_wires]
+    if {![llength $open]} {
+      return $markers
+    }
+    set nets $open
+    if {$scope eq "neighbours"} {
+      set nets [dict create]
+      foreach net $open {
+        dict set nets [$net getName] $net
+        foreach other [neighbour_nets $net 10000] {
+          dict set nets [$other getName] $other
+        }
+      }
+      set nets [dict values $nets]
+    }
+    puts "eco: [llength $open] nets without wires, routing [llength $nets] nets again ($scope)"
+    global_route -start_incremental
+    reroute_nets $nets
+    global_route -end_incremental
+    set markers [route_round]
+  }
+  set open [nets_without_wires]
+  if {[llength $open]} {
+    error "eco: [llength $open] nets left without wires: [join [lmap net $open {$net getName}] { }]"
+  }
+  return $markers
+}
+
+# Save the stage and judge it
+proc save_eco {status} {
+  save_routed_stage 9_eco
+  set final [round_figures 9_eco_final]
+  dict set status final $final
+  dict set status state saved
+  write_status $status
+
+  # Judge the result
+  set misses {}
+  foreach corner {slow fast} {
+    foreach side {max min} check {setup hold} {
+      set slack [sta::worst_slack -corner $corner -$side]
+      if {$slack < 0.0} {
+        lappend misses [format "%s %s %.3f ns" $corner $check $slack]
+      }
+    }
+  }
+  foreach {count kind} [list [dict get $final slew] slew [dict get $final capacitance] capacitance \
+      [dict get $final fanout] fanout [dict get $status markers] "routing violations"] {
+    if {$count > 0} {
+      lappend misses "$count $kind"
+    }
+  }
+  if {[llength $misses]} {
+    puts "eco: WARNING left after the ECO: [join $misses {, }]"
+  } else {
+    puts "eco: setup and hold met at both corners, no electrical misses, no routing violations"
+  }
+}
+
+# Time the resets' removal as shift does
+# Shift mode reaches every flop from rst_n and presetn, and their removal
+# checks fail there, while the flow constraints drop the hold checks of
+# both ports. Restoring those checks times the same paths as shift, since
+# the flow leaves test_mode and scan_en free.
+unset_path_exceptions -hold -from [get_ports $reset_ports]
+
+remove_fillers
+set_route_adjustments
+
+set started [clock seconds]
+
+# Extract the input
+extract_in_child $build_dir/$input 9_eco_round$round
+set figures [round_figures 9_eco_round$round]
+dict set status figures $figures
+puts [format "eco: round %d starts at setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, %d slew, %d capacitance and %d fanout misses" \
+  $round [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures hold_wns] \
+  [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
+if {[dict get $figures clean]} {
+  puts "eco: round $round starts clean, stopping"
+  save_eco $status
+  exit
+}
+if {[dict exists $previous figures] && ![round_gains [dict get $previous figures] $figures]} {
+  puts "eco: round [expr {$round - 1}] gains nothing, stopping"
+  save_eco $status
+  exit
+}
 
 # Estimate the changed nets from their placement
 # Repair keeps the extracted values of the nets that it leaves alone. An
-# estimate of every net followed by the SPEF stops repair with EST-0104, so
-# only the source of new estimates is set.
-remove_fillers
+# estimate of every net followed by the SPEF stops repair with EST-0104,
+# so only the source of new estimates is set.
 est::set_parasitics_src placement
 
+# Record the cells and nets before the edits
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set old_nets [dict create]
+foreach net [routed_nets] {
+  dict set old_nets [$net getName] [net_pins $net]
+}
+set open_before [nets_without_wires]
+if {[llength $open_before]} {
+  puts "eco: [llength $open_before] nets without wires in the input: [join [lmap net $open_before {$net getName}] { }]"
+}
+
+# Start the incremental global route
+# It starts ahead of the edits, so that the router records every net
+# that they create or change.
+global_route -start_incremental
+
 # Pull in the late registers
-# The tree builder taps registers off its chains of delay buffers, and a few
-# hang far down a chain, up to 1.3 ns after the register mean, which breaks
-# the port skew. Each register later than clock_late_limit after the mean
-# moves up its chain one buffer at a time while it stays late.
+# The tree builder taps registers off its chains of delay buffers, and a
+# few hang far down a chain, up to 1.3 ns after the register mean, which
+# breaks the port skew. Each register later than clock_late_limit after
+# the mean moves up its chain one buffer at a time while it stays late.
 set mean [mean_clock_arrival clk slow]
 set pulled 0
 set emptied {}
@@ -78,8 +452,8 @@ foreach pin [sta::all_registers -clock_pins] {
 puts "eco: $pulled late registers pulled in"
 
 # Remove the clock buffers left without loads
-# The router stops on a driver without loads (DRT-0222), so a chain buffer
-# whose every register moved up is removed, and so on up the chain.
+# The router stops on a driver without loads (DRT-0222), so a chain
+# buffer whose every register moved up is removed, and so on up the chain.
 set unloaded 0
 while {[llength $emptied]} {
   set net [$block findNet [lindex $emptied 0]]
@@ -96,11 +470,11 @@ while {[llength $emptied]} {
 puts "eco: $unloaded clock buffers without loads removed"
 
 # Split clock nets over the fanout limit
-# repair_design leaves clock nets alone. Their sinks are shared out, nearest
-# in x together, among new buffers at the limit, which delays those
-# registers by one buffer before timing repair sees them. The buffers are
-# made in the database, because insert_buffer stops on the mix of extracted
-# and estimated parasitics (EST-0104).
+# repair_design leaves clock nets alone. Their sinks are shared out,
+# nearest in x together, among new buffers at the limit, which delays
+# those registers by one buffer before timing repair sees them. The
+# buffers are made in the database, because insert_buffer stops on the
+# mix of extracted and estimated parasitics (EST-0104).
 utl::teeStringBegin
 report_check_types -max_fanout -violators
 set fanout_report [utl::teeStringEnd]
@@ -129,10 +503,10 @@ foreach {line pin_name limit fanout} [regexp -all -inline -line {^(\S+)\s+(\d+)\
     set group [lrange $sinks $first [expr {$first + $size - 1}]]
     set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
-    set buffer [odb::dbInst_create $block $clock_master eco_clock_$clock_splits]
+    set buffer [odb::dbInst_create $block $clock_master eco${round}_clock_$clock_splits]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block eco_clock_net_$clock_splits]
+    set branch [odb::dbNet_create $block eco${round}_clock_net_$clock_splits]
     $branch setSigType [$net getSigType]
     foreach sink $group {
       set iterm [lindex $sink 2]
@@ -156,22 +530,15 @@ repair_with_room {repair_timing -setup -setup_margin $eco_setup_margin -repair_t
 repair_with_room {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose}
 puts "eco: timing repaired"
 
-# Time the resets' removal as shift does
-# Shift mode reaches every flop from rst_n and presetn, and their removal
-# checks fail there, while the flow constraints drop the hold checks of
-# both ports. Restoring those checks times the same paths as shift, since
-# the flow leaves test_mode and scan_en free.
-unset_path_exceptions -hold -from [get_ports $reset_ports]
-report_checks -from [get_ports $reset_ports] -path_delay min -corner fast -format end -group_path_count 5
-repair_with_room {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose}
-puts "eco: reset removal repaired"
-
 # Keep a diode beside every block pin
-# The rule of the global route applies again. A block input, and every gate
-# that a block output drives, needs a diode on its net within diode_reach.
-# Repair can move a pin onto a new net, which then gets a diode of its own.
+# The rule of the global route applies again. A block input, and every
+# gate that a block output drives, needs a diode on its net within
+# diode_reach. Repair can move a pin onto a new net, which then gets a
+# diode of its own. A diode of an earlier round counts wherever it stands,
+# because legalization can move it past the reach, out of a lane's halo,
+# and a second one would land there too.
 set targets [block_diode_targets]
-set added 0
+set diodes 0
 foreach target $targets {
   set box [$target getBBox]
   set covered 0
@@ -180,7 +547,8 @@ foreach target $targets {
       continue
     }
     lassign [[$other getInst] getLocation] x y
-    if {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / 1000.0 <= $diode_reach} {
+    if {[regexp {^eco\d+_diode_} [[$other getInst] getName]]
+        || (abs($x - [$box xMin]) + abs($y - [$box yMin])) / 1000.0 <= $diode_reach} {
       set covered 1
       break
     }
@@ -188,29 +556,44 @@ foreach target $targets {
   if {$covered} {
     continue
   }
-  place_diode $target eco_diode_$added
-  incr added
+  place_diode $target eco${round}_diode_$diodes
+  incr diodes
 }
 global_connect
-puts "eco: [llength $targets] block pins need a diode, $added added"
+puts "eco: [llength $targets] block pins need a diode, $diodes added"
 
-# Name the new cells by the stage
-set renamed 0
+# Name the new cells by the round
+set added 0
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $old_masters $name] && ![string match eco_* $name]} {
-    $inst rename eco_[$inst getName]
-    incr renamed
+  if {![dict exists $old_cells $name]} {
+    incr added
+    if {![regexp {^eco\d+_} $name]} {
+      $inst rename eco${round}_$name
+    }
+  } elseif {[lindex [dict get $old_cells $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
   }
 }
-puts "eco: $renamed new cells"
+set removed [expr {[dict size $old_cells] + $added - [llength [$block getInsts]]}]
+puts "eco: $added cells added, $resized resized, $removed removed"
+
+# Stop when repair changes nothing
+if {$added == 0 && $resized == 0 && $removed == 0 && ![llength $open_before]} {
+  global_route -end_incremental
+  puts "eco: round $round gains nothing, stopping"
+  dict set status row [list $round $figures 0 0 0 0 [expr {[clock seconds] - $started}]]
+  save_eco $status
+  exit
+}
 
 # Legalize only the new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_masters $name]
-      && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_cells $name]
+      && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -223,50 +606,73 @@ check_placement -verbose
 puts "eco: [llength $locked] cells held in place"
 
 # Report the repair before routing
-report_corners 9_eco_repaired
+file delete $build_dir/reports/9_eco_round${round}_repaired.rpt
+report_corners 9_eco_round${round}_repaired
 puts [format "eco: repaired with %d slew, %d capacitance and %d fanout misses" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
-# Route globally afresh
-# An incremental global route left 540 new nets without guides, which the
-# detailed router then left open without a marker. Every signal wire is
-# therefore removed, and the whole design is routed again from new guides.
-set rewired 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
+# Remove the wires of the changed nets
+# A net is routed again when its pins changed or a cell on it was added,
+# resized or moved. The other wires stay as they are.
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_cells $name]
+      || [dict get $old_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    dict set changed_cells $name 1
   }
 }
-puts "eco: wires of $rewired nets removed"
-set_route_adjustments
-pin_access
-route_and_count_overflow $build_dir/reports/9_eco_congestion.rpt
-
-# Route in detail
-puts "eco: routing $lowest to $highest"
-set markers [route_in_detail 9_eco]
-
-save_routed_stage 9_eco
-
-# Judge the result
-set misses {}
-foreach corner {slow fast} {
-  foreach side {max min} check {setup hold} {
-    set slack [sta::worst_slack -corner $corner -$side]
-    if {$slack < 0.0} {
-      lappend misses [format "%s %s %.3f ns" $corner $check $slack]
+set changed {}
+foreach net [routed_nets] {
+  set name [$net getName]
+  set rewire [expr {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net]
+    || [$net getWire] eq "NULL"}]
+  foreach iterm [$net getITerms] {
+    if {$rewire} {
+      break
+    }
+    set rewire [dict exists $changed_cells [[$iterm getInst] getName]]
+  }
+  if {$rewire} {
+    lappend changed $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
 }
-foreach {count kind} [list [sta::max_slew_violation_count] slew [sta::max_capacitance_violation_count] capacitance \
-    [sta::max_fanout_violation_count] fanout $markers "routing violations"] {
-  if {$count > 0} {
-    lappend misses "$count $kind"
+if {[llength $open_before]} {
+  reroute_nets $open_before
+}
+puts "eco: wires of [llength $changed] changed nets removed"
+
+# Route the changed nets globally
+global_route -end_incremental -congestion_report_file $build_dir/reports/9_eco_congestion.rpt
+set unguided {}
+foreach net $changed {
+  if {![llength [$net getGuides]]} {
+    lappend unguided $net
   }
 }
-if {[llength $misses]} {
-  puts "eco: WARNING left after the ECO: [join $misses {, }]"
+if {[llength $unguided]} {
+  puts "eco: [llength $unguided] changed nets without guides, routing them globally again"
+  global_route -start_incremental
+  reroute_nets $unguided
+  global_route -end_incremental
+}
+puts "eco: global routes of [llength $changed] nets updated"
+
+# Route in detail
+puts "eco: routing $lowest to $highest"
+set markers [close_open_nets [route_round]]
+dict set status markers $markers
+dict set status row [list $round $figures $added $resized [llength $changed] $markers [expr {[clock seconds] - $started}]]
+puts "eco: [format_row [dict get $status row]]"
+
+# Save the round
+if {$round < $eco_rounds} {
+  write_db $build_dir/9_eco_round$round.odb
+  puts "eco: wrote $build_dir/9_eco_round$round.odb"
+  write_status $status
 } else {
-  puts "eco: setup and hold met at both corners, no electrical misses, no routing violations"
+  save_eco $status
 }

@@ -21,13 +21,16 @@ set status [run_sessions scripts/flat/clock_session.tcl clock $pairs $prepared]
 # Judge the core clock
 # Insertion delay is judged at the slow corner, where it is longest, and
 # skew at every corner measured.
-set keys {parasitics unannotated unclocked srams sram_pins clk_sinks clk_port clk_max clk_min clk_mean clk_skew clk_early_skew
-  clk_latest clk_earliest pclk_sinks pclk_max pclk_min pclk_mean pclk_skew}
+set keys {parasitics without_parasitics unannotated partial spef_findings open_drivers parasitic_sample
+  unclocked srams sram_pins clk_sinks clk_port clk_max clk_min clk_mean clk_skew clk_early_skew clk_latest clk_earliest
+  pclk_sinks pclk_max pclk_min pclk_mean pclk_skew}
 set failures {}
 set notes {}
 set rows {}
-if {"slow" ni $corners} {
-  lappend failures "the slow corner was not measured, so insertion delay is not judged"
+foreach corner {slow fast} {
+  if {$corner ni $corners} {
+    lappend failures "the $corner corner was not measured"
+  }
 }
 foreach corner $corners {
   set name clock_func_$corner
@@ -36,6 +39,7 @@ foreach corner $corners {
   }
   if {[dict get $status $name] ne "ok" || [catch {read_result $name $keys} result]} {
     lappend failures "$corner: $result"
+    lappend rows [list $corner]
     continue
   }
   if {[dict get $result unclocked] > 0} {
@@ -57,31 +61,41 @@ foreach corner $corners {
       lappend notes "$corner: SRAM clock pins lie $early to $late ns from the register mean, outside 0 to -$sram_early_limit ns"
     }
   }
-  if {![dict get $result parasitics]} {
-    lappend notes "$corner: measured WITHOUT parasitics of at least one level, so these are no sign-off figures"
-  } else {
-    lappend notes "$corner: [dict get $result unannotated] drivers without parasitics"
+  foreach failure [parasitic_failures $result] {
+    lappend failures "$corner: $failure"
   }
+  lappend notes "$corner: parasitics missing at [dict get $result unannotated] drivers, partial at [dict get $result partial],\
+    [dict get $result open_drivers] drivers drive no pin, see $flat_build/reports/$name.parasitics"
   set lane_means [lmap key [lsort [dict keys $result clk_mean_*]] {
     format "%s %s" [string range $key 9 end] [dict get $result $key]
   }]
   lappend rows [list $corner [dict get $result clk_sinks] [dict get $result clk_max] [dict get $result clk_min] \
     [dict get $result clk_mean] [dict get $result clk_skew] [dict get $result clk_early_skew] [join $lane_means {, }] \
-    [dict get $result pclk_sinks] [dict get $result pclk_max] [dict get $result pclk_min] [dict get $result pclk_skew]]
+    [dict get $result pclk_sinks] [dict get $result pclk_max] [dict get $result pclk_min] [dict get $result pclk_skew] \
+    [expr {[dict get $result unannotated] + [dict get $result partial]}]]
 }
 
 # Print the summary
 puts ""
 puts "clk (rising arrivals, late; insertion delay less the port's own arrival; ns)"
-puts [format "%-5s %6s %7s %7s %7s %7s %7s  %s" corner sinks max min mean skew early "register means"]
+puts [format "%-5s %6s %7s %7s %7s %7s %7s %6s  %s" corner sinks max min mean skew early "no RC" "register means"]
 foreach row $rows {
-  puts [format "%-5s %6d %7.3f %7.3f %7.3f %7.3f %7.3f  %s" {*}[lrange $row 0 7]]
+  if {[llength $row] == 1} {
+    puts [format "%-5s %s" [lindex $row 0] "no figures"]
+    continue
+  }
+  puts [format "%-5s %6d %7.3f %7.3f %7.3f %7.3f %7.3f %6d  %s" {*}[lrange $row 0 6] [lindex $row 12] [lindex $row 7]]
 }
 puts "limits: insertion delay $latency_limit ns at the slow corner, skew $skew_limit ns"
+puts "(no RC counts the drivers with loads whose parasitics are missing or partial)"
 puts ""
 puts "pclk, for information"
 puts [format "%-5s %6s %7s %7s %7s" corner sinks max min skew]
 foreach row $rows {
+  if {[llength $row] == 1} {
+    puts [format "%-5s %s" [lindex $row 0] "no figures"]
+    continue
+  }
   puts [format "%-5s %6d %7.3f %7.3f %7.3f" [lindex $row 0] {*}[lrange $row 8 11]]
 }
 puts "reports: $flat_build/reports/clock_func_CORNER.rpt, logs: $flat_build/logs"

@@ -2,7 +2,7 @@
 
 source scripts/flat/design.tcl
 set session $::env(FLAT_SESSION)
-set figures [dict create parasitics $parasitics unannotated $unannotated]
+set figures $annotation
 
 # Find the rising arrival of each clock at a pin, early and late
 # Only paths that start on the clock's rising edge at its source count, and
@@ -81,6 +81,7 @@ foreach clock {clk pclk} {
 # the spread of late rising arrivals over every sink, SRAMs included.
 set report [open $reports/$session.rpt w]
 puts $report "Flat clock arrivals, mode $mode, corner $corner, parasitics [expr {$parasitics ? "read" : "NONE"}]"
+puts $report "parasitics missing at [llength $missing] drivers, partial at [dict size $partial], see $parasitics_report"
 dict for {clock entries} $sinks {
   if {![llength $entries]} {
     error "flat: $clock reaches no register"

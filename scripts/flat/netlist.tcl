@@ -5,18 +5,21 @@ read_db $database
 set block [ord::get_db_block]
 puts "flat: read $database"
 
-# Write the netlist without cells that have no logic
-# Fill, decap and antenna cells have no timing view, and the linker would
-# make black boxes of them.
+# Write the netlist without cells that have no signal pin
+# Antenna diodes stay in, because the extracted nets run through their pins,
+# and without them the wire beyond a diode is cut off from its driver.
 if {[info exists ::env(FLAT_NETLIST)]} {
   set physical {}
-  foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
-    if {[regexp {^sg13g2_(fill|decap|antennanp)} $master]} {
-      lappend physical $master
+  foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
+    set signals [lmap mterm [$master getMTerms] {
+      expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : [$mterm getName]}
+    }]
+    if {![llength $signals]} {
+      lappend physical [$master getName]
     }
   }
   write_verilog -remove_cells $physical $::env(FLAT_NETLIST)
-  puts "flat: wrote $::env(FLAT_NETLIST), [llength [$block getInsts]] instances less [llength $physical] physical cell types"
+  puts "flat: wrote $::env(FLAT_NETLIST), [llength [$block getInsts]] instances less [llength $physical] cell types without signal pins ([join $physical {, }])"
 }
 
 # Extract parasitics of a routed database

@@ -26,9 +26,11 @@ file mkdir $flat_build/netlists $flat_build/parasitics $flat_build/reports $flat
 
 # Tell whether a file was made from a database as it is now
 # Each file made here has a stamp beside it with the database's path, size
-# and date.
+# and date, and the date and size of the script that writes it, so a change
+# of the script makes the file again.
 proc database_stamp {odb} {
-  return [list [file normalize $odb] [file size $odb] [file mtime $odb]]
+  set script scripts/flat/netlist.tcl
+  return [list [file normalize $odb] [file size $odb] [file mtime $odb] [file size $script] [file mtime $script]]
 }
 
 proc made_from {path odb} {
@@ -219,4 +221,18 @@ proc read_result {name keys} {
     }
   }
   return $result
+}
+
+# Tell what lacks parasitics in one session
+# Drivers that drive no pin are listed in the session's own file and pass.
+proc parasitic_failures {result} {
+  set failures {}
+  if {![dict get $result parasitics]} {
+    lappend failures "timed WITHOUT parasitics of [dict get $result without_parasitics]"
+  }
+  if {[dict get $result unannotated] || [dict get $result partial] || [dict get $result spef_findings]} {
+    lappend failures [format "parasitics missing at %d drivers, partial at %d, %d SPEF lines unmatched, such as %s" \
+      [dict get $result unannotated] [dict get $result partial] [dict get $result spef_findings] [dict get $result parasitic_sample]]
+  }
+  return $failures
 }

@@ -3,7 +3,7 @@
 source scripts/flat/design.tcl
 set session $::env(FLAT_SESSION)
 set report $reports/$session.rpt
-set figures [dict create parasitics $parasitics unannotated $unannotated]
+set figures $annotation
 
 # Check the constraints
 # Every finding of check_setup is listed, and any of them fails the run,
@@ -84,7 +84,7 @@ puts "flat: [llength $into_lanes] lane inputs and [llength $out_of_lanes] lane o
 # Report the worst paths across the lane boundary
 set channel [open $report w]
 puts $channel "Flat timing, mode $mode, corner $corner"
-puts $channel "parasitics: [expr {$parasitics ? "read" : "NONE"}]"
+puts $channel "parasitics: [expr {$parasitics ? "read" : "NONE"}], missing at [llength $missing] drivers, partial at [dict size $partial], see $parasitics_report"
 foreach {direction pins} [list top_to_lane $into_lanes lane_to_top $out_of_lanes] {
   foreach {side check} {max setup min hold} {
     set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]

@@ -58,15 +58,15 @@ scan-shift-placed: build/fit_lane/6_place.odb
 # checks read them.
 FLAT_PARASITICS = FLAT_TOP_SPEF=build/signoff/karlo_tfm/parasitics/CORNER.spef \
                   FLAT_LANE_SPEF=build/signoff/fit_lane/parasitics/CORNER.spef
-OWN_CHECKS = scan-shift reset-x flat-timing clock-spread pass-through workload-power sram-enables clock-gates
+OWN_CHECKS = scan-shift reset-x flat-timing clock-spread pass-through workload-power sram-enables clock-gates ir-budget
 
 .PHONY: $(OWN_CHECKS) own-checks
 
 scan-shift: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
 	$(PYTHON) scripts/scan_shift.py --lane build/fit_lane/6_final.odb --top build/karlo_tfm/6_final.odb
 
-reset-x: build/fit_lane/6_final.odb
-	$(PYTHON) scripts/reset_x.py --lane-netlist build/fit_lane/6_final.odb
+reset-x: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
+	$(PYTHON) scripts/reset_x.py --lane-netlist build/fit_lane/6_final.odb --top-netlist build/karlo_tfm/6_final.odb
 
 flat-timing: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
 	$(FLAT_PARASITICS) sta -no_init -no_splash -exit scripts/flat_timing.tcl
@@ -88,6 +88,11 @@ sram-enables: workload-power
 
 clock-gates: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
 	$(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/clock_gate_share.tcl
+
+# Static IR drop of both levels and the lane straps added at 1.25 times
+# full load, from the sign-off reports and the pass-through estimate
+ir-budget: build/fit_lane/6_final.odb
+	OPENROAD=$(OPENROAD) $(PYTHON) scripts/ir_budget.py
 
 # Every own check, each run even when one before it fails
 own-checks:

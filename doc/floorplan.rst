@@ -374,6 +374,14 @@ and 216 um, or 14% of the lane width for each net. Stock straps (2.2 um at a
 75.6 um pitch, about 39 um in total) would drop 17 mV, more than the lane's
 whole share.
 
+Sign-off joins the supply pins of a lane inside the lane, at the lane level
+and at the top, so neither of its figures holds the drop along the lane
+straps. ``make ir-budget`` adds the strap drops of the pass-through estimate,
+for the pass-through current and for the lane's own current, to the two
+sign-off figures, scales the sum to 1.25 times full load and holds it to 2%.
+Full load is the sign-off power of each level over the sustained part of the
+workload run.
+
 A static estimate on the placed lane at about 94 mW with default activity
 gives 0.51% on VDD and 0.61% on VSS at the slow corner. The VSS figure is
 0.01% over the lane's share and is not yet the workload's power.

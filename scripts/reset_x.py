@@ -29,12 +29,25 @@ CYCLE_LIMIT = 20000
 # Outputs that must be known after reset, and data outputs with their qualifier
 # The top's outputs may wait for both two-stage synchronizers and the lane
 # reset register: 4 clk cycles, or 3 pclk cycles on the APB side.
+# scan_out is shift data, not a control output: a chain may end on a data
+# register without reset, such as the previous-line SRAM's read capture,
+# which stays unknown until the first read.
 TOP_LATENCY = math.ceil(max(4 * CLK_NS, 3 * PCLK_NS) / CLK_NS)
-TOP_CONTROL = ["wave_ready", "thk_valid", "apb_pready", "apb_pslverr", "scan_out"]
+TOP_CONTROL = ["wave_ready", "thk_valid", "apb_pready", "apb_pslverr"]
 TOP_DATA = {"thk_data": "thk_valid", "apb_prdata": "apb_pready"}
 LANE_LATENCY = 1
-LANE_CONTROL = ["gate_release", "cos_req_valid", "res_valid", "lane_busy", "bist_done", "bist_fail", "scan_out"]
+LANE_CONTROL = ["gate_release", "cos_req_valid", "res_valid", "lane_busy", "bist_done", "bist_fail"]
 LANE_DATA = {"cos_req_addr": "cos_req_valid", "res_data": "res_valid"}
+
+# Lane outputs at their boundaries inside the top, in the top's window
+LANES = [f"u_lane{index}" for index in range(4)]
+for lane in LANES:
+    TOP_CONTROL += [f"{lane}.{output}" for output in LANE_CONTROL]
+    TOP_DATA.update({f"{lane}.{output}": f"{lane}.{qualifier}" for output, qualifier in LANE_DATA.items()})
+
+INSTANCE = re.compile(r"\n (\w+) (\\\S+ |[A-Za-z_]\w*)\s*\((.*?)\);", re.S)
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+PASS_CELL = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1|inv_\d+)$")
 
 
 def design_files(level):
@@ -55,6 +68,51 @@ def mutate(spec, build):
             say(f"reset_x: mutant: reset of {signal} removed from a copy of {path}")
             return (ROOT / path).resolve(), copy
     raise Failure(f"no reset of {signal} found in {path}")
+
+
+def tie_reset(netlist, port, build):
+    # Follow the port back through buffers to its register, and tie that
+    # register's reset pin inactive in a copy of the netlist
+    text = netlist.read_text()
+    cells = {}
+    drivers = {}
+    for match in INSTANCE.finditer(text):
+        name = match.group(2).strip()
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+        cells[name] = (match.group(1), pins, match)
+        for pin in ("X", "Y", "Q"):
+            if pin in pins:
+                drivers[pins[pin]] = name
+    net = port
+    for _ in range(50):
+        if net not in drivers:
+            raise Failure(f"{netlist.name}: no cell drives {net}")
+        cell, pins, match = cells[drivers[net]]
+        if PASS_CELL.match(cell):
+            net = pins["A"]
+            continue
+        if "RESET_B" not in pins:
+            raise Failure(f"{netlist.name}: {port} comes from {cell} {drivers[net]}, which has no reset pin")
+        break
+    else:
+        raise Failure(f"{netlist.name}: no register found within 50 cells of {port}")
+    body = PIN.sub(lambda pin: ".RESET_B(1'b1)" if pin.group(1) == "RESET_B" else pin.group(0), match.group(3))
+    copy = build / f"{netlist.stem}_no_reset.v"
+    copy.write_text(text[:match.start(3)] + body + text[match.end(3):])
+    say(f"reset_x: bad input: RESET_B of {drivers[net]} ({cell}, from {pins['RESET_B']}), which drives {port}, "
+        f"tied high in {copy.name}")
+    return copy
+
+
+def check_lanes(netlist):
+    # The top must place every lane and leave its netlist to the lane's own
+    text = netlist.read_text()
+    if re.search(r"^module\s+fit_lane\b", text, re.M):
+        raise Failure(f"{netlist.name} defines fit_lane itself")
+    placed = sorted(re.findall(r"^\s*fit_lane\s+(\w+)\s*\(", text, re.M))
+    if placed != LANES:
+        raise Failure(f"{netlist.name} places lanes {placed}, not {LANES}")
+    say(f"reset_x: {netlist.name} places {', '.join(placed)}")
 
 
 def delayed_cell_models(build):
@@ -94,6 +152,16 @@ def known(value):
     return set(value) <= {"0", "1"}
 
 
+def unknown_bits(output, samples):
+    # Name the bits of a bus that were unknown in any sample
+    width = len(samples[0])
+    bits = sorted({width - 1 - position for value in samples for position, bit in enumerate(value) if bit not in "01"},
+                  reverse=True)
+    if width == 1:
+        return output
+    return ", ".join(f"{output}[{bit}]" for bit in bits)
+
+
 def first_known(cycles, samples):
     # First cycle from which the output stays 0 or 1
     first = None
@@ -129,35 +197,46 @@ def simulate(name, top_level, sources, build, control, data, latency):
     if top_level:
         command.append("-DTOP_LEVEL")
     command += [str(BENCH_FOLDER / "reset_tb.sv")] + [str(source) for source in sources]
-    seconds = run(command, build / "compile.log")
+    seconds = run(command, build / "compile.log", timeout=1800)
     say(f"reset_x: {name}: compiled in {seconds:.0f} s, simulating")
-    seconds = run(["vvp", "-n", str(build / "reset.vvp")], build / "sim.log", cwd=build)
+    seconds = run(["vvp", "-n", str(build / "reset.vvp")], build / "sim.log", cwd=build, timeout=1800)
     say(f"reset_x: {name}: simulated in {seconds:.0f} s")
     log = (build / "sim.log").read_text(errors="replace")
     for line in log.splitlines():
         if line.startswith("reset_tb:"):
             say(f"reset_x: {name}: {line[len('reset_tb: '):]}")
 
+    failures = []
     if "BIST done" not in log:
-        raise Failure(f"{name}: the BIST did not finish within {CYCLE_LIMIT} clk cycles")
+        say(f"reset_x: {name}: the BIST did not finish, checking the outputs all the same")
+        failures.append(f"{name}: the BIST did not finish within {CYCLE_LIMIT} clk cycles")
     cycles, values, release = read_trace(build / "outputs.txt")
-    release_ns = float(re.search(r"released at ([\d.]+) ns", log).group(1))
+    missing = [output for output in control + list(data) + list(data.values()) if output not in values]
+    if missing:
+        raise Failure(f"{name}: the trace has no column for {', '.join(missing)}")
+    released = re.search(r"released at ([\d.]+) ns", log)
+    if not released:
+        raise Failure(f"{name}: the simulation log does not give the release time")
+    release_ns = float(released.group(1))
     window = release + latency
     if cycles[-1] < window + 100:
         raise Failure(f"{name}: the run ended in cycle {cycles[-1]}, too soon after the release in cycle {release}")
     say(f"reset_x: {name}: reset released in cycle {release}, outputs checked from cycle {window} to {cycles[-1]}")
-    failures = []
 
     # Control outputs known through the window
     for output in control:
         samples = values[output]
         first = first_known(cycles, samples)
-        unknown = [cycle for cycle, value in zip(cycles, samples) if cycle >= window and not known(value)]
+        unknown = [(cycle, value) for cycle, value in zip(cycles, samples) if cycle >= window and not known(value)]
         where = "never" if first is None else f"from cycle {first} ({first - release:+d} from the release)"
-        verdict = "ok" if not unknown else f"FAIL, unknown in {len(unknown)} cycles from cycle {unknown[0]}"
-        say(f"reset_x: {name}: {output} known {where}: {verdict}")
+        verdict = "ok"
         if unknown:
-            failures.append(f"{name}: {output} unknown in cycle {unknown[0]}, {unknown[0] - release} after the release")
+            bits = unknown_bits(output, [value for _, value in unknown])
+            verdict = (f"FAIL, {bits} unknown in {len(unknown)} cycles, from cycle {unknown[0][0]} "
+                       f"to cycle {unknown[-1][0]}")
+            failures.append(f"{name}: {bits} unknown in cycle {unknown[0][0]}, {unknown[0][0] - release} "
+                            f"after the release, last in cycle {unknown[-1][0]}")
+        say(f"reset_x: {name}: {output} known {where}: {verdict}")
 
     # Data outputs only while their qualifier is high
     for output, qualifier in data.items():
@@ -188,11 +267,14 @@ def simulate(name, top_level, sources, build, control, data, latency):
 def main():
     parser = argparse.ArgumentParser(description="Check that no control output is unknown after reset, in four-state simulation.")
     parser.add_argument("--level", choices=["rtl", "netlist", "all"], default="all",
-                        help="the RTL of both levels, the lane's netlist, or all three")
+                        help="the RTL of both levels, the final netlists of both levels, or all four")
     parser.add_argument("--lane-netlist", default="build/fit_lane/6_final.odb", help="database or netlist of fit_lane")
+    parser.add_argument("--top-netlist", default="build/karlo_tfm/6_final.odb", help="database or netlist of karlo_tfm")
     parser.add_argument("--out", default="build/own/reset")
     parser.add_argument("--mutate", nargs="?", const="rtl/lane/lane_sequencer.sv:res_valid", metavar="FILE:SIGNAL",
                         help="remove the reset of one register from a copy of an RTL file")
+    parser.add_argument("--tie-reset", nargs="?", const="karlo_tfm:apb_pslverr", metavar="LEVEL:PORT",
+                        help="tie off the reset of the register behind one output port in a copy of a netlist")
     args = parser.parse_args()
 
     os.chdir(ROOT)
@@ -205,6 +287,10 @@ def main():
     try:
         if args.mutate and args.level == "netlist":
             raise Failure("--mutate changes the RTL, which --level netlist does not simulate")
+        if args.tie_reset and args.level == "rtl":
+            raise Failure("--tie-reset changes a netlist, which --level rtl does not simulate")
+        if args.tie_reset and args.tie_reset.split(":")[0] not in ("fit_lane", "karlo_tfm"):
+            raise Failure(f"--tie-reset {args.tie_reset} names no level")
         replaced = mutate(args.mutate, out) if args.mutate else None
 
         def rtl(level):
@@ -220,17 +306,45 @@ def main():
         for name, top_level, sources, control, data, latency in runs:
             try:
                 failures += simulate(name, top_level, sources, out / name.replace(" ", "_"), control, data, latency)
-            except Failure as error:
+            except (Failure, subprocess.TimeoutExpired, OSError) as error:
                 failures.append(str(error))
+
+        # Both final netlists, the lane alone and the top with four lanes
         if args.level in ("netlist", "all"):
-            build = out / "fit_lane_netlist"
+            build = out / "netlists"
             build.mkdir(parents=True, exist_ok=True)
+            netlists = {}
+            for level, database in (("fit_lane", args.lane_netlist), ("karlo_tfm", args.top_netlist)):
+                try:
+                    netlists[level] = write_netlist(database, build / f"{level}.v", "reset_x")
+                    if not netlists[level].exists():
+                        raise Failure(f"no netlist written from {database}")
+                except (Failure, subprocess.TimeoutExpired, OSError) as error:
+                    failures.append(str(error))
+            models = delayed_cell_models(build) + sram_files
             try:
-                netlist = write_netlist(args.lane_netlist, build / "fit_lane.v", "reset_x")
-                sources = [netlist] + delayed_cell_models(build) + sram_files
-                failures += simulate("fit_lane netlist", False, sources, build, LANE_CONTROL, LANE_DATA, LANE_LATENCY)
-            except Failure as error:
+                if args.tie_reset:
+                    level, port = args.tie_reset.split(":", 1)
+                    if level not in netlists:
+                        raise Failure(f"no {level} netlist to tie off")
+                    netlists[level] = tie_reset(netlists[level], port, build)
+            except (Failure, OSError) as error:
                 failures.append(str(error))
+                netlists = {}
+            runs = []
+            if "fit_lane" in netlists:
+                runs.append(("fit_lane netlist", False, [netlists["fit_lane"]], LANE_CONTROL, LANE_DATA, LANE_LATENCY))
+            if "fit_lane" in netlists and "karlo_tfm" in netlists:
+                runs.append(("karlo_tfm netlist", True, [netlists["karlo_tfm"], netlists["fit_lane"]], TOP_CONTROL,
+                             TOP_DATA, TOP_LATENCY))
+            for name, top_level, sources, control, data, latency in runs:
+                try:
+                    if top_level:
+                        check_lanes(sources[0])
+                    failures += simulate(name, top_level, sources + models, out / name.replace(" ", "_"), control,
+                                         data, latency)
+                except (Failure, subprocess.TimeoutExpired, OSError) as error:
+                    failures.append(str(error))
     except (Failure, subprocess.TimeoutExpired, OSError) as error:
         failures.append(str(error))
 

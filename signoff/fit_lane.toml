@@ -40,8 +40,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
+# Power over the sustained part of the workload run as u_lane0 sees it, from
+# its first gate write to the fall of lane_busy after its eighth result, each
+# widened by half a clock period. The rest of the run configures the engine
+# or waits for the other lanes. The times are absolute, so measure them again
+# whenever the workload vectors change.
 [power]
 workload = "test=workload"
+from_ns = 94212.3
+to_ns = 343340.55
 
 # Lane port budgets, derived from the top's floorplan
 [[timing.port]]

@@ -58,8 +58,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
+# Power over the sustained part of the workload run, from the first input beat
+# to the last result, each widened by half a clock period. The times are
+# absolute, so measure them again whenever the workload vectors change.
 [power]
 workload = "test=workload"
+from_ns = 94138.8
+to_ns = 354850.65
 
 [[fault]]
 patch = "tests/faults/stuck_sram_bit.patch"

@@ -45,6 +45,13 @@ module reset_tb;
   logic [11:0] scan_in = 'x;
   logic [11:0] scan_out;
 
+  // Lane outputs as the top sees them
+  string lane_outputs[9] = '{"gate_release", "cos_req_valid", "res_valid", "lane_busy", "bist_done", "bist_fail",
+                             "scan_out", "cos_req_addr", "res_data"};
+  `define LANE_OUTPUTS(name) \
+    dut.name.gate_release, dut.name.cos_req_valid, dut.name.res_valid, dut.name.lane_busy, \
+    dut.name.bist_done, dut.name.bist_fail, dut.name.scan_out, dut.name.cos_req_addr, dut.name.res_data
+
   // Start pclk out of phase with clk
   initial begin
     #3.1;
@@ -59,8 +66,12 @@ module reset_tb;
 
   // Log the outputs in the low phase
   always @(negedge clk) begin
-    $fwrite(trace, "%0d %b %b %b %b %b %b %b\n", cycle, wave_ready, thk_valid, apb_pready, apb_pslverr,
+    $fwrite(trace, "%0d %b %b %b %b %b %b %b", cycle, wave_ready, thk_valid, apb_pready, apb_pslverr,
             scan_out, thk_data, apb_prdata);
+    $fwrite(trace, " %b %b %b %b %b %b %b %b %b", `LANE_OUTPUTS(u_lane0));
+    $fwrite(trace, " %b %b %b %b %b %b %b %b %b", `LANE_OUTPUTS(u_lane1));
+    $fwrite(trace, " %b %b %b %b %b %b %b %b %b", `LANE_OUTPUTS(u_lane2));
+    $fwrite(trace, " %b %b %b %b %b %b %b %b %b\n", `LANE_OUTPUTS(u_lane3));
   end
 
   // Make one APB transfer
@@ -101,7 +112,13 @@ module reset_tb;
   initial begin
     logic [31:0] status;
     trace = $fopen("outputs.txt", "w");
-    $fwrite(trace, "cycle wave_ready thk_valid apb_pready apb_pslverr scan_out thk_data apb_prdata\n");
+    $fwrite(trace, "cycle wave_ready thk_valid apb_pready apb_pslverr scan_out thk_data apb_prdata");
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (lane_outputs[index]) begin
+        $fwrite(trace, " u_lane%0d.%0s", lane, lane_outputs[index]);
+      end
+    end
+    $fwrite(trace, "\n");
     #1;
     rst_n = 1'b0;
     presetn = 1'b0;

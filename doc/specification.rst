@@ -47,6 +47,17 @@ between ``clk`` and ``pclk``. Timing is signed off at ``slow_1p08V_125C`` with
 maximum RC and at ``fast_1p32V_m40C`` with minimum RC, with 5% OCV. The
 SRAMs' fast Liberty is characterized at -55 C and is read for the fast corner.
 
+Size
+----
+
+A lane is built with three Goertzel datapaths (``DATAPATHS`` = 3), so it
+evaluates 24 bins. A datapath synthesizes to about 8,600 cells instead of the
+3,000 of the first estimate, so a lane holds about 35,500 synthesized cells
+(33,666 placed cells once the synthesis buffers are removed) against the
+estimate of 18,000, and the engine about 140,000 placed cells without
+buffers against 85,000. The run record of the ``DATAPATHS`` sizing gives the
+figures. The size guard of sign-off allows each level twice its estimate.
+
 Data flow
 ---------
 

@@ -229,44 +229,66 @@ the spine.
 Clock
 -----
 
-The core clock enters at the southwest corner. A root buffer and the four
-lane clock gates are placed next to the port. Each gated clock runs as a
-trunk north through the column to the spine and then east along the spine
-to its lane's clock pin at the center of the port edge. From the clock
-port at 29.76 um on the south edge, a trunk climbs about 950 um to the
-middle of the spine, runs east to the lane's clock pin and turns 120 um to
-the port edge. That is about 2,500 um to both west lanes and 4,070 um to
-both east lanes, since the clock pins of a north and a south lane face each other
-across the spine. These lengths are estimated from the placed outline.
+The core clock enters at the southwest corner. It is distributed as five
+trunks from the port and local trees at their ends.
 
-The top's tree is built in four steps by the clock-tree stage.
+* Four lane trunks. Each lane clock gate sits next to the port and drives a
+  chain of six ``sg13g2_buf_16``. The chain climbs the column at
+  x = 600 um, turns east along the edge of the spine next to its lane, clear
+  of the cosine SRAM in the middle, and its last buffer stands 20 um from
+  the lane's clock pin. The trunks are 2,188 to 3,967 um long, so a
+  segment is at most 800 um.
+* The top's trunk. A root buffer next to the lane gates drives three
+  ``sg13g2_buf_16`` up the column to the hub, the median location of the
+  top's sinks, at about (985, 896) um where the column meets the spine. The
+  tree builder builds the top's local tree below the hub and below every
+  clock gate of the top, and never sees the lanes.
 
-#. The four lane gates, and the cell that drives each gate's enable, are
-   placed next to the clock port and take the clock straight from it.
-   Every other sink hangs below a root buffer beside them. The gates are
-   already held there during global placement, so that their enable logic
-   is placed around them.
-#. The tree builder buffers the rest with a buffer every millimetre of
-   trunk, and every clock wire longer than a millimetre is split again.
-   Every clock net above the leaf nets is routed on Metal4 to TopMetal2,
-   whose resistance is a quarter of the lower layers'. On the lower layers
-   a buffer every 300 um put the lane clock pins at 2.4 ns, and segments of
-   a millimetre gave over 4 ns of slew once routed. The tree builder leaves
-   some nets with up to 32 sinks, so every clock net with more than eight
-   sinks is split by location into groups of at most eight, each behind its
-   own buffer.
-#. The tree builder balances the clock gates' input pins against the
-   ungated registers, so each gated subtree adds its own depth. Every
-   subtree that arrives earlier than the 95th percentile of all register
-   arrivals gets delay cells and buffers in front of its clock gate or leaf
-   buffer.
-#. The top's registers and the lanes' registers are brought together. A
-   lane's registers lie one lane insertion delay behind its clock pin, and
-   that delay is the midpoint of the clock tree paths in the lane's slow
-   timing view. Buffers go in after the root buffer when the top's
-   registers are early, and in front of the four lane gates when they are
-   late. The second also gives the gates' enables from the top's registers
-   that much more time.
+Trunk nets are routed at twice the width and spacing on TopMetal1 and
+TopMetal2. At 0.0145 ohm per square an 800 um TopMetal2 segment has about
+6 ohm and 75 fF, so its delay is set by the buffer that drives it, about
+0.12 ns at the slow corner. Doubled on every layer, the trunks took three
+tracks of Metal5 where they pass the cosine SRAM, and global routing
+overflowed there, so the rule applies to the top metals only.
+
+Every lane trunk has the same six stages, so the four lane clock pins arrive
+within a few tens of picoseconds of each other. The clock-tree stage then
+evens them out with ``sg13g2_buf_8`` stages between a gate and its trunk,
+and brings the top's registers to the lanes' registers with stages after the
+root buffer, or before the lane gates when the top is the later one. The
+lanes' registers lie one lane insertion delay behind the lane clock pin,
+the midpoint of the clock tree paths in the lane's slow timing view.
+
+The latency budget at the slow corner is as follows. The figures are the
+clock-tree stage's estimates of the run ``karlo_tfm_clock``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Lane registers
+     - Top registers
+   * - port to the lane gate or the root buffer
+     - 0.05 ns
+     - 0.05 ns
+   * - lane gate and its balance stages, or root buffer and balance stages
+     - 0.33 ns
+     - 0.6 ns
+   * - trunk, six or three ``sg13g2_buf_16``
+     - 1.2 ns (lane pins at 1.58 ns)
+     - 0.45 ns
+   * - lane tree, or the top's local tree and clock gates
+     - 1.74 ns (1.59 to 1.99 ns)
+     - 2.2 ns
+   * - register mean
+     - 3.32 ns
+     - 3.27 ns
+
+The lane's own tree takes 1.6 to 2.0 ns of this. Its gated and ungated
+subtrees came out 0.5 ns apart from the tree builder, so the lane delays its
+early subtrees as the top does, which adds about 0.2 ns to its insertion
+delay and leaves its registers within about 0.26 ns. The lane's constraints
+drive its clock pin from an ``sg13g2_buf_16``, the last trunk buffer.
 
 The targets apply to every register and SRAM clock pin of the flat design.
 
@@ -276,9 +298,9 @@ The targets apply to every register and SRAM clock pin of the flat design.
    * - Target
      - Value
    * - insertion delay from ``clk``
-     - at most 5.1 ns
+     - at most 5.1 ns, aimed at 4.6 ns
    * - skew
-     - at most 0.8 ns
+     - at most 0.8 ns, aimed at 0.65 ns
    * - SRAM clock pins
      - up to 0.4 ns earlier than the registers
    * - clock slew at SRAM clock pins
@@ -292,15 +314,15 @@ that margin and also eases hold at the SRAM inputs. Slew is kept near
 about 0.92 ns at 0.1 ns up to 1.38 ns at the slow corner.
 
 Note that the top's sign-off counts skew and insertion delay over its own
-registers only. The flat figure over the lane registers comes from the flat
-timing run across both levels.
+registers only. The flat figure over the lane registers comes from the own
+``clock-spread`` check across both levels.
 
 The tightest path of the clock plan is ``lane_busy`` to its lane clock gate.
 The gate sits at the root and is clocked early, while ``lane_busy`` is
 launched by a lane register clocked at the full insertion delay and travels
 back up to 3.5 mm. The enable must therefore arrive within one period minus
-that difference in clock arrival. The lane's share of this path is in
-`Lane port budgets`_.
+that difference in clock arrival, which is about 3.1 ns in this plan. The
+lane's share of this path is in `Lane port budgets`_.
 
 Power grid
 ----------

@@ -59,6 +59,12 @@ output_ns = [0.0, 1.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# The top drives the clock pin from the last buffer of its trunk
+[[timing.port]]
+name = "clk"
+modes = ["func", "mbist", "shift"]
+driver = "sg13g2_buf_16"
+
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "mbist"]

@@ -51,6 +51,12 @@ from_ns = 94212.3
 to_ns = 343340.55
 
 # Lane port budgets, derived from the top's floorplan
+# The top drives the clock pin from its trunk
+[[timing.port]]
+name = "clk"
+modes = ["func", "mbist", "shift"]
+driver = "sg13g2_buf_8"
+
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
@@ -58,12 +64,6 @@ input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
-
-# The top drives the clock pin from the last buffer of its trunk
-[[timing.port]]
-name = "clk"
-modes = ["func", "mbist", "shift"]
-driver = "sg13g2_buf_16"
 
 [[timing.port]]
 name = "rst_n"

@@ -1,10 +1,11 @@
 # Lane ports
 
 # Drivers and loads
-# The top drives the clock pin from the last sg13g2_buf_16 of a TopMetal
-# trunk.
+# The top drives the clock pin from the last sg13g2_buf_16 of its trunk.
+# Sign-off takes mid-size drivers only, so the pin is driven by the
+# strongest of those, which gives a slower clock edge than the trunk's.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports clk]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set_load 0.020 [all_outputs]
 
 # Port groups

@@ -58,7 +58,7 @@ scan-shift-placed: build/fit_lane/6_place.odb
 # checks read them.
 FLAT_PARASITICS = FLAT_TOP_SPEF=build/signoff/karlo_tfm/parasitics/CORNER.spef \
                   FLAT_LANE_SPEF=build/signoff/fit_lane/parasitics/CORNER.spef
-OWN_CHECKS = scan-shift reset-x flat-timing clock-spread pass-through workload-power sram-enables clock-gates ir-budget
+OWN_CHECKS = scan-shift reset-x mbist-netlist flat-timing clock-spread pass-through workload-power sram-enables clock-gates ir-budget
 
 .PHONY: $(OWN_CHECKS) own-checks
 
@@ -67,6 +67,10 @@ scan-shift: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
 
 reset-x: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
 	$(PYTHON) scripts/reset_x.py --lane-netlist build/fit_lane/6_final.odb --top-netlist build/karlo_tfm/6_final.odb
+
+# Memory BIST on every SRAM of both final netlists
+mbist-netlist: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
+	$(PYTHON) scripts/mbist_netlist.py --lane build/fit_lane/6_final.odb --top build/karlo_tfm/6_final.odb
 
 flat-timing: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
 	$(FLAT_PARASITICS) sta -no_init -no_splash -exit scripts/flat_timing.tcl

@@ -72,3 +72,85 @@ KARLO_LANE_VIEWS = build/fit_lane/views/fit_lane.lef build/fit_lane/views/fit_la
 karlo_tfm_SETTINGS += $(KARLO_LANE_VIEWS)
 build/karlo_tfm/2_floorplan.hash: $(KARLO_LANE_VIEWS)
 build/karlo_tfm/10_finish.hash: build/fit_lane/6_final.gds
+
+# Hand-off of both levels
+# Each level's handoff folder gets its views, the parasitics of every RC
+# corner, the constraints of every mode and a summary of its abstract, and
+# the manifest names the database, log and commit of each file. The inputs
+# of a level can be pointed at another copy of its database and views.
+HANDOFF_LEVELS = fit_lane karlo_tfm
+HANDOFF_ROOT ?= build
+HANDOFF_THREADS ?= 2
+HANDOFF_MODES = mbist shift
+karlo_tfm_HANDOFF_SUPPLY = --supply TopMetal2:north:5
+
+define handoff_rules
+$(1)_HANDOFF_ODB ?= build/$(1)/6_final.odb
+$(1)_HANDOFF_GDS ?= build/$(1)/6_final.gds
+$(1)_HANDOFF_VIEWS ?= build/$(1)/views
+$(1)_HANDOFF_RUNS ?= build/$(1)/logs
+$(1)_HANDOFF_BLOCK_LIBS ?= $$($(1)_VIEW_INPUTS)
+$(1)_HANDOFF := $(HANDOFF_ROOT)/$(1)/handoff
+$(1)_HANDOFF_LOGS := $(HANDOFF_ROOT)/$(1)/logs
+$(1)_HANDOFF_MODES := $(HANDOFF_ROOT)/$(1)/handoff_modes
+$(1)_HANDOFF_FILES := $$(addprefix $$($(1)_HANDOFF)/$(1),.gds .lef _lef.txt _slow.lib _typ.lib _fast.lib .v _pins.csv \
+                        _rcmax.spef _rcnom.spef _rcmin.spef _func.sdc $$(foreach mode,$(HANDOFF_MODES),_$$(mode).sdc))
+
+$$($(1)_HANDOFF) $$($(1)_HANDOFF_LOGS):
+	mkdir -p $$@
+
+# Copy the written views
+$$($(1)_HANDOFF)/$(1).gds: $$($(1)_HANDOFF_GDS) | $$($(1)_HANDOFF)
+	cp $$< $$@
+$$($(1)_HANDOFF)/$(1).lef: $$($(1)_HANDOFF_VIEWS)/$(1).lef | $$($(1)_HANDOFF)
+	cp $$< $$@
+$$($(1)_HANDOFF)/$(1)_%.lib: $$($(1)_HANDOFF_VIEWS)/$(1)_%.lib | $$($(1)_HANDOFF)
+	cp $$< $$@
+$$($(1)_HANDOFF)/$(1).v: $$($(1)_HANDOFF_VIEWS)/$(1).v | $$($(1)_HANDOFF)
+	cp $$< $$@
+$$($(1)_HANDOFF)/$(1)_pins.csv: $$($(1)_HANDOFF_VIEWS)/$(1).v | $$($(1)_HANDOFF)
+	cp $$($(1)_HANDOFF_VIEWS)/$(1)_pins.csv $$@
+$$($(1)_HANDOFF)/$(1)_func.sdc: $$($(1)_HANDOFF_VIEWS)/$(1).sdc | $$($(1)_HANDOFF)
+	cp $$< $$@
+
+# Summarize the abstract
+$$($(1)_HANDOFF)/$(1)_lef.txt: $$($(1)_HANDOFF)/$(1).lef scripts/lef_summary.py | $$($(1)_HANDOFF_LOGS)
+	$$(PYTHON) scripts/lef_summary.py $$< --out $$@ $$($(1)_HANDOFF_SUPPLY) > $$($(1)_HANDOFF_LOGS)/handoff_lef.log 2>&1 \
+	  || { cat $$($(1)_HANDOFF_LOGS)/handoff_lef.log; exit 1; }
+	@cat $$($(1)_HANDOFF_LOGS)/handoff_lef.log
+
+# Extract the parasitics of every RC corner
+$$(foreach rc,rcmax rcnom rcmin,$$($(1)_HANDOFF)/$(1)_$$(rc).spef) &: $$($(1)_HANDOFF_ODB) flow/scripts/handoff.tcl \
+    | $$($(1)_HANDOFF) $$($(1)_HANDOFF_LOGS)
+	@echo "flow: $(1) hand-off parasitics"
+	HANDOFF_LEVEL=$(1) HANDOFF_ODB=$$($(1)_HANDOFF_ODB) HANDOFF_DIR=$$($(1)_HANDOFF) \
+	  $$(OPENROAD) -no_init -no_splash -exit -threads $$(HANDOFF_THREADS) flow/scripts/handoff.tcl \
+	  > $$($(1)_HANDOFF_LOGS)/handoff_spef.log 2>&1 || { tail -20 $$($(1)_HANDOFF_LOGS)/handoff_spef.log; exit 1; }
+	@grep "^handoff:" $$($(1)_HANDOFF_LOGS)/handoff_spef.log
+
+# Write the constraints of the test modes as the tree leaves them
+# The view script writes one SDC under the level's name, so each mode gets
+# a folder of its own.
+$$(foreach mode,$(HANDOFF_MODES),$$($(1)_HANDOFF)/$(1)_$$(mode).sdc): $$($(1)_HANDOFF)/$(1)_%.sdc: \
+    $$($(1)_HANDOFF_ODB) $$(wildcard constraints/$(1)/*.sdc) flow/scripts/views.tcl $$($(1)_HANDOFF_BLOCK_LIBS) \
+    | $$($(1)_HANDOFF) $$($(1)_HANDOFF_LOGS)
+	@echo "flow: $(1) $$* constraints"
+	@mkdir -p $$($(1)_HANDOFF_MODES)/$$*
+	$$($(1)_VIEW_ENV) VIEW_SDC=constraints/$(1)/$$*.sdc VIEW_LEVEL=$(1) VIEW_KIND=sdc VIEW_DIR=$$($(1)_HANDOFF_MODES)/$$* \
+	  VIEW_ODB=$$($(1)_HANDOFF_ODB) $$(OPENROAD) -no_init -no_splash -exit -threads $$(HANDOFF_THREADS) flow/scripts/views.tcl \
+	  > $$($(1)_HANDOFF_LOGS)/handoff_sdc_$$*.log 2>&1 || { tail -20 $$($(1)_HANDOFF_LOGS)/handoff_sdc_$$*.log; exit 1; }
+	@grep "^views:" $$($(1)_HANDOFF_LOGS)/handoff_sdc_$$*.log
+	cp $$($(1)_HANDOFF_MODES)/$$*/$(1).sdc $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# Write the manifest
+# It is written on every call, because the commit and the state of the work
+# tree are part of it.
+HANDOFF_MANIFEST = $(HANDOFF_ROOT)/handoff/manifest.csv
+handoff: $(HANDOFF_MANIFEST)
+
+$(HANDOFF_MANIFEST): $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_FILES)) scripts/manifest.py FORCE
+	$(PYTHON) scripts/manifest.py --out $(HANDOFF_ROOT)/handoff \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) $($(level)_HANDOFF) $($(level)_HANDOFF_ODB) $($(level)_HANDOFF_RUNS) $($(level)_HANDOFF_LOGS))

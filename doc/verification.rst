@@ -174,7 +174,17 @@ the first three on the RTL and the placed lane.
      - ``scripts/reset_x.py``
      - Icarus from an all-X start, resets held for their minimum length:
        every control output of both levels is 0 or 1 from the end of reset,
-       on the RTL and on the lane's final netlist
+       on the RTL, on the lane's final netlist and on the top's final
+       netlist with the lane netlist in all four lanes, where the lanes'
+       control outputs are also checked at their boundaries. ``scan_out``
+       is shift data and is not checked, because a chain may end on a data
+       register without reset.
+   * - ``mbist-netlist``
+     - ``scripts/mbist_netlist.py``
+     - memory BIST started from APB on the top's final netlist with the
+       lane netlist in all four lanes, and from the lane's ports on the lane
+       alone: one line a SRAM with its fail bit, and every address written
+       and read by March C-
    * - ``sram-enables-rtl``, ``sram-enables``
      - ``scripts/sram_enables.py``
      - no SRAM is enabled in a cycle without a read or write, over every
@@ -187,7 +197,8 @@ the first three on the RTL and the placed lane.
    * - ``flat-timing``
      - ``scripts/flat_timing.tcl``
      - setup and hold of the top with the four lane netlists, each level's
-       sign-off parasitics, every mode at both corners
+       sign-off parasitics, every mode at both corners. A driver with loads
+       and without full parasitics fails the run.
    * - ``clock-spread``
      - ``scripts/clock_spread.tcl``
      - insertion delay from ``clk`` (at most 5.1 ns) and skew (at most
@@ -205,9 +216,15 @@ the first three on the RTL and the placed lane.
      - ``scripts/pass_through.tcl``
      - the drop along the north lanes' TopMetal1 straps for the current of
        the spine and the south lanes, which counts in the top's share
+   * - ``ir-budget``
+     - ``scripts/ir_budget.py``
+     - static IR drop per rail at 1.25 times full load: the lane's and the
+       top's sign-off drops and the drops along the lane straps, each scaled
+       from its sign-off power, against 2%
 
 Each script was seen to fail on a bad input: a cut chain link and a clock
 gate held closed (scan), a register without its reset (four-state), an
-SRAM held enabled (enables), every flop moved ahead of its gate (clock
-gates), tighter limits (power, skew, pass-through) and a missing database
-(all).
+SRAM held enabled (enables), a stuck SRAM data bit (BIST), every flop moved
+ahead of its gate (clock gates), a net taken out of a SPEF (flat timing and
+clock), tighter limits (power, skew, pass-through, IR) and a missing
+database (all).

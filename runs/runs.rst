@@ -91,7 +91,17 @@ been run.
      - not run
      - not run
      - not run
+   * - `karlo_tfm_closure <karlo_tfm_closure.rst>`_
+     - both
+     - lane: GDS, views, full sign-off (SIGNOFF PASS); top: GDS after a converged ECO, sign-off not finished
+     - lane +0.087 ns (sign-off); top +0.113 ns (flow, after the ECO)
+     - 0 ns
+     - lane +0.034 ns (sign-off); top +0.131 ns fast (flow)
+     - 0
+     - 0 router violations at both levels
+     - lane 1,545.60 x 812.70 um, 661,940 um2 of cells; top 3,810.24 x 1,905.12 um, 209,712 um2 of cells
 
 The ``karlo_tfm_place`` figures come from its fourth placement, with the
 views of the routed lane, a tie cell for every tied pin and strict
 constraints in the flow. The trial global routes ran outside the flow.
+

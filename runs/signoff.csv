@@ -1,17 +1,17 @@
 name,figure,value
 fit_lane,bench_lane_cycles_per_pixel,4170
-fit_lane,cell_area_um2,652964
+fit_lane,cell_area_um2,661940
 fit_lane,core_area_um2,1.20513e+06
 fit_lane,die_area_um2,1.25611e+06
 fit_lane,excepted_endpoints,0
 fit_lane,exceptions,6
-fit_lane,hold_slack_ns,0.007598
+fit_lane,hold_slack_ns,0.034051
 fit_lane,period_ns,7.35
-fit_lane,power_mw,29.9485
-fit_lane,setup_slack_ns,0.116428
+fit_lane,power_mw,51.6495
+fit_lane,setup_slack_ns,0.086507
 fit_lane,synth_cells,35497
 fit_lane,timed_endpoints,40440
-fit_lane,wire_length_um,1.71077e+06
+fit_lane,wire_length_um,1.72554e+06
 karlo_tfm,bench_lane_cycles_per_pixel,4170
 karlo_tfm,cell_area_um2,215291
 karlo_tfm,core_area_um2,7.04861e+06

@@ -18,30 +18,30 @@ previous-line and window SRAMs turned by 90 degrees.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS from the
-sources with `make`, the lane's GDS is merged into the top's, and a full
-`signoff run` has been made at both levels.
+sources with `make`, with a new clock distribution and an ECO stage that
+converges on the routed top (run `karlo_tfm_closure`, scripts of the commit
+that adds that record).
 
-- `fit_lane`: SIGNOFF PASS, all 28 applicable checks, on the current RTL
-  (run `fit_lane_final`).
-- `karlo_tfm`: SIGNOFF FAIL (run `karlo_tfm_final`). 29 checks
-  pass, among them DRC, LVS, IR drop, hold, clocks and every gate-level
-  run from random start states. Three setup endpoints on the long
-  configuration nets to the east lanes miss by up to 0.46 ns, and 13 pins
-  of those nets break the slew limit and two the capacitance limit, after
-  the ECO stage's reroute.
-- Own checks: scan shift, four-state reset, SRAM enables, clock-gate share,
-  workload power and the pass-through drop pass. Flat timing fails on the
-  top's open configuration nets (setup -0.651 ns) and by 0.018 ns of hold
-  at four endpoints inside each lane, and the flat clock fails on insertion delay (5.49 ns
-  against 5.1 ns) and skew (1.21 ns against 0.8 ns), because the routed
-  lane trunks came out slower than the clock-tree stage estimated.
+- `fit_lane`: SIGNOFF PASS, all 29 applicable checks, setup +0.087 ns and
+  hold +0.034 ns at sign-off, power 51.6 mW over the sustained workload
+  (run `karlo_tfm_closure`). Its database was built with an `sg13g2_buf_16`
+  clock driver in its constraints and is signed off with the
+  `sg13g2_buf_8` that sign-off accepts.
+- `karlo_tfm`: routed, ECO converged in three incremental rounds (flow after
+  extraction with the kit's rules: setup +0.113 ns, hold +0.131 ns, 10 slew
+  misses on long spine nets), GDS written. Its sign-off and the own checks
+  on this database had not finished when this was written. The last
+  finished top sign-off is `karlo_tfm_final` (SIGNOFF FAIL, 29 checks
+  passing).
+- The clock now runs as five trunks from the port, so the lanes' clock pins
+  arrive at about 1.5 ns and the registers of both levels meet at about
+  3.3 ns at the clock-tree stage, against 2.9 and 4.5 ns before. The flat
+  insertion delay and skew of the routed design are not measured yet.
 
-Every miss stands in `signoff/pending` with its figure and cause. The
-figures below come from runs made with the scripts of commit `c364034`.
-The lane's database was built with the scripts of `d2d0d65`, and the top's
-clock-tree and routing stages were kept while later commits moved shared
-procedures and added ECO settings that change none of their steps (see
-`runs/karlo_tfm_final.rst`).
+Every miss and every check not yet run on the current databases stands in
+`signoff/pending` with its best figure. The figures in the table below come
+from `karlo_tfm_final` unless a row names `karlo_tfm_closure`; the own
+checks' figures in it are from the earlier databases.
 
 ## Targets
 
@@ -54,7 +54,7 @@ procedures and added ECO settings that change none of their steps (see
 | memory BIST on every SRAM, final netlist | passes | passes at both levels | `fit_lane_final`, `karlo_tfm_final` |
 | cells a lane (`DATAPATHS` = 3) | about 18,000 planned | 34,086 routed, 39,956 with buffers | `fit_lane_final` |
 | cells of the top level | about 13,000 planned | 7,407 routed, 12,487 with buffers and diodes | `karlo_tfm_final` |
-| setup and hold, lane, sign-off | 0 ns or more | +0.116 / +0.008 ns | `fit_lane_final` |
+| setup and hold, lane, sign-off | 0 ns or more | +0.087 / +0.034 ns | `karlo_tfm_closure` |
 | setup and hold, top, sign-off | 0 ns or more | -0.463 ns (3 endpoints) / +0.126 ns | `karlo_tfm_final` |
 | setup and hold, flat | 0 ns or more | -0.651 / -0.018 ns | `karlo_tfm_final` |
 | insertion delay from `clk`, flat | at most 5.1 ns | 5.492 ns | `karlo_tfm_final` |
@@ -144,12 +144,13 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
 
 ## Open items
 
-- The top's three setup endpoints and the slew and capacitance misses on
-  the long configuration nets to the east lanes: a second ECO round, or an
-  ECO that keeps the routes of the nets it does not change.
-- The flat clock: insertion delay and skew, by taking buffers out of the
-  lane gates' balance chain, which the routed lane trunks made too long,
-  and by balancing the lanes on extracted parasitics. The lane's own hold
-  margin of 0.008 ns reads 0.018 ns short in the flat design.
-- The locked planned sizes are twice the requirements' estimates (listed
-  in `signoff/pending`).
+- Sign-off of the current top database, then flat timing, the flat clock
+  figures, the IR budget at 1.25 times full load and the other own checks
+  on both current databases (`make signoff` from a clean checkout).
+- Ten slew misses on long spine nets that the ECO's repair leaves, and the
+  congestion beside the cosine SRAM that routes some spine nets round the
+  south lane row.
+- The top's abstract covers its TopMetal2 supply taps with its own
+  TopMetal2 obstruction, so the hand-off LEF must leave the taps open.
+- Hand-off manifest, integration notes with per-corner clock latency, and
+  the release.

@@ -2,10 +2,9 @@ Closure run karlo_tfm_closure
 =============================
 
 This run rebuilt both levels with a new clock distribution, new lane margins
-and an ECO stage that converges on the routed top. The lane was signed off
-on it (SIGNOFF PASS). The top was routed, its ECO converged and its GDS was
-written, but its sign-off and the own checks had not finished when this
-record was written.
+and an ECO stage that converges on the routed top. The lane passes sign-off.
+The top fails it on one setup endpoint and one SRAM output load, with 29
+checks passing.
 
 Lane
 ----
@@ -83,9 +82,56 @@ changed.
 The final database has 12,455 cells (7,483 without buffers) and
 209,712 um2 of cell area. Ten slew misses on long spine nets remain.
 
+Sign-off and own checks
+-----------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS fit_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   fail setup/func/slow_1p08V_125C: -0.064299 ns (at least 0), u_lane3/lane_busy to u_clock_reset.u_lane_gate3.latch_gate/GATE; 1 of 3747 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_cosine_server.u_cosine_memory.macro/A_DOUT[8] 65.1 fF (at most 64)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``karlo_tfm_final``
+     - this run
+   * - top setup / hold, sign-off
+     - -0.463 ns (3 endpoints) / +0.126 ns
+     - -0.064 ns (1 endpoint) / +0.150 ns
+   * - top slew misses, sign-off
+     - 13 pins, up to 4.02 ns
+     - none
+   * - lane setup / hold, sign-off
+     - +0.116 / +0.008 ns
+     - +0.087 / +0.034 ns
+   * - flat setup / hold
+     - -0.651 / -0.018 ns
+     - -0.606 / +0.008 ns
+   * - flat insertion delay / skew, slow
+     - 5.492 / 1.210 ns
+     - 4.149 / 1.105 ns
+   * - power, sign-off, top / lane
+     - 130.2 / 29.9 mW (whole run)
+     - 216.1 / 51.6 mW (sustained workload)
+   * - IR at 1.25 times full load, VDD / VSS
+     - not measured
+     - 1.149% / 1.127%
+
+The flat clock shows the top's registers at 3.50 ns and the lanes' at 3.84
+to 3.94 ns, and the previous-line SRAM clock at 3.04 ns, so the routed lane
+trunks and trees came out about 0.4 ns slower than the clock-tree stage's
+estimate. The flat setup miss is the same ``lane_busy`` path as the top's,
+read with the lane's own routed clock tree instead of its view.
+
+Four-state reset on the top netlist with the lane netlists passes (38 s),
+memory BIST passes on all eleven SRAMs (31 s) and 99.30% of the flat
+design's flops sit behind clock gates.
+
 Not run
 -------
 
-Top sign-off, flat timing, the flat clock figures and the own checks on
-these databases. The lane's database was built with the ``sg13g2_buf_16``
-clock driver named above.
+Scan shift, workload power, SRAM enables and pass-through on these
+databases. The lane's database was built with the ``sg13g2_buf_16`` clock
+driver named above.

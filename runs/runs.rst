@@ -93,10 +93,10 @@ been run.
      - not run
    * - `karlo_tfm_closure <karlo_tfm_closure.rst>`_
      - both
-     - lane: GDS, views, full sign-off (SIGNOFF PASS); top: GDS after a converged ECO, sign-off not finished
-     - lane +0.087 ns (sign-off); top +0.113 ns (flow, after the ECO)
-     - 0 ns
-     - lane +0.034 ns (sign-off); top +0.131 ns fast (flow)
+     - lane: full sign-off (SIGNOFF PASS); top: GDS after a converged ECO, full sign-off (29 checks pass)
+     - lane +0.087 ns, top -0.064 ns (sign-off)
+     - top -0.064 ns
+     - lane +0.034 ns, top +0.150 ns (sign-off)
      - 0
      - 0 router violations at both levels
      - lane 1,545.60 x 812.70 um, 661,940 um2 of cells; top 3,810.24 x 1,905.12 um, 209,712 um2 of cells

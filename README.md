@@ -19,29 +19,30 @@ previous-line and window SRAMs turned by 90 degrees.
 
 The design is **not signed off**. Both levels are routed to GDS from the
 sources with `make`, with a new clock distribution and an ECO stage that
-converges on the routed top (run `karlo_tfm_closure`, scripts of the commit
-that adds that record).
+converges on the routed top (run `karlo_tfm_closure`).
 
 - `fit_lane`: SIGNOFF PASS, all 29 applicable checks, setup +0.087 ns and
-  hold +0.034 ns at sign-off, power 51.6 mW over the sustained workload
-  (run `karlo_tfm_closure`). Its database was built with an `sg13g2_buf_16`
-  clock driver in its constraints and is signed off with the
-  `sg13g2_buf_8` that sign-off accepts.
-- `karlo_tfm`: routed, ECO converged in three incremental rounds (flow after
-  extraction with the kit's rules: setup +0.113 ns, hold +0.131 ns, 10 slew
-  misses on long spine nets), GDS written. Its sign-off and the own checks
-  on this database had not finished when this was written. The last
-  finished top sign-off is `karlo_tfm_final` (SIGNOFF FAIL, 29 checks
-  passing).
-- The clock now runs as five trunks from the port, so the lanes' clock pins
-  arrive at about 1.5 ns and the registers of both levels meet at about
-  3.3 ns at the clock-tree stage, against 2.9 and 4.5 ns before. The flat
-  insertion delay and skew of the routed design are not measured yet.
+  hold +0.034 ns at sign-off, power 51.6 mW over the sustained workload.
+  Its database was built with an `sg13g2_buf_16` clock driver in its
+  constraints and is signed off with the `sg13g2_buf_8` that sign-off
+  accepts.
+- `karlo_tfm`: SIGNOFF FAIL with 29 checks passing, among them DRC, LVS,
+  IR drop, hold (+0.150 ns), clocks, gate-level simulation and power
+  (216.1 mW over the sustained workload). Setup misses by 0.064 ns on one
+  endpoint (`lane_busy` of the southeast lane to its clock gate at the
+  port), and one cosine SRAM output drives 65.1 fF against 64 fF.
+- Own checks on these databases: four-state reset (now on the top netlist
+  with the lane netlists), memory BIST on all eleven SRAMs, clock-gate share
+  (99.30%) and the IR budget (1.149% on VDD and 1.127% on VSS at 1.25 times
+  full load, against 2%) pass. Flat hold passes in every mode (+0.008 ns),
+  flat setup misses by 0.606 ns, and the flat clock passes insertion delay
+  (4.149 ns against 5.1 ns) and misses skew (1.105 ns against 0.8 ns).
+  Scan shift, workload power, SRAM enables and pass-through were not rerun
+  on these databases.
 
-Every miss and every check not yet run on the current databases stands in
-`signoff/pending` with its best figure. The figures in the table below come
-from `karlo_tfm_final` unless a row names `karlo_tfm_closure`; the own
-checks' figures in it are from the earlier databases.
+Every miss stands in `signoff/pending` with its figure and cause. Figures
+named `karlo_tfm_closure` come from the scripts of the commit that adds
+this paragraph; the others come from the earlier run `karlo_tfm_final`.
 
 ## Targets
 
@@ -51,21 +52,22 @@ checks' figures in it are from the earlier databases.
 | testbench runs | 11 of 11 pass | 11 of 11 on RTL and on every netlist, four start states | `fit_lane_final`, `karlo_tfm_final` |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | `bench` |
 | coverage, lines / branches | 90% / 90% | 99.0% / 98.6% | `bench` |
-| memory BIST on every SRAM, final netlist | passes | passes at both levels | `fit_lane_final`, `karlo_tfm_final` |
+| memory BIST on every SRAM, final netlist | passes | 11 of 11 in the top with the lane netlists, 2 of 2 in the lane alone | `karlo_tfm_closure` |
 | cells a lane (`DATAPATHS` = 3) | about 18,000 planned | 34,086 routed, 39,956 with buffers | `fit_lane_final` |
 | cells of the top level | about 13,000 planned | 7,407 routed, 12,487 with buffers and diodes | `karlo_tfm_final` |
 | setup and hold, lane, sign-off | 0 ns or more | +0.087 / +0.034 ns | `karlo_tfm_closure` |
-| setup and hold, top, sign-off | 0 ns or more | -0.463 ns (3 endpoints) / +0.126 ns | `karlo_tfm_final` |
-| setup and hold, flat | 0 ns or more | -0.651 / -0.018 ns | `karlo_tfm_final` |
-| insertion delay from `clk`, flat | at most 5.1 ns | 5.492 ns | `karlo_tfm_final` |
-| skew, flat | at most 0.8 ns | 1.210 ns slow, 0.543 ns fast | `karlo_tfm_final` |
-| flops behind clock gates | at least 90% | 99.3% flat (lane 97.8%, top alone 89.2%) | `karlo_tfm_final` |
+| setup and hold, top, sign-off | 0 ns or more | -0.064 ns (1 endpoint) / +0.150 ns | `karlo_tfm_closure` |
+| setup and hold, flat | 0 ns or more | -0.606 / +0.008 ns | `karlo_tfm_closure` |
+| insertion delay from `clk`, flat | at most 5.1 ns | 4.149 ns | `karlo_tfm_closure` |
+| skew, flat | at most 0.8 ns | 1.105 ns slow, 0.564 ns fast | `karlo_tfm_closure` |
+| flops behind clock gates | at least 90% | 99.30% flat (lane 97.78%, top alone 89.23%) | `karlo_tfm_closure` |
 | SRAM enabled without access | none | none, RTL and final netlists, 11 runs | `karlo_tfm_final` |
 | standard-cell power, full / partial / idle | | 210.4 / 60.9 / 8.23 mW | `karlo_tfm_final` |
 | partial and idle against full load | 40% and 15% | 29.0% and 3.9% | `karlo_tfm_final` |
-| static IR drop, lane / top | 0.6% / 1.0% | both pass; top 0.39% on VDD, 0.34% on VSS | `fit_lane_final`, `karlo_tfm_final` |
+| static IR drop, lane / top | 0.6% / 1.0% | both pass; lane 0.042% / 0.037%, top 0.45% / 0.41% on VDD / VSS | `karlo_tfm_closure` |
+| static IR drop at 1.25 times full load, lane plus straps plus top | 2% | 1.149% on VDD, 1.127% on VSS | `karlo_tfm_closure` |
 | pass-through drop in the lane straps | within the top's 1.0% | 0.18% on VDD, 0.19% on VSS, within the 0.61% the top leaves | `karlo_tfm_final` |
-| DRC and LVS | clean | both clean, top LVS with the lanes merged | `fit_lane_final`, `karlo_tfm_final` |
+| DRC and LVS | clean | both clean, top LVS with the lanes merged | `karlo_tfm_closure` |
 | die outline | about twice as wide as tall | 3,810.24 x 1,905.12 um | `karlo_tfm_final` |
 
 The lane is almost twice its planned size because a Goertzel datapath
@@ -144,13 +146,13 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
 
 ## Open items
 
-- Sign-off of the current top database, then flat timing, the flat clock
-  figures, the IR budget at 1.25 times full load and the other own checks
-  on both current databases (`make signoff` from a clean checkout).
-- Ten slew misses on long spine nets that the ECO's repair leaves, and the
-  congestion beside the cosine SRAM that routes some spine nets round the
-  south lane row.
+- The top's one setup endpoint (`lane_busy` to its lane gate) and one SRAM
+  output load, and flat setup on the same path.
+- Flat skew: the top's registers and the previous-line SRAM arrive 0.35 to
+  0.8 ns before the lanes' registers once routed, so the balance needs the
+  extracted trunks, for example as a step of the ECO stage.
+- Scan shift, workload power, SRAM enables and pass-through on the current
+  databases, and one `make signoff` from a clean checkout.
 - The top's abstract covers its TopMetal2 supply taps with its own
   TopMetal2 obstruction, so the hand-off LEF must leave the taps open.
-- Hand-off manifest, integration notes with per-corner clock latency, and
-  the release.
+- Integration notes with per-corner clock latency, and the release.

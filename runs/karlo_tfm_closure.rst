@@ -88,6 +88,7 @@ Sign-off and own checks
 .. code-block:: text
 
    SIGNOFF PASS fit_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN karlo_tfm (not signed off): 29 passed; open: slack, electrical; not applicable: frozen, rebuilt, record
    fail setup/func/slow_1p08V_125C: -0.064299 ns (at least 0), u_lane3/lane_busy to u_clock_reset.u_lane_gate3.latch_gate/GATE; 1 of 3747 endpoints miss
    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_cosine_server.u_cosine_memory.macro/A_DOUT[8] 65.1 fF (at most 64)
 

@@ -13,16 +13,16 @@ fit_lane,synth_cells,35497
 fit_lane,timed_endpoints,40440
 fit_lane,wire_length_um,1.72554e+06
 karlo_tfm,bench_lane_cycles_per_pixel,4170
-karlo_tfm,cell_area_um2,215291
+karlo_tfm,cell_area_um2,209712
 karlo_tfm,core_area_um2,7.04861e+06
 karlo_tfm,die_area_um2,7.25896e+06
 karlo_tfm,excepted_endpoints,502
 karlo_tfm,exceptions,10
-karlo_tfm,hold_slack_ns,0.125745
+karlo_tfm,hold_slack_ns,0.150265
 karlo_tfm,max_delays_ns,7.35
 karlo_tfm,period_ns,7.35
-karlo_tfm,power_mw,130.195
-karlo_tfm,setup_slack_ns,-0.462589
+karlo_tfm,power_mw,216.091
+karlo_tfm,setup_slack_ns,-0.064299
 karlo_tfm,synth_cells,5962
 karlo_tfm,timed_endpoints,14907
-karlo_tfm,wire_length_um,1.85906e+06
+karlo_tfm,wire_length_um,1.84975e+06

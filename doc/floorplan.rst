@@ -124,14 +124,13 @@ then has 5.63 ns between its pin and its register.
 3.5 x 0.52 = 2.14 ns, or 2.25 ns with derate, bounds its arrival. The budget
 is 2.5 ns, which leaves the lane 4.63 ns to spread the reset to its flops.
 
-``lane_busy`` is the enable of the lane's root clock gate at the southwest
-corner. The gate is clocked ahead of the lane registers by the trunk and the
-lane's own tree, about 3 ns, and the enable crosses up to 3.5 mm (1.91 ns
-with derate) and needs about 0.2 ns of setup at the gate. That is 5.1 ns,
-and the budget is 5.5 ns. The lane keeps 1.63 ns, which is enough only for a
-register placed next to the port and its output buffer, so ``lane_busy``
-must come straight from a register. The top must keep the gate's clock no
-more than 3.4 ns ahead of the lane registers' mean.
+``lane_busy`` is the enable of the lane's clock gate, which stands beside
+the lane's clock pin at the end of its trunk. The gate is clocked about
+2 ns before the lane registers, by the lane's own tree and the buffer after
+the gate, and the enable crosses less than 0.1 mm. The budget of 5.5 ns
+dates from a plan that put the gate at the southwest port, 3.5 mm away, and
+is kept: it leaves the lane 1.63 ns, so ``lane_busy`` comes straight from a
+register.
 
 Minimum delays are 0 ns both ways. The top's own clock-to-output and wire
 must cover any early clock at its port registers. In ``shift`` every port
@@ -232,17 +231,28 @@ Clock
 The core clock enters at the southwest corner. It is distributed as five
 trunks from the port and local trees at their ends.
 
-* Four lane trunks. Each lane clock gate sits next to the port and drives a
-  chain of six ``sg13g2_buf_16``. The chain climbs the column at
-  x = 600 um, turns east along the edge of the spine next to its lane, clear
-  of the cosine SRAM in the middle, and its last buffer stands 20 um from
-  the lane's clock pin. The trunks are 2,188 to 3,967 um long, so a
-  segment is at most 800 um.
-* The top's trunk. A root buffer next to the lane gates drives three
+* Four lane trunks. Each is a chain of six ``sg13g2_buf_16`` that takes the
+  free clock from the port. The chain climbs the column at x = 600 um,
+  turns east along the edge of the spine next to its lane, clear of the
+  cosine SRAM in the middle, and its last buffer stands 20 um from the
+  lane's clock pin, beside the lane's clock gate. An ``sg13g2_buf_8`` after
+  the gate drives the lane's clock pin, as the lane's constraints assume.
+  The trunks are 2,192 to 3,969 um long, so a segment is at most 800 um.
+* The top's trunk. A root buffer next to the port drives three
   ``sg13g2_buf_16`` up the column to the hub, the median location of the
-  top's sinks, at about (985, 896) um where the column meets the spine. The
-  tree builder builds the top's local tree below the hub and below every
-  clock gate of the top, and never sees the lanes.
+  top's sinks, at about (1035, 934) um where the column meets the spine.
+  The tree builder builds the top's local tree below the hub and below
+  every clock gate of the top, and never sees the lanes.
+
+The lane gates first stood next to the port, as the plan in the
+architecture had them, so that an idle lane's trunk stopped too. Flat
+timing of run ``karlo_tfm_closure`` then failed by 0.606 ns on
+``lane_busy`` to the gate of ``u_lane3``: the gate was clocked 3.9 ns
+before the lane register that launches ``lane_busy``, which then crossed
+3.7 mm back to the port. Beside the lane the gate is clocked only about
+2 ns before that register, and the enable's wire is short. The four trunks
+now run while their lanes idle, about 1 mW each at the slow corner, which
+the idle and partial budgets of 15% and 40% absorb.
 
 Trunk nets are routed at twice the width and spacing on TopMetal1 and
 TopMetal2. At 0.0145 ohm per square an 800 um TopMetal2 segment has about
@@ -253,11 +263,23 @@ overflowed there, so the rule applies to the top metals only.
 
 Every lane trunk has the same six stages, so the four lane clock pins arrive
 within a few tens of picoseconds of each other. The clock-tree stage then
-evens them out with ``sg13g2_buf_8`` stages between a gate and its trunk,
-and brings the top's registers to the lanes' registers with stages after the
-root buffer, or before the lane gates when the top is the later one. The
-lanes' registers lie one lane insertion delay behind the lane clock pin,
-the midpoint of the clock tree paths in the lane's slow timing view.
+evens them out with ``sg13g2_buf_8`` stages between a gate and its lane's
+clock pin, and brings the top's registers to the lanes' registers with
+stages after the root buffer, or before the lane gates when the top is the
+later one. The lanes' registers lie one lane insertion delay behind the
+lane clock pin, the mean register clock arrival that the lane's slow view
+states as a comment.
+
+In run ``karlo_tfm_closure`` the estimate at the clock-tree stage had the
+lanes' registers 0.07 ns after the top's, and flat timing on sign-off's
+parasitics had them 0.39 ns after. The lane's view gave its registers a
+mean arrival of 1.74 ns, and sign-off's parasitics of the same database
+2.03 ns. Sign-off reads the slow corner's parasitics with a capacitance
+unit of 1.12 pF and the fast corner's with 0.88 pF, and the flow had read
+both at 1 pF, with the platform's 2 ohm a cut on Via1 to Via4 against the
+technology LEF's 20 ohm. Every stage, the views and the ECO now set the
+same values as sign-off, and the lane's view of that database then gives
+2.03 ns.
 
 The latency budget at the slow corner is as follows. The figures are the
 clock-tree stage's estimates of the run ``karlo_tfm_clock``.
@@ -288,7 +310,7 @@ The lane's own tree takes 1.6 to 2.0 ns of this. Its gated and ungated
 subtrees came out 0.5 ns apart from the tree builder, so the lane delays its
 early subtrees as the top does, which adds about 0.2 ns to its insertion
 delay and leaves its registers within about 0.26 ns. The lane's constraints
-drive its clock pin from an ``sg13g2_buf_16``, the last trunk buffer.
+drive its clock pin from an ``sg13g2_buf_8``, the buffer after its gate.
 
 The targets apply to every register and SRAM clock pin of the flat design.
 
@@ -302,7 +324,7 @@ The targets apply to every register and SRAM clock pin of the flat design.
    * - skew
      - at most 0.8 ns, aimed at 0.65 ns
    * - SRAM clock pins
-     - up to 0.4 ns earlier than the registers
+     - up to 0.3 ns earlier than the registers
    * - clock slew at SRAM clock pins
      - about 0.1 ns
 
@@ -317,12 +339,11 @@ Note that the top's sign-off counts skew and insertion delay over its own
 registers only. The flat figure over the lane registers comes from the own
 ``clock-spread`` check across both levels.
 
-The tightest path of the clock plan is ``lane_busy`` to its lane clock gate.
-The gate sits at the root and is clocked early, while ``lane_busy`` is
-launched by a lane register clocked at the full insertion delay and travels
-back up to 3.5 mm. The enable must therefore arrive within one period minus
-that difference in clock arrival, which is about 3.1 ns in this plan. The
-lane's share of this path is in `Lane port budgets`_.
+The enables of the lane gates come from the dealer's registers in the
+spine and from ``lane_busy``. Both are launched at the register mean, about
+2 ns after the gate's clock, so an enable has one period less that
+difference to arrive, about 5 ns, and the gating check keeps more than 4 ns
+of slack.
 
 Power grid
 ----------

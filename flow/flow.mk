@@ -10,7 +10,7 @@ fit_lane_SOURCES ?= $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
 karlo_tfm_SOURCES ?= $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv))
 
 # Inputs of every own stage
-STAGE_COMMON = flow/scripts/common.tcl
+STAGE_COMMON = flow/scripts/common.tcl flow/scripts/parasitics.tcl
 
 # Views of the hardened blocks that a level places
 # The top is placed on the routed lane's abstract and timing views, so a
@@ -106,7 +106,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 # stage on its routed database, which the finish stage then reads.
 BACKEND_LEVELS ?= fit_lane karlo_tfm
 ECO_LEVELS ?= karlo_tfm
-STAGE_BACKEND = flow/scripts/common.tcl flow/scripts/backend.tcl
+STAGE_BACKEND = flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/backend.tcl
 
 define backend_rules
 $(1)_BACKEND_SETTINGS = $$($(1)_SETTINGS) flow/$(1)/backend.tcl $$(wildcard flow/$(1)/clock_*.tcl)

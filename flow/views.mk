@@ -5,7 +5,7 @@
 VIEW_KINDS = lef slow typ fast sdc netlist
 fit_lane_VIEW_ENV = VIEW_STRAP_LAYER=TopMetal1 VIEW_SDC=constraints/fit_lane/func.sdc
 fit_lane_VIEW_INPUTS =
-karlo_tfm_VIEW_ENV = VIEW_SDC=constraints/karlo_tfm/func.sdc VIEW_BLOCK_LIBS=build/fit_lane/views/fit_lane_CORNER.lib
+karlo_tfm_VIEW_ENV = VIEW_TAP_LAYER=TopMetal2 VIEW_SDC=constraints/karlo_tfm/func.sdc VIEW_BLOCK_LIBS=build/fit_lane/views/fit_lane_CORNER.lib
 karlo_tfm_VIEW_INPUTS = $(foreach corner,slow typ fast,build/fit_lane/views/fit_lane_$(corner).lib)
 
 .PHONY: handoff lane-views lane-estimate
@@ -19,7 +19,7 @@ $(1)-views: build/$(1)/views/$(1).lef $(foreach corner,slow typ fast,build/$(1)/
             build/$(1)/views/$(1).sdc build/$(1)/views/$(1).v
 
 build/$(1)/views/views.hash: build/$(1)/6_final.odb $$($(1)_VIEW_INPUTS) FORCE
-	@scripts/stamp.sh $$@ build/$(1)/6_final.odb flow/scripts/views.tcl $$(wildcard constraints/$(1)/*.sdc) $$($(1)_VIEW_INPUTS)
+	@scripts/stamp.sh $$@ build/$(1)/6_final.odb flow/scripts/views.tcl flow/scripts/parasitics.tcl $$(wildcard constraints/$(1)/*.sdc) $$($(1)_VIEW_INPUTS)
 
 build/$(1)/views/$(1).lef: build/$(1)/views/views.hash
 	$$(call write_view,$(1),lef)
@@ -120,7 +120,7 @@ $$($(1)_HANDOFF)/$(1)_lef.txt: $$($(1)_HANDOFF)/$(1).lef scripts/lef_summary.py 
 	@cat $$($(1)_HANDOFF_LOGS)/handoff_lef.log
 
 # Extract the parasitics of every RC corner
-$$(foreach rc,rcmax rcnom rcmin,$$($(1)_HANDOFF)/$(1)_$$(rc).spef) &: $$($(1)_HANDOFF_ODB) flow/scripts/handoff.tcl \
+$$(foreach rc,rcmax rcnom rcmin,$$($(1)_HANDOFF)/$(1)_$$(rc).spef) &: $$($(1)_HANDOFF_ODB) flow/scripts/handoff.tcl flow/scripts/parasitics.tcl \
     | $$($(1)_HANDOFF) $$($(1)_HANDOFF_LOGS)
 	@echo "flow: $(1) hand-off parasitics"
 	HANDOFF_LEVEL=$(1) HANDOFF_ODB=$$($(1)_HANDOFF_ODB) HANDOFF_DIR=$$($(1)_HANDOFF) \
@@ -132,7 +132,7 @@ $$(foreach rc,rcmax rcnom rcmin,$$($(1)_HANDOFF)/$(1)_$$(rc).spef) &: $$($(1)_HA
 # The view script writes one SDC under the level's name, so each mode gets
 # a folder of its own.
 $$(foreach mode,$(HANDOFF_MODES),$$($(1)_HANDOFF)/$(1)_$$(mode).sdc): $$($(1)_HANDOFF)/$(1)_%.sdc: \
-    $$($(1)_HANDOFF_ODB) $$(wildcard constraints/$(1)/*.sdc) flow/scripts/views.tcl $$($(1)_HANDOFF_BLOCK_LIBS) \
+    $$($(1)_HANDOFF_ODB) $$(wildcard constraints/$(1)/*.sdc) flow/scripts/views.tcl flow/scripts/parasitics.tcl $$($(1)_HANDOFF_BLOCK_LIBS) \
     | $$($(1)_HANDOFF) $$($(1)_HANDOFF_LOGS)
 	@echo "flow: $(1) $$* constraints"
 	@mkdir -p $$($(1)_HANDOFF_MODES)/$$*

@@ -6,12 +6,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell sg13g2_antennanp
 
 # Clock plan
-# The four lane gates take the clock straight from the port in the
-# southwest corner, and every other sink hangs below a root buffer beside
-# them. Each lane gate drives its own trunk of large buffers, and the root
-# buffer a trunk to the hub of the top's sinks, below which the tree
-# builder builds the top's local tree. Trunk nets run at twice the width
-# and spacing.
+# Four lane trunks of large buffers take the clock straight from the port
+# in the southwest corner to the lane gates, which stand beside the lanes'
+# clock pins, and every other sink hangs below a root buffer beside the
+# port. The root buffer drives a trunk to the hub of the top's sinks,
+# below which the tree builder builds the top's local tree. Trunk nets run
+# at twice the width and spacing.
 set clock_port clk
 set lane_gates {u_clock_reset.u_lane_gate*.latch_gate}
 set lane_clock_pin clk
@@ -40,8 +40,11 @@ set subtree_delay_cell sg13g2_dlygate4sd3_1
 set subtree_buffer sg13g2_buf_4
 set subtree_passes {first 0.7 0.12 0.15 second 0.0 0.12 0.08}
 set sram_clock_pins {A_CLK B_CLK}
-set sram_early_target 0.25
-set sram_early_limit 0.4
+# The top's SRAMs are clocked at most 0.3 ns before the register mean.
+# With 0.4 ns, routing left the previous-line SRAM 0.46 ns before the
+# top's registers and 0.82 ns before the flat register mean.
+set sram_early_target 0.2
+set sram_early_limit 0.3
 set sram_delay_buffer sg13g2_buf_2
 
 # Balance

@@ -11,7 +11,7 @@ proc mean_pin_arrival {pins} {
 
 # Even out the lane trunks
 # The west trunks are shorter than the east ones. Each lane whose clock pin
-# is early gets buffers between its gate and its trunk.
+# is early gets buffers between its gate and the lane's clock pin.
 set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == fit_lane" *] -filter "lib_pin_name == $lane_clock_pin"]
 set latest 0.0
 foreach pin $lane_pins {
@@ -39,7 +39,7 @@ foreach cell [get_cells $lane_gates] {
     }
     set before [sta::time_sta_ui [clock_pin_arrival $lane_pin slow]]
     insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins -of_objects [get_nets -of_objects $gate_clock] -filter "direction == input"] \
-      -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu) + 20.0}]] \
+      -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
       -buffer_name lane_trunk_balance -net_name lane_trunk_balance_net
     estimate_parasitics -placement
     set step [expr {[sta::time_sta_ui [clock_pin_arrival $lane_pin slow]] - $before}]
@@ -50,22 +50,17 @@ foreach cell [get_cells $lane_gates] {
 }
 
 # Balance the top's tree against the lanes
-# The lanes' registers lie one lane insertion delay, the midpoint of the
-# clock tree paths in the slow view, behind the lane clock pins. Buffers go
-# in after the root buffer until the top's registers meet them, or in front
-# of the lane gates when the top's registers are the later ones. The second
-# also gives the gates' enables from the top's registers that much more
-# time.
+# The lanes' registers lie one lane insertion delay, the mean register
+# clock arrival that the slow view states, behind the lane clock pins.
+# Buffers go in after the root buffer until the top's registers meet them,
+# or in front of the lane gates when the top's registers are the later
+# ones.
 set view [open $lane_views/fit_lane_slow.lib]
 set text [read $view]
 close $view
-set pattern {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-foreach side {min max} {
-  if {![regexp [string map [list SIDE $side] $pattern] $text -> lane_insertion_$side]} {
-    error "cts: no ${side}_clock_tree_path in $lane_views/fit_lane_slow.lib"
-  }
+if {![regexp {mean register clock arrival: clk ([0-9.]+) ns} $text -> lane_insertion]} {
+  error "cts: no mean register clock arrival in $lane_views/fit_lane_slow.lib"
 }
-set lane_insertion [expr {($lane_insertion_min + $lane_insertion_max) / 2.0}]
 set lane_arrival 0.0
 foreach pin $lane_pins {
   set lane_arrival [expr {$lane_arrival + [sta::time_sta_ui [clock_pin_arrival $pin slow]] / [llength $lane_pins]}]
@@ -100,8 +95,9 @@ while {1} {
     break
   }
   foreach pin $gate_pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] gate_x gate_y
     insert_buffer -buffer_cell $balance_buffer -load_pins [list $pin] \
-      -location [list [expr {$root_x / double($dbu) + 12.0}] [expr {$root_y / double($dbu) + 4.0}]] \
+      -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
       -buffer_name lane_gate_balance -net_name lane_gate_balance_net
   }
   estimate_parasitics -placement

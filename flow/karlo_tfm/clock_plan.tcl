@@ -47,19 +47,18 @@ proc build_trunk {loads points name} {
   return $nets
 }
 
-# Place the lane gates next to the clock port
+# Find the clock root and the lane gates
+# Placement held each lane gate beside its lane's clock pin, so a lane
+# trunk carries the free clock from the port to the gate, and the gate's
+# enable from the lane's own registers has a short way to go.
 set port_box [[$block findBTerm $clock_port] getBBox]
 set core [$block getCoreArea]
 set root_x [expr {max([$port_box xMin], [$core xMin]) + round([lindex $clock_root_offset 0] * $dbu)}]
 set root_y [expr {max([$port_box yMax], [$core yMin]) + round([lindex $clock_root_offset 1] * $dbu)}]
 set gate_pins {}
-set slot 0
 foreach cell [get_cells $lane_gates] {
   set inst [sta::sta_to_db_inst $cell]
-  set gate_x [expr {$root_x + $slot * round(10.0 * $dbu)}]
-  set gate_y [expr {$root_y + round(8.0 * $dbu)}]
-  $inst setLocation $gate_x $gate_y
-  $inst setPlacementStatus PLACED
+  lassign [$inst getLocation] gate_x gate_y
 
   # Move the enable logic along
   # Repair skips the gating check, so the gate's enable is driven from
@@ -73,7 +72,6 @@ foreach cell [get_cells $lane_gates] {
     $driver_inst setPlacementStatus PLACED
   }
   lappend gate_pins [get_full_name [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
-  incr slot
 }
 
 # Buffer the rest of the root
@@ -116,38 +114,47 @@ set hub_net [lindex $top_trunk end]
 set trunk_nets [lrange $top_trunk 0 end-1]
 puts [format "cts: top trunk of %.0f um with %d buffers to the hub at (%.1f, %.1f)" $length $count {*}$hub]
 
-# Run a trunk to each lane
+# Run a trunk to each lane gate
 # Every lane trunk gets the same number of buffers, set by the longest, so
-# the lanes' clock pins see the same stages. A trunk runs along the edge of
-# the spine next to its lane, clear of the cosine SRAM in the middle.
+# the lane gates see the same stages. A trunk climbs the column beside the
+# top's trunk and runs along the edge of the spine next to its lane, clear
+# of the cosine SRAM in the middle, to the gate. A buffer after the gate
+# drives the lane's clock pin, as the lane's constraints assume.
 set lane_routes {}
+set lane_names {}
+set slot 0
 foreach cell [get_cells $lane_gates] {
   set gate_clock [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
   set lane_pin [get_pins -of_objects [get_nets -of_objects $gate_clock] -filter "direction == input"]
   set lane [[sta::sta_to_db_pin $lane_pin] getInst]
   set pin_box [[sta::sta_to_db_pin $lane_pin] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
   set lane_box [$lane getBBox]
   set north [expr {[$lane_box yMin] > [$core yMin] + round(10.0 * $dbu)}]
   set run_y [expr {$north ? $pin_y - $trunk_lane_offset : $pin_y + $trunk_lane_offset}]
   lassign [[sta::sta_to_db_inst $cell] getLocation] gate_x gate_y
   set gate_x [expr {$gate_x / double($dbu)}]
-  set gate_y [expr {$gate_y / double($dbu) + 12.0}]
-  set corners [list [list $gate_x $gate_y] [list $trunk_column_x $gate_y] [list $trunk_column_x $run_y] \
-    [list $pin_x $run_y]]
-  dict set lane_routes [get_full_name $lane_pin] $corners
+  set gate_y [expr {$gate_y / double($dbu)}]
+  set first_y [expr {$start_y + 8.0}]
+  set corners [list [list [expr {$start_x + 12.0 + 8.0 * $slot}] $first_y] [list $trunk_column_x $first_y] \
+    [list $trunk_column_x $run_y] [list $gate_x $run_y]]
+  dict set lane_routes [get_full_name $cell] $corners
+  dict set lane_names [get_full_name $cell] [$lane getName]
+  insert_buffer -buffer_cell $balance_buffer -load_pins [list $lane_pin] -location [list $gate_x $gate_y] \
+    -buffer_name lane_clock_driver -net_name lane_clock_driver_net
+  incr slot
 }
 set longest 0.0
-dict for {pin corners} $lane_routes {
+dict for {cell corners} $lane_routes {
   set longest [expr {max($longest, [lindex [points_along $corners 2] 0])}]
 }
 set lane_stages [expr {int(ceil($longest / $trunk_spacing)) + 1}]
-dict for {pin corners} $lane_routes {
+dict for {cell corners} $lane_routes {
   lassign [points_along $corners $lane_stages] length points
-  set name [regsub {/.*} $pin ""]
-  lappend trunk_nets {*}[build_trunk [get_pins $pin] $points ${name}_trunk]
-  puts [format "cts: %s trunk of %.0f um with %d buffers" $name $length $lane_stages]
+  set gate_clock [get_pins -of_objects [get_cells $cell] -filter "lib_pin_name == CLK"]
+  set name [dict get $lane_names $cell]
+  lappend trunk_nets {*}[build_trunk [list $gate_clock] $points ${name}_trunk]
+  puts [format "cts: %s trunk of %.0f um with %d buffers to its gate" $name $length $lane_stages]
 }
 
 # Widen and space the trunks on the top metals
@@ -159,7 +166,7 @@ foreach net $trunk_nets {
 }
 puts "cts: [llength $trunk_nets] trunk nets at twice the width and spacing"
 
-# Buffer the gate enables that now run to the corner
+# Buffer the gate enables and the nets that the trunks moved
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -182,4 +189,4 @@ foreach clock [all_clocks] {
     }
   }
 }
-puts "cts: [llength $gate_pins] lane gates at the clock port, [llength $root_loads] sinks below $clock_root_cell"
+puts "cts: [llength $gate_pins] lane gates beside the lane clock pins, [llength $root_loads] sinks below $clock_root_cell"

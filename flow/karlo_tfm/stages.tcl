@@ -143,7 +143,10 @@ set place_density 0.60
 # overflowed there.
 set max_wire_length 1500
 set routing_layers Metal2-TopMetal2
-set clock_port_cells {u_clock_reset.u_lane_gate*.latch_gate}
+# The lane gates are held beside the lane clock pins, outside the lanes'
+# halo and the trunk that runs 20 um from the lane edge.
+set block_clock_cells {u_clock_reset.u_lane_gate*.latch_gate}
+set block_clock_cell_offset 24.0
 
 # SRAM inputs
 # A driver farther than this from an SRAM input gets a buffer under the pin.

@@ -28,19 +28,13 @@ proc set_layers_from_block {} {
   set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
   if {[info exists ::clock_layers]} {
     set_routing_layers -signal $lowest-$highest -clock [join $::clock_layers -]
-    set_wire_rc -clock -layer [lindex $::clock_layers 0]
+    foreach corner {slow fast} {
+      set_wire_rc -clock -layer [lindex $::clock_layers 0] -corner $corner
+    }
   } else {
     set_routing_layers -signal $lowest-$highest -clock $lowest-$highest
   }
 
-  # Restore the cut resistances of the technology LEF
-  # The platform's setRC.tcl gives Via1 to Via4 2 ohm a cut, against the
-  # LEF's 20 ohm, which sign-off uses, so routed nets were read too fast.
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0.0} {
-      set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}]
-    }
-  }
   return [list $lowest $highest]
 }
 
@@ -277,7 +271,7 @@ proc extract_and_annotate {spef} {
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [corner_spef $spef $corner]
   }
   utl::teeStringBegin
   report_parasitic_annotation

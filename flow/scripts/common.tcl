@@ -6,6 +6,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set stdcell_lef $platform_dir/lef/sg13g2_stdcell.lef
 source flow/$level/stages.tcl
+source flow/scripts/parasitics.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 # Read the timing views of both corners
@@ -58,7 +59,7 @@ proc open_stage {database} {
   read_libraries
   read_db $::build_dir/$database
   read_constraints
-  source $::platform_dir/setRC.tcl
+  set_parasitic_estimates $::platform_dir $::tech_lef {slow fast}
   puts "flow: read $::build_dir/$database"
 }
 

@@ -130,7 +130,7 @@ proc extract_in_child {database stage} {
     error "eco: no $spef written, see $log"
   }
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [corner_spef $spef $corner]
   }
   utl::teeStringBegin
   report_parasitic_annotation

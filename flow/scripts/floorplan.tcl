@@ -12,7 +12,7 @@ read_libraries
 read_verilog $build_dir/1_synth.v
 link_design $design
 read_constraints
-source $platform_dir/setRC.tcl
+set_parasitic_estimates $platform_dir $tech_lef {slow fast}
 puts "floorplan: linked $design"
 
 # Drop the synthesis buffers

@@ -60,6 +60,22 @@ if {$grt_repair_timing} {
   route_and_count_overflow $congestion_report
   estimate_parasitics -global_routing
   report_corners 8_grt_rerouted
+
+  # Repair on the new routes
+  # The fresh route detours some nets that the repair above never saw, so
+  # repair runs once more on these routes and only the nets it changes are
+  # routed again. At the top, a reset net to the east lanes was routed
+  # 5 mm round the north lanes and reached 6.7 ns of slew.
+  global_route -start_incremental
+  repair_with_room {repair_design {*}$repair_args}
+  repair_with_room {repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose}
+  repair_with_room {repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -verbose}
+  detailed_placement {*}$legalize_args
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+  report_corners 8_grt_repaired
+  puts "global_route: repaired on the new routes"
 }
 
 # Repair antennas

@@ -12,34 +12,9 @@ if {![grt::have_detailed_route [ord::get_db_block]]} {
     error "handoff: $database is not routed"
 }
 
-# Read the cut resistances of the technology LEF
-set cut_ohms [dict create]
-set layer ""
-set lef [open $tech_lef]
-while {[gets $lef line] >= 0} {
-    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
-        set layer $name
-        set cut 0
-    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
-        set layer ""
-    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-        set cut 1
-    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-        dict set cut_ohms $layer $ohms
-    }
-}
-close $lef
-
-# Restore them in this session
-# The database carries the platform's setRC.tcl values, 2 ohm a cut on Via1
-# to Via4 against the LEF's 20, so they are set again before extraction.
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] ne "CUT"} continue
-    if {![dict exists $cut_ohms [$layer getName]]} {
-        error "handoff: no resistance for cut layer [$layer getName] in $tech_lef"
-    }
-    $layer setResistance [dict get $cut_ohms [$layer getName]]
-}
+# Restore the cut resistances of the technology LEF
+source flow/scripts/parasitics.tcl
+set cut_ohms [restore_cut_resistances $tech_lef]
 puts "handoff: cut resistances from $tech_lef: $cut_ohms"
 
 # Extract at nominal

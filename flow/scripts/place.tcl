@@ -11,30 +11,46 @@ lassign [split $routing_layers -] lowest highest
 $block setMinRoutingLayer [[$tech findLayer $lowest] getRoutingLevel]
 $block setMaxRoutingLayer [[$tech findLayer $highest] getRoutingLevel]
 
-# Hold the port cells at the clock port
-# The clock tree stage puts these cells next to the clock port. Holding them
-# there through global placement draws their enable logic after them.
-set port_cells {}
-if {[info exists clock_port_cells]} {
+# Hold the block clock cells beside their blocks
+# Each of these cells drives the clock pin of a hardened block, and the
+# clock tree stage ends a trunk at it. It is held beside that pin, on the
+# core side, through global placement, which draws its enable logic after
+# it.
+set held_cells {}
+if {[info exists block_clock_cells]} {
   set dbu [$block getDbUnitsPerMicron]
-  set port_box [[$block findBTerm clk] getBBox]
-  set core [$block getCoreArea]
-  set cell_x [expr {max([$port_box xMin], [$core xMin]) + round(20.0 * $dbu)}]
-  set cell_y [expr {[$core yMin] + round(16.0 * $dbu)}]
-  foreach cell [get_cells $clock_port_cells] {
+  foreach cell [get_cells $block_clock_cells] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set block_pin {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      if {[[[sta::sta_to_db_pin $load] getInst] isBlock]} {
+        set block_pin [sta::sta_to_db_pin $load]
+      }
+    }
+    if {$block_pin eq ""} {
+      error "place: [get_full_name $cell] drives no block clock pin"
+    }
+    set pin_box [$block_pin getBBox]
+    set block_box [[$block_pin getInst] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set offset [expr {round($block_clock_cell_offset * $dbu)}]
+    if {[$pin_box yMin] - [$block_box yMin] < [$block_box yMax] - [$pin_box yMax]} {
+      set cell_y [expr {[$block_box yMin] - $offset}]
+    } else {
+      set cell_y [expr {[$block_box yMax] + $offset}]
+    }
     set inst [sta::sta_to_db_inst $cell]
-    $inst setLocation $cell_x $cell_y
+    $inst setLocation $pin_x $cell_y
     $inst setPlacementStatus FIRM
-    lappend port_cells $inst
-    set cell_x [expr {$cell_x + round(10.0 * $dbu)}]
+    lappend held_cells $inst
   }
-  puts "place: [llength $port_cells] cells held at the clock port"
+  puts "place: [llength $held_cells] cells held beside their block clock pins"
 }
 
 # Place globally
 puts "place: global placement"
 global_placement -density $place_density -timing_driven -routability_driven
-foreach inst $port_cells {
+foreach inst $held_cells {
   $inst setPlacementStatus PLACED
 }
 
@@ -90,6 +106,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
   incr sram_buffers
 }
 puts "place: $sram_buffers SRAM inputs buffered at their pins"
+
 estimate_parasitics -placement
 repair_design {*}$repair_args
 puts "place: design repaired"

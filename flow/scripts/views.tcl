@@ -6,7 +6,10 @@ set views $::env(VIEW_DIR)
 set database $::env(VIEW_ODB)
 set stdcell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# The kit's extraction rules, which both levels' flows and sign-off use.
+# With the platform's, the lane's view read its clock tree and its output
+# paths faster than flat timing did.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set corner_files [dict create \
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
     typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
@@ -18,6 +21,8 @@ puts "views: $level $kind view from $database"
 
 read_db $database
 set block [ord::get_db_block]
+source flow/scripts/parasitics.tcl
+restore_cut_resistances $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -60,6 +65,90 @@ if {$kind eq "lef"} {
     }
     write_abstract_lef $views/$level.lef
     puts "views: wrote $views/$level.lef"
+
+    # Open the supply taps
+    # A level that names a tap layer has its supply pins there, and the
+    # abstract's obstruction on that layer covers them. Each tap is cut out
+    # of it, one spacing wider than the pin and up to the die edge beyond,
+    # so that the next level's straps reach the taps from outside.
+    if {[info exists ::env(VIEW_TAP_LAYER)]} {
+        set tap_layer $::env(VIEW_TAP_LAYER)
+        set spacing 1.64
+        set die_box [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+            [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+        set windows {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] ni {POWER GROUND}} continue
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[[$box getTechLayer] getName] ne $tap_layer} continue
+                    set x0 [expr {[$box xMin] / double($dbu) - $spacing}]
+                    set x1 [expr {[$box xMax] / double($dbu) + $spacing}]
+                    set y0 [expr {[$box yMin] / double($dbu) - $spacing}]
+                    set y1 [expr {[$box yMax] / double($dbu) + $spacing}]
+                    # Run the window to the nearest die edge
+                    set edges [list [expr {$y0 - [lindex $die_box 1]}] south [expr {[lindex $die_box 3] - $y1}] north \
+                        [expr {$x0 - [lindex $die_box 0]}] west [expr {[lindex $die_box 2] - $x1}] east]
+                    switch [lindex [lsort -real -stride 2 -index 0 $edges] 1] {
+                        south { set y0 [lindex $die_box 1] }
+                        north { set y1 [lindex $die_box 3] }
+                        west { set x0 [lindex $die_box 0] }
+                        east { set x1 [lindex $die_box 2] }
+                    }
+                    lappend windows [list $x0 $y0 $x1 $y1]
+                }
+            }
+        }
+        if {![llength $windows]} {
+            error "views: no supply pin on $tap_layer"
+        }
+        set channel [open $views/$level.lef]
+        set lines [split [read $channel] "\n"]
+        close $channel
+        set output {}
+        set in_obstruction 0
+        set layer ""
+        set cut 0
+        foreach line $lines {
+            if {[regexp {^\s*OBS\s*$} $line]} {
+                set in_obstruction 1
+            } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+                set in_obstruction 0
+            } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            } elseif {$in_obstruction && $layer eq $tap_layer
+                      && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent rx0 ry0 rx1 ry1]} {
+                set pieces [list [list $rx0 $ry0 $rx1 $ry1]]
+                foreach window $windows {
+                    lassign $window wx0 wy0 wx1 wy1
+                    set kept {}
+                    foreach piece $pieces {
+                        lassign $piece px0 py0 px1 py1
+                        if {$wx0 >= $px1 || $wx1 <= $px0 || $wy0 >= $py1 || $wy1 <= $py0} {
+                            lappend kept $piece
+                            continue
+                        }
+                        incr cut
+                        if {$wx0 > $px0} { lappend kept [list $px0 $py0 $wx0 $py1] }
+                        if {$wx1 < $px1} { lappend kept [list $wx1 $py0 $px1 $py1] }
+                        set mx0 [expr {max($px0, $wx0)}]
+                        set mx1 [expr {min($px1, $wx1)}]
+                        if {$wy0 > $py0} { lappend kept [list $mx0 $py0 $mx1 $wy0] }
+                        if {$wy1 < $py1} { lappend kept [list $mx0 $wy1 $mx1 $py1] }
+                    }
+                    set pieces $kept
+                }
+                foreach piece $pieces {
+                    lappend output [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent {*}$piece]
+                }
+                continue
+            }
+            lappend output $line
+        }
+        set channel [open $views/$level.lef w]
+        puts -nonewline $channel [join $output "\n"]
+        close $channel
+        puts "views: [llength $windows] supply taps on $tap_layer cut out of $cut obstructions"
+    }
     exit
 }
 
@@ -107,12 +196,16 @@ if {[info exists ::env(VIEW_BLOCK_LIBS)]} {
 }
 
 # Extract parasitics of the routed level
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# The corner's copy of the SPEF carries its capacitance scale.
 if {![grt::have_detailed_route $block]} {
     error "views: $database is not routed"
 }
+define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
-puts "views: parasitics extracted"
+write_spef $views/${level}_$kind.spef
+read_spef [corner_spef $views/${level}_$kind.spef $corner]
+file delete $views/${level}_$kind.spef [file rootname $views/${level}_$kind.spef]_$corner.spef
+puts "views: parasitics extracted, capacitance at [dict get $corner_capacitance $corner] of nominal"
 
 # Write the functional constraints as the tree leaves them
 if {$kind eq "sdc"} {
@@ -142,3 +235,16 @@ rename views_set_driving_cell set_driving_cell
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$kind $views/${level}_$kind.lib
 puts "views: wrote $views/${level}_$kind.lib"
+
+# Add the mean register clock arrival
+# The model gives only the earliest and latest clock tree paths, whose
+# midpoint lay 0.4 ns before the lane's register mean in flat timing. The
+# next level balances its registers against the mean, which goes into the
+# view as a comment line for each clock.
+set channel [open $views/${level}_$kind.lib a]
+foreach clock [all_clocks] {
+    set mean [mean_clock_arrival [get_name $clock]]
+    puts $channel [format "/* mean register clock arrival: %s %.4f ns */" [get_name $clock] $mean]
+    puts [format "views: mean register clock arrival of %s %.3f ns" [get_name $clock] $mean]
+}
+close $channel

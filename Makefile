@@ -4,6 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
+# A release run passes --record, so that sign-off writes runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: all test vectors check-vectors model-test bench coverage mutants early signoff pictures reset-x-rtl scan-shift-placed sram-enables-rtl
 
@@ -114,7 +116,7 @@ own-checks:
 signoff: handoff
 	@failed=""; \
 	for level in fit_lane karlo_tfm; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || failed="$$failed $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$level || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

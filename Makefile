@@ -7,7 +7,7 @@ JOBS ?= 8
 # A release run passes --record, so that sign-off writes runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: all test vectors check-vectors model-test bench coverage mutants early signoff pictures reset-x-rtl scan-shift-placed sram-enables-rtl
+.PHONY: all test tap-currents vectors check-vectors model-test bench coverage mutants early signoff pictures reset-x-rtl scan-shift-placed sram-enables-rtl
 
 all: vectors
 
@@ -99,6 +99,10 @@ clock-gates: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
 # full load, from the sign-off reports and the pass-through estimate
 ir-budget: build/fit_lane/6_final.odb
 	OPENROAD=$(OPENROAD) $(PYTHON) scripts/ir_budget.py
+
+# Current of each supply tap of the top, from its sign-off IR drop run
+tap-currents:
+	$(PYTHON) scripts/tap_currents.py --lef build/karlo_tfm/views/karlo_tfm.lef --ir build/signoff/karlo_tfm/ir
 
 # Every own check, each run even when one before it fails
 own-checks:

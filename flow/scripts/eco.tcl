@@ -43,9 +43,31 @@ proc read_status {round} {
 if {![info exists ::env(ECO_ROUND)]} {
   set rows {}
   for {set round 1} {$round <= $eco_rounds} {incr round} {
-    file delete [status_file $round]
     set ::env(ECO_ROUND) $round
-    exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/scripts/eco.tcl >@ stdout 2>@ stderr
+
+    # Run the round, and again without setup repair if it stops
+    # Setup repair on the routed top stopped once inside the incremental
+    # router (GRT-0703, a pin without a route segment), which ended the
+    # stage. A round that stops twice leaves its input as the result.
+    set stopped 1
+    foreach setup_repair {1 0} {
+      file delete [status_file $round]
+      set ::env(ECO_SETUP_REPAIR) $setup_repair
+      if {![catch {exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/scripts/eco.tcl \
+          >@ stdout 2>@ stderr}]} {
+        set stopped 0
+        break
+      }
+      puts "eco: WARNING round $round stopped with setup repair [expr {$setup_repair ? "on" : "off"}]"
+    }
+    if {$stopped} {
+      file delete [status_file $round]
+      set ::env(ECO_SAVE_INPUT) 1
+      exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/scripts/eco.tcl >@ stdout 2>@ stderr
+      unset ::env(ECO_SAVE_INPUT)
+      set status [read_status $round]
+      break
+    }
     set status [read_status $round]
     if {[dict exists $status row]} {
       lappend rows [dict get $status row]
@@ -386,6 +408,11 @@ if {[dict get $figures clean]} {
   save_eco $status
   exit
 }
+if {[info exists ::env(ECO_SAVE_INPUT)]} {
+  puts "eco: the input of round $round stands as the result"
+  save_eco $status
+  exit
+}
 if {[dict exists $previous figures] && ![round_gains [dict get $previous figures] $figures]} {
   puts "eco: round [expr {$round - 1}] gains nothing, stopping"
   save_eco $status
@@ -526,7 +553,11 @@ repair_with_room {repair_design -slew_margin $slew_margin -cap_margin $cap_margi
 puts "eco: design repaired"
 
 # Repair setup and hold
-repair_with_room {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose}
+if {$::env(ECO_SETUP_REPAIR)} {
+  repair_with_room {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose}
+} else {
+  puts "eco: setup repair left out in this round"
+}
 repair_with_room {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose}
 puts "eco: timing repaired"
 

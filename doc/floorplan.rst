@@ -240,7 +240,7 @@ trunks from the port and local trees at their ends.
   The trunks are 2,192 to 3,969 um long, so a segment is at most 800 um.
 * The top's trunk. A root buffer next to the port drives three
   ``sg13g2_buf_16`` up the column to the hub, the median location of the
-  top's sinks, at about (1035, 934) um where the column meets the spine.
+  top's sinks, at about (992, 922) um where the column meets the spine.
   The tree builder builds the top's local tree below the hub and below
   every clock gate of the top, and never sees the lanes.
 
@@ -282,7 +282,7 @@ same values as sign-off, and the lane's view of that database then gives
 2.03 ns.
 
 The latency budget at the slow corner is as follows. The figures are the
-clock-tree stage's estimates of the run ``karlo_tfm_clock``.
+clock-tree stage's estimates of the run ``release_1_0``.
 
 .. list-table::
    :header-rows: 1
@@ -290,23 +290,23 @@ clock-tree stage's estimates of the run ``karlo_tfm_clock``.
    * - Segment
      - Lane registers
      - Top registers
-   * - port to the lane gate or the root buffer
-     - 0.05 ns
-     - 0.05 ns
-   * - lane gate and its balance stages, or root buffer and balance stages
-     - 0.33 ns
-     - 0.6 ns
-   * - trunk, six or three ``sg13g2_buf_16``
-     - 1.2 ns (lane pins at 1.58 ns)
-     - 0.45 ns
-   * - lane tree, or the top's local tree and clock gates
-     - 1.74 ns (1.59 to 1.99 ns)
-     - 2.2 ns
+   * - trunk from the port (six ``sg13g2_buf_16``), lane gate, its driver
+       and balance stages
+     - 1.84 ns at the lane pins (1.70 to 1.79 ns before the last balance
+       stage)
+     -
+   * - lane tree, the view's mean register arrival
+     - 2.14 ns
+     -
+   * - root buffer, eight balance stages, trunk of three ``sg13g2_buf_16``
+       to the hub, the top's local tree and clock gates
+     -
+     - 3.92 ns
    * - register mean
-     - 3.32 ns
-     - 3.27 ns
+     - 3.98 ns
+     - 3.92 ns
 
-The lane's own tree takes 1.6 to 2.0 ns of this. Its gated and ungated
+The lane's own tree takes 1.8 to 2.3 ns of this. Its gated and ungated
 subtrees came out 0.5 ns apart from the tree builder, so the lane delays its
 early subtrees as the top does, which adds about 0.2 ns to its insertion
 delay and leaves its registers within about 0.26 ns. The lane's constraints

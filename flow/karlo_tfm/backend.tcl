@@ -73,7 +73,11 @@ set legalize_args {-max_displacement {1600 900}}
 # East-west traffic between the column and the east lanes passes the cosine
 # SRAM in the middle of the spine. With Metal3 derated by half, 15 rounds
 # left 1,474 overflows there, and with the adjustments below 17.
-set grt_repair_timing 1
+# Timing is left to the ECO on the routed top. Setup repair on the global
+# routes stopped three times at legalization on wire buffers over the east
+# lanes (DPL-0036), and the routes it repaired were not the ones that the
+# detailed router followed.
+set grt_repair_timing 0
 set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.1 TopMetal1 0.15 TopMetal2 0.15}
 set congestion_iterations 100
 set antenna_iterations 5

@@ -87,8 +87,9 @@ planned wait for runs that have not been made.
        every chain
      - ``mbist`` passes on the RTL and on the lane's final netlist
        (``fit_lane_final``). The scan shift passes through all 12 chains of
-       the flat design with both final netlists, and ``mbist`` passes on the
-       top's final netlist (``karlo_tfm_route``, ``karlo_tfm_final``).
+       the flat design with both final netlists (``release_1_0``), and
+       ``mbist`` passes on the top's final netlist (``karlo_tfm_route``,
+       ``karlo_tfm_final``).
    * - R7
      - A core reset at beat 100 of a gate. The held beat 100 is then taken
        as beat 0, and from there on every gate spans two pixels. A gate
@@ -125,7 +126,8 @@ planned wait for runs that have not been made.
        fallback is a 240 um spine that holds it.
      - floorplan check in CI, global route of the top without overflow
      - passes at placement in ``karlo_tfm_place``. The top's global route
-       ends without overflow (``karlo_tfm_route``, ``karlo_tfm_final``).
+       ends without overflow (``karlo_tfm_route``, ``karlo_tfm_final``,
+       ``release_1_0``).
    * - R11
      - The top has only horizontal TopMetal2 over the lanes, so the spine and
        the south row are fed 880 um from the north edge. The column alone
@@ -150,8 +152,9 @@ planned wait for runs that have not been made.
        registers. The lane clock pin moves to the center of its port edge,
        which shortens the longest trunk.
      - sign-off timing of the top (sdc and clocks)
-     - ``sdc`` and ``clocks`` pass at both levels (``fit_lane_final``,
-       ``karlo_tfm_final``).
+     - ``sdc`` passes at both levels and ``clocks`` on the lane
+       (``release_1_0``). The top's ``clocks`` fails on clock slew at five
+       register pins, not on latency (``release_1_0``).
    * - R13
      - The plan quoted 5.3 ns SRAM access and 0.9 ns hold. The Liberty gives
        up to 5.46 ns (256x64) and 1.38 ns at the slow corner, and the fast
@@ -161,11 +164,10 @@ planned wait for runs that have not been made.
        budgets hold buffers and reads the -55 C view for the fast corner.
      - sign-off timing at both corners in every mode, SRAM read paths in the
        run record
-     - ``slack`` passes on the lane in every mode at both corners
-       (``fit_lane_final``). The top meets hold in every mode, and the
-       SRAM read paths meet setup. Three setup endpoints on configuration
-       nets to the east lanes miss by up to 0.46 ns (``karlo_tfm_final``).
-       Open.
+     - ``slack`` passes on the lane in every mode at every corner
+       (``release_1_0``). The top meets hold in every mode. Its setup
+       misses by up to 0.535 ns on 5 endpoints at the slow corner
+       (``release_1_0``). Open.
    * - C1
      - A wall whose spacing lies within half a maximum step of ``S_min`` or
        ``S_max`` never locks. The clamp holds the widest comb in place and
@@ -184,8 +186,10 @@ planned wait for runs that have not been made.
        hand-off states for each corner, which the integration notes require.
      - sign-off timing (sdc and clocks), latency per corner recorded at
        clock tree synthesis
-     - the lane's views give its clock tree path at each corner, 1.327 to
-       1.862 ns slow and 0.583 to 0.822 ns fast (``fit_lane_final``)
+     - the top's views state the mean clock arrival at its registers for
+       each corner, 3.53, 2.26 and 1.56 ns for ``clk`` at the slow,
+       typical and fast corners, and the integration notes give them
+       (``release_1_0``)
    * - C3
      - The change between two 16-bit thicknesses needs 17 bits. With 40,000
        followed by 2,000 it wrapped and read as a gain.
@@ -229,8 +233,8 @@ planned wait for runs that have not been made.
        start only after a reset has been seen.
      - ``gatesim`` from random start states on the synthesized and final
        netlists
-     - passes, all 22 gate-level items from four start states
-       (``karlo_tfm_final``)
+     - passes, all 22 gate-level items from four start states at each
+       level (``karlo_tfm_final``, ``release_1_0``)
 
 Note that the ``resets`` run covers C4 only through the reload rule. The
 testbench drives the top through its ports and cannot corrupt the SRAM model

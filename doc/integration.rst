@@ -2,12 +2,170 @@ Integration notes
 =================
 
 You place ``karlo_tfm`` as one hard block beside the TFM beamformer. The
-four ``fit_lane`` partitions are inside it, and its layout and timing views
-include them. The outline is about twice as wide as tall and is derived in
-the floorplan and clocking description. The waveform input is on the west
-edge, facing the beamformer. Results, APB, resets and test ports are on the
-south edge, the core clock enters at the southwest corner, and the supply
-taps are on the north edge.
+four ``fit_lane`` partitions are inside it, and its layout, abstract and
+timing views include them, so the block is placed and timed as a single
+macro. The waveform input is on the west edge, facing the beamformer.
+Results, APB, resets and test ports are on the south edge, the core clock
+enters at the southwest corner, and the supply taps are on the north edge.
+
+Outline and pins
+----------------
+
+The abstract gives the block as ``CLASS BLOCK`` with its origin at the lower
+left corner and a size of 3,810.24 x 1,905.12 um, twice as wide as tall. The
+outline is derived in Floorplan and clocking, section Outline. The outline,
+pin and tap positions in these notes were read from the abstract and pin
+order file of the routed top of run ``release_1_0``.
+
+Place the block in R0. The floorplan sets every pin side for that
+orientation only. In R0 the waveform input faces the beamformer, the taps
+face the chip's straps, and the clock pin faces the clock generator by the
+acquisition front end. The abstract declares no symmetry.
+
+The signal pins are grouped by interface as follows. Positions are pin
+centers along the edge, measured from the lower left corner, as the pin
+order file lists them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``wave_*``
+     - 59
+     - west
+     - Metal3
+     - y = 993.30 to 1,086.54
+   * - ``apb_*``
+     - 81
+     - south
+     - Metal2
+     - x = 259.20 to 336.00 and 362.88 to 437.76
+   * - ``thk_*``
+     - 66
+     - south
+     - Metal2
+     - x = 188.16 to 249.60 and 449.28 to 510.72
+   * - ``rst_n``, ``pclk``, ``presetn``, ``test_mode``, ``scan_en``
+     - 5
+     - south
+     - Metal2
+     - x = 345.60 to 353.28
+   * - ``scan_in``
+     - 12
+     - south
+     - Metal2
+     - x = 157.44 to 178.56
+   * - ``scan_out``
+     - 12
+     - south
+     - Metal2
+     - x = 520.32 to 541.44
+   * - ``clk``
+     - 1
+     - south, at the southwest corner
+     - Metal2
+     - x = 29.76
+   * - ``VDD``, ``VSS``
+     - 5 taps each
+     - north
+     - TopMetal2
+     - see `Power`_
+
+Every signal pin is a 0.2 x 1 um shape at the die edge. South pins are on a
+1.92 um pitch and west pins on a 1.26 um pitch. Each edge is laid out
+symmetrically about a center pin (``presetn`` on the south edge,
+``wave_valid`` on the west edge), so most interfaces are split into two
+halves, one on each side. On the south edge the resets, clocks and test
+controls are in the middle and APB lies next to them. The results lie
+outside APB, and the scan ports are outermost. All south pins but ``clk`` lie below the west
+column of the block, whose logic serves them.
+
+Power
+-----
+
+The block has two rails, VDD and VSS, at 1.2 V. Each rail enters only at
+five TopMetal2 taps near the north edge, where the chip's straps must
+arrive. The block has no other supply pin.
+
+Every tap is 20 um wide and 10 um tall. The centers below are rounded to
+0.1 um, and the abstract holds the exact shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tap centers, x (um)
+     - Tap extent, y (um)
+   * - VDD
+     - 451.1, 1,187.9, 1,924.6, 2,661.3, 3,398.0
+     - 1,866.22 to 1,876.22
+   * - VSS
+     - 595.2, 1,345.1, 2,095.1, 2,845.0, 3,594.9
+     - 1,846.22 to 1,856.22
+
+Size your straps and the vias at the taps for the currents below. They
+are the currents through the edge of each tap in sign-off's static IR drop
+analysis of run ``release_1_0``, at the power that sign-off gives the
+sustained part of the testbench's workload run (``make tap-currents``).
+Taps are listed from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tap 0
+     - Tap 1
+     - Tap 2
+     - Tap 3
+     - Tap 4
+     - All taps
+   * - VDD
+     - 18.1 mA
+     - 57.7 mA
+     - 37.7 mA
+     - 45.7 mA
+     - 37.7 mA
+     - 196.8 mA
+   * - VSS
+     - 23.2 mA
+     - 39.3 mA
+     - 38.5 mA
+     - 37.1 mA
+     - 45.1 mA
+     - 183.3 mA
+
+At 1.25 times full load, as the IR drop budget assumes, each figure is a
+quarter higher.
+
+The block's budget for static IR drop is 2% at 1.25 times full-load
+power, counted from the taps. The drop of your grid up to the taps comes on top of
+it and must be budgeted at the chip level.
+
+Keep-outs
+---------
+
+Treat every obstruction of the abstract as a keep-out on its layer. The
+obstructions cover most of the outline on every layer from Metal1 to
+TopMetal2. You must not route over the block on any layer except where the
+abstract leaves it free, and you reach the block only at its pins and taps.
+Note that a wire of yours over the block couples to the block's nets, and
+the block's parasitics and timing do not include it.
+
+TopMetal2 may enter the outline only at the taps. The abstract's TopMetal2
+obstruction has a window around each tap, 1.64 um wider than the tap on
+each side and open to the north edge, and your straps must come in through
+these windows. The abstract summary (``karlo_tfm_lef.txt``) states for each
+rail how many taps are open to their edge. Check that it reports all five
+before you route to them.
+
+Note that TopMetal2 lines wider than 2.5 um need 5 um of space to another
+line over a parallel run of 50 um, more than the window leaves beside the
+tap. Run the chip's DRC at the taps with the block's GDS, not with the
+abstract alone.
 
 Clocks
 ------
@@ -21,146 +179,382 @@ Clocks
      - Notes
    * - ``clk``
      - clock generator by the acquisition front end
-     - 136 MHz
+     - 136 MHz (7.35 ns)
      - enters at the southwest corner, root of the block's tree
    * - ``pclk``
      - the system's APB clock
-     - 50 MHz
+     - 50 MHz (20 ns)
      - asynchronous to ``clk``
    * - ``clk`` and ``pclk`` in shift
      - tester
-     - 25 MHz
-     - both clocks pulse together during scan shift
+     - 25 MHz (40 ns)
+     - both clocks run during scan shift
 
-Drive ``clk`` into the southwest corner pin with a sharp edge. The
-block's insertion delay is measured from that pin. The two functional clocks
-have no phase relation, and every crossing between them inside the block is
+The ``clk`` pin sits on the south edge 29.76 um from the southwest corner.
+The root buffer and the trunks to the lanes start next to it (see Floorplan
+and clocking, section Clock). The constraints assume that an
+``sg13g2_buf_4`` drives every input, both clocks included, so drive the
+clock pins at least that strongly. The two functional clocks have no phase
+relation, and every crossing between them inside the block is
 synchronized, so you may use any source for ``pclk``.
+
+Port budgets count from the mean clock arrival at the block's port
+registers, not from the clock pin. The reference for ``wave_*`` and
+``thk_*`` is the mean arrival of ``clk`` at the registers behind those
+ports, and the reference for ``apb_*`` is that of ``pclk``. The block's
+insertion delay therefore does not shorten the budgets, but your registers
+on the other side of these ports must be clocked with the same latency,
+counted from the arrival of the clock at the block's pin. This applies to
+the beamformer's registers on ``wave_*``, the fabric's registers on
+``thk_*`` and the APB master's registers. A difference is taken from your
+side. A register of yours clocked earlier loses it from hold on the
+block's inputs and from setup on its outputs, and one clocked later the
+reverse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (``slow_1p08V_125C``)
+     - Typical (``typ_1p20V_25C``)
+     - Fast (``fast_1p32V_m40C``)
+   * - ``clk``
+     - 3.53 ns
+     - 2.26 ns
+     - 1.56 ns
+   * - ``pclk``
+     - 0.71 ns
+     - 0.46 ns
+     - 0.32 ns
+
+The figures are the mean register clock arrivals that the top's Liberty
+views of run ``release_1_0`` state, measured from the clock pins with
+sign-off's parasitics of each corner and an ideal edge at the pin. With the
+``sg13g2_buf_4`` driver that the constraints assume, sign-off measures
+3.72, 2.38 and 1.63 ns for ``clk``. Each Liberty view ends with a comment line for each clock that states the
+mean register clock arrival at its corner, in the form
+``/* mean register clock arrival: clk N ns */``. The timing arcs of the
+views count from the clock pin with no source latency.
+
+Port budgets
+------------
+
+A budget is the time that your side of a path may take from the reference
+above. On an input that is the clock to output of your register and the
+wire to the pin, and on an output it is the wire from the pin and the setup
+of your register. Budgets are in ns and apply at the slow corner for setup,
+with 5% OCV. Minimum delays are checked for hold at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input budget
+     - Output budget
+     - Minimum delay
+     - Driver and load
+   * - ``wave_*``
+     - ``clk``
+     - 2.9
+     - 2.9
+     - 0
+     - ``sg13g2_buf_4``, 10 fF
+   * - ``thk_*``
+     - ``clk``
+     - 3.7
+     - 3.7
+     - 0
+     - ``sg13g2_buf_4``, 20 fF
+   * - ``apb_*``
+     - ``pclk``
+     - 9.0
+     - 9.0
+     - 0
+     - ``sg13g2_buf_4``, 10 fF
+   * - ``scan_in[10:0]``, ``scan_out[10:0]`` outside shift
+     - ``clk``
+     - 2.0
+     - 2.0
+     - 0
+     - ``sg13g2_buf_4``, 10 fF
+   * - ``scan_in[11]``, ``scan_out[11]`` outside shift
+     - ``pclk``
+     - 2.0
+     - 2.0
+     - 0
+     - ``sg13g2_buf_4``, 10 fF
+   * - every port in shift
+     - ``clk`` or ``pclk`` at 40 ns
+     - 10
+     - 10
+     - 0
+     - as outside shift
+
+The scan ports carry no data outside shift, and their 2 ns budget is
+nominal. ``test_mode`` and ``scan_en`` are held low in ``func`` and
+``mbist`` and high in ``shift``, so they are static in every mode. Outside
+shift, ``rst_n`` and ``presetn`` are bounded to 7.35 ns from the pin to
+their synchronizers and have no hold check, because they are asserted at
+any time and released inside the block. The interface budgets also stand
+in Interface, section Top-level ports.
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` may be asserted and released at any time. Each is
-released through a synchronizer in its own domain. Hold each one low for at
-least the minimum length given in the section "Resets" of the interface
-description, with both clocks running, because that length covers the
-synchronizers and the return of the APB handshake to idle. A reset of one
-domain alone leaves the other working.
+``rst_n`` resets the core domain and the lanes, and ``presetn`` resets the
+APB interface. Each is asserted asynchronously and released through a
+two-stage synchronizer clocked by its own domain. Each lane receives a
+registered copy of the core reset, and its clock gate is held open while
+that reset is held and for one cycle after, so that every lane is clocked
+through its reset. The APB request, its acknowledge and the core's
+in-reset flag cross between the domains through two-stage synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Released through
+   * - ``rst_n``
+     - 100 ns
+     - synchronizer on ``clk``, then one register for each lane
+   * - ``presetn``
+     - 100 ns
+     - synchronizer on ``pclk``
+
+The resets may be asserted and released at any time, in any order or
+overlap. Both clocks must run while a reset is held, because the minimum
+length covers the synchronizers of both domains and the return of the APB
+handshake to idle. A reset of one domain alone leaves the other working.
+While the core is in reset, ``wave_ready`` and ``thk_valid`` stay low until
+4 ``clk`` cycles after the release, and APB accesses to any register but
+``ID`` complete with ``apb_pslverr``. The effect of each reset is described
+in Interface, section Resets.
 
 A typical power-up sequence is:
 
 1. Hold ``rst_n`` and ``presetn`` low while the clocks start.
-2. Release both, in any order, after the minimum length.
+2. Release both, in any order, after at least 100 ns with both clocks
+   running.
 3. Wait for ``STATUS`` bit 0 (engine idle) before you load the engine.
-
-While the core is in reset, ``wave_ready`` and ``thk_valid`` stay low and
-APB accesses to core registers complete with ``apb_pslverr``.
-
-Port timing
------------
-
-The port budgets are listed in the section "Top-level ports" of the
-interface description. They count from the mean clock arrival at the
-block's port registers, not from the ``clk`` pin. The registers on your
-side of ``wave_*`` and ``thk_*`` must therefore be clocked with the block's
-insertion delay at its port registers, which the hand-off states for each
-corner. The beamformer's output registers and the fabric's input registers
-need this latency. APB budgets count the same way from ``pclk``.
-
-Power
------
-
-The block has two rails, VDD and VSS, at 1.2 V. Each rail enters only at
-five TopMetal2 taps along the north edge, where the chip's straps must
-arrive. There is no other supply connection. The block's static IR drop
-budget is 2% at 1.25 times full-load power, measured from the taps, so the
-chip's drop up to the taps comes on top of it.
 
 Software sequence
 -----------------
 
-Configure and start the engine as follows.
+The registers named here are listed with their addresses and bits in
+Interface, section Registers. Every access except to ``ID`` crosses into
+the ``clk`` domain and takes a few cycles of both clocks with
+``apb_pready`` low. Configure and start the engine as follows.
 
-1. Write the configuration registers (``HARMONIC``, the three spacings,
-   ``STEP``, ``LOCK_THRESHOLD``, ``POWER_SHIFT``, ``THICKNESS_SCALE``) and
-   ``LANE_ENABLE``.
-2. Load the 256 ``WINDOW`` and the 256 ``COSINE`` entries.
-3. Write ``COMMAND`` bit 0 (frame start).
-4. Stream the gates. Issue a frame start at the beginning of each frame.
+1. Write the configuration registers ``HARMONIC``, ``SPACING_NOMINAL``,
+   ``SPACING_MIN``, ``SPACING_MAX``, ``STEP``, ``LOCK_THRESHOLD``,
+   ``POWER_SHIFT`` and ``THICKNESS_SCALE``, and ``LANE_ENABLE``. The rules
+   for the spacing and step values are in Karlo-TFM specification, section
+   Candidates.
+2. Load the 256 ``WINDOW`` entries and the 256 ``COSINE`` entries. The
+   cosine table that the reference model uses is given in Karlo-TFM
+   specification, section Cosine.
+3. Write ``COMMAND`` bit 0 (frame start). ``STATUS`` bit 8 is high until
+   the frame start is applied at the next gate boundary of the input.
+4. Stream the gates. Issue a frame start at the beginning of every frame.
 
-Write the tables only while the input is idle. A configuration write applies
-from the next pixel that each lane starts, and lane enables only choose the
-lane of a new line.
+Write the tables only while the input is idle. A configuration write
+applies from the next pixel that each lane starts, and lane enables only
+choose the lane of a new line.
 
-After a core reset you must repeat steps 1 to 3, because the configuration is
-reset and the SRAM contents are undefined. After memory BIST you must repeat
-steps 2 and 3, because the test destroys every SRAM's contents. The
-configuration registers keep their values through BIST. An APB reset alone
-changes nothing in the engine.
+Results leave on ``thk_data`` in the order in which their gates were
+accepted, with the fields listed in Karlo-TFM specification, section
+Results. They are not readable over APB. Over APB you can read the lanes'
+busy bits (``STATUS`` bits 7:4) and ``GATE_ERRORS``, which counts malformed
+gates, saturates at 0xFFFF and is cleared by ``COMMAND`` bit 2. The result
+of a malformed gate carries the gate-error flag.
+
+Run memory BIST as follows.
+
+1. Wait for ``STATUS`` bit 0 (engine idle).
+2. Write ``COMMAND`` bit 1 (BIST start). ``STATUS`` bit 1 (BIST running)
+   rises. If it stays low, the engine was busy and the command was ignored.
+3. Poll ``STATUS`` bit 2 (BIST done), then read bit 3 (BIST passed) and
+   ``BIST_FAIL``, which has one bit for each SRAM. The result stays until
+   the next BIST start or core reset.
+4. Reload both tables and write ``COMMAND`` bit 0 (frame start).
+
+BIST destroys the contents of every SRAM, which is why both tables must be
+reloaded and a frame start must clear the previous-line memory before the
+next frame. The configuration registers keep their values through BIST.
+While BIST runs, ``wave_ready`` stays low, APB accesses to the tables
+complete with ``apb_pslverr`` (a read returns zero and a write is lost), and
+a frame start is held until the BIST ends.
+
+After a core reset you must repeat steps 1 to 3 of the start sequence,
+because the configuration is reset and the SRAM contents are undefined. An
+APB reset alone changes nothing in the engine, but an access in progress is
+abandoned and must be repeated.
 
 Test
 ----
 
-Memory BIST is started from APB with ``COMMAND`` bit 1 while ``STATUS``
-bit 0 is high. Poll ``STATUS`` bit 2 (done), then read bit 3 (passed) and
-``BIST_FAIL`` for the failing SRAMs. BIST needs only the functional clocks.
-
 Scan uses ``test_mode`` and ``scan_en``. With ``test_mode`` high the lane
-clock gates are open and every flop is reset directly by ``rst_n`` or
-``presetn``, so hold both resets high during shift. The block has twelve
-chains on ``scan_in`` and ``scan_out``: chains 0 to 7 belong to the lanes,
-8 to 10 to the top's ``clk`` domain, and 11 to the ``pclk`` domain. No chain
-crosses between domains, so the block needs no lockup latch. If you
-concatenate its chains with chains in other clock domains, you must add
-your own. Shift uses both clocks at the frequency listed under `Clocks`_.
+clock gates are open, the reset synchronizers and the lane reset registers
+are bypassed, and every flop is reset directly by ``rst_n`` or
+``presetn``. Hold both resets high during shift, and tie ``test_mode`` and
+``scan_en`` low in normal operation. Shift both clocks at 25 MHz.
+
+The block has twelve chains, 18,902 flops in all. The lengths below were
+traced, and a pattern shifted through every chain, on the final netlists of
+run ``release_1_0``. Chains 0 to 7 belong to the lanes, two for
+each lane, 8 to 10 to the top's ``clk`` domain, and 11 to its ``pclk``
+domain. No chain crosses between domains, so the block needs no lockup
+latch. If you concatenate its chains with chains in other clock domains,
+you must add your own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - Length
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - ``u_lane0``
+     - 2,210
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk``
+     - ``u_lane0``
+     - 2,209
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk``
+     - ``u_lane1``
+     - 2,210
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk``
+     - ``u_lane1``
+     - 2,209
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk``
+     - ``u_lane2``
+     - 2,210
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk``
+     - ``u_lane2``
+     - 2,209
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - ``u_lane3``
+     - 2,210
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk``
+     - ``u_lane3``
+     - 2,209
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk``
+     - top
+     - 380
+   * - 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``clk``
+     - top
+     - 380
+   * - 10
+     - ``scan_in[10]``, ``scan_out[10]``
+     - ``clk``
+     - top
+     - 379
+   * - 11
+     - ``scan_in[11]``, ``scan_out[11]``
+     - ``pclk``
+     - top
+     - 87
+
+The SRAMs are not on the chains. Memory BIST covers all eleven of them with
+March C- through their BIST ports. It is started over APB as described in
+`Software sequence`_, runs at speed on the functional clocks, and needs no
+test pin.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the signed-off run of the block.
+``make handoff`` writes the views of both levels from each level's final
+database (``build/LEVEL/6_final.odb``), with ``LEVEL`` being ``fit_lane`` or
+``karlo_tfm``. It first brings each level's views in ``build/LEVEL/views/``
+up to date and then writes the files below to ``build/LEVEL/handoff/``. For
+the placement of ``karlo_tfm`` you need only its own files, because its GDS
+contains the routed lanes.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - layout of the whole block, lanes included
-   * - LEF
-     - abstract with pins, obstructions and the north supply taps
-   * - Liberty
-     - timing model at ``slow_1p08V_125C`` and ``fast_1p32V_m40C``
-   * - netlist
-     - final Verilog netlists of ``karlo_tfm`` and ``fit_lane``
-   * - SPEF
-     - parasitics for maximum RC and minimum RC
-   * - SDC
-     - constraints of the modes ``func``, ``mbist`` and ``shift``
-   * - pin order
-     - order and position of the pins on each edge
-   * - clock latency
-     - insertion delay at the port registers for each corner
+   * - ``LEVEL.gds``
+     - layout, for the top with the routed lanes merged
+   * - ``LEVEL.lef``
+     - abstract with pins and obstructions, and the supply taps (top) or
+       supply straps (lane)
+   * - ``LEVEL_lef.txt``
+     - summary of the abstract: pins by edge and layer, supply taps and
+       whether they are open, obstruction cover by layer
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing models at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``, each with the mean register clock arrival
+   * - ``LEVEL.v``
+     - final Verilog netlist, in which the top instantiates ``fit_lane``
+   * - ``LEVEL_pins.csv``
+     - name, direction, layer, edge and center of every signal pin
+   * - ``LEVEL_rcmax.spef``, ``LEVEL_rcnom.spef``, ``LEVEL_rcmin.spef``
+     - parasitics extracted with the PDK's rules, with 1.12, 1 and 0.88
+       times the nominal capacitance (maximum RC for the slow corner and
+       minimum RC for the fast corner)
+   * - ``LEVEL_func.sdc``, ``LEVEL_mbist.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode as they stand after the clock tree
 
-Figures not yet available
--------------------------
+``build/handoff/manifest.csv`` lists every file of both levels with its size
+and SHA-256, the database and the log that produced it, and the commit and
+state of the work tree. ``build/handoff/manifest.txt`` gives the same in
+readable form. The constraints of ``mbist`` and ``shift`` are first
+written to ``build/LEVEL/handoff_modes/``, and the logs of the hand-off go
+to ``build/LEVEL/logs/``.
 
-The following figures are not yet measured. The outline and the power
-figures are estimates until the block has been routed.
+Estimates and unchecked items
+-----------------------------
 
-.. list-table::
-   :header-rows: 1
+The following figures rest on an estimate or were not checked.
 
-   * - Figure
-     - Status
-   * - outline and pin positions
-     - estimate, 3,270 x 1,635 um
-   * - insertion delay at the port registers, each corner
-     - not yet measured
-   * - skew over the flat design
-     - not yet measured
-   * - power at full load, partial load and idle
-     - not yet measured, 100 mW full load assumed for the grid
-   * - static IR drop per rail
-     - not yet measured
-   * - scan chain lengths
-     - not yet measured
+* The top's timing views, its sign-off timing across the lanes' ports and
+  its own IR drop read each lane through the lane's abstract and Liberty
+  views. They are estimates of the flat design. The skew and insertion
+  delay over every register, and setup and hold across both levels, come
+  from the project's flat checks, and those figures apply where the two
+  differ.
+* The PDK has slow, typical and fast Liberty for all three SRAM types
+  (``RM_IHPSG13_1P_256x16_c2_bm_bist``, ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+  and ``RM_IHPSG13_1P_256x64_c2_bm_bist``), so no figure rests on a
+  typical-only SRAM model. Note that the SRAMs' fast Liberty is
+  characterized at -55 C and is read with cells at -40 C for the fast
+  corner.
+* IR drop is a static analysis at the mean power of the workload window,
+  scaled to 1.25 times, with the five taps of each rail as sources.
+  The drop along the lanes' TopMetal1 straps is an estimate that is added to
+  the sign-off figures (see Floorplan and clocking, section Power grid).
+  Dynamic drop and electromigration were not analysed.
+* Power, and the tap current that follows from it, are estimates. They come
+  from gate-level simulation of the flat design at the typical corner with
+  nominal extraction, over activity windows of the testbench: the sustained
+  part of the workload run for full load, one line for partial load, and no
+  frame with the clocks running for idle. Traffic that differs from these
+  runs draws a different current.
+* Scan is constrained and simulated for shift only. Capture, with
+  ``test_mode`` high and ``scan_en`` low, is not a timed mode, and no test
+  patterns or fault coverage were produced.

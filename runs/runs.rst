@@ -100,6 +100,17 @@ been run.
      - 0
      - 0 router violations at both levels
      - lane 1,545.60 x 812.70 um, 661,940 um2 of cells; top 3,810.24 x 1,905.12 um, 209,712 um2 of cells
+   * - `release_1_0 <release_1_0.rst>`_
+     - both
+     - clean clone, ``make signoff``: lane SIGNOFF PASS; top GDS after an
+       ECO without setup repair, sign-off fails
+     - lane +0.047 ns, top -0.535 ns (sign-off)
+     - top -1.585 ns (sign-off)
+     - lane +0.094 ns, top +0.158 ns (sign-off)
+     - 0
+     - 0 router violations at both levels; lane DRC and LVS clean, top DRC and LVS clean
+     - lane 1,545.60 x 812.70 um, 675,654 um2 of cells; top 3,810.24 x
+       1,905.12 um, 220,281 um2 of cells
 
 The ``karlo_tfm_place`` figures come from its fourth placement, with the
 views of the routed lane, a tie cell for every tied pin and strict

@@ -1,28 +1,28 @@
 name,figure,value
 fit_lane,bench_lane_cycles_per_pixel,4170
-fit_lane,cell_area_um2,661940
+fit_lane,cell_area_um2,675654
 fit_lane,core_area_um2,1.20513e+06
 fit_lane,die_area_um2,1.25611e+06
 fit_lane,excepted_endpoints,0
 fit_lane,exceptions,6
-fit_lane,hold_slack_ns,0.034051
+fit_lane,hold_slack_ns,0.094196
 fit_lane,period_ns,7.35
-fit_lane,power_mw,51.6495
-fit_lane,setup_slack_ns,0.086507
+fit_lane,power_mw,52.5236
+fit_lane,setup_slack_ns,0.047368
 fit_lane,synth_cells,35497
 fit_lane,timed_endpoints,40440
-fit_lane,wire_length_um,1.72554e+06
+fit_lane,wire_length_um,1.75066e+06
 karlo_tfm,bench_lane_cycles_per_pixel,4170
-karlo_tfm,cell_area_um2,209712
+karlo_tfm,cell_area_um2,220281
 karlo_tfm,core_area_um2,7.04861e+06
 karlo_tfm,die_area_um2,7.25896e+06
-karlo_tfm,excepted_endpoints,502
+karlo_tfm,excepted_endpoints,498
 karlo_tfm,exceptions,10
-karlo_tfm,hold_slack_ns,0.150265
+karlo_tfm,hold_slack_ns,0.15805
 karlo_tfm,max_delays_ns,7.35
 karlo_tfm,period_ns,7.35
-karlo_tfm,power_mw,216.091
-karlo_tfm,setup_slack_ns,-0.064299
+karlo_tfm,power_mw,219.93
+karlo_tfm,setup_slack_ns,-0.583847
 karlo_tfm,synth_cells,5962
-karlo_tfm,timed_endpoints,14907
-karlo_tfm,wire_length_um,1.84975e+06
+karlo_tfm,timed_endpoints,14905
+karlo_tfm,wire_length_um,1.91363e+06

@@ -11,72 +11,69 @@ collector, APB interface, memory BIST and eleven SRAMs in all.
 
 ![Routed top level](runs/karlo_tfm_final.png)
 
-The routed top level (run `karlo_tfm_final`): the four lanes in the east, the
-spine with the cosine SRAM between the lane rows, and the west column with the
-previous-line and window SRAMs turned by 90 degrees.
+The routed top level (run `karlo_tfm_final`, the last picture drawn): the
+four lanes in the east, the spine with the cosine SRAM between the lane rows,
+and the west column with the previous-line and window SRAMs turned by 90
+degrees. The release run's layout has the same floorplan.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS from the
-sources with `make`, with a new clock distribution and an ECO stage that
-converges on the routed top (run `karlo_tfm_closure`).
+Release 1.0 is **not signed off**. The release run `release_1_0`
+(`runs/release_1_0.rst`) built both levels to GDS and hand-off views with
+`make signoff` from a clean clone, ending at commit `263e2d3`, and every
+figure below without another run name comes from it. Its own checks run
+after the top's sign-off and had not ended when this file was written, so
+the flat, power, BIST and clock-spread figures still come from earlier runs
+and are named so.
 
-- `fit_lane`: SIGNOFF PASS, all 29 applicable checks, setup +0.087 ns and
-  hold +0.034 ns at sign-off, power 51.6 mW over the sustained workload.
-  Its database was built with an `sg13g2_buf_16` clock driver in its
-  constraints and is signed off with the `sg13g2_buf_8` that sign-off
-  accepts.
-- `karlo_tfm`: SIGNOFF OPEN (every failure is on the pending list), 29
-  checks passing, among them DRC, LVS,
-  IR drop, hold (+0.150 ns), clocks, gate-level simulation and power
-  (216.1 mW over the sustained workload). Setup misses by 0.064 ns on one
-  endpoint (`lane_busy` of the southeast lane to its clock gate at the
-  port), and one cosine SRAM output drives 65.1 fF against 64 fF.
-- Own checks on these databases: four-state reset (now on the top netlist
-  with the lane netlists), memory BIST on all eleven SRAMs, clock-gate share
-  (99.30%) and the IR budget (1.149% on VDD and 1.127% on VSS at 1.25 times
-  full load, against 2%) pass. Flat hold passes in every mode (+0.008 ns),
-  flat setup misses by 0.606 ns, and the flat clock passes insertion delay
-  (4.149 ns against 5.1 ns) and misses skew (1.105 ns against 0.8 ns).
-  Scan shift, workload power, SRAM enables and pass-through were not rerun
-  on these databases.
+- `karlo_tfm`: SIGNOFF FAIL, 28 checks passing, among them DRC, LVS, IR drop (0.415%),
+  hold (+0.158 ns), gate-level simulation and power (219.9 mW). Open on the pending list: setup
+  -0.535 ns on 5 endpoints and -0.584 ns on `scan_out[7]` at the slow
+  corner, because every round of the ECO stopped in setup repair inside
+  the incremental router (GRT-0703) and ran again without it; slew on 4
+  pins (up to 2.66 ns against 2.507 ns) and 67.6 fF on one cosine SRAM
+  output. Failed and not yet on the list when sign-off ran: clock slew of
+  227 ps against 150 ps at the typical corner on 5 register clock pins
+  driven by a subtree delay cell. Hold passes in every mode.
+- `fit_lane`: all 29 applicable sign-off checks pass on the release
+  database (setup +0.047 ns, hold +0.094 ns, power 52.5 mW over the
+  sustained workload, IR drop 0.048%). The only failure of the first
+  sign-off run was `record`, since the cell area grew by 2.1% with the new
+  parasitics, and the release run writes `runs/signoff.csv` with
+  `--record`.
 
-Every miss stands in `signoff/pending` with its figure and cause. Figures
-named `karlo_tfm_closure` come from the scripts of the commit that adds
-this paragraph; the others come from the earlier run `karlo_tfm_final`.
+Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| lane cycles a pixel (workload) | at most 4,206 | 4,170 | `bench` |
-| testbench runs | 11 of 11 pass | 11 of 11 on RTL and on every netlist, four start states | `fit_lane_final`, `karlo_tfm_final` |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | `bench` |
-| coverage, lines / branches | 90% / 90% | 99.0% / 98.6% | `bench` |
-| memory BIST on every SRAM, final netlist | passes | 11 of 11 in the top with the lane netlists, 2 of 2 in the lane alone | `karlo_tfm_closure` |
-| cells a lane (`DATAPATHS` = 3) | about 18,000 planned | 34,086 routed, 39,956 with buffers | `fit_lane_final` |
-| cells of the top level | about 13,000 planned | 7,407 routed, 12,487 with buffers and diodes | `karlo_tfm_final` |
-| setup and hold, lane, sign-off | 0 ns or more | +0.087 / +0.034 ns | `karlo_tfm_closure` |
-| setup and hold, top, sign-off | 0 ns or more | -0.064 ns (1 endpoint) / +0.150 ns | `karlo_tfm_closure` |
+| lane cycles a pixel (workload) | at most 4,206 | 4,170 | `release_1_0` |
+| testbench runs | 11 of 11 pass | 15 of 15 sign-off bench items at the top, 14 of 14 in the lane | `release_1_0` |
+| gate-level runs, final netlists | pass | 22 of 22 items at each level | `release_1_0` |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 in the lane's run | `release_1_0` |
+| coverage, lines / branches | 90% / 90% | 98.8% / 98.1% | `release_1_0` |
+| setup and hold, lane, sign-off | 0 ns or more | +0.047 / +0.094 ns | `release_1_0` |
+| setup and hold, top, sign-off | 0 ns or more | -0.535 ns (5 endpoints), -0.584 ns on `scan_out[7]` / +0.158 ns | `release_1_0` |
+| clock slew at register pins, top | at most 150 ps | 227 ps on 5 pins at the typical corner | `release_1_0` |
+| lane clock arrival (register mean), slow / typical / fast | | 2.23 / 1.43 / 0.99 ns | `release_1_0` |
+| top clock arrival at its port registers, slow / typical / fast | | 3.53 / 2.26 / 1.56 ns (`clk`), 0.71 / 0.46 / 0.32 ns (`pclk`) | `release_1_0` |
+| scan chains, flat final netlists | every chain shifts | 12 chains, 18,902 flops, all shift | `release_1_0` |
+| supply taps of the top | five a rail on TopMetal2, north edge, open in the abstract | 5 and 5, all open | `release_1_0` |
 | setup and hold, flat | 0 ns or more | -0.606 / +0.008 ns | `karlo_tfm_closure` |
 | insertion delay from `clk`, flat | at most 5.1 ns | 4.149 ns | `karlo_tfm_closure` |
 | skew, flat | at most 0.8 ns | 1.105 ns slow, 0.564 ns fast | `karlo_tfm_closure` |
+| memory BIST on every SRAM, final netlist | passes | 11 of 11 in the top with the lane netlists, 2 of 2 in the lane alone | `karlo_tfm_closure` |
 | flops behind clock gates | at least 90% | 99.30% flat (lane 97.78%, top alone 89.23%) | `karlo_tfm_closure` |
 | SRAM enabled without access | none | none, RTL and final netlists, 11 runs | `karlo_tfm_final` |
 | standard-cell power, full / partial / idle | | 210.4 / 60.9 / 8.23 mW | `karlo_tfm_final` |
 | partial and idle against full load | 40% and 15% | 29.0% and 3.9% | `karlo_tfm_final` |
-| static IR drop, lane / top | 0.6% / 1.0% | both pass; lane 0.042% / 0.037%, top 0.45% / 0.41% on VDD / VSS | `karlo_tfm_closure` |
+| power at sign-off, lane / top | | 52.5 mW / 219.9 mW (each lane counted at its own 52.5 mW) | `release_1_0` |
+| static IR drop, lane / top | 0.6% / 1.0% | 0.048% / 0.415% | `release_1_0` |
 | static IR drop at 1.25 times full load, lane plus straps plus top | 2% | 1.149% on VDD, 1.127% on VSS | `karlo_tfm_closure` |
-| pass-through drop in the lane straps | within the top's 1.0% | 0.18% on VDD, 0.19% on VSS, within the 0.61% the top leaves | `karlo_tfm_final` |
-| DRC and LVS | clean | both clean, top LVS with the lanes merged | `karlo_tfm_closure` |
-| die outline | about twice as wide as tall | 3,810.24 x 1,905.12 um | `karlo_tfm_final` |
-
-The lane is almost twice its planned size because a Goertzel datapath
-synthesizes to about 8,600 cells instead of the planned 3,000. `DATAPATHS`
-is 3, the allowed value nearest 18,000 cells a lane (run `datapaths`).
-Power is the flat design's at the typical corner with the flow's nominal
-extraction, from a gate-level simulation of each workload's window. The
-top's own `power` check, which reads the lanes as views, gives 130.2 mW.
+| DRC and LVS | clean | clean at both levels, top LVS with the lanes merged | `release_1_0` |
+| cells a lane (`DATAPATHS` = 3) | about 18,000 planned, 36,000 size guard | 35,497 synthesized, 41,658 placed with buffers | `release_1_0` |
+| die outline | about twice as wide as tall | 3,810.24 x 1,905.12 um | `release_1_0` |
 
 ## RTL freeze
 
@@ -112,10 +109,14 @@ what it needs and calls it.
 
 `make signoff` rebuilds both levels from the sources to GDS with their
 hand-off views, runs `signoff run` on each level and then the own checks
-listed in `doc/verification.rst`. It takes about three hours on 8 threads.
+listed in `doc/verification.rst`. It takes about three and a half hours on
+8 threads. A release run adds `SIGNOFF_ARGS=--record`, so that sign-off
+writes `runs/signoff.csv`. `make tap-currents` gives the current of each
+supply tap of the top from sign-off's IR drop run.
 Other targets: `make handoff` writes each level's GDS, LEF abstract, Liberty
-view of each corner, netlist, SPEF, SDC and pin order under
-`build/LEVEL/views/`, `make LEVEL-STAGE` runs the flow up to one stage
+view of each corner, netlist, SPEF of each RC corner, SDC of each mode and
+pin order under `build/LEVEL/handoff/`, with a manifest of checksums in
+`build/handoff/`, `make LEVEL-STAGE` runs the flow up to one stage
 (`synth`, `floorplan`, `macros`, `pins`, `pdn`, `place`, `cts`, `grt`,
 `route`, `eco` for the top, `finish`), `make vectors` regenerates `tests/cases/` and `make
 pictures` draws the layout pictures of the run records. Each stage saves its
@@ -147,13 +148,19 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
 
 ## Open items
 
-- The top's one setup endpoint (`lane_busy` to its lane gate) and one SRAM
-  output load, and flat setup on the same path.
-- Flat skew: the top's registers and the previous-line SRAM arrive 0.35 to
-  0.8 ns before the lanes' registers once routed, so the balance needs the
-  extracted trunks, for example as a step of the ECO stage.
-- Scan shift, workload power, SRAM enables and pass-through on the current
-  databases, and one `make signoff` from a clean checkout.
-- The top's abstract covers its TopMetal2 supply taps with its own
-  TopMetal2 obstruction, so the hand-off LEF must leave the taps open.
-- Integration notes with per-corner clock latency, and the release.
+- The top's setup: the ECO's setup repair stops inside the incremental
+  router (GRT-0703) in every round, and setup repair on the top's global
+  routes stops at legalization (DPL-0036), so the routed top keeps -0.535 ns
+  on 5 endpoints and -0.584 ns on `scan_out[7]`.
+- The top's slew on 4 long spine nets, 67.6 fF on one cosine SRAM output,
+  and clock slew behind a subtree delay cell of the result collector.
+- The own checks of the release run (flat timing, clock spread, memory
+  BIST, clock gates, IR budget, workload power, SRAM enables, four-state
+  reset, pass-through) had not ended when this file was written. Flat setup
+  and skew last failed on the databases of `karlo_tfm_closure`.
+- The lane's flow reads setup -0.110 ns after routing behind a chain of 20
+  repair buffers that sign-off reads at +0.047 ns. The top's ECO stage,
+  tried on the release lane outside the run, ended at +0.125 ns in one
+  round, and the lane has no ECO stage yet.
+- Committed copies of the hand-off views for sign-off's `rebuilt` check,
+  and `signoff run --release` at both levels.

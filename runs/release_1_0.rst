@@ -177,10 +177,41 @@ the top states five taps a rail on TopMetal2 at the north edge, all open:
 Own checks
 ----------
 
-The own checks run after the top's sign-off. The scan shift through all
-12 chains of the flat final netlists passed (18,902 flops, chains of 2,210,
-2,209, 380, 380, 379 and 87 flops), and the four-state reset simulation
-passed. The rest had not ended when this record was written.
+The own checks run after the top's sign-off. These had ended when this
+record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, flat final netlists
+     - passes, 12 chains, 18,902 flops (chains of 2,210, 2,209, 380, 380,
+       379 and 87 flops)
+   * - four-state reset, RTL and final netlists
+     - passes
+   * - memory BIST, final netlists
+     - passes, 11 of 11 SRAMs in the top with the lane netlists
+   * - pass-through drop in the lane straps
+     - passes
+   * - flat timing
+     - fails, setup -0.599 ns at the slow corner on 19 endpoints; hold
+       +0.065 ns passes in every mode
+   * - clock spread
+     - fails, skew 0.989 ns at the slow corner against 0.8 ns; insertion
+       delay 4.560 ns passes; fast corner skew 0.505 ns
+
+.. code-block:: text
+
+   top        1139 registers, mean 3.946, spread 0.464
+   u_lane0    4419 registers, mean 4.149, spread 0.412
+   u_lane1    4419 registers, mean 4.067, spread 0.412
+   u_lane2    4419 registers, mean 4.200, spread 0.412
+   u_lane3    4419 registers, mean 4.354, spread 0.412
+
+The lanes' registers came out 0.29 ns apart once routed, and the
+previous-line SRAM 0.61 ns before the register mean. Workload power, SRAM
+enables, clock gates and the IR budget had not ended.
 
 Not checked
 -----------

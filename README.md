@@ -22,9 +22,10 @@ Release 1.0 is **not signed off**. The release run `release_1_0`
 (`runs/release_1_0.rst`) built both levels to GDS and hand-off views with
 `make signoff` from a clean clone, ending at commit `263e2d3`, and every
 figure below without another run name comes from it. Its own checks run
-after the top's sign-off and had not ended when this file was written, so
-the flat, power, BIST and clock-spread figures still come from earlier runs
-and are named so.
+after the top's sign-off. Scan shift, four-state reset, memory BIST,
+pass-through, flat timing and clock spread had run when this file was
+written, and the power, SRAM-enable, clock-gate and IR-budget figures
+still come from earlier runs and are named so.
 
 - `karlo_tfm`: SIGNOFF FAIL, 28 checks passing, among them DRC, LVS, IR drop (0.415%),
   hold (+0.158 ns), gate-level simulation and power (219.9 mW). Open on the pending list: setup
@@ -60,10 +61,10 @@ Every miss stands in `signoff/pending` with its figure and cause.
 | top clock arrival at its port registers, slow / typical / fast | | 3.53 / 2.26 / 1.56 ns (`clk`), 0.71 / 0.46 / 0.32 ns (`pclk`) | `release_1_0` |
 | scan chains, flat final netlists | every chain shifts | 12 chains, 18,902 flops, all shift | `release_1_0` |
 | supply taps of the top | five a rail on TopMetal2, north edge, open in the abstract | 5 and 5, all open | `release_1_0` |
-| setup and hold, flat | 0 ns or more | -0.606 / +0.008 ns | `karlo_tfm_closure` |
-| insertion delay from `clk`, flat | at most 5.1 ns | 4.149 ns | `karlo_tfm_closure` |
-| skew, flat | at most 0.8 ns | 1.105 ns slow, 0.564 ns fast | `karlo_tfm_closure` |
-| memory BIST on every SRAM, final netlist | passes | 11 of 11 in the top with the lane netlists, 2 of 2 in the lane alone | `karlo_tfm_closure` |
+| setup and hold, flat | 0 ns or more | -0.599 / +0.065 ns | `release_1_0` |
+| insertion delay from `clk`, flat | at most 5.1 ns, aimed at 4.6 ns | 4.560 ns slow, 2.076 ns fast | `release_1_0` |
+| skew, flat | at most 0.8 ns, aimed at 0.65 ns | 0.989 ns slow, 0.505 ns fast | `release_1_0` |
+| memory BIST on every SRAM, final netlist | passes | 11 of 11 in the top with the lane netlists, 2 of 2 in the lane alone | `release_1_0` |
 | flops behind clock gates | at least 90% | 99.30% flat (lane 97.78%, top alone 89.23%) | `karlo_tfm_closure` |
 | SRAM enabled without access | none | none, RTL and final netlists, 11 runs | `karlo_tfm_final` |
 | standard-cell power, full / partial / idle | | 210.4 / 60.9 / 8.23 mW | `karlo_tfm_final` |
@@ -154,10 +155,12 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
   on 5 endpoints and -0.584 ns on `scan_out[7]`.
 - The top's slew on 4 long spine nets, 67.6 fF on one cosine SRAM output,
   and clock slew behind a subtree delay cell of the result collector.
-- The own checks of the release run (flat timing, clock spread, memory
-  BIST, clock gates, IR budget, workload power, SRAM enables, four-state
-  reset, pass-through) had not ended when this file was written. Flat setup
-  and skew last failed on the databases of `karlo_tfm_closure`.
+- Flat setup -0.599 ns (lane to top and inside the lanes) and flat skew
+  0.989 ns, since the routed lane trunks came out 0.29 ns apart. Flat hold
+  (+0.065 ns) and insertion delay (4.560 ns) pass.
+- The own checks for workload power, SRAM enables, clock gates and the IR
+  budget had not ended on the release databases when this file was
+  written.
 - The lane's flow reads setup -0.110 ns after routing behind a chain of 20
   repair buffers that sign-off reads at +0.047 ns. The top's ECO stage,
   tried on the release lane outside the run, ended at +0.125 ns in one

@@ -116,16 +116,33 @@ own-checks:
 # Sign-off of both levels
 # Both levels are built to GDS with their hand-off views, sign-off runs on
 # each, and the own checks follow. Every part runs, and the target fails if
-# any part failed.
-signoff: handoff
-	@failed=""; \
-	for level in fit_lane karlo_tfm; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$level || failed="$$failed $$level"; \
+# any part failed. The flow itself runs one stage at a time; the lane's
+# sign-off runs beside the top's flow, and the top's sign-off beside the own
+# checks that read only the final databases. The checks that read sign-off's
+# parasitics or drop figures run last.
+SIGNOFF_FREE_CHECKS = scan-shift reset-x mbist-netlist workload-power sram-enables clock-gates
+SIGNOFF_READ_CHECKS = $(filter-out $(SIGNOFF_FREE_CHECKS),$(OWN_CHECKS))
+signoff:
+	@mkdir -p build/signoff; rm -f build/signoff/failed
+	$(MAKE) --no-print-directory fit_lane-views build/fit_lane/6_final.gds
+	@{ $(SIGNOFF) run signoff/fit_lane.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/fit_lane \
+	  > build/signoff/fit_lane.log 2>&1 || echo fit_lane >> build/signoff/failed; } & \
+	lane=$$!; \
+	$(MAKE) --no-print-directory handoff || echo handoff >> build/signoff/failed; \
+	wait $$lane; tail -3 build/signoff/fit_lane.log
+	@if grep -qsx handoff build/signoff/failed; then echo "signoff: failed: handoff"; exit 1; fi
+	@{ $(SIGNOFF) run signoff/karlo_tfm.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/karlo_tfm \
+	  > build/signoff/karlo_tfm.log 2>&1 || echo karlo_tfm >> build/signoff/failed; } & \
+	top=$$!; \
+	for check in $(SIGNOFF_FREE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> build/signoff/failed; \
 	done; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels and the own checks ran without a failure"
-
+	wait $$top; tail -3 build/signoff/karlo_tfm.log
+	@for check in $(SIGNOFF_READ_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> build/signoff/failed; \
+	done
+	@if [ -s build/signoff/failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff/failed)"; exit 1; fi
+	@echo "signoff: both levels and the own checks ran without a failure"
 
 # Layout pictures of the run records, made from the final GDS
 pictures: build/fit_lane/6_final.gds build/karlo_tfm/6_final.gds

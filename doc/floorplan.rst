@@ -270,6 +270,26 @@ later one. The lanes' registers lie one lane insertion delay behind the
 lane clock pin, the mean register clock arrival that the lane's slow view
 states as a comment.
 
+Routing moves these arrivals. In flat timing of run ``release_1_0`` the
+lane clock pins came out 1.74 to 2.02 ns from the port, the lanes'
+register means 4.07 to 4.35 ns and the top's 3.95 ns, although the
+clock-tree stage had them within 0.1 ns. The ECO stage therefore balances
+the clock again in every round, on the routes that it has just extracted,
+with the same rules:
+
+* a lane whose clock pin is more than half a stage early gets
+  ``sg13g2_buf_8`` stages in front of the pin, beside the lane's clock
+  driver;
+* the top's tree gets ``sg13g2_buf_8`` stages after the root buffer until
+  the top's register mean meets the lanes', or each lane gets one more
+  stage where the top is the later;
+* a top SRAM clocked more than 0.3 ns before the top's registers gets an
+  ``sg13g2_buf_2`` in front of its clock pin;
+* a subtree delay cell that drives several registers itself gets an
+  ``sg13g2_buf_4`` after it, since five registers behind one
+  ``sg13g2_dlygate4sd3_1`` saw a clock slew of 227 ps at the typical
+  corner in run ``release_1_0``, over the 150 ps limit.
+
 In run ``karlo_tfm_closure`` the estimate at the clock-tree stage had the
 lanes' registers 0.07 ns after the top's, and flat timing on sign-off's
 parasitics had them 0.39 ns after. The lane's view gave its registers a

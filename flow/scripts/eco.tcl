@@ -444,6 +444,257 @@ if {[llength $open_before]} {
 # that they create or change.
 global_route -start_incremental
 
+# Put a buffer between a net and some of its loads
+# The buffer is made in the database, because insert_buffer stops on the
+# mix of extracted and estimated parasitics (EST-0104).
+proc buffer_loads {net loads master name x y} {
+  set buffer [odb::dbInst_create $::block $master $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $::block ${name}_net]
+  $branch setSigType [$net getSigType]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      [$buffer findITerm [$mterm getName]] connect $net
+    } else {
+      [$buffer findITerm [$mterm getName]] connect $branch
+    }
+  }
+  return $buffer
+}
+
+# Loads of a net other than antenna diodes
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne $::antenna_master} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Buffer the delay cells that drive several clock sinks
+# Subtree balancing in the clock-tree stage puts a delay cell ahead of a
+# subtree, and where that subtree is a few registers the delay cell drives
+# them itself. Five registers behind one sg13g2_dlygate4sd3_1 saw a clock
+# slew of 227 ps at the typical corner (run release_1_0), over the 150 ps
+# limit, so such a cell gets a buffer after it.
+set delay_buffers 0
+set delay_master [[ord::get_db] findMaster $subtree_delay_cell]
+set subtree_master [[ord::get_db] findMaster $subtree_buffer]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $delay_master} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {[$net getSigType] ne "CLOCK" || [llength [net_loads $net]] < 2} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  buffer_loads $net [net_loads $net] $subtree_master eco${round}_delay_buffer_$delay_buffers $x [expr {$y + 4000}]
+  incr delay_buffers
+}
+puts "eco: $delay_buffers clock delay cells with several sinks buffered"
+
+# Buffer SRAM outputs over their capacitance limit at the pin
+# The cosine SRAM's A_DOUT[12] drove 67.58 fF of routed net against its
+# 64 fF limit after every ECO round of run release_1_0, since repair split
+# the net further out. Such an output gets a buffer under its pin, which
+# then drives the whole net.
+utl::teeStringBegin
+report_check_types -max_capacitance -violators
+set capacitance_report [utl::teeStringEnd]
+set output_master [[ord::get_db] findMaster $sram_input_buffer]
+set output_buffers 0
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $capacitance_report] {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || ![[$iterm getInst] isBlock] || [$iterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set box [$iterm getBBox]
+  buffer_loads [$iterm getNet] [net_loads [$iterm getNet]] $output_master eco${round}_sram_output_$output_buffers \
+    [$box xMin] [expr {[$box yMin] - 4000}]
+  incr output_buffers
+}
+puts "eco: $output_buffers SRAM outputs over their capacitance limit buffered at the pin"
+
+# Drive the detoured nets harder
+# Global routing takes some spine nets round a lane row when the spine is
+# full beside the cosine SRAM: in run release_1_0 a 650 um net from
+# wire11461 went along the die's south edge and took 0.89 pF. Repair
+# judges a net by its pins' placement and leaves such a net as it is, so a
+# buffer whose extracted load breaks the slew limit is swapped for the
+# largest buffer. Clock nets keep their buffers. This eases the detour and
+# does not remove it: on that net the slew at wire11460/A fell from 2.66 to
+# 2.42 ns in a trial of the first round, since the wire's own resistance
+# sets most of it.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set strong_master [[ord::get_db] findMaster [lindex $cts_buffers end]]
+set strengthened {}
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $slew_report] {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm getIoType] ne "INPUT"
+      || [[$iterm getNet] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[regexp {^sg13g2_buf_(1|2|4|8)$} [[$inst getMaster] getName]] && [$inst getName] ni $strengthened} {
+    $inst swapMaster $strong_master
+    lappend strengthened [$inst getName]
+  }
+}
+puts "eco: [llength $strengthened] buffers on detoured nets swapped for [$strong_master getName]"
+
+# Balance the clock on the extracted routes
+# The clock-tree stage evens out the lane trunks and balances the top's
+# tree against the lanes on placement estimates. Routed and extracted, the
+# lanes' registers came out 0.29 ns apart and the top's registers 0.12 to
+# 0.41 ns before them, with the previous-line SRAM 0.61 ns before the flat
+# register mean (run release_1_0). Each round therefore measures the clock
+# on the extracted routes: every lane whose clock pin is early gets buffers
+# in front of its pin, then the top's tree gets buffers after its root
+# buffer until its registers meet the lanes' (or each lane gets one more
+# where the top is the later), and a top SRAM that is clocked more than
+# sram_early_limit before the top's registers gets a buffer in front of
+# its clock pin. Buffers are added while the gap is over half the
+# step of the last one.
+if {[info exists lane_gates]} {
+  set balance_master [[ord::get_db] findMaster $balance_buffer]
+  set view [open $lane_views/fit_lane_slow.lib]
+  set text [read $view]
+  close $view
+  if {![regexp {mean register clock arrival: clk ([0-9.]+) ns} $text -> lane_insertion]} {
+    error "eco: no mean register clock arrival in $lane_views/fit_lane_slow.lib"
+  }
+  set lane_pins {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] && [[$inst getMaster] getName] eq "fit_lane"} {
+      lappend lane_pins [$inst findITerm $lane_clock_pin]
+    }
+  }
+  proc pin_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [sta::time_sta_ui [clock_pin_arrival $pin slow]]
+  }
+  proc lane_register_mean {lane_pins lane_insertion} {
+    set total 0.0
+    foreach iterm $lane_pins {
+      set total [expr {$total + [pin_arrival $iterm]}]
+    }
+    return [expr {$total / [llength $lane_pins] + $lane_insertion}]
+  }
+
+  # Delay a lane clock pin by one buffer beside the pin
+  set balance_count 0
+  proc delay_lane_pin {iterm} {
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set name eco$::round\_clock_balance_$::balance_count
+    incr ::balance_count
+    buffer_loads $net [net_loads $net] $::balance_master $name [expr {$x + 6000}] $y
+  }
+
+  # Even out the lanes
+  set latest [tcl::mathfunc::max {*}[lmap iterm $lane_pins {pin_arrival $iterm}]]
+  foreach iterm $lane_pins {
+    set added 0
+    set step 0.1
+    while {$added < 10 && $latest - [pin_arrival $iterm] > $step / 2.0} {
+      set before [pin_arrival $iterm]
+      delay_lane_pin $iterm
+      set step [expr {[pin_arrival $iterm] - $before}]
+      incr added
+    }
+    puts [format "eco: %s/%s at %.3f ns after %d balance buffers" [[$iterm getInst] getName] \
+      $lane_clock_pin [pin_arrival $iterm] $added]
+  }
+
+  # Bring the top's registers to the lanes'
+  set root {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_root\d*$} [$inst getName]]} {
+      lappend root $inst
+    }
+  }
+  if {[llength $root] != 1} {
+    error "eco: [llength $root] clock root buffers found, one expected"
+  }
+  lassign [$root getLocation] root_x root_y
+  set top_added 0
+  set lane_added 0
+  set step 0.1
+  while {$top_added + $lane_added < 10} {
+    set lane_mean [lane_register_mean $lane_pins $lane_insertion]
+    set top_mean [mean_clock_arrival clk slow]
+    set gap [expr {$lane_mean - $top_mean}]
+    if {abs($gap) <= $step / 2.0} {
+      break
+    }
+    if {$gap > 0} {
+      set net [[$root getFirstOutput] getNet]
+      buffer_loads $net [net_loads $net] $balance_master eco${round}_clock_balance_$balance_count \
+        [expr {$root_x + 4000}] [expr {$root_y + 16000}]
+      incr balance_count
+      set step [expr {[mean_clock_arrival clk slow] - $top_mean}]
+      incr top_added
+    } else {
+      foreach iterm $lane_pins {
+        delay_lane_pin $iterm
+      }
+      set step [expr {[lane_register_mean $lane_pins $lane_insertion] - $lane_mean}]
+      incr lane_added
+    }
+  }
+  puts [format "eco: top registers at %.3f ns, lane registers at %.3f ns, %d buffers after the root, %d before each lane" \
+    [mean_clock_arrival clk slow] [lane_register_mean $lane_pins $lane_insertion] $top_added $lane_added]
+
+  # Keep the top's SRAMs within reach of its registers
+  set top_mean [mean_clock_arrival clk slow]
+  set sram_master [[ord::get_db] findMaster $sram_delay_buffer]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "fit_lane"} {
+      continue
+    }
+    foreach pin_name $sram_clock_pins {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set added 0
+      while {$added < 5 && [pin_arrival $iterm] < $top_mean - $sram_early_limit} {
+        set box [$iterm getBBox]
+        buffer_loads [$iterm getNet] [list $iterm] $sram_master eco${round}_sram_clock_$balance_count \
+          [$box xMin] [expr {[$box yMin] - 4000}]
+        incr balance_count
+        incr added
+      }
+      if {$added} {
+        puts [format "eco: %s/%s at %+.3f ns from the top's registers after %d buffers" [$inst getName] $pin_name \
+          [expr {[pin_arrival $iterm] - $top_mean}] $added]
+      }
+    }
+  }
+}
+
 # Pull in the late registers
 # The tree builder taps registers off its chains of delay buffers, and a
 # few hang far down a chain, up to 1.3 ns after the register mean, which
@@ -553,8 +804,12 @@ repair_with_room {repair_design -slew_margin $slew_margin -cap_margin $cap_margi
 puts "eco: design repaired"
 
 # Repair setup and hold
+# Setup repair removes no buffers: removing one on the routed top stopped
+# the incremental router in every round (GRT-0703, a pin without a route
+# segment), and without buffer removal the same round ran to the end
+# (run eco_balance).
 if {$::env(ECO_SETUP_REPAIR)} {
-  repair_with_room {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose}
+  repair_with_room {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose}
 } else {
   puts "eco: setup repair left out in this round"
 }

@@ -78,6 +78,13 @@ set legalize_args {-max_displacement {1600 900}}
 # lanes (DPL-0036), and the routes it repaired were not the ones that the
 # detailed router followed.
 set grt_repair_timing 0
+# Every global route of the top, the ECO's incremental ones too, weighs
+# each layer's resistance. From the same clock-tree database of run
+# release_1_0, the plain global route read setup -6.08 ns on its routes
+# and the resistance-aware one -0.22 ns, with no overflow in either and
+# 5% less wire, since the long spine nets then climb to TopMetal1 and
+# TopMetal2 instead of going round a lane row (run eco_balance).
+set global_route_flags {-resistance_aware}
 set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.1 TopMetal1 0.15 TopMetal2 0.15}
 set congestion_iterations 100
 set antenna_iterations 5

@@ -1,6 +1,9 @@
 # Shared back-end steps
 
 source flow/$level/backend.tcl
+if {![info exists global_route_flags]} {
+  set global_route_flags {}
+}
 if {![info exists legalize_args]} {
   set legalize_args {}
 }
@@ -252,7 +255,7 @@ proc route_and_count_overflow {congestion_report} {
   file delete $congestion_report
   puts "global_route: routing"
   utl::teeStringBegin
-  global_route -congestion_iterations $::congestion_iterations \
+  global_route {*}$::global_route_flags -congestion_iterations $::congestion_iterations \
     -congestion_report_file $congestion_report -verbose
   set messages [utl::teeStringEnd]
   if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $messages \

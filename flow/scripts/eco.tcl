@@ -313,9 +313,9 @@ proc route_round {} {
       error "eco: the router stopped with DRT-1231 and names no pin that can be found"
     }
     puts "eco: pins without access on [dict size $stuck] nets ([join [dict keys $stuck] { }]), routing them again"
-    global_route -start_incremental
+    global_route {*}$::global_route_flags -start_incremental
     reroute_nets [dict values $stuck]
-    global_route -end_incremental
+    global_route {*}$::global_route_flags -end_incremental
   }
 }
 
@@ -341,9 +341,9 @@ proc close_open_nets {markers} {
       set nets [dict values $nets]
     }
     puts "eco: [llength $open] nets without wires, routing [llength $nets] nets again ($scope)"
-    global_route -start_incremental
+    global_route {*}$::global_route_flags -start_incremental
     reroute_nets $nets
-    global_route -end_incremental
+    global_route {*}$::global_route_flags -end_incremental
     set markers [route_round]
   }
   set open [nets_without_wires]
@@ -442,7 +442,7 @@ if {[llength $open_before]} {
 # Start the incremental global route
 # It starts ahead of the edits, so that the router records every net
 # that they create or change.
-global_route -start_incremental
+global_route {*}$::global_route_flags -start_incremental
 
 # Put a buffer between a net and some of its loads
 # The buffer is made in the database, because insert_buffer stops on the
@@ -867,7 +867,7 @@ puts "eco: $added cells added, $resized resized, $removed removed"
 
 # Stop when repair changes nothing
 if {$added == 0 && $resized == 0 && $removed == 0 && ![llength $open_before]} {
-  global_route -end_incremental
+  global_route {*}$::global_route_flags -end_incremental
   puts "eco: round $round gains nothing, stopping"
   dict set status row [list $round $figures 0 0 0 0 [expr {[clock seconds] - $started}]]
   save_eco $status
@@ -932,7 +932,7 @@ if {[llength $open_before]} {
 puts "eco: wires of [llength $changed] changed nets removed"
 
 # Route the changed nets globally
-global_route -end_incremental -congestion_report_file $build_dir/reports/9_eco_congestion.rpt
+global_route {*}$::global_route_flags -end_incremental -congestion_report_file $build_dir/reports/9_eco_congestion.rpt
 set unguided {}
 foreach net $changed {
   if {![llength [$net getGuides]]} {
@@ -941,9 +941,9 @@ foreach net $changed {
 }
 if {[llength $unguided]} {
   puts "eco: [llength $unguided] changed nets without guides, routing them globally again"
-  global_route -start_incremental
+  global_route {*}$::global_route_flags -start_incremental
   reroute_nets $unguided
-  global_route -end_incremental
+  global_route {*}$::global_route_flags -end_incremental
 }
 puts "eco: global routes of [llength $changed] nets updated"
 

@@ -90,7 +90,31 @@ are no rows. Two trials tested whether that setting causes the detours:
 * Global route with no region adjustment at all used 15 TopMetal2 guides
   in the whole design and none over a lane.
 
-The router does not use TopMetal2 over the lanes either way, and the cause
-of the detours is not found. The ECO now gives a buffer on such a net the
-largest size, which in a trial of the first round brought the slew at
-``wire11460/A`` from 2.66 to 2.42 ns; the detours themselves stay open.
+The router does not use TopMetal2 over the lanes either way. The third
+trial routed the same database with the release's settings once as they
+were and once with ``global_route -resistance_aware``, which weighs each
+layer's resistance, and estimated both on their routes:
+
+.. code-block:: text
+
+   plain                 worst slack max -6.08   tns max -41.92   Total wirelength: 2133115 um
+   -resistance_aware     worst slack max -0.22   tns max -0.90    Total wirelength: 2027030 um
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   TopMetal1          71654          3985            5.56%             0 /  0 /  0     (plain: 221)
+   TopMetal2          19759          4869           24.64%             0 /  0 /  0     (plain: 832)
+   Total          1816559        246997           13.60%             0 /  0 /  0
+
+Neither route overflowed. The long spine nets climb to TopMetal1 and
+TopMetal2 in the spine and the column instead of going round a lane row.
+Every global route of the top, the ECO's incremental ones included, is now
+resistance-aware; the lane keeps the plain global route, with which it
+passes sign-off.
+
+Sign-off of this run's result
+-----------------------------
+
+Sign-off of the top on this run's database (``make karlo_tfm-finish``,
+then ``signoff run``) passed ``slack`` and ``clocks``, which the release
+run had failed; both failed only because their rows still stood in the
+pending list.

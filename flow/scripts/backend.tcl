@@ -258,6 +258,12 @@ proc route_and_count_overflow {congestion_report} {
   global_route {*}$::global_route_flags -congestion_iterations $::congestion_iterations \
     -congestion_report_file $congestion_report -verbose
   set messages [utl::teeStringEnd]
+  # Repair after the route reroutes each net that it changes, one repeater
+  # at a time. With the resistance-aware cost left on, the top's first
+  # repair_design did not finish its first 1,000 nets in 20 minutes (run
+  # eco_balance), so only this route and the batches that end an
+  # incremental route weigh resistance.
+  grt::set_resistance_aware 0
   if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $messages \
       -> horizontal vertical overflow]} {
     error "flow: no overflow total in the global route report"

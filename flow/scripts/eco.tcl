@@ -313,7 +313,7 @@ proc route_round {} {
       error "eco: the router stopped with DRT-1231 and names no pin that can be found"
     }
     puts "eco: pins without access on [dict size $stuck] nets ([join [dict keys $stuck] { }]), routing them again"
-    global_route {*}$::global_route_flags -start_incremental
+    global_route -start_incremental
     reroute_nets [dict values $stuck]
     global_route {*}$::global_route_flags -end_incremental
   }
@@ -341,7 +341,7 @@ proc close_open_nets {markers} {
       set nets [dict values $nets]
     }
     puts "eco: [llength $open] nets without wires, routing [llength $nets] nets again ($scope)"
-    global_route {*}$::global_route_flags -start_incremental
+    global_route -start_incremental
     reroute_nets $nets
     global_route {*}$::global_route_flags -end_incremental
     set markers [route_round]
@@ -442,7 +442,7 @@ if {[llength $open_before]} {
 # Start the incremental global route
 # It starts ahead of the edits, so that the router records every net
 # that they create or change.
-global_route {*}$::global_route_flags -start_incremental
+global_route -start_incremental
 
 # Put a buffer between a net and some of its loads
 # The buffer is made in the database, because insert_buffer stops on the
@@ -941,7 +941,7 @@ foreach net $changed {
 }
 if {[llength $unguided]} {
   puts "eco: [llength $unguided] changed nets without guides, routing them globally again"
-  global_route {*}$::global_route_flags -start_incremental
+  global_route -start_incremental
   reroute_nets $unguided
   global_route {*}$::global_route_flags -end_incremental
 }

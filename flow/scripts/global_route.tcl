@@ -37,7 +37,7 @@ if {[info exists max_wire_length]} {
   lappend repair_args -max_wire_length $max_wire_length
 }
 repair_with_room {repair_design {*}$repair_args}
-global_route {*}$::global_route_flags -start_incremental
+global_route -start_incremental
 detailed_placement {*}$legalize_args
 global_route {*}$::global_route_flags -end_incremental -congestion_report_file $congestion_report
 puts "global_route: design repaired"
@@ -66,7 +66,7 @@ if {$grt_repair_timing} {
   # repair runs once more on these routes and only the nets it changes are
   # routed again. At the top, a reset net to the east lanes was routed
   # 5 mm round the north lanes and reached 6.7 ns of slew.
-  global_route {*}$::global_route_flags -start_incremental
+  global_route -start_incremental
   repair_with_room {repair_design {*}$repair_args}
   repair_with_room {repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose}
   repair_with_room {repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -verbose}

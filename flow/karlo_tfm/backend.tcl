@@ -85,6 +85,12 @@ set grt_repair_timing 0
 # 5% less wire, since the long spine nets then climb to TopMetal1 and
 # TopMetal2 instead of going round a lane row (run eco_balance).
 set global_route_flags {-resistance_aware}
+# Slew and capacitance too are left to the ECO. On the resistance-aware
+# routes, repair_design rerouted each net it changed so slowly that it had
+# not ended after 17 minutes (run eco_balance), against under 4 minutes on
+# the plain routes; the ECO repairs on placement estimates of the changed
+# nets and extracted values of the rest.
+set grt_repair_design 0
 set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.1 TopMetal1 0.15 TopMetal2 0.15}
 set congestion_iterations 100
 set antenna_iterations 5

@@ -7,6 +7,9 @@ if {![info exists global_route_flags]} {
 if {![info exists legalize_args]} {
   set legalize_args {}
 }
+if {![info exists grt_repair_design]} {
+  set grt_repair_design 1
+}
 if {![info exists grt_repair_timing]} {
   set grt_repair_timing 1
 }

@@ -36,11 +36,14 @@ set repair_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 if {[info exists max_wire_length]} {
   lappend repair_args -max_wire_length $max_wire_length
 }
-repair_with_room {repair_design {*}$repair_args}
-global_route -start_incremental
-detailed_placement {*}$legalize_args
-global_route {*}$::global_route_flags -end_incremental -congestion_report_file $congestion_report
-puts "global_route: design repaired"
+# A level may leave this repair to the ECO on the routed database too.
+if {$grt_repair_design} {
+  repair_with_room {repair_design {*}$repair_args}
+  global_route -start_incremental
+  detailed_placement {*}$legalize_args
+  global_route {*}$::global_route_flags -end_incremental -congestion_report_file $congestion_report
+  puts "global_route: design repaired"
+}
 
 # Repair setup and hold on the routes
 # A level may leave timing to the routed database, where repair's own

@@ -225,6 +225,17 @@ runs up to about 3 mm from the window unit to the east lanes, and the result
 and cosine buses run as far in the other direction, so each is registered in
 the spine.
 
+The top's global route weighs each layer's resistance, so that long
+spine and column nets take the low-resistance upper layers. With the plain
+cost, the routes of run ``release_1_0`` read setup -7.181 ns at the slow
+corner before repair, and with the resistance-aware cost -0.304 ns from
+the same clock-tree database (run ``eco_balance``). A few spine nets still
+go round the south lane row, because the band between that row's port edge
+and the cosine SRAM is full: one 650 um net went along the die's south edge
+and took 0.89 pF. The top's routes avoid TopMetal1 and TopMetal2 over the
+lanes, and the global router used neither there with or without that
+setting.
+
 Clock
 -----
 

@@ -105,11 +105,41 @@ layer's resistance, and estimated both on their routes:
    TopMetal2          19759          4869           24.64%             0 /  0 /  0     (plain: 832)
    Total          1816559        246997           13.60%             0 /  0 /  0
 
-Neither route overflowed. The long spine nets climb to TopMetal1 and
-TopMetal2 in the spine and the column instead of going round a lane row.
-Every global route of the top, the ECO's incremental ones included, is now
-resistance-aware; the lane keeps the plain global route, with which it
-passes sign-off.
+Neither route overflowed, and in this trial four spine nets that had gone
+round the south lane row (``net7908``, ``net7928``, ``net7844``,
+``net7952``) stayed in the spine. In the flow's global-route stage, which
+also puts 1,218 diodes beside the lane pins and runs pin access first, the
+resistance-aware route read setup -0.304 ns on its routes, against
+-7.181 ns for the plain route of run ``release_1_0``, but the same four
+nets still went round the lane row, their lowest guides at y = 0 to 7 um.
+Left without the diodes, two of the four still did, and left without the
+pin-access step, two as well; weighing resistance in the antenna repair's
+reroutes as well changed nothing. The band between the south lane row's
+port edge and the cosine SRAM is full, and which nets leave it is decided
+by the router's rip-up passes. The detours stay open, as a matter of the
+spine's floorplan.
+The top's main global route and the batches that end its incremental
+routes are now resistance-aware; the lane keeps the plain global route,
+with which it passes sign-off.
+
+A first run of the top's global-route stage with the cost left on through
+repair stood in ``repair_design`` for over 20 minutes. A stack sample
+showed each repeater rerouting its nets:
+
+.. code-block:: text
+
+   #1  grt::FastRouteCore::getWireResistance(int, int, grt::FrNet*)
+   #4  grt::FastRouteCore::run()
+   #6  grt::GlobalRouter::updateDirtyRoutes(bool)
+   #7  est::EstimateParasitics::ensureWireParasitic(sta::Pin const*, sta::Net const*)
+   #9  rsz::RepairDesign::makeRepeater(...)
+
+With the cost switched off after the main route, the same repair was still
+rerouting (``grt::FastRouteCore::mazeRouteMSMD`` under
+``updateDirtyRoutes``) after 17 minutes, where the plain routes of run
+``release_1_0`` took the whole stage in 8. The top therefore leaves slew
+and capacitance repair to the ECO as well, which repairs on placement
+estimates of the nets that it changes.
 
 Sign-off of this run's result
 -----------------------------
@@ -117,4 +147,59 @@ Sign-off of this run's result
 Sign-off of the top on this run's database (``make karlo_tfm-finish``,
 then ``signoff run``) passed ``slack`` and ``clocks``, which the release
 run had failed; both failed only because their rows still stood in the
-pending list.
+pending list. That sign-off run was stopped during DRC, so its
+``electrical``, ``drc``, ``lvs`` and the checks after them gave no
+verdict. Its timing reports, read by hand, give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run ``release_1_0``
+     - This run
+   * - setup, slow corner, worst mode
+     - -0.535 ns, -0.584 ns on ``scan_out[7]``
+     - +0.240 ns
+   * - hold, fast corner, worst mode
+     - +0.158 ns
+     - +0.158 ns
+   * - slew over the cells' limit
+     - 4 pins, up to 2.66 ns
+     - 1 pin, ``place7371/A`` 2.618 ns against 2.507 ns
+   * - capacitance over the limit
+     - ``A_DOUT[12]`` of the cosine SRAM, 67.58 fF
+     - the same pin, 66.37 fF against 64 fF
+
+The buffer under an SRAM output over its capacitance limit and the largest
+buffer on detoured nets were added for these two misses.
+
+Second trial: the resistance-aware top
+--------------------------------------
+
+The top's stages from the global route on were run again, outside
+``make`` and at 4 threads, with the scripts of commit ``fcd9c34``: the
+resistance-aware global route, no slew repair on the global routes, and
+the ECO with every rule above. Its global-route stage took 4 minutes and
+read setup +0.026 ns at its end; detailed routing read -0.331 ns after
+extraction. The ECO:
+
+.. code-block:: text
+
+   round   setup WNS  setup TNS   hold WNS   slew    cap  fanout  added  resized  rerouted  markers   time
+   1          -0.331     -0.331     -0.118     53      1       9    631       58      1316        0  1877s
+   final       0.120      0.000      0.069      7      0       7
+
+The second round stopped in detailed routing, with setup repair and again
+without it, on a lane clock trunk net that the round had not changed:
+
+.. code-block:: text
+
+   Error: u_lane0_trunk_net10458 2 pin not visited #guides = 14
+   Error: checkConnectivity break, net u_lane0_trunk_net10458
+   [ERROR DRT-0206] checkConnectivity error.
+
+The first round's result therefore stands as the ECO's result, which is
+routed without violations. A trial that removed that net's wires and
+routed it again finished the second round, with 55 routing violations
+left, so that handling was not kept. The seven slew misses are against the
+flow's 0.8 ns target; seven outputs drive 9 or 10 pins against the limit of 8.

@@ -111,6 +111,16 @@ been run.
      - 0 router violations at both levels; lane DRC and LVS clean, top DRC and LVS clean
      - lane 1,545.60 x 812.70 um, 675,654 um2 of cells; top 3,810.24 x
        1,905.12 um, 220,281 um2 of cells
+   * - `eco_balance <eco_balance.rst>`_
+     - ``karlo_tfm``
+     - ECO with clock balance and setup repair on the routes of
+       ``release_1_0``, finish, top sign-off up to DRC
+     - +0.240 ns (sign-off reports), -0.028 ns (flow)
+     - 0 ns (sign-off reports)
+     - +0.158 ns (sign-off reports)
+     - 0 (trial global routes)
+     - 0 router violations; DRC not finished
+     - top 3,810.24 x 1,905.12 um
 
 The ``karlo_tfm_place`` figures come from its fourth placement, with the
 views of the routed lane, a tie cell for every tied pin and strict

@@ -78,18 +78,18 @@ set legalize_args {-max_displacement {1600 900}}
 # lanes (DPL-0036), and the routes it repaired were not the ones that the
 # detailed router followed.
 set grt_repair_timing 0
-# Every global route of the top, the ECO's incremental ones too, weighs
-# each layer's resistance. From the same clock-tree database of run
-# release_1_0, the plain global route read setup -6.08 ns on its routes
-# and the resistance-aware one -0.22 ns, with no overflow in either and
-# 5% less wire, since the long spine nets then climb to TopMetal1 and
-# TopMetal2 instead of going round a lane row (run eco_balance).
+# The top's main global route, and the batches that end its incremental
+# routes, weigh each layer's resistance. From the same clock-tree database
+# of run release_1_0 the plain route read setup -7.18 ns on its routes and
+# the resistance-aware one -0.30 ns, with no overflow in either (run
+# eco_balance). A few spine nets still go round a lane row where the band
+# beside the cosine SRAM is full.
 set global_route_flags {-resistance_aware}
 # Slew and capacitance too are left to the ECO. On the resistance-aware
 # routes, repair_design rerouted each net it changed so slowly that it had
-# not ended after 17 minutes (run eco_balance), against under 4 minutes on
-# the plain routes; the ECO repairs on placement estimates of the changed
-# nets and extracted values of the rest.
+# not ended after 17 minutes (run eco_balance), where the whole stage took
+# 8 minutes on the plain routes of run release_1_0; the ECO repairs on
+# placement estimates of the changed nets and extracted values of the rest.
 set grt_repair_design 0
 set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.1 TopMetal1 0.15 TopMetal2 0.15}
 set congestion_iterations 100

@@ -354,7 +354,108 @@ proc close_open_nets {markers} {
 }
 
 # Save the stage and judge it
+# Nets whose extracted resistor network leaves a pin apart
+# A routed net's *RES entries join its pins and inner nodes; a net whose
+# pins fall into more than one group is open.
+proc spef_open_nets {spef} {
+  set channel [open $spef]
+  set names [dict create]
+  set opens {}
+  set net ""
+  set section ""
+  while {[gets $channel line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {![llength $fields]} {
+      continue
+    }
+    set key [lindex $fields 0]
+    if {$key eq "*D_NET"} {
+      set net [lindex $fields 1]
+      set section ""
+      set pins {}
+      array unset parent
+      continue
+    }
+    if {$key in {*NAME_MAP *CONN *CAP *RES}} {
+      set section $key
+      continue
+    }
+    if {$section eq "*NAME_MAP" && [llength $fields] == 2} {
+      dict set names $key [lindex $fields 1]
+    } elseif {$section eq "*CONN" && $key in {*I *P}} {
+      lappend pins [lindex $fields 1]
+    } elseif {$section eq "*RES" && [llength $fields] >= 4} {
+      set roots {}
+      foreach node [lrange $fields 1 2] {
+        while {[info exists parent($node)] && $parent($node) ne $node} {
+          set node $parent($node)
+        }
+        set parent($node) $node
+        lappend roots $node
+      }
+      set parent([lindex $roots 0]) [lindex $roots 1]
+    } elseif {$key eq "*END" && $net ne ""} {
+      set groups {}
+      foreach pin $pins {
+        set node $pin
+        while {[info exists parent($node)] && $parent($node) ne $node} {
+          set node $parent($node)
+        }
+        if {$node ni $groups} {
+          lappend groups $node
+        }
+      }
+      if {[llength $groups] > 1} {
+        lappend opens [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]
+      }
+      set net ""
+    }
+  }
+  close $channel
+  return $opens
+}
+
+# Route the open nets again
+# In run release_1_0b the first round's detailed route left a lane clock
+# trunk net that the round had not changed in two pieces, without a
+# marker; the next round's router then stopped on it (DRT-0206), and
+# sign-off found the open. The result is checked on an extraction of its
+# own before it is saved, and an open net is routed again. The extraction
+# runs in a child, since extracting in this session leaves wires that the
+# router then rejects (DRT-1010).
+proc close_extracted_opens {} {
+  for {set attempt 0} {$attempt <= 2} {incr attempt} {
+    write_db $::build_dir/9_eco_check.odb
+    extract_in_child $::build_dir/9_eco_check.odb 9_eco_check
+    set opens [spef_open_nets $::build_dir/9_eco_check.spef]
+    file delete $::build_dir/9_eco_check.odb
+    if {![llength $opens]} {
+      puts "eco: no open net in the extraction of the result"
+      return
+    }
+    if {$attempt == 2} {
+      error "eco: [llength $opens] nets still open: [join $opens { }]"
+    }
+    puts "eco: [llength $opens] open nets in the extraction of the result ([join $opens { }]), routing them again"
+    set nets {}
+    foreach name $opens {
+      set net [$::block findNet [string map {\\ {}} $name]]
+      if {$net eq "NULL"} {
+        error "eco: open net $name of the extraction is not in the database"
+      }
+      lappend nets $net
+    }
+    global_route -start_incremental
+    reroute_nets $nets
+    global_route {*}$::global_route_flags -end_incremental
+    dict set ::status markers [close_open_nets [route_round]]
+  }
+}
+
 proc save_eco {status} {
+  set ::status $status
+  close_extracted_opens
+  set status $::status
   save_routed_stage 9_eco
   set final [round_figures 9_eco_final]
   dict set status final $final

@@ -87,7 +87,7 @@ planned wait for runs that have not been made.
        every chain
      - ``mbist`` passes on the RTL and on the lane's final netlist
        (``fit_lane_final``). The scan shift passes through all 12 chains of
-       the flat design with both final netlists (``release_1_0``), and
+       the flat design with both final netlists (``release_1_0b``), and
        ``mbist`` passes on the top's final netlist (``karlo_tfm_route``,
        ``karlo_tfm_final``).
    * - R7
@@ -152,9 +152,7 @@ planned wait for runs that have not been made.
        registers. The lane clock pin moves to the center of its port edge,
        which shortens the longest trunk.
      - sign-off timing of the top (sdc and clocks)
-     - ``sdc`` passes at both levels and ``clocks`` on the lane
-       (``release_1_0``). The top's ``clocks`` fails on clock slew at five
-       register pins, not on latency (``release_1_0``).
+     - ``sdc`` and ``clocks`` pass at both levels (``release_1_0b``).
    * - R13
      - The plan quoted 5.3 ns SRAM access and 0.9 ns hold. The Liberty gives
        up to 5.46 ns (256x64) and 1.38 ns at the slow corner, and the fast
@@ -164,10 +162,10 @@ planned wait for runs that have not been made.
        budgets hold buffers and reads the -55 C view for the fast corner.
      - sign-off timing at both corners in every mode, SRAM read paths in the
        run record
-     - ``slack`` passes on the lane in every mode at every corner
-       (``release_1_0``). The top meets hold in every mode. Its setup
-       misses by up to 0.535 ns on 5 endpoints at the slow corner
-       (``release_1_0``). Open.
+     - ``slack`` passes at both levels in every mode at every corner
+       (``release_1_0b``): setup +0.047 ns and +0.202 ns, hold +0.094 ns
+       at both. Flat setup misses by 0.105 ns inside each lane on one
+       path (``release_1_0b``). Open.
    * - C1
      - A wall whose spacing lies within half a maximum step of ``S_min`` or
        ``S_max`` never locks. The clamp holds the widest comb in place and
@@ -187,9 +185,9 @@ planned wait for runs that have not been made.
      - sign-off timing (sdc and clocks), latency per corner recorded at
        clock tree synthesis
      - the top's views state the mean clock arrival at its registers for
-       each corner, 3.53, 2.26 and 1.56 ns for ``clk`` at the slow,
+       each corner, 3.83, 2.43 and 1.66 ns for ``clk`` at the slow,
        typical and fast corners, and the integration notes give them
-       (``release_1_0``)
+       (``release_1_0b``)
    * - C3
      - The change between two 16-bit thicknesses needs 17 bits. With 40,000
        followed by 2,000 it wrapped and read as a gain.
@@ -234,7 +232,7 @@ planned wait for runs that have not been made.
      - ``gatesim`` from random start states on the synthesized and final
        netlists
      - passes, all 22 gate-level items from four start states at each
-       level (``karlo_tfm_final``, ``release_1_0``)
+       level (``karlo_tfm_final``, ``release_1_0``, ``release_1_0b``)
 
 Note that the ``resets`` run covers C4 only through the reload rule. The
 testbench drives the top through its ports and cannot corrupt the SRAM model

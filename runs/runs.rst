@@ -121,6 +121,28 @@ been run.
      - 0 (trial global routes)
      - 0 router violations; DRC not finished
      - top 3,810.24 x 1,905.12 um
+   * - `release_1_0b <release_1_0b.rst>`_
+     - both
+     - clean clone of ``fcd9c34``, ``make signoff``: lane SIGNOFF PASS; top
+       SIGNOFF FAIL on one open clock trunk net
+     - lane +0.047 ns, top +0.202 ns (sign-off)
+     - 0 ns at both (sign-off)
+     - lane +0.094 ns, top +0.094 ns (sign-off)
+     - 0
+     - lane DRC and LVS clean; top 1 DRC error (TopMetal1 width) and 1 open
+       at the same net
+     - lane 1,545.60 x 812.70 um, 675,654 um2 of cells; top 3,810.24 x
+       1,905.12 um, 215,493 um2 of cells
+   * - `close_opens <release_1_0b.rst>`_
+     - ``karlo_tfm``
+     - open net routed again on a copy of the ``release_1_0b`` top at
+       ``7922e09``, finish, top SIGNOFF PASS
+     - +0.202 ns (sign-off)
+     - 0 ns (sign-off)
+     - +0.094 ns (sign-off)
+     - not counted (one net routed again incrementally)
+     - 0 router violations, DRC and LVS clean; SIGNOFF PASS
+     - top 3,810.24 x 1,905.12 um
 
 The ``karlo_tfm_place`` figures come from its fourth placement, with the
 views of the routed lane, a tie cell for every tied pin and strict

@@ -13,16 +13,16 @@ fit_lane,synth_cells,35497
 fit_lane,timed_endpoints,40440
 fit_lane,wire_length_um,1.75066e+06
 karlo_tfm,bench_lane_cycles_per_pixel,4170
-karlo_tfm,cell_area_um2,220281
+karlo_tfm,cell_area_um2,215493
 karlo_tfm,core_area_um2,7.04861e+06
 karlo_tfm,die_area_um2,7.25896e+06
-karlo_tfm,excepted_endpoints,498
+karlo_tfm,excepted_endpoints,522
 karlo_tfm,exceptions,10
-karlo_tfm,hold_slack_ns,0.15805
+karlo_tfm,hold_slack_ns,0.093564
 karlo_tfm,max_delays_ns,7.35
 karlo_tfm,period_ns,7.35
-karlo_tfm,power_mw,219.93
-karlo_tfm,setup_slack_ns,-0.583847
+karlo_tfm,power_mw,220.003
+karlo_tfm,setup_slack_ns,0.201813
 karlo_tfm,synth_cells,5962
-karlo_tfm,timed_endpoints,14905
-karlo_tfm,wire_length_um,1.91363e+06
+karlo_tfm,timed_endpoints,14917
+karlo_tfm,wire_length_um,1.75182e+06

@@ -11,37 +11,42 @@ collector, APB interface, memory BIST and eleven SRAMs in all.
 
 ![Routed top level](runs/karlo_tfm_final.png)
 
-The routed top level (run `karlo_tfm_final`, the last picture drawn): the
-four lanes in the east, the spine with the cosine SRAM between the lane rows,
-and the west column with the previous-line and window SRAMs turned by 90
-degrees. The release run's layout has the same floorplan.
+The routed top level of the release run `release_1_0b`: the four lanes in
+the east, the spine with the cosine SRAM between the lane rows, and the
+west column with the previous-line and window SRAMs turned by 90 degrees.
 
 ## Status
 
-Release 1.0 is **not signed off**. The release run `release_1_0`
-(`runs/release_1_0.rst`) built both levels to GDS and hand-off views with
-`make signoff` from a clean clone, ending at commit `263e2d3`, and every
-figure below without another run name comes from it. Its own checks run
-after the top's sign-off. Scan shift, four-state reset, memory BIST,
-pass-through, flat timing and clock spread had run when this file was
-written, and the power, SRAM-enable, clock-gate and IR-budget figures
-still come from earlier runs and are named so.
+Release 1.0 is **not signed off**. The release run `release_1_0b`
+(`runs/release_1_0b.rst`) ran `make signoff` from a clean clone of commit
+`fcd9c34` in 3 h 20 min, and every figure below without another run name
+comes from it. The commits after `fcd9c34` add the ECO's open-net check
+and change comments of the top's settings, documents and records.
 
-- `karlo_tfm`: SIGNOFF FAIL, 28 checks passing, among them DRC, LVS, IR drop (0.415%),
-  hold (+0.158 ns), gate-level simulation and power (219.9 mW). Open on the pending list: setup
-  -0.535 ns on 5 endpoints and -0.584 ns on `scan_out[7]` at the slow
-  corner, because every round of the ECO stopped in setup repair inside
-  the incremental router (GRT-0703) and ran again without it; slew on 4
-  pins (up to 2.66 ns against 2.507 ns) and 67.6 fF on one cosine SRAM
-  output. Failed and not yet on the list when sign-off ran: clock slew of
-  227 ps against 150 ps at the typical corner on 5 register clock pins
-  driven by a subtree delay cell. Hold passes in every mode.
-- `fit_lane`: all 29 applicable sign-off checks pass on the release
-  database (setup +0.047 ns, hold +0.094 ns, power 52.5 mW over the
-  sustained workload, IR drop 0.048%). The only failure of the first
-  sign-off run was `record`, since the cell area grew by 2.1% with the new
-  parasitics, and the release run writes `runs/signoff.csv` with
-  `--record`.
+- `fit_lane`: SIGNOFF PASS, 29 checks (setup +0.047 ns, hold +0.094 ns,
+  power 52.5 mW over the sustained workload, IR drop 0.048%).
+- `karlo_tfm`: SIGNOFF FAIL, 27 checks passing, among them setup
+  (+0.202 ns), hold (+0.094 ns), slew, capacitance, fanout, clocks,
+  IR drop (0.417%) and power (220.0 mW). `routing`, `drc`, `lvs` and
+  `parasitics` fail on one net: the ECO's first round left the lane clock
+  trunk net `u_lane0_trunk_net10458` in two pieces without a router marker.
+- The own checks that read that net's parasitics fail with it:
+  `workload-power` (215.1 mW full load, partial 28.5%, idle 3.2%),
+  `flat-timing` and `clock-spread`; `sram-enables`, which follows
+  `workload-power`, did not start. Scan shift, four-state reset, memory
+  BIST, clock gates, pass-through and the IR budget pass.
+
+The ECO now checks its result for open nets on an extraction of its own and
+routes an open net again (commit `7922e09`). Run `close_opens` repeated the
+ECO's last step with that commit on a copy of the release database, then
+the finish stage and the top's sign-off: SIGNOFF PASS at the top, 32
+checks, among them routing, DRC, LVS and parasitics, with setup +0.202 ns
+and hold +0.094 ns. On that database the own checks that had failed with
+the open net pass (workload power, SRAM enables, clock spread with an
+insertion delay of 4.595 ns and a skew of 0.693 ns at the slow corner),
+except flat timing, which misses setup by 0.105 ns on one path inside each
+lane. This is not the clean release run that a sign-off needs; the next
+release run is.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -49,32 +54,33 @@ Every miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| lane cycles a pixel (workload) | at most 4,206 | 4,170 | `release_1_0` |
-| testbench runs | 11 of 11 pass | 15 of 15 sign-off bench items at the top, 14 of 14 in the lane | `release_1_0` |
-| gate-level runs, final netlists | pass | 22 of 22 items at each level | `release_1_0` |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 in the lane's run | `release_1_0` |
-| coverage, lines / branches | 90% / 90% | 98.8% / 98.1% | `release_1_0` |
-| setup and hold, lane, sign-off | 0 ns or more | +0.047 / +0.094 ns | `release_1_0` |
-| setup and hold, top, sign-off | 0 ns or more | -0.535 ns (5 endpoints), -0.584 ns on `scan_out[7]` / +0.158 ns | `release_1_0` |
-| clock slew at register pins, top | at most 150 ps | 227 ps on 5 pins at the typical corner | `release_1_0` |
-| lane clock arrival (register mean), slow / typical / fast | | 2.23 / 1.43 / 0.99 ns | `release_1_0` |
-| top clock arrival at its port registers, slow / typical / fast | | 3.53 / 2.26 / 1.56 ns (`clk`), 0.71 / 0.46 / 0.32 ns (`pclk`) | `release_1_0` |
-| scan chains, flat final netlists | every chain shifts | 12 chains, 18,902 flops, all shift | `release_1_0` |
-| supply taps of the top | five a rail on TopMetal2, north edge, open in the abstract | 5 and 5, all open | `release_1_0` |
-| setup and hold, flat | 0 ns or more | -0.599 / +0.065 ns | `release_1_0` |
-| insertion delay from `clk`, flat | at most 5.1 ns, aimed at 4.6 ns | 4.560 ns slow, 2.076 ns fast | `release_1_0` |
-| skew, flat | at most 0.8 ns, aimed at 0.65 ns | 0.989 ns slow, 0.505 ns fast | `release_1_0` |
-| memory BIST on every SRAM, final netlist | passes | 11 of 11 in the top with the lane netlists, 2 of 2 in the lane alone | `release_1_0` |
-| flops behind clock gates | at least 90% | 99.30% flat (lane 97.78%, top alone 89.23%) | `karlo_tfm_closure` |
-| SRAM enabled without access | none | none, RTL and final netlists, 11 runs | `karlo_tfm_final` |
-| standard-cell power, full / partial / idle | | 210.4 / 60.9 / 8.23 mW | `karlo_tfm_final` |
-| partial and idle against full load | 40% and 15% | 29.0% and 3.9% | `karlo_tfm_final` |
-| power at sign-off, lane / top | | 52.5 mW / 219.9 mW (each lane counted at its own 52.5 mW) | `release_1_0` |
-| static IR drop, lane / top | 0.6% / 1.0% | 0.048% / 0.415% | `release_1_0` |
-| static IR drop at 1.25 times full load, lane plus straps plus top | 2% | 1.149% on VDD, 1.127% on VSS | `karlo_tfm_closure` |
-| DRC and LVS | clean | clean at both levels, top LVS with the lanes merged | `release_1_0` |
-| cells a lane (`DATAPATHS` = 3) | about 18,000 planned, 36,000 size guard | 35,497 synthesized, 41,658 placed with buffers | `release_1_0` |
-| die outline | about twice as wide as tall | 3,810.24 x 1,905.12 um | `release_1_0` |
+| lane cycles a pixel (workload) | at most 4,206 | 4,170 | `release_1_0b` |
+| testbench runs | 11 of 11 pass | 15 of 15 sign-off bench items at the top, 14 of 14 in the lane | `release_1_0b` |
+| gate-level runs, final netlists | pass | 22 of 22 items at each level | `release_1_0b` |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 at the top, 26 of 30 / 17 of 20 in the lane | `release_1_0b` |
+| coverage, lines / branches | 90% / 90% | 99.2% / 98.7% at the top, 98.8% / 98.1% in the lane | `release_1_0b` |
+| setup and hold, lane, sign-off | 0 ns or more | +0.047 / +0.094 ns | `release_1_0b` |
+| setup and hold, top, sign-off | 0 ns or more | +0.202 / +0.094 ns | `release_1_0b` |
+| opens, DRC and LVS, top | none | one open net, one TopMetal1 width error at it; none after it was routed again | `release_1_0b`, `close_opens` |
+| DRC and LVS, lane | clean | clean | `release_1_0b` |
+| clock slew at register pins, top | at most 150 ps | 90 ps | `release_1_0b` |
+| lane clock arrival (register mean), slow / typical / fast | | 2.23 / 1.43 / 0.99 ns | `release_1_0b` |
+| top clock arrival at its registers, slow / typical / fast | | 3.83 / 2.43 / 1.66 ns (`clk`), 0.71 / 0.46 / 0.32 ns (`pclk`) in the views; 4.02 / 2.55 / 1.74 ns (`clk`) at sign-off | `release_1_0b` |
+| scan chains, flat final netlists | every chain shifts | 12 chains, 18,902 flops, all shift | `release_1_0b` |
+| supply taps of the top | five a rail on TopMetal2, north edge | 5 and 5, 196.9 mA on VDD and 183.3 mA on VSS | `release_1_0b` |
+| setup and hold, flat | 0 ns or more | -0.105 ns (one path inside each lane) / +0.065 ns | `close_opens` |
+| insertion delay from `clk`, flat | at most 5.1 ns, aimed at 4.6 ns | 4.595 ns slow, 2.072 ns fast | `close_opens` |
+| skew, flat | at most 0.8 ns, aimed at 0.65 ns | 0.693 ns slow, 0.329 ns fast | `close_opens` |
+| memory BIST on every SRAM, final netlist | passes | 11 of 11 in the top with the lane netlists, 2 of 2 in the lane alone | `release_1_0b` |
+| flops behind clock gates | at least 90% | 99.30% flat (lane 97.78%, top alone 89.23%) | `release_1_0b` |
+| SRAM enabled without access | none | none in 11 runs on the final netlists, and on the RTL in `make test` | `close_opens` |
+| standard-cell power, full / partial / idle | | 215.1 / 61.3 / 7.0 mW | `close_opens` |
+| partial and idle against full load | 40% and 15% | 28.5% and 3.2% | `close_opens` |
+| power at sign-off, lane / top | | 52.5 mW / 220.0 mW (each lane counted at its own 52.5 mW) | `release_1_0b` |
+| static IR drop, lane / top | 0.6% / 1.0% | 0.048% / 0.417% | `release_1_0b` |
+| static IR drop at 1.25 times full load, lane plus straps plus top | 2% | 1.081% on VDD, 1.154% on VSS | `release_1_0b` |
+| cells a lane (`DATAPATHS` = 3) | about 18,000 planned, 36,000 size guard | 35,497 synthesized, 41,658 placed with buffers | `release_1_0b` |
+| die outline | about twice as wide as tall | 3,810.24 x 1,905.12 um | `release_1_0b` |
 
 ## RTL freeze
 
@@ -110,8 +116,9 @@ what it needs and calls it.
 
 `make signoff` rebuilds both levels from the sources to GDS with their
 hand-off views, runs `signoff run` on each level and then the own checks
-listed in `doc/verification.rst`. It takes about three and a half hours on
-8 threads. A release run adds `SIGNOFF_ARGS=--record`, so that sign-off
+listed in `doc/verification.rst`. The lane's sign-off runs beside the
+top's flow, and the top's beside the own checks that read only the final
+databases. The release run `release_1_0b` took 3 h 20 min on 8 threads. A release run adds `SIGNOFF_ARGS=--record`, so that sign-off
 writes `runs/signoff.csv`. `make tap-currents` gives the current of each
 supply tap of the top from sign-off's IR drop run.
 Other targets: `make handoff` writes each level's GDS, LEF abstract, Liberty
@@ -149,21 +156,19 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
 
 ## Open items
 
-- The top's setup: the ECO's setup repair stops inside the incremental
-  router (GRT-0703) in every round, and setup repair on the top's global
-  routes stops at legalization (DPL-0036), so the routed top keeps -0.535 ns
-  on 5 endpoints and -0.584 ns on `scan_out[7]`.
-- The top's slew on 4 long spine nets, 67.6 fF on one cosine SRAM output,
-  and clock slew behind a subtree delay cell of the result collector.
-- Flat setup -0.599 ns (lane to top and inside the lanes) and flat skew
-  0.989 ns, since the routed lane trunks came out 0.29 ns apart. Flat hold
-  (+0.065 ns) and insertion delay (4.560 ns) pass.
-- The own checks for workload power, SRAM enables, clock gates and the IR
-  budget had not ended on the release databases when this file was
-  written.
-- The lane's flow reads setup -0.110 ns after routing behind a chain of 20
-  repair buffers that sign-off reads at +0.047 ns. The top's ECO stage,
-  tried on the release lane outside the run, ended at +0.125 ns in one
-  round, and the lane has no ECO stage yet.
+- A clean release run of a commit with the ECO's open-net check. Run
+  `close_opens` shows the check on the release database, but only a full
+  `make signoff` from a clean checkout signs off.
+- Flat setup -0.105 ns at the slow corner on one path inside each lane
+  (`fit/_5906_` to `fit/_5743_`), which the lane's own sign-off reads at
+  +0.047 ns and its flow at -0.110 ns, behind a chain of repair buffers.
+  The ECO stage, tried on the lane outside a run, ended at +0.125 ns in one
+  round; the lane has no ECO stage yet.
+- A few spine nets still go round a lane row where the band between the
+  south lane row and the cosine SRAM is full (`runs/eco_balance.rst`).
+  The largest buffer on each keeps their slew within the cells' limits.
+- The ECO's second round stopped in the detailed router (DRT-0206) on a lane
+  clock trunk net, so the first round's result stands; a retry after
+  routing that net again left 55 routing violations.
 - Committed copies of the hand-off views for sign-off's `rebuilt` check,
   and `signoff run --release` at both levels.

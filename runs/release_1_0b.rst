@@ -6,6 +6,12 @@ clean clone of commit ``fcd9c34`` with an empty build folder, started at
 23:23 UTC. Nothing in the clone was changed while it ran. ``make
 tap-currents`` and ``make pictures`` followed in the same clone.
 
+Three earlier starts of this run were stopped during the lane's stages,
+each when a trial of the top showed a change that it needed: at
+``54611b6`` for the resistance-aware global route, at ``77c7d9f`` and
+``c80c3da`` because repair on the resistance-aware routes did not end
+(run ``eco_balance``). None of them reached the top.
+
 Changes since run release_1_0
 -----------------------------
 

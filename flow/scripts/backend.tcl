@@ -93,6 +93,9 @@ proc set_route_adjustments {} {
 proc block_diode_targets {} {
   set diode_master [[ord::get_db] findMaster $::antenna_cell]
   set targets {}
+  if {![info exists ::diode_blocks]} {
+    return $targets
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $::diode_blocks} {
       continue

@@ -1,9 +1,12 @@
 Interface
 =========
 
-This document lists what you see at the ports and registers of ``karlo_tfm``
-and of the lane partition ``fit_lane``. The function behind them is in the
-specification.
+``karlo_tfm`` takes focused waveforms from the beamformer on one valid and
+ready stream and returns thickness results on another. You configure it and
+read its status over APB. The lane partition ``fit_lane`` is placed four
+times inside it, and its ports carry gates, cosine reads, configuration and
+results between the top and each lane. The function behind the ports and
+registers is given in the specification.
 
 Top-level ports
 ---------------
@@ -188,7 +191,8 @@ not listed completes with ``apb_pslverr`` and reads zero.
      - ``COMMAND``
      - write
      - 0
-     - 0 frame start, 1 BIST start, 2 clear ``GATE_ERRORS``; reads zero
+     - 0 frame start, 1 BIST start, 2 clear ``GATE_ERRORS``. A read returns
+       zero.
    * - 0x008
      - ``STATUS``
      - read
@@ -265,84 +269,6 @@ not listed completes with ``apb_pslverr`` and reads zero.
 Configuration and status live in the ``clk`` domain. Every access except to
 ``ID`` crosses to it through a request and acknowledge handshake, so an
 access takes a few cycles of both clocks with ``apb_pready`` low.
-
-Where requests meet
--------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Requests
-     - Outcome
-   * - APB access to ``WINDOW`` while a gate is windowed
-     - The APB access takes the table in the next cycle. The window unit waits
-       one cycle, with ``wave_ready`` low. A write during a gate reaches the
-       results from an unspecified sample, so write the table only while the
-       input is idle.
-   * - APB access to ``COSINE`` during a lane's burst
-     - The APB access waits until the burst ends, at most ``8 x D`` cycles.
-       A write during traffic reaches the next burst that reads that word.
-   * - functional access to the previous-line memory
-     - Only the result collector uses it. It has no APB access.
-   * - configuration write during a pixel
-     - Each lane captures the configuration when it starts a pixel, so the
-       write applies from the next pixel that each lane starts.
-   * - frame start during traffic
-     - Applied at the next gate boundary of the input. Results of gates
-       accepted before it are compared with the previous frame, later ones with
-       the new frame only.
-   * - frame start during BIST
-     - Held and applied after the BIST ends.
-   * - BIST start while the engine is busy
-     - Ignored. ``STATUS`` bit 1 stays low. Start the BIST only while bit 0 is
-       high.
-   * - APB access to a table during BIST
-     - Completes with ``apb_pslverr``. A read returns zero and a write is lost.
-   * - lane enables written during traffic
-     - Each enable is sampled at the first beat of every gate. Gates already
-       dealt to a lane are finished there.
-   * - results of one column back to back
-     - Handled in order. Each result reads the entry that the result before
-       it wrote.
-   * - two commands in one ``COMMAND`` write
-     - Frame start, then error clear, then BIST start.
-
-Resets
-------
-
-``rst_n`` and ``presetn`` are asserted asynchronously and released through a
-two-stage synchronizer in their own domain. Lanes get a registered copy of the
-core reset. In test mode the synchronizers and the lane reset register are
-bypassed, and every flop is reset directly by ``rst_n`` or ``presetn``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Minimum length
-     - What it does
-   * - ``rst_n`` alone
-     - 100 ns
-     - Resets the core domain and the lanes: configuration, tables' access
-       logic, dealer, lanes, collector and BIST. ``wave_ready`` and
-       ``thk_valid`` are low from the assertion until 4 ``clk`` cycles after
-       the release. Pixels in flight are lost. An APB access to any register
-       but ``ID`` completes with ``apb_pslverr`` while the core is in reset.
-       SRAM contents are undefined afterwards.
-   * - ``presetn`` alone
-     - 100 ns
-     - Resets the APB interface. An access in progress is abandoned and the
-       core side finishes or drops it. The core keeps running with its
-       configuration.
-   * - both
-     - 100 ns each
-     - Both of the above, in any order or overlap.
-
-Both clocks must run while a reset is held, because the minimum length is
-counted in their cycles. After a core reset you must write the configuration, reload both tables and
-issue a frame start before the next frame. The minimum length covers the
-two-stage synchronizers of both domains and the return of the APB handshake
-to idle.
 
 Lane ports
 ----------
@@ -485,3 +411,81 @@ latency.
 ``res_valid`` stays high with ``res_data`` held until ``res_ready`` is seen.
 The collector raises ``res_ready`` only for the lane at the head of its order
 FIFO.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - APB access to ``WINDOW`` while a gate is windowed
+     - The APB access takes the table in the next cycle. The window unit waits
+       one cycle, with ``wave_ready`` low. A write during a gate reaches the
+       results from an unspecified sample, so write the table only while the
+       input is idle.
+   * - APB access to ``COSINE`` during a lane's burst
+     - The APB access waits until the burst ends, at most ``8 x D`` cycles.
+       A write during traffic reaches the next burst that reads that word.
+   * - functional access to the previous-line memory
+     - Only the result collector uses it. It has no APB access.
+   * - configuration write during a pixel
+     - Each lane captures the configuration when it starts a pixel, so the
+       write applies from the next pixel that each lane starts.
+   * - frame start during traffic
+     - Applied at the next gate boundary of the input. Results of gates
+       accepted before it are compared with the previous frame, later ones with
+       the new frame only.
+   * - frame start during BIST
+     - Held and applied after the BIST ends.
+   * - BIST start while the engine is busy
+     - Ignored. ``STATUS`` bit 1 stays low. Start the BIST only while bit 0 is
+       high.
+   * - APB access to a table during BIST
+     - Completes with ``apb_pslverr``. A read returns zero and a write is lost.
+   * - lane enables written during traffic
+     - Each enable is sampled at the first beat of every gate. Gates already
+       dealt to a lane are finished there.
+   * - results of one column back to back
+     - Handled in order. Each result reads the entry that the result before
+       it wrote.
+   * - two commands in one ``COMMAND`` write
+     - Frame start, then error clear, then BIST start.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a
+two-stage synchronizer in their own domain. Lanes get a registered copy of the
+core reset. In test mode the synchronizers and the lane reset register are
+bypassed, and every flop is reset directly by ``rst_n`` or ``presetn``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does
+   * - ``rst_n`` alone
+     - 100 ns
+     - Resets the core domain and the lanes: configuration, tables' access
+       logic, dealer, lanes, collector and BIST. ``wave_ready`` and
+       ``thk_valid`` are low from the assertion until 4 ``clk`` cycles after
+       the release. Pixels in flight are lost. An APB access to any register
+       but ``ID`` completes with ``apb_pslverr`` while the core is in reset.
+       SRAM contents are undefined afterwards.
+   * - ``presetn`` alone
+     - 100 ns
+     - Resets the APB interface. An access in progress is abandoned and the
+       core side finishes or drops it. The core keeps running with its
+       configuration.
+   * - both
+     - 100 ns each
+     - Both of the above, in any order or overlap.
+
+Both clocks must run while a reset is held, because the minimum length is
+counted in their cycles. After a core reset you must write the configuration,
+reload both tables and issue a frame start before the next frame. The minimum
+length covers the two-stage synchronizers of both domains and the return of
+the APB handshake to idle.

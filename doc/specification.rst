@@ -10,11 +10,10 @@ work and is placed four times. The top level ``karlo_tfm`` holds the input,
 window, dealer, cosine server, result collector, APB interface, memory BIST,
 the clock and reset logic, three SRAMs and the four lanes.
 
-Ports and registers are listed in the interface description, and the
-floorplan and clocking in the floorplan description. This document gives the
-function and the arithmetic to the bit.
-The reference model in ``model/`` follows it and writes the testbench's
-vectors.
+You will find the ports and registers in the interface description, and the
+floorplan and clocking in the floorplan and clocking description. The
+reference model in ``model/`` follows this specification and writes the
+testbench's vectors.
 
 Levels, clocks and modes
 ------------------------
@@ -128,10 +127,10 @@ gate of that line goes to another lane as a new line.
 Frame start
 ~~~~~~~~~~~
 
-Frame start is an APB command. It is applied at the next gate boundary of
-the input: after the gate being received, if any, and before the next first
-beat is accepted. When it is applied the dealer's line map is emptied, the
-round-robin order restarts at lane 0, and a frame mark is pushed into the
+Frame start is an APB command. It is applied at the next gate boundary of the
+input, which lies after the gate being received, if any, and before the next
+first beat is accepted. When it is applied the dealer's line map is emptied,
+the round-robin order restarts at lane 0, and a frame mark is pushed into the
 order FIFO. When the mark reaches the head of the FIFO, the result collector
 invalidates all 256 entries of the previous-line memory before it handles the
 next result. Results of the earlier frame are therefore compared with the
@@ -152,8 +151,9 @@ phase step of harmonic ``h`` of spacing ``S`` is the 16-bit number
 
    F = ((h * S) >> 2) mod 2**16
 
-in units of ``2**-16`` of a cycle per sample. The configured limits must keep
-``(h0 + 7) * S_max`` below ``2**17``, which is half the sampling rate.
+in units of ``2**-16`` of a cycle per sample. You must set the limits so
+that ``(h0 + 7) * S_max`` stays below ``2**17``, which is half the sampling
+rate.
 
 Cosine
 ~~~~~~
@@ -176,8 +176,7 @@ step ``F`` is found as follows.
 ``COS[a]`` is read as a signed 16-bit number, and ``c`` is an 18-bit signed
 number with 15 fraction bits. The table that the reference model writes is
 ``COS[a] = round(32767 * cos(pi * a / 512))`` with ``SLOPE[a] = COS[a+1] -
-COS[a]`` and ``COS[256] = 0``. The hardware uses whatever software has
-written.
+COS[a]`` and ``COS[256] = 0``. The hardware uses whatever you have written.
 
 Goertzel recurrence
 ~~~~~~~~~~~~~~~~~~~
@@ -194,7 +193,7 @@ before the shift. After the last sample ``s1 = s[511]`` and ``s2 = s[510]``.
 
 A datapath holds eight bins that take turns in an eight-register
 multiply-add loop, so each sample is held for eight cycles. The loop holds
-exactly eight register stages: the multiplier is pipelined inside it and no
+exactly eight register stages. The multiplier is pipelined inside it, and no
 retiming may add or remove a stage. The loop never stalls inside a gate,
 because a lane starts a pixel only when the whole gate is in a buffer.
 
@@ -235,8 +234,8 @@ first clamped so that every candidate lies between ``S_min`` and ``S_max``:
 ``lo``, ``hi`` and ``C'`` are computed as signed integers. Datapath ``j``
 evaluates candidate ``S[j]`` on its eight harmonics.
 
-The configuration must keep ``S_min`` above zero and ``S_max - S_min`` at or
-above ``2 * (D - 1) * (STEP_MIN << K_max)``. With the two equal, the widest
+You must keep ``S_min`` above zero and ``S_max - S_min`` at or above
+``2 * (D - 1) * (STEP_MIN << K_max)``. With the two equal, the widest
 comb reaches both limits. Keep ``S_max / S_min`` below ``(h0 + 6) / (h0 + 5)``
 as well (8/7 for ``h0 = 2``). A comb at a simple ratio of a wall's spacing,
 such as 6/5 or 7/6, lines up one harmonic with the wall and can collect more
@@ -335,8 +334,8 @@ of a pixel of line ``L``:
   the lowest-numbered invalid context, else the context of age 3, and sets
   its line to ``L``.
 
-The context used becomes the most recent: every context younger than it ages
-by one and its own age becomes zero. At the end of the fit the context takes
+The context used becomes the most recent. Every context younger than it ages
+by one, and its own age becomes zero. At the end of the fit the context takes
 the next center and next search width. The dealer's line map uses the same
 ages and the same choice of entry.
 
@@ -474,7 +473,7 @@ Memory BIST runs March C- on every SRAM through its BIST port:
 ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, first with
 all-zero and all-one words. It may start only while the engine is idle. It
 blocks input and APB table access while it runs, opens every lane's clock
-gate, and leaves every SRAM's contents destroyed, so software must reload
-both tables and issue a frame start afterwards. The BIST enable of a macro
+gate, and leaves every SRAM's contents destroyed, so you must reload both
+tables and issue a frame start afterwards. The BIST enable of a macro
 changes only with ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before and
 after.

@@ -3,14 +3,14 @@ Verification
 
 The testbench ``tb/karlo_tfm_tb.sv`` drives the top level through its ports
 and compares every result with vectors that the reference model writes. The
-lanes are tested where they stand, inside the top. Each run is selected by
-``+test=NAME`` and reads ``tests/cases/NAME.script.hex`` and
+lanes are tested where they stand, inside the top. You select a run with
+``+test=NAME``, and it reads ``tests/cases/NAME.script.hex`` and
 ``tests/cases/NAME.expect.hex``. A run ends with ``BENCH PASS`` or
 ``BENCH FAIL`` and has a watchdog of its own.
 
-Regenerate the vectors with ``make vectors``, which runs
-``model/make_cases.py``. The files in ``tests/cases/`` are generated and are
-committed with their generator.
+The files in ``tests/cases/`` are generated and are committed with their
+generator. You regenerate them with ``make vectors``, which runs
+``model/make_cases.py``.
 
 Runs
 ----
@@ -21,8 +21,8 @@ Runs
    * - Run
      - What it shows
    * - ``workload``
-     - four interleaved lines of eight pixels, no back-pressure, all lanes;
-       prints ``FIGURE lane_cycles_per_pixel``
+     - four interleaved lines of eight pixels, no back-pressure, all lanes,
+       with ``FIGURE lane_cycles_per_pixel`` printed at the end
    * - ``partial``
      - one line on one lane, as in a single-line encoder scan
    * - ``idle``
@@ -172,8 +172,8 @@ the first three on the RTL and the placed lane.
      - What it checks
    * - ``reset-x-rtl``, ``reset-x``
      - ``scripts/reset_x.py``
-     - Icarus from an all-X start, resets held for their minimum length:
-       every control output of both levels is 0 or 1 from the end of reset,
+     - Icarus from an all-X start, resets held for their minimum length.
+       Every control output of both levels is 0 or 1 from the end of reset,
        on the RTL, on the lane's final netlist and on the top's final
        netlist with the lane netlist in all four lanes, where the lanes'
        control outputs are also checked at their boundaries. ``scan_out``
@@ -183,8 +183,8 @@ the first three on the RTL and the placed lane.
      - ``scripts/mbist_netlist.py``
      - memory BIST started from APB on the top's final netlist with the
        lane netlist in all four lanes, and from the lane's ports on the lane
-       alone: one line a SRAM with its fail bit, and every address written
-       and read by March C-
+       alone, with one line a SRAM and its fail bit, and every address
+       written and read by March C-
    * - ``sram-enables-rtl``, ``sram-enables``
      - ``scripts/sram_enables.py``
      - no SRAM is enabled in a cycle without a read or write, over every
@@ -218,9 +218,9 @@ the first three on the RTL and the placed lane.
        the spine and the south lanes, which counts in the top's share
    * - ``ir-budget``
      - ``scripts/ir_budget.py``
-     - static IR drop per rail at 1.25 times full load: the lane's and the
-       top's sign-off drops and the drops along the lane straps, each scaled
-       from its sign-off power, against 2%
+     - static IR drop per rail at 1.25 times full load against 2%, from the
+       lane's and the top's sign-off drops and the drops along the lane
+       straps, each scaled from its sign-off power
 
 Each script was seen to fail on a bad input: a cut chain link and a clock
 gate held closed (scan), a register without its reset (four-state), an

@@ -614,7 +614,7 @@ class Engine:
         self.finish(outcomes[-1][0], gate)
 
     def finish(self, pixel, gate):
-        # Read the previous line, every possible reading must agree
+        # Read the previous line, which must agree in every possible state
         entry = self.previous[pixel.column]
         readings = self.previous_readings(entry, pixel.line)
         outcomes = set()

@@ -415,7 +415,7 @@ def run_registers():
     for address, (value, _) in CONFIG_REGISTERS.items():
         script.apb_read(address, value)
 
-    # Check masks with three patterns
+    # Check masks with four patterns
     for pattern in (0xFFFFFFFF, 0x00000000, 0xA5A5A5A5, 0x5A5A5A5A):
         for address in CONFIG_REGISTERS:
             script.apb_write(address, pattern, error=0)
@@ -546,9 +546,9 @@ def run_tracking():
 
     # Lose lock on noise, then relock after a step
     noise_line = [8200.0] * 2 + [None] * 4 + [8300.0] * 4
-    # Step within a locked line
+    # Step the spacing within a locked line
     step_line = [7800.0] * 3 + [8150.0] * 5
-    # Walls within half a maximum step of the limits
+    # Put walls within half a maximum step of the limits
     low_wall = [spacing_min + 6.0] * 6
     high_wall = [spacing_max - 40.0] * 6
 
@@ -593,19 +593,19 @@ def run_enables():
     script.setup(config)
     lines = range(700, 704)
 
-    # Four lines on one lane
+    # Send four lines to one lane
     for column in range(2):
         for line in lines:
             script.resonance(line, column)
 
-    # Three lanes while lane 0 still works
+    # Switch to three lanes while lane 0 still works
     script.pause()
     script.apb_write(REG_LANE_ENABLE, 0xE, error=0)
     for column in range(2, 4):
         for line in lines:
             script.resonance(line, column)
 
-    # Line 700 returns to lane 0, which still holds it
+    # Return line 700 to lane 0, which still holds it
     script.pause()
     script.apb_write(REG_LANE_ENABLE, 0x1, error=0)
     for column in range(4, 6):
@@ -651,7 +651,7 @@ def run_resets():
     script.pause()
     script.setup()
 
-    # Traffic after the reload
+    # Send traffic after the reload
     for column in range(2):
         for line in (820, 821):
             script.resonance(line, column)
@@ -690,14 +690,14 @@ def run_frames():
     script = Script("frames", 11)
     script.setup()
 
-    # Frame start with pixels still in the lanes
+    # Start a frame with pixels still in the lanes
     for column in range(2):
         for line in (900, 901):
             script.resonance(line, column)
     script.pause()
     script.frame_start()
 
-    # One-line scan that repeats its line number
+    # Repeat a one-line scan with the same line number
     for column in range(4):
         script.resonance(902, column)
     script.pause()
@@ -718,7 +718,7 @@ def run_frames():
     script.pause()
     script.apb_write(REG_THICKNESS_SCALE, BASE_CONFIG[REG_THICKNESS_SCALE], error=0)
 
-    # Results of one column back to back
+    # Queue the results of one column back to back
     script.ready_mode(1)
     for line in (930, 931, 932):
         script.resonance(line, 20)

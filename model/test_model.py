@@ -353,7 +353,7 @@ def test_new_line_mark_restarts_tracking():
     assert widths[1] < BASE.step_shift_max
 
 
-# Engine: dealing, gates, results
+# Engine dealing, gates and results
 
 def loaded_engine(config=None, **options):
     engine = km.Engine(**options)

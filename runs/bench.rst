@@ -104,7 +104,15 @@ The first fault run named the ``mbist`` item as the one that must change,
 and it reported 0 of 1 although that run failed. The fault entry now expects
 the bench to fail, and the second run catches it by the ``workload`` run.
 
-Coverage (``signoff run --only coverage``) reaches 99.0% of lines and
-98.6% of branches. Not run: gate-level simulation and the scan shift simulation.
-The testbench cannot corrupt an SRAM during a core reset, so that case of
-the design review is covered only through the reload rule.
+Coverage
+--------
+
+Coverage (``signoff run --only coverage``) reaches 99.0% of lines and 98.6% of
+branches.
+
+Not run
+-------
+
+Gate-level simulation and the scan shift simulation were not run. The
+testbench cannot corrupt an SRAM during a core reset, so that case of the
+design review rests only on the reload rule.

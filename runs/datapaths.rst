@@ -1,12 +1,12 @@
 Sizing of DATAPATHS
 ===================
 
-The implementation plan estimated 3,000 cells for a ``goertzel_datapath``,
-which let the requirements put a lane at about 18,000 cells and the engine at
-85,000. Unit synthesis with Yosys gives almost three times that for the
-datapath. The 18 x 32 loop multiplier is built from four 18 x 8 partial
-products, the adders are Kogge-Stone, and the datapath holds 1,052 flops
-(16 state words of 32 bits, the pipeline and the coefficient store).
+The first estimate gave a ``goertzel_datapath`` 3,000 cells, a lane about
+18,000 and the engine 85,000. Unit synthesis with Yosys gives almost three
+times that for the datapath. The 18 x 32 loop multiplier is built from four
+18 x 8 partial products, the adders are Kogge-Stone, and the datapath holds
+1,052 flops (16 state words of 32 bits, the pipeline and the coefficient
+store).
 
 .. list-table:: Unit synthesis (Yosys)
    :header-rows: 1
@@ -68,13 +68,15 @@ With five datapaths the lane would reach about 51,500 cells. The floorplan
 stage removes the 1,831 buffers that synthesis left in the netlist, so
 33,668 instances remain, which are the 33,666 cells and the two SRAMs.
 
-For the whole engine, four lanes and the top's 5,694 cells give 140,358
-placed cells without buffers, and 157,306 with the buffers of
-``fit_lane_place`` and ``karlo_tfm_place`` (4 x 37,460 + 7,466). That is
-1.65 times the requirements' 85,000, and the lane and the die are larger
-than planned by the same cause (see the floorplan and clocking
-description).
+For the whole engine, four lanes and the top's 5,694 cells give 140,358 placed
+cells without buffers, and 157,306 with the buffers of ``fit_lane_place`` and
+``karlo_tfm_place`` (4 x 37,460 + 7,466). That is 1.65 times the estimated
+85,000, and the lane and the die are larger than planned for the same reason
+(see the floorplan and clocking description).
 
-Not checked: the datapath was not restructured (for example a smaller
-multiplier or ripple adders) to bring the count down, and no timing was run
-on the unit syntheses.
+Not checked
+-----------
+
+The datapath was not restructured (for example with a smaller multiplier or
+ripple adders) to bring the count down, and no timing was run on the unit
+syntheses.

@@ -113,13 +113,14 @@ resistance-aware route read setup -0.304 ns on its routes, against
 -7.181 ns for the plain route of run ``release_1_0``, but the same four
 nets still went round the lane row, their lowest guides at y = 0 to 7 um.
 Left without the diodes, two of the four still did, and left without the
-pin-access step, two as well; weighing resistance in the antenna repair's
+pin-access step, two as well. Weighing resistance in the antenna repair's
 reroutes as well changed nothing. The band between the south lane row's
 port edge and the cosine SRAM is full, and which nets leave it is decided
 by the router's rip-up passes. The detours stay open, as a matter of the
 spine's floorplan.
+
 The top's main global route and the batches that end its incremental
-routes are now resistance-aware; the lane keeps the plain global route,
+routes are now resistance-aware. The lane keeps the plain global route,
 with which it passes sign-off.
 
 A first run of the top's global-route stage with the cost left on through
@@ -146,8 +147,8 @@ Sign-off of this run's result
 
 Sign-off of the top on this run's database (``make karlo_tfm-finish``,
 then ``signoff run``) passed ``slack`` and ``clocks``, which the release
-run had failed; both failed only because their rows still stood in the
-pending list. That sign-off run was stopped during DRC, so its
+run had failed. In the release run both had failed only because their
+rows still stood in the pending list. That sign-off run was stopped during DRC, so its
 ``electrical``, ``drc``, ``lvs`` and the checks after them gave no
 verdict. Its timing reports, read by hand, give:
 
@@ -180,7 +181,7 @@ The top's stages from the global route on were run again, outside
 ``make`` and at 4 threads, with the scripts of commit ``fcd9c34``: the
 resistance-aware global route, no slew repair on the global routes, and
 the ECO with every rule above. Its global-route stage took 4 minutes and
-read setup +0.026 ns at its end; detailed routing read -0.331 ns after
+read setup +0.026 ns at its end. Detailed routing read -0.331 ns after
 extraction. The ECO:
 
 .. code-block:: text
@@ -202,4 +203,5 @@ The first round's result therefore stands as the ECO's result, which is
 routed without violations. A trial that removed that net's wires and
 routed it again finished the second round, with 55 routing violations
 left, so that handling was not kept. The seven slew misses are against the
-flow's 0.8 ns target; seven outputs drive 9 or 10 pins against the limit of 8.
+flow's 0.8 ns target. Seven outputs drive 9 or 10 pins against the limit
+of 8.

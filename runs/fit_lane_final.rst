@@ -82,13 +82,13 @@ holds the second run's figures.
 Views
 -----
 
-The abstract, the Liberty view of each corner, the netlist, the SPEF, the
-SDC and the pin order were written from the final database, each in a
-session of its own (``make fit_lane-views``). The views are now written with
-the lane's clock propagated, so the Liberty arcs hold the lane's insertion
-delay. The slow view gives a clock tree path of 1.327 to 1.862 ns, and the
-fast view 0.583 to 0.822 ns. The views used by the earlier top placements
-were written with an ideal clock.
+The abstract, the Liberty view of each corner, the netlist, the SPEF, the SDC
+and the pin order were written from the final database, each by a separate
+tool run (``make fit_lane-views``). The views are now written with the lane's
+clock propagated, so the Liberty arcs hold the lane's insertion delay. The
+slow view gives a clock tree path of 1.327 to 1.862 ns, and the fast view
+0.583 to 0.822 ns. The views used by the earlier top placements were written
+with an ideal clock.
 
 Open
 ----

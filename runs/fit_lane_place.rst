@@ -90,6 +90,14 @@ SRAMs on the north edge in R0, every pin group placed about the center of
 the south edge, and 19 VDD and 18 VSS full-height straps symmetric about the
 vertical center line.
 
+Tie cells
+---------
+
+Now that the placement stage gives every tied pin its own tie cell, the lane
+places 37,675 cells, or 33,881 without buffers, of which 215 are the added tie
+cells. Setup at the slow corner is unchanged at WNS +0.022 ns and TNS 0 (clean
+checkout of the commit that added the change, run by ``.ci/run``).
+
 Open items
 ----------
 
@@ -100,12 +108,3 @@ Open items
 * A trial global route outside the flow had no overflow and a WNS of
   -0.62 ns, so setup must be repaired again after routing.
 * Clock tree, hold, detailed routing and DRC have not been run.
-
-Tie cells
----------
-
-Since the placement stage gives every tied pin its own tie cell, the lane
-places 37,675 cells, or 33,881 without buffers, of which 215 are the added
-tie cells. Setup at the slow corner is unchanged at WNS +0.022 ns and TNS 0
-(clean checkout of the commit that added the change, run by ``.ci/run``).
-

@@ -1,8 +1,8 @@
 Lane clock tree, routing and GDS
 ================================
 
-The lane goes from the placed database to GDS in four own stages, each run
-with ``make`` and 8 threads (``FLOW_THREADS=8``):
+The lane goes from the placed database to GDS in four stages of its own,
+each run with ``make`` and 8 threads (``FLOW_THREADS=8``).
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +53,8 @@ The tree builder balances each SRAM clock pin to the registers through a
 chain of ``sg13g2_buf_16`` delay buffers, about 0.1 ns each, and left both
 pins slightly late. The stage therefore moves each ``A_CLK`` up its chain
 while it stays within 0.25 ns ahead of the register mean, and removes the
-buffers left without loads. This is the early SRAM clock that the plan
-allows, and it is checked in every report from 7_cts on:
+buffers left without loads. The floorplan and clocking description allows
+this early SRAM clock, and it is checked in every report from 7_cts on:
 
 .. code-block:: text
 
@@ -171,10 +171,10 @@ register clocked 0.14 ns before the SRAM:
 Clocking the SRAMs early removed them at global route, and the hold repair
 there needed 1 buffer instead of 108.
 
-A setup margin of 0.2 ns at the tree stage was also tried. repair_timing then
-strung 40 ``rebuffer`` cells of ``sg13g2_buf_1`` on a side path in
-``g_datapath[1]`` and left 4 endpoints 1.0 ns short, so the margin was
-dropped there and kept at global route only.
+A setup margin of 0.2 ns at the tree stage was also tried. ``repair_timing``
+then strung 40 ``rebuffer`` cells of ``sg13g2_buf_1`` on a side path in
+``g_datapath[1]`` and left 4 endpoints 1.0 ns short, so the margin was dropped
+there and kept at global route only.
 
 Sign-off
 --------
@@ -248,12 +248,13 @@ A partial run on the second run's database
        corners
    * - structure
      - FAIL
-     - ``test_mode`` is an unread input; the ``scan_out[0]`` conflict is gone
+     - ``test_mode`` is an unread input. The ``scan_out[0]`` conflict is
+       gone.
    * - electrical
      - FAIL
      - slew at the slow corner on ``A_WEN`` of ``g_ram[0]`` (0.691 ns) and
-       ``A_DIN[29]`` (0.641 ns) against 0.595 ns, in all three modes; the
-       capacitance miss is gone
+       ``A_DIN[29]`` (0.641 ns) against 0.595 ns, in all three modes. The
+       capacitance miss is gone.
 
 The 10% slew margin at global route did not reach these two pins, so the
 margin alone is not the fix.

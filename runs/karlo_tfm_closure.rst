@@ -33,9 +33,9 @@ Top clock
 
 The tree builder had balanced the lanes' macro insertion delay against the
 top's registers with chains of ``delaybuf`` cells, 1.1 ns of them before the
-root buffer. The new plan builds the five trunks by script and lets the tree
-builder build only below the hub and the top's clock gates
-(``doc/floorplan.rst``, section Clock).
+root buffer. The five trunks are now built by script, and the tree builder
+builds only below the hub and the top's clock gates (floorplan and clocking
+description, section Clock).
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +133,6 @@ design's flops sit behind clock gates.
 Not run
 -------
 
-Scan shift, workload power, SRAM enables and pass-through on these
-databases. The lane's database was built with the ``sg13g2_buf_16`` clock
-driver named above.
+Scan shift, workload power, SRAM enables and pass-through were not run on
+these databases. The lane's database was built with the ``sg13g2_buf_16``
+clock driver named above.

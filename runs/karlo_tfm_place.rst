@@ -30,9 +30,9 @@ its planned site.
 
 The spine was first 200 um tall. A trial global route of that placement
 overflowed around the cosine SRAM and at the mouth of the lane channel (978
-in all, WNS -5.36 ns at global route). The plan's fallback spine of 240 um
-cleared it: the trial global route of this placement has no overflow, WNS
--0.23 ns and TNS -1.86 ns, and the wirelength fell from 2.29 m to 1.82 m.
+in all, WNS -5.36 ns at global route). The floorplan's fallback spine of
+240 um cleared it. The trial global route of this placement has no overflow,
+WNS -0.23 ns and TNS -1.86 ns, and the wirelength fell from 2.29 m to 1.82 m.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +118,6 @@ it is now timed only to the clock edge, and the placement closes at
 Open items
 ----------
 
-* The global-route figures come from a trial session outside the flow.
+* The global-route figures come from a trial run outside the flow.
 * Clock tree, hold, detailed routing, DRC and IR drop of the top have not
   been run.

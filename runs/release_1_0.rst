@@ -1,17 +1,16 @@
 Release run release_1_0
 =======================
 
-This run is ``make FLOW_THREADS=8 SIGNOFF_ARGS=--record signoff`` on a
-clean clone with an empty build folder. It started at commit ``90c9b84``
-at 17:37 UTC. Before the top's stages the clone was moved to ``d69eaaa``,
-whose ECO stage runs a round again without setup repair if the round
-stops, and after the top's global route stopped it was moved to
-``263e2d3`` and ``make`` was run again in the same clone, from the top's
-clock-tree stage on. Between those commits only ``flow/scripts/eco.tcl``,
-the top's settings (``flow/karlo_tfm/backend.tcl``), the floorplan
-description and a new figure script changed, so every lane stage and the
-top's stages up to placement were built once, from inputs equal in content
-at all three commits.
+This run is ``make FLOW_THREADS=8 SIGNOFF_ARGS=--record signoff`` on a clean
+clone with an empty build folder. It started at commit ``90c9b84`` at 17:37
+UTC. Before the top's stages the clone was moved to ``d69eaaa``, whose ECO
+stage runs a round again without setup repair if the round stops. After the
+top's global route stopped, the clone was moved to ``263e2d3`` and ``make``
+was run again in it, from the top's clock-tree stage on. Between those commits
+only ``flow/scripts/eco.tcl``, the top's settings
+(``flow/karlo_tfm/backend.tcl``), the floorplan description and a new figure
+script changed, so every lane stage and the top's stages up to placement were
+built once, from inputs equal in content at all three commits.
 
 Changes since run karlo_tfm_closure
 -----------------------------------
@@ -195,11 +194,11 @@ record was written:
    * - pass-through drop in the lane straps
      - passes
    * - flat timing
-     - fails, setup -0.599 ns at the slow corner on 19 endpoints; hold
-       +0.065 ns passes in every mode
+     - fails, setup -0.599 ns at the slow corner on 19 endpoints. Hold
+       passes in every mode at +0.065 ns.
    * - clock spread
-     - fails, skew 0.989 ns at the slow corner against 0.8 ns; insertion
-       delay 4.560 ns passes; fast corner skew 0.505 ns
+     - fails, skew 0.989 ns at the slow corner against 0.8 ns. Insertion
+       delay passes at 4.560 ns. Skew at the fast corner is 0.505 ns.
 
 .. code-block:: text
 

@@ -15,6 +15,7 @@ proc verdict {ok message} {
   }
 }
 
+# Read the design
 if {![file exists $database]} {
   puts "check: FAIL  no database $database"
   exit 1
@@ -101,6 +102,7 @@ foreach inst $macros {
       west { set distance [expr {([$box xMin] - [$core xMin]) / double($dbu)}] }
       east { set distance [expr {([$core xMax] - [$box xMax]) / double($dbu)}] }
     }
+    # Allow one row height (3.78 um) between the macro and its edge
     verdict [expr {$distance < 3.78}] [format "%s on the %s edge (%.2f um off)" $name $edge $distance]
   }
 }
@@ -145,6 +147,7 @@ if {[info exists macro_sites]} {
     set box [$inst getBBox]
     set dx [expr {([$box xMin] - [$core xMin]) / double($dbu) - [dict get $site x]}]
     set dy [expr {([$box yMin] - [$core yMin]) / double($dbu) - [dict get $site y]}]
+    # Allow 0.5 um in x and one row height (3.78 um) in y
     verdict [expr {[$inst getOrient] eq [dict get $site orient] && abs($dx) < 0.5 && abs($dy) < 3.78}] \
       [format "%s at its site (%.2f, %.2f um off, %s)" [$inst getName] $dx $dy [$inst getOrient]]
   }

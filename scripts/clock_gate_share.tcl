@@ -201,6 +201,7 @@ proc count_level {block label} {
   return $result
 }
 
+# Print each clock root's share of gated flops
 proc print_share {label counts} {
   set gated 0
   set total 0

@@ -98,9 +98,9 @@ def read_level(name, report_path, config_path, full_mw, load):
         drops[rail] = float(match.group(1))
 
     # Take full load
-    # Sign-off's power is full load only when it was counted over the
-    # sustained window of the workload run, so a report made over another
-    # window needs the full-load figure given.
+    # Use sign-off's power as full load only when it was counted over the
+    # sustained window of the workload run. A report made over another window
+    # needs the full-load figure given.
     if full_mw is None:
         start, end = read_window(config_path)
         if abs(figures["workload_ns"] - (end - start)) > CLOCK_NS:
@@ -187,12 +187,11 @@ def main():
         say(f"karlo_tfm counts each lane at {counted_mw:.2f} mW ({source}), as the lane report gives")
 
         # Estimate the drop along the lane straps
-        # Sign-off joins a lane's pins inside the lane at both levels. The
-        # lane is fed over the whole length of its TopMetal1 pins, and the top
-        # passes current from the north edge pins of a lane to its south edge
-        # pins without resistance. Neither figure holds the drop along the
-        # straps, so the pass-through estimate adds it, for the pass-through
-        # current and for the lane's own current.
+        # Add it for the pass-through and the lane's own current, because
+        # neither sign-off figure holds it. Sign-off joins a lane's pins inside
+        # the lane at both levels, so the lane is fed along its whole TopMetal1
+        # pins and the top passes current from north to south edge pins without
+        # resistance.
         lane_db = ROOT / options.lane_db
         if not lane_db.exists():
             raise InputError(f"missing {lane_db}")

@@ -6,6 +6,7 @@ gds = gds_file
 png = png_file
 width = int(globals().get("width_px", "1200"))
 
+# Load the layout
 view = pya.LayoutView()
 view.load_layout(gds, 0)
 view.max_hier()
@@ -26,6 +27,7 @@ for node in view.each_layer():
         node.frame_color = int(shown[layer][1:], 16)
         node.dither_pattern = 1
 
+# Save the picture
 box = view.cellview(0).cell.dbbox()
 height = int(width * box.height() / box.width())
 view.zoom_box(box)

@@ -109,11 +109,13 @@ def main():
         if stale.exists():
             stale.unlink()
 
+    # Record the commit and the work tree
     commit = git("rev-parse", "HEAD").strip()
     changed = [line[3:] for line in git("status", "--porcelain").splitlines() if line.strip()]
     tree = "clean" if not changed else f"modified ({len(changed)} files)"
     print(f"manifest: commit {commit}, tree {tree}")
 
+    # Check every view against its database
     rows = []
     problems = []
     levels = []

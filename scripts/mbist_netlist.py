@@ -286,7 +286,7 @@ def read_results(run_level, lines, srams):
         if "dut" not in lanes:
             raise Failure(f"{run_level}: no bist_done line")
 
-    # One row a SRAM
+    # Make one row for each SRAM
     rows = []
     for sram in srams:
         counts = monitors.get(sram["path"])

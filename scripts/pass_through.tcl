@@ -130,15 +130,14 @@ foreach net {VDD VSS} {
 }
 
 # Estimate the drop
-# The straps of one net are tied together every 60 um by the top's
-# TopMetal2, so they share the current evenly and act as one resistor of
-# their parallel conductance. The pass-through current for the south lane
-# below and this lane's share of the spine is taken to enter at the north
-# edge and leave at the south edge in full, which is the upper bound: the
-# column's straps and the TopMetal2 ties can only take some of it off. The
+# Treat the straps of a net as one resistor of their parallel conductance.
+# The top's TopMetal2 ties them every 60 um, so they share the current evenly.
+# Take the pass-through current (the south lane and this lane's share of the
+# spine) from the north edge to the south edge in full as an upper bound,
+# since the column's straps and the ties can only take some of it off. The
 # lane's own current is drawn evenly along the straps, so it drops half as
-# much as the same current through the whole length, and it counts in the
-# lane's own share, not here. The vias from TopMetal2 are left out.
+# much as the same current through the whole length. It counts in the lane's
+# own share, not against this limit. The vias from TopMetal2 are left out.
 set pass_ma [expr {($south_mw + $spine_share * $spine_mw) / $supply}]
 set own_ma [expr {$lane_mw / $supply}]
 puts [format "pass_through: pass-through %.1f mA (south lane %.2f mW, %.2f of spine %.2f mW), lane's own %.1f mA, at %.2f V" \

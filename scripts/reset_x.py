@@ -26,12 +26,12 @@ CLK_NS = 7.35
 PCLK_NS = 20.0
 CYCLE_LIMIT = 20000
 
-# Outputs that must be known after reset, and data outputs with their qualifier
-# The top's outputs may wait for both two-stage synchronizers and the lane
-# reset register: 4 clk cycles, or 3 pclk cycles on the APB side.
-# scan_out is shift data, not a control output: a chain may end on a data
-# register without reset, such as the previous-line SRAM's read capture,
-# which stays unknown until the first read.
+# Outputs that must be known after reset
+# Give the top's outputs 4 clk cycles, or 3 pclk cycles on the APB side,
+# because they wait for both two-stage synchronizers and the lane reset register.
+# Skip scan_out, which is shift data. A chain may end on a data register without
+# reset (the previous-line SRAM's read capture) that stays unknown until the
+# first read.
 TOP_LATENCY = math.ceil(max(4 * CLK_NS, 3 * PCLK_NS) / CLK_NS)
 TOP_CONTROL = ["wave_ready", "thk_valid", "apb_pready", "apb_pslverr"]
 TOP_DATA = {"thk_data": "thk_valid", "apb_prdata": "apb_pready"}
@@ -105,7 +105,7 @@ def tie_reset(netlist, port, build):
 
 
 def check_lanes(netlist):
-    # The top must place every lane and leave its netlist to the lane's own
+    # Check that the top places every lane and leaves fit_lane to its own netlist
     text = netlist.read_text()
     if re.search(r"^module\s+fit_lane\b", text, re.M):
         raise Failure(f"{netlist.name} defines fit_lane itself")
@@ -223,7 +223,7 @@ def simulate(name, top_level, sources, build, control, data, latency):
         raise Failure(f"{name}: the run ended in cycle {cycles[-1]}, too soon after the release in cycle {release}")
     say(f"reset_x: {name}: reset released in cycle {release}, outputs checked from cycle {window} to {cycles[-1]}")
 
-    # Control outputs known through the window
+    # Check the control outputs through the window
     for output in control:
         samples = values[output]
         first = first_known(cycles, samples)
@@ -238,7 +238,7 @@ def simulate(name, top_level, sources, build, control, data, latency):
                             f"after the release, last in cycle {unknown[-1][0]}")
         say(f"reset_x: {name}: {output} known {where}: {verdict}")
 
-    # Data outputs only while their qualifier is high
+    # Check the data outputs while their qualifier is high
     for output, qualifier in data.items():
         samples = values[output]
         first = first_known(cycles, samples)
@@ -250,7 +250,7 @@ def simulate(name, top_level, sources, build, control, data, latency):
         if qualified:
             failures.append(f"{name}: {output} unknown with {qualifier} high in cycle {qualified[0]}")
 
-    # Assertions
+    # Count the assertion failures
     before, after = read_assertions(build / "sim.log", release_ns)
     if before:
         say(f"reset_x: {name}: note: {len(before)} assertion failures before the release, first at "
@@ -299,6 +299,7 @@ def main():
                 files = [replaced[1] if file.resolve() == replaced[0] else file for file in files]
             return files
 
+        # Simulate the RTL of both levels
         runs = []
         if args.level in ("rtl", "all"):
             runs.append(("karlo_tfm RTL", True, rtl("karlo_tfm") + sram_files + cell_files, TOP_CONTROL, TOP_DATA, TOP_LATENCY))
@@ -309,7 +310,7 @@ def main():
             except (Failure, subprocess.TimeoutExpired, OSError) as error:
                 failures.append(str(error))
 
-        # Both final netlists, the lane alone and the top with four lanes
+        # Simulate both final netlists, the lane alone and the top with four lanes
         if args.level in ("netlist", "all"):
             build = out / "netlists"
             build.mkdir(parents=True, exist_ok=True)

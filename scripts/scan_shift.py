@@ -292,7 +292,7 @@ def check_structure(module, chains, scan_flops, other_state, lanes, lane_chains)
             say(f"scan_shift: {module.name}: chain {chain} traced, {length} scan flops{lane_note}"
                 + (", inverting" if parity else ""))
 
-    # Every scan flop on exactly one chain
+    # Check that every scan flop is on one chain
     flops = [name for name, (cell, _) in module.instances.items() if cell in scan_flops]
     on_chains = {name for name, index in owners if index is None}
     missing = [name for name in flops if name not in on_chains]
@@ -464,7 +464,7 @@ def main():
         cells, cell_pins, scan_flops, other_state = read_cell_library(out)
         masters = {cell: {pin: 1 for pin in pins} for cell, pins in cell_pins.items()}
 
-        # Lane netlist, needed by both levels
+        # Trace the lane, which both levels need
         lane_build = out / LANE
         lane_build.mkdir(exist_ok=True)
         lane_netlist = write_netlist(args.lane, lane_build / f"{LANE}.v")
@@ -481,6 +481,7 @@ def main():
             if problem is None:
                 lane_chains[chain] = (length, parity, chain)
 
+        # Check each level
         for level in levels:
             build = out / level
             build.mkdir(exist_ok=True)
@@ -501,6 +502,7 @@ def main():
                 results, level_failures = check_structure(module, chains, scan_flops, other_state, {LANE}, lane_chains)
                 if LANE not in levels:
                     level_failures += [f"inside {LANE}: {failure}" for failure in lane_failures]
+                # Check that top chains 0 to 7 each pass one lane chain
                 for chain in range(8):
                     expected = (f"u_lane{chain // 2}", chain % 2)
                     entered = [member for member in results[chain][3] if member[1] is not None]

@@ -40,7 +40,7 @@ def main():
         bench.say("sram_enables: RTL, with the kit's SRAM models")
         binary = bench.rtl_harness(out / "rtl", options.threads)
 
-    # Run every bench run
+    # Simulate every run
     plusargs = bench.runs()
     bench.say(f"sram_enables: {len(plusargs)} runs on {options.threads} threads")
 
@@ -50,7 +50,7 @@ def main():
     with ThreadPoolExecutor(max_workers=options.threads) as pool:
         results = list(pool.map(simulate, plusargs))
 
-    # Add up each instance
+    # Add up the counts of each SRAM
     totals = {}
     for result in results:
         verdict = "passes" if result.passed else "FAILS"

@@ -9,17 +9,19 @@ fi
 stamp=$1
 shift
 
-# Hash every input by name and content
+# Check the inputs
 for file in "$@"; do
   if [ ! -f "$file" ]; then
     echo "stamp: missing input $file" >&2
     exit 1
   fi
 done
+
+# Hash every input by name and content
 digest=$(sha256sum "$@" | sha256sum | cut -d' ' -f1)
 
-# Touch the stamp only when the digest moves, so that make redoes the stage
-# on a change of content and never on a change of date.
+# Rewrite the stamp only when the digest changes. Make then reruns the stage
+# when an input's content changes, not when its date does.
 mkdir -p "$(dirname "$stamp")"
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
   exit 0

@@ -57,9 +57,12 @@ def main():
     parser.add_argument("--taps", type=int, default=5, help="taps expected on each rail")
     arguments = parser.parse_args()
 
+    # Read the taps
     taps = read_taps(arguments.lef, arguments.layer)
     if not taps:
         fail(f"no supply pin on {arguments.layer} in {arguments.lef}")
+
+    # Print the current of each tap
     print("rail   tap  x_um       y_um      current_mA")
     for rail, rectangles in sorted(taps.items()):
         if len(rectangles) != arguments.taps:

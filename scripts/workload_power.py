@@ -197,6 +197,7 @@ def main():
             failures.append(f"{name} has {missing} loaded drivers without parasitics, see {out / name}.power.log")
     bench.say("")
 
+    # Compare idle and partial with full load
     if cells["full"] <= 0:
         failures.append("full-load power is not positive")
     else:

@@ -7,7 +7,7 @@ JOBS ?= 8
 # A release run passes --record, so that sign-off writes runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: all test tap-currents vectors check-vectors model-test bench coverage mutants early signoff pictures reset-x-rtl scan-shift-placed sram-enables-rtl
+.PHONY: views-copy all test tap-currents vectors check-vectors model-test bench coverage mutants early signoff pictures reset-x-rtl scan-shift-placed sram-enables-rtl
 
 all: vectors
 
@@ -143,6 +143,17 @@ signoff:
 	done
 	@if [ -s build/signoff/failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff/failed)"; exit 1; fi
 	@echo "signoff: both levels and the own checks ran without a failure"
+
+# Committed copies of the hand-off views
+# Sign-off's rebuilt check compares them with the views of each build. Copy
+# them from the release run's build.
+VIEW_COPIES = .lef _slow.lib _typ.lib _fast.lib _pins.csv .sdc
+views-copy:
+	@for level in fit_lane karlo_tfm; do \
+	  mkdir -p views/$$level; \
+	  for suffix in $(VIEW_COPIES); do cp build/$$level/views/$$level$$suffix views/$$level/ || exit 1; done; \
+	done
+	@ls -l views/*
 
 # Layout pictures of the run records, made from the final GDS
 pictures: build/fit_lane/6_final.gds build/karlo_tfm/6_final.gds

@@ -956,8 +956,12 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $old_cells $name]} {
     incr added
-    if {![regexp {^eco\d+_} $name]} {
-      $inst rename eco${round}_$name
+    # Keep the module path in front of the new name. A lane cell named
+    # eco1_fit/rebuffer1 would stand in a module eco1_fit that does not
+    # exist, and its parasitics were lost when the next round read them.
+    regexp {^(.*/)?([^/]*)$} $name -> path leaf
+    if {![regexp {^eco\d+_} $leaf]} {
+      $inst rename ${path}eco${round}_$leaf
     }
   } elseif {[lindex [dict get $old_cells $name] 0] ne [[$inst getMaster] getName]} {
     incr resized

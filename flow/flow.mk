@@ -105,7 +105,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 # keep the names that sign-off reads. A level in ECO_LEVELS gets an ECO
 # stage on its routed database, which the finish stage then reads.
 BACKEND_LEVELS ?= fit_lane karlo_tfm
-ECO_LEVELS ?= fit_lane karlo_tfm
+ECO_LEVELS ?= karlo_tfm
 STAGE_BACKEND = flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/backend.tcl
 
 define backend_rules

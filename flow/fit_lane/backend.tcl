@@ -60,19 +60,6 @@ set antenna_margin 10
 set route_end_iteration 64
 set route_antenna_rounds 3
 
-# ECO
-# The routed lane gets the same ECO stage as the top. In its flat context
-# one register-to-register path in each lane read setup -0.105 ns (run
-# close_opens) where the lane alone read +0.047 ns at sign-off (run
-# release_1_0b), so the lane's ECO repairs setup with a margin of 0.1 ns
-# on its own extraction. The hold margin is the lane's own.
-set eco_setup_margin 0.1
-set eco_hold_margin 0.08
-set clock_late_limit 0.35
-set eco_rounds 3
-set reset_ports {rst_n}
-set diode_reach 20.0
-
 # Parasitics of the routed lane
 # The kit's extraction rules are the ones that sign-off uses.
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -153,6 +153,7 @@ views-copy:
 	  mkdir -p views/$$level; \
 	  for suffix in $(VIEW_COPIES); do cp build/$$level/views/$$level$$suffix views/$$level/ || exit 1; done; \
 	done
+	cp build/handoff/manifest.csv views/
 	@ls -l views/*
 
 # Layout pictures of the run records, made from the final GDS

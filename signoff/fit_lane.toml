@@ -82,3 +82,20 @@ input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Committed hand-off views against the ones just built
+[[rebuilt]]
+committed = "views/fit_lane/*.lef"
+built = "build/fit_lane/views/*.lef"
+
+[[rebuilt]]
+committed = "views/fit_lane/*.lib"
+built = "build/fit_lane/views/*.lib"
+
+[[rebuilt]]
+committed = "views/fit_lane/*.csv"
+built = "build/fit_lane/views/*.csv"
+
+[[rebuilt]]
+committed = "views/fit_lane/*.sdc"
+built = "build/fit_lane/views/*.sdc"

@@ -103,3 +103,20 @@ reason = "the APB side holds the access from the rising request until the acknow
 scheme = "qualified"
 from = ["response_error", "response_rdata"]
 reason = "the core holds its answer from the acknowledge until the request falls, and the APB side takes it only after the synchronized acknowledge"
+
+# Committed hand-off views against the ones just built
+[[rebuilt]]
+committed = "views/karlo_tfm/*.lef"
+built = "build/karlo_tfm/views/*.lef"
+
+[[rebuilt]]
+committed = "views/karlo_tfm/*.lib"
+built = "build/karlo_tfm/views/*.lib"
+
+[[rebuilt]]
+committed = "views/karlo_tfm/*.csv"
+built = "build/karlo_tfm/views/*.csv"
+
+[[rebuilt]]
+committed = "views/karlo_tfm/*.sdc"
+built = "build/karlo_tfm/views/*.sdc"

@@ -87,7 +87,7 @@ planned wait for runs that have not been made.
        every chain
      - ``mbist`` passes on the RTL and on the lane's final netlist
        (``fit_lane_final``). The scan shift passes through all 12 chains of
-       the flat design with both final netlists (``release_1_0b``), and
+       the flat design with both final netlists (``release_1_0c``), and
        ``mbist`` passes on the top's final netlist (``karlo_tfm_route``,
        ``karlo_tfm_final``).
    * - R7
@@ -152,7 +152,7 @@ planned wait for runs that have not been made.
        registers. The lane clock pin moves to the center of its port edge,
        which shortens the longest trunk.
      - sign-off timing of the top (sdc and clocks)
-     - ``sdc`` and ``clocks`` pass at both levels (``release_1_0b``).
+     - ``sdc`` and ``clocks`` pass at both levels (``release_1_0c``).
    * - R13
      - The plan quoted 5.3 ns SRAM access and 0.9 ns hold. The Liberty gives
        up to 5.46 ns (256x64) and 1.38 ns at the slow corner, and the fast
@@ -163,9 +163,10 @@ planned wait for runs that have not been made.
      - sign-off timing at both corners in every mode, SRAM read paths in the
        run record
      - ``slack`` passes at both levels in every mode at every corner
-       (``release_1_0b``): setup +0.047 ns and +0.202 ns, hold +0.094 ns
+       (``release_1_0c``): setup +0.047 ns and +0.202 ns, hold +0.094 ns
        at both. Flat setup misses by 0.105 ns inside each lane on one
-       path (``release_1_0b``). Open.
+       path, which an own session on the lane alone reads the same way
+       (``release_1_0c``, ``lane_eco``). Open.
    * - C1
      - A wall whose spacing lies within half a maximum step of ``S_min`` or
        ``S_max`` never locks. The clamp holds the widest comb in place and
@@ -187,7 +188,7 @@ planned wait for runs that have not been made.
      - the top's views state the mean clock arrival at its registers for
        each corner, 3.83, 2.43 and 1.66 ns for ``clk`` at the slow,
        typical and fast corners, and the integration notes give them
-       (``release_1_0b``)
+       (``release_1_0c``)
    * - C3
      - The change between two 16-bit thicknesses needs 17 bits. With 40,000
        followed by 2,000 it wrapped and read as a gain.
@@ -232,7 +233,8 @@ planned wait for runs that have not been made.
      - ``gatesim`` from random start states on the synthesized and final
        netlists
      - passes, all 22 gate-level items from four start states at each
-       level (``karlo_tfm_final``, ``release_1_0``, ``release_1_0b``)
+       level (``karlo_tfm_final``, ``release_1_0``, ``release_1_0b``,
+       ``release_1_0c``)
 
 Note that the ``resets`` run covers C4 only through the reload rule. The
 testbench drives the top through its ports and cannot corrupt the SRAM model

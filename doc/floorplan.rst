@@ -301,8 +301,7 @@ with the same rules:
   ``sg13g2_dlygate4sd3_1`` saw a clock slew of 227 ps at the typical
   corner in run ``release_1_0``, over the 150 ps limit.
 
-In flat timing of run ``close_opens``, the release database of run
-``release_1_0b`` with its open trunk net routed again, the register means
+In flat timing of the release run ``release_1_0c`` the register means
 are 4.26 ns for the top and 4.21 to 4.32 ns for the lanes, the insertion
 delay is 4.595 ns and the skew 0.693 ns at the slow corner (2.072 ns and
 0.329 ns at the fast corner), and the SRAM clock pins lie 0.005 to

@@ -15,7 +15,7 @@ The abstract gives the block as ``CLASS BLOCK`` with its origin at the lower
 left corner and a size of 3,810.24 x 1,905.12 um, twice as wide as tall. The
 outline is derived in Floorplan and clocking, section Outline. The outline,
 pin and tap positions in these notes were read from the abstract and pin
-order file of the routed top of run ``release_1_0b``.
+order file of the routed top of run ``release_1_0c``.
 
 Place the block in R0. The floorplan sets every pin side for that
 orientation only. In R0 the waveform input faces the beamformer, the taps
@@ -109,7 +109,7 @@ Every tap is 20 um wide and 10 um tall. The centers below are rounded to
 
 Size your straps and the vias at the taps for the currents below. They
 are the currents through the edge of each tap in sign-off's static IR drop
-analysis of run ``release_1_0b``, at the power that sign-off gives the
+analysis of run ``release_1_0c``, at the power that sign-off gives the
 sustained part of the testbench's workload run (``make tap-currents``).
 Taps are listed from west to east.
 
@@ -228,7 +228,7 @@ reverse.
      - 0.32 ns
 
 The figures are the mean register clock arrivals that the top's Liberty
-views of run ``release_1_0b`` state, measured from the clock pins with
+views of run ``release_1_0c`` state, measured from the clock pins with
 sign-off's parasitics of each corner and an ideal edge at the pin. With the
 ``sg13g2_buf_4`` driver that the constraints assume, sign-off measures
 4.02, 2.55 and 1.74 ns for ``clk``. Each Liberty view ends with a comment line for each clock that states the
@@ -403,7 +403,7 @@ are bypassed, and every flop is reset directly by ``rst_n`` or
 
 The block has twelve chains, 18,902 flops in all. The lengths below were
 traced, and a pattern shifted through every chain, on the final netlists of
-run ``release_1_0b``. Chains 0 to 7 belong to the lanes, two for
+run ``release_1_0c``. Chains 0 to 7 belong to the lanes, two for
 each lane, 8 to 10 to the top's ``clk`` domain, and 11 to its ``pclk``
 domain. No chain crosses between domains, so the block needs no lockup
 latch. If you concatenate its chains with chains in other clock domains,
@@ -558,9 +558,7 @@ The following figures rest on an estimate or were not checked.
 * Scan is constrained and simulated for shift only. Capture, with
   ``test_mode`` high and ``scan_en`` low, is not a timed mode, and no test
   patterns or fault coverage were produced.
-* The views of run ``release_1_0b`` come from a top whose lane clock trunk
-  net ``u_lane0_trunk_net10458`` is open, which sign-off's ``routing``,
-  ``drc``, ``lvs`` and ``parasitics`` report. Do not place that GDS. The
-  abstract, pin order and tap positions do not depend on that net. The
-  timing views and the clock figures of these notes were extracted with
-  that net in two pieces, and were not compared with the corrected top.
+* The block's own flat timing misses setup by 0.105 ns at the slow corner
+  on one path inside each lane (run ``release_1_0c``), although both
+  levels pass sign-off. The Liberty view of the top states the sign-off
+  timing of its boundary, which does not include that path.

@@ -84,7 +84,42 @@ round's setup repair repairs the failing path by lengthening a side path,
 whose new buffers are estimated at placement and are slower once they are
 legalized and routed.
 
+Removing the buffer chains
+--------------------------
+
+A third trial removed repair's chains in the lane's global route stage, as
+the tool notes describe for such chains: after the first setup repair,
+every chain of four or more ``rebuffer`` cells was removed and the paths
+were repaired again by sizing and pin swaps only. The stage then ran as
+usual to detailed routing and the finish stage, followed by sign-off's
+``slack``, ``electrical`` and ``routing`` checks.
+
+Two limits showed. A second removal after the incremental repair stopped
+with a segmentation fault in ``grt::GlobalRouter::removeNet``, and
+``remove_buffers`` found no cell whose name holds the escaped brackets of
+the datapath instances (STA-0349). The trial kept the first removal and
+left the datapath chains alone, so it removed 53 buffers in 2 chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Setup after global route (flow)
+     - Setup at sign-off
+     - Worst sign-off path
+   * - ``release_1_0b``
+     - -0.598 ns
+     - +0.047 ns
+     - ``fit/_5905_`` to ``fit/_5743_``
+   * - chains removed
+     - -0.552 ns
+     - -0.334 ns
+     - ``_2399_`` to ``g_datapath[2].datapath/_15855_``
+
+The path into the datapath register, which had +0.078 ns in the lane's
+sign-off, lost 0.41 ns, so the change was not kept.
+
 Not run
 -------
 
-Neither trial was signed off in full, and no flat timing was run on them.
+None of the trials was signed off in full, and no flat timing was run on them.

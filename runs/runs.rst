@@ -143,6 +143,27 @@ been run.
      - not counted (one net routed again incrementally)
      - 0 router violations, DRC and LVS clean; SIGNOFF PASS
      - top 3,810.24 x 1,905.12 um
+   * - `lane_eco <lane_eco.rst>`_
+     - ``fit_lane``
+     - ECO trials on a copy of the ``release_1_0b`` lane, and a global
+       route that removes repair's buffer chains; none kept
+     - -0.227 ns and -0.334 ns at sign-off (ECO and chain trials)
+     - not counted
+     - +0.067 ns (ECO, flow's timing)
+     - not counted
+     - not run
+     - lane 1,545.60 x 812.70 um
+   * - `release_1_0c <release_1_0c.rst>`_
+     - both
+     - clean clone of ``287845c``, ``make signoff``: SIGNOFF PASS at both
+       levels, own checks pass but ``flat-timing``
+     - lane +0.047 ns, top +0.202 ns (sign-off), flat -0.105 ns
+     - 0 ns at both (sign-off), flat -0.559 ns
+     - lane +0.094 ns, top +0.094 ns (sign-off), flat +0.065 ns
+     - 0
+     - DRC and LVS clean at both levels
+     - lane 1,545.60 x 812.70 um, 675,654 um2 of cells; top 3,810.24 x
+       1,905.12 um, 215,493 um2 of cells
 
 The ``karlo_tfm_place`` figures come from its fourth placement, with the
 views of the routed lane, a tie cell for every tied pin and strict

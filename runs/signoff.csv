@@ -18,11 +18,11 @@ karlo_tfm,core_area_um2,7.04861e+06
 karlo_tfm,die_area_um2,7.25896e+06
 karlo_tfm,excepted_endpoints,522
 karlo_tfm,exceptions,10
-karlo_tfm,hold_slack_ns,0.093564
+karlo_tfm,hold_slack_ns,0.093554
 karlo_tfm,max_delays_ns,7.35
 karlo_tfm,period_ns,7.35
-karlo_tfm,power_mw,220.003
-karlo_tfm,setup_slack_ns,0.201813
+karlo_tfm,power_mw,220.013
+karlo_tfm,setup_slack_ns,0.20182
 karlo_tfm,synth_cells,5962
 karlo_tfm,timed_endpoints,14917
-karlo_tfm,wire_length_um,1.75182e+06
+karlo_tfm,wire_length_um,1.75186e+06

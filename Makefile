@@ -87,9 +87,10 @@ pass-through: build/fit_lane/6_final.odb
 workload-power: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
 	$(PYTHON) scripts/workload_power.py --threads 3
 
-# SRAM enables on the final netlists, after the power run that shares its
-# simulation folder
-sram-enables: workload-power
+# SRAM enables on the final netlists
+# The gate-level harness is shared with the power run, and whichever runs
+# second reuses it when the netlists are the same.
+sram-enables: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
 	$(PYTHON) scripts/sram_enables.py --gate --threads 3
 
 clock-gates: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb

@@ -191,7 +191,10 @@ Supply taps (``make tap-currents``), in mA from west to east:
 
 ``make signoff`` ran ``workload-power`` twice, once on its own and once
 as the prerequisite of ``sram-enables``, which cost about 10 minutes. Both
-runs gave the same figures.
+runs gave the same figures. ``sram-enables`` now depends on the final
+databases and shares the power run's gate-level harness; run on this
+run's build afterwards, it passed again with no SRAM enabled without a
+read or write in 11 runs.
 
 Release bars
 ------------

@@ -168,5 +168,3 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
 - The ECO's second round stops in the detailed router (DRT-0206) on a lane
   clock trunk net, so the first round's result stands, and its open-net
   check then routes that net again.
-- `make signoff` runs `workload-power` twice, since `sram-enables` names
-  it as a prerequisite (about 10 minutes).

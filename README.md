@@ -24,7 +24,9 @@ one path inside each lane, which stays open. The
 release run `release_1_0c` (`runs/release_1_0c.rst`) ran `make signoff`
 from a clean clone of commit `287845c` in 2 h 57 min, and every figure
 below comes from it. The commits after `287845c` add records, documents,
-comments and the committed hand-off views, and change no flow input.
+comments, the committed hand-off views with their `make views-copy`
+target, and let `sram-enables` depend on the final databases instead of
+the power run. None changes an input of a flow stage.
 
 - `fit_lane`: SIGNOFF PASS, 29 checks (setup +0.047 ns, hold +0.094 ns,
   power 52.5 mW over the sustained workload, IR drop 0.048%).

@@ -164,6 +164,10 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
   context. Three attempts did not close it (`runs/lane_eco.rst`): an ECO
   stage on the routed lane, the same with the ECO's renaming fault fixed,
   and removing repair's buffer chains in the lane's global route.
+  What limits it is the lane's setup repair, which strings buffers in
+  series on side paths that read faster at placement than once routed, and
+  the 0.15 ns by which OpenSTA on the project's side reads this lane path
+  slower than sign-off does.
 - A few spine nets still go round a lane row where the band between the
   south lane row and the cosine SRAM is full (`runs/eco_balance.rst`).
   The largest buffer on each keeps their slew within the cells' limits.

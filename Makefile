@@ -7,7 +7,7 @@ JOBS ?= 8
 # A release run passes --record, so that sign-off writes runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: views-copy all test tap-currents vectors check-vectors model-test bench coverage mutants early signoff pictures reset-x-rtl scan-shift-placed sram-enables-rtl
+.PHONY: views-copy all test tap-currents liberty-case vectors check-vectors model-test bench coverage mutants early signoff pictures reset-x-rtl scan-shift-placed sram-enables-rtl
 
 all: vectors
 
@@ -60,7 +60,7 @@ scan-shift-placed: build/fit_lane/6_place.odb
 # checks read them.
 FLAT_PARASITICS = FLAT_TOP_SPEF=build/signoff/karlo_tfm/parasitics/CORNER.spef \
                   FLAT_LANE_SPEF=build/signoff/fit_lane/parasitics/CORNER.spef
-OWN_CHECKS = scan-shift reset-x mbist-netlist flat-timing clock-spread pass-through workload-power sram-enables clock-gates ir-budget
+OWN_CHECKS = scan-shift reset-x mbist-netlist lane-timing flat-timing clock-spread pass-through workload-power sram-enables clock-gates ir-budget
 
 .PHONY: $(OWN_CHECKS) own-checks
 
@@ -101,6 +101,29 @@ clock-gates: build/fit_lane/6_final.odb build/karlo_tfm/6_final.odb
 ir-budget: build/fit_lane/6_final.odb
 	OPENROAD=$(OPENROAD) $(PYTHON) scripts/ir_budget.py
 
+# Load and delay of one small case with the PDK's standard-cell Liberty and
+# with the flow platform's copy, which sign-off reads
+liberty-case:
+	LIBERTY_CASE_LABEL=pdk LIBERTY_CASE_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib \
+	  sta -no_init -no_splash -exit scripts/liberty_case/case.tcl 2>&1 | grep "^liberty_case:"
+	LIBERTY_CASE_LABEL=platform LIBERTY_CASE_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2/lib \
+	  sta -no_init -no_splash -exit scripts/liberty_case/case.tcl 2>&1 | grep "^liberty_case:"
+
+# Lane timing in each mode at each corner on the flow's own extraction
+LANE_TIMING_BUILD ?= build/fit_lane
+lane-timing: $(LANE_TIMING_BUILD)/6_final.odb
+	@mkdir -p $(LANE_TIMING_BUILD)/logs; failed=""; \
+	for mode in func mbist shift; do \
+	  for corner in slow fast; do \
+	    log=$(LANE_TIMING_BUILD)/logs/lane_timing_$${mode}_$$corner.log; \
+	    FLOW_LEVEL=fit_lane FLOW_BUILD=$(LANE_TIMING_BUILD) FLOW_THREADS=$(FLOW_THREADS) LANE_MODE=$$mode LANE_CORNER=$$corner \
+	      $(OPENROAD) -no_init -no_splash -exit scripts/lane_timing.tcl > $$log 2>&1 || failed="$$failed $$mode/$$corner"; \
+	    grep "^lane_timing:" $$log || failed="$$failed $$mode/$$corner(no figures)"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "lane_timing: FAIL$$failed"; exit 1; fi; \
+	echo "lane_timing: PASS"
+
 # Current of each supply tap of the top, from its sign-off IR drop run
 tap-currents:
 	$(PYTHON) scripts/tap_currents.py --lef build/karlo_tfm/views/karlo_tfm.lef --ir build/signoff/karlo_tfm/ir
@@ -121,7 +144,7 @@ own-checks:
 # sign-off runs beside the top's flow, and the top's sign-off beside the own
 # checks that read only the final databases. The checks that read sign-off's
 # parasitics or drop figures run last.
-SIGNOFF_FREE_CHECKS = scan-shift reset-x mbist-netlist workload-power sram-enables clock-gates
+SIGNOFF_FREE_CHECKS = scan-shift reset-x mbist-netlist lane-timing workload-power sram-enables clock-gates
 SIGNOFF_READ_CHECKS = $(filter-out $(SIGNOFF_FREE_CHECKS),$(OWN_CHECKS))
 signoff:
 	@mkdir -p build/signoff; rm -f build/signoff/failed

@@ -229,12 +229,152 @@ The top's global route weighs each layer's resistance, so that long
 spine and column nets take the low-resistance upper layers. With the plain
 cost, the routes of run ``release_1_0`` read setup -7.181 ns at the slow
 corner before repair, and with the resistance-aware cost -0.304 ns from
-the same clock-tree database (run ``eco_balance``). A few spine nets still
-go round the south lane row, because the band between that row's port edge
-and the cosine SRAM is full: one 650 um net went along the die's south edge
-and took 0.89 pF. The top's routes avoid TopMetal1 and TopMetal2 over the
-lanes, and the global router used neither there with or without that
-setting.
+the same clock-tree database (run ``eco_balance``). The top's routes avoid
+TopMetal1 and TopMetal2 over the lanes, and the global router used neither
+there with or without that setting.
+
+Routing past the cosine SRAM
+----------------------------
+
+East-west nets in the spine pass the cosine SRAM in two bands, one between
+its halo and each lane row, or over the SRAM on Metal5. The SRAM obstructs
+Metal1 to Metal4, and the grid's pairs fill TopMetal2, so Metal5 is the only
+layer over it that signals can use. The band below the SRAM is the busier
+one, because it also takes the SRAM's 186 signal pins on Metal2, the buffers
+under its inputs, its output registers and the repeaters of the
+configuration and cosine nets that cross the spine.
+
+The SRAM's Metal5 straps therefore stand in VDD and VSS pairs every 20 um,
+2 um wide and 3 um apart, with a gap of 13 um between pairs. The global router
+then finds about 50 Metal5 tracks across the SRAM (run ``spine_straps``),
+and every Metal4 supply pin of the SRAM still meets two to six via arrays.
+If you change the SRAM's grid, check in the global route that Metal5 over
+the SRAM keeps free tracks, because the router sees no other way across it.
+
+In run ``release_1_0c`` the straps stood every 5 um, alternating between VDD
+and VSS. The global router then had no Metal5 track across the SRAM, and
+both bands beside it were full. Thirteen nets went round a lane row at
+global route, and eight of them kept those routes to the end. Seven went
+west along the spine to the column, south to the die's edge, east along the
+core margin below ``u_lane2`` and north up the channel between the south
+lanes. One (``cos_req_ready[1]``) went round ``u_lane1`` through the north
+margin. Every detoured net is driven by an ``sg13g2_buf_16`` that the
+placement's repair put in. The figures below are from the final routes of
+that run, timed with the slow-corner SPEF of its finish stage and the
+``func`` constraints. The last column scales each net's resistance and
+capacitance down to the Manhattan distance between its pins, which is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Manhattan (um)
+     - Routed (um)
+     - Net capacitance (pF)
+     - Slew at the load (ns)
+     - Worst slack through the net (ns)
+     - Slack at the Manhattan length (ns)
+   * - ``cfg_power_shift[4]``
+     - 600
+     - 4,550
+     - 0.940
+     - 2.160
+     - 1.892
+     - 3.577
+   * - ``cfg_lock_threshold[15]``
+     - 592
+     - 4,452
+     - 0.701
+     - 1.503
+     - 2.308
+     - 3.535
+   * - ``cfg_lock_threshold[9]``
+     - 548
+     - 4,298
+     - 1.017
+     - 2.093
+     - 1.908
+     - 3.553
+   * - ``cfg_lock_threshold[23]``
+     - 621
+     - 4,231
+     - 0.660
+     - 1.206
+     - 2.727
+     - 3.740
+   * - ``cfg_lock_threshold[28]``
+     - 694
+     - 4,266
+     - 0.739
+     - 1.451
+     - 2.573
+     - 3.750
+   * - ``cos_req_addr[24]``
+     - 906
+     - 4,765
+     - 0.919
+     - 2.087
+     - 2.519
+     - 3.959
+   * - ``cos_req_addr[25]``
+     - 763
+     - 4,542
+     - 0.731
+     - 1.565
+     - 2.595
+     - 3.733
+   * - ``cos_req_ready[1]``
+     - 846
+     - 3,968
+     - 0.370
+     - 0.610
+     - 3.108
+     - 3.418
+
+Together these nets took 35.1 mm of wire for 5.6 mm of Manhattan distance,
+and 6.1 pF against about 1.0 pF at their Manhattan lengths. The slew stayed
+below the cells' limit of 2.507 ns, and the worst slack through them was
+1.892 ns, so sign-off passed. Note that which nets leave a full band changes
+from one route to the next. Routed again from that run's global-route
+database with the stage's layer settings, 26 nets went round the lane row,
+among them one with 1.29 ns of slack in the release, so the detours were a
+timing risk on every rebuild.
+
+Routes of run ``spine_straps``, with the straps in pairs, against those of
+run ``release_1_0c``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``release_1_0c``
+     - ``spine_straps``
+   * - global route overflow
+     - 0
+     - 0
+   * - nets more than 3 mm beyond their pins' Manhattan distance, global
+       and detailed route
+     - 13, 13
+     - 0, 0
+   * - nets more than 0.5 mm beyond it, global and detailed route
+     - 23, 19
+     - 1, 1
+   * - total global route wire length
+     - 2,022,732 um
+     - 1,931,004 um
+   * - setup WNS on the first global routes
+     - -0.304 ns
+     - -0.063 ns
+   * - setup WNS after detailed route, flow's extraction
+     - -0.331 ns
+     - +0.058 ns
+   * - detailed routing violations
+     - 0
+     - 0
+
+The ECO, the finish stage and sign-off on this grid are those of the release run (see the README).
+
 
 Clock
 -----

@@ -508,7 +508,8 @@ contains the routed lanes.
        whether they are open, obstruction cover by layer
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - timing models at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-       ``fast_1p32V_m40C``, each with the mean register clock arrival
+       ``fast_1p32V_m40C``, each with the mean register clock arrival,
+       timed with the PDK's standard-cell Liberty (revision 0.1.4)
    * - ``LEVEL.v``
      - final Verilog netlist, in which the top instantiates ``fit_lane``
    * - ``LEVEL_pins.csv``
@@ -532,6 +533,12 @@ Estimates and unchecked items
 
 The following figures rest on an estimate or were not checked.
 
+* The timing views are timed with the PDK's standard-cell Liberty
+  (revision 0.1.4), whose input pins carry a capacitance range. Sign-off
+  reads the flow platform's copy (revision 0.1.3), which gives one value a
+  pin, so sign-off's slacks are a little larger than the views imply (see
+  Verification, section Liberty revisions). If your flow reads revision
+  0.1.3, the views are slightly pessimistic for it.
 * The top's timing views, its sign-off timing across the lanes' ports and
   its own IR drop read each lane through the lane's abstract and Liberty
   views. They are estimates of the flat design. The skew and insertion

@@ -194,6 +194,12 @@ the first three on the RTL and the placed lane.
      - every chain traced from ``scan_in`` to ``scan_out``, every scan flop
        on exactly one chain, and a pattern shifted through each chain of the
        flat design in shift mode
+   * - ``lane-timing``
+     - ``scripts/lane_timing.tcl``
+     - setup and hold of the routed lane on the flow's own extraction, one
+       corner a session, in every mode. Setup must keep 0.05 ns at the slow
+       corner and hold 0.05 ns at the fast corner in ``func`` and
+       ``mbist``, and both must be positive in ``shift``.
    * - ``flat-timing``
      - ``scripts/flat_timing.tcl``
      - setup and hold of the top with the four lane netlists, each level's
@@ -226,5 +232,37 @@ Each script was seen to fail on a bad input: a cut chain link and a clock
 gate held closed (scan), a register without its reset (four-state), an
 SRAM held enabled (enables), a stuck SRAM data bit (BIST), every flop moved
 ahead of its gate (clock gates), a net taken out of a SPEF (flat timing and
-clock), tighter limits (power, skew, pass-through, IR) and a missing
+clock), the lane of run ``release_1_0c`` with setup at -0.110 ns (lane
+timing), tighter limits (power, skew, pass-through, IR) and a missing
 database (all).
+
+Liberty revisions
+-----------------
+
+The flow, the hand-off views and every own check read the standard-cell
+Liberty of the PDK (revision 0.1.4). Sign-off reads the copy in the flow
+platform (revision 0.1.3). Both have the same delay tables, but revision
+0.1.4 gives each input pin a capacitance range of about 10% either side of
+its nominal value where 0.1.3 gives one value, and OpenSTA takes the upper
+bound for late arrivals and the lower bound for early ones. The PDK's
+revision is therefore the stricter one for setup and for hold, and the
+design is closed against it. ``make liberty-case`` shows the difference on
+one buffer that drives both inputs of a NAND:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Liberty
+     - Load of the buffer
+     - Arrival, late / early
+   * - PDK, revision 0.1.4
+     - 4.80 to 6.24 fF
+     - 0.2368 / 0.1929 ns
+   * - flow platform, revision 0.1.3
+     - 5.36 to 5.66 fF
+     - 0.2326 / 0.1963 ns
+
+On the routed lane the same ranges put 39.0 fF on a net that sign-off
+reads at 37.0 fF, and stage delays 2 to 5% longer (run ``lane_eco``). Own
+timing figures, such as ``lane-timing`` and ``flat-timing``, therefore sit
+a little below sign-off's for the same path.

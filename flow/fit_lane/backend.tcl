@@ -35,10 +35,18 @@ set sram_delay_buffer sg13g2_buf_2
 # estimate.
 set cts_setup_margin 0.0
 set grt_setup_margin 0.2
+# Setup repair leaves out repair_timing's buffer move. On this lane it strung
+# 278 buffers in 18 chains of 4 to 39 in series (run release_1_0b), each
+# chain within 50 um, so a delay line and not a repeated wire. Each new
+# buffer took the side load off the critical net and gained nothing on it,
+# and the side paths, 3 to 5 ns slower, became the lane's worst (run
+# lane_eco). Wires keep the repeaters of the electrical repair.
+set setup_repair_moves unbuffer,sizeup,swap,clone,split
 # The hold margin covers the lane's flat context, where the clock pin is
 # driven by the top's trunk and four endpoints read 0.026 ns less hold
-# slack than the lane alone.
-set hold_margin 0.08
+# slack than the lane alone, and the 0.04 ns that SRAM data inputs lost
+# between global and detailed route at the fast corner.
+set hold_margin 0.12
 
 # Electrical repair
 # Detailed routing added up to 0.15 ns to the slew at SRAM inputs, whose

@@ -14,10 +14,10 @@ set slow_libs [list $stdcell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib $sram_di
 set fast_libs [list $stdcell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram}_fast_1p32V_m55C.lib]
 
 # Floorplan
-# The core keeps the planned lane's proportions of 1,350 by 700 um, and its
-# area is what 54% utilization gives for the cells and SRAMs.
-set core_utilization 0.54
-set core_aspect [expr {700.0 / 1350.0}]
+# The outline is the one frozen with the RTL. It kept the planned lane's
+# proportions of 1,350 by 700 um at 54% utilization of the cells and SRAMs
+# then, and it stays fixed when a later RTL change moves the cell area.
+set die_size {1545.60 812.70}
 set core_margin 10.0
 set remove_abc_buffers 1
 

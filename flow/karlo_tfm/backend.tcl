@@ -82,8 +82,7 @@ set grt_repair_timing 0
 # routes, weigh each layer's resistance. From the same clock-tree database
 # of run release_1_0 the plain route read setup -7.18 ns on its routes and
 # the resistance-aware one -0.30 ns, with no overflow in either (run
-# eco_balance). A few spine nets still go round a lane row where the band
-# beside the cosine SRAM is full.
+# eco_balance).
 set global_route_flags {-resistance_aware}
 # Slew and capacitance too are left to the ECO. On the resistance-aware
 # routes, repair_design rerouted each net it changed so slowly that it had

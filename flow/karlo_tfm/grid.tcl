@@ -125,9 +125,13 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Upright SRAM
 # Metal5 straps cross the Metal4 supply pins and reach the TopMetal1 pairs.
+# The straps stand in VDD and VSS pairs every 20 um, which leaves 13 um
+# gaps where spine signals cross the SRAM on Metal5. With a strap every
+# 5 um the global router found no Metal5 track across it, and spine nets
+# went round the south lane row.
 define_pdn_grid -name sram_upright -voltage_domains CORE -macro -cells [list $cosine_sram] \
   -orient {R0 R180 MX MY} -halo {0 0 0 0} -grid_over_boundary
-add_pdn_stripe -grid sram_upright -layer Metal5 -width 2.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid sram_upright -layer Metal5 -width 2.0 -spacing 3.0 -pitch 20.0 -offset 2.0
 add_pdn_connect -grid sram_upright -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_upright -layers {Metal5 TopMetal1}
 

@@ -13,6 +13,12 @@ if {![info exists grt_repair_design]} {
 if {![info exists grt_repair_timing]} {
   set grt_repair_timing 1
 }
+# Moves of setup repair after the tree, in repair_timing's -sequence terms;
+# empty keeps the tool's own sequence.
+if {![info exists setup_repair_moves]} {
+  set setup_repair_moves {}
+}
+set setup_repair_args [expr {$setup_repair_moves eq {} ? {} : [list -sequence $setup_repair_moves]}]
 
 # Open a stage after the tree
 # Port budgets follow the built tree, so the SDC is read with

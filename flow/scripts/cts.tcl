@@ -258,7 +258,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
 puts "cts: $removed SRAM delay buffers removed"
 
 # Repair setup and hold at both corners
-repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 {*}$setup_repair_args -verbose
 puts "cts: setup repaired"
 repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin -verbose
 puts "cts: hold repaired"

@@ -63,9 +63,10 @@ set row_height 3.78
 set margin_x [expr {$site_width * ceil($core_margin / $site_width)}]
 set margin_y [expr {$row_height * ceil($core_margin / $row_height)}]
 if {[info exists die_size]} {
+  # Allow for rounding, since an exact count of sites can come out just short
   lassign $die_size die_width die_height
-  set core_width [expr {$site_width * floor(($die_width - 2 * $margin_x) / $site_width)}]
-  set core_height [expr {$row_height * floor(($die_height - 2 * $margin_y) / $row_height)}]
+  set core_width [expr {$site_width * floor(($die_width - 2 * $margin_x) / $site_width + 1e-6)}]
+  set core_height [expr {$row_height * floor(($die_height - 2 * $margin_y) / $row_height + 1e-6)}]
 } else {
   set core_area [expr {$cell_area / $core_utilization}]
   set core_width [expr {2 * $site_width * round(sqrt($core_area / $core_aspect) / $site_width / 2)}]

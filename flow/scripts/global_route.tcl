@@ -50,7 +50,7 @@ if {$grt_repair_design} {
 # incremental routes stopped on congestion at the top.
 if {$grt_repair_timing} {
   estimate_parasitics -global_routing
-  repair_with_room {repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose}
+  repair_with_room {repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 {*}$::setup_repair_args -verbose}
   repair_with_room {repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -verbose}
   detailed_placement {*}$legalize_args
   check_placement -verbose
@@ -71,7 +71,7 @@ if {$grt_repair_timing} {
   # 5 mm round the north lanes and reached 6.7 ns of slew.
   global_route -start_incremental
   repair_with_room {repair_design {*}$repair_args}
-  repair_with_room {repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose}
+  repair_with_room {repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 {*}$::setup_repair_args -verbose}
   repair_with_room {repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -verbose}
   detailed_placement {*}$legalize_args
   check_placement -verbose

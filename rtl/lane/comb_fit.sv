@@ -46,14 +46,23 @@ module comb_fit #(
   logic        falling;
 
   // Select one energy
-  logic [31:0] selected;
+  // The select is also held one-hot, because its decoder on the way to the
+  // energy multiplexer cost the remainder's path 0.6 ns (run lane_eco). An
+  // index past the last datapath selects nothing.
+  logic [DATAPATHS-1:0] select_hot;
+  logic [31:0]          selected;
+
+  function automatic logic [DATAPATHS-1:0] one_hot(logic [2:0] index);
+    one_hot = '0;
+    for (int j = 0; j < DATAPATHS; j++) begin
+      one_hot[j] = index == 3'(j);
+    end
+  endfunction
 
   always_comb begin
     selected = '0;
     for (int j = 0; j < DATAPATHS; j++) begin
-      if (select == 3'(j)) begin
-        selected = energies[32*j +: 32];
-      end
+      selected = selected | ({32{select_hot[j]}} & energies[32*j +: 32]);
     end
   end
 
@@ -103,17 +112,28 @@ module comb_fit #(
   assign spacing_next = spacing_scan + (half_step << 1);
 
   // Step the energy select through the candidates, then to both neighbours of the peak
+  logic [2:0] select_next;
+
+  always_comb begin
+    select_next = select;
+    if (take_start) begin
+      select_next = 3'd1;
+    end else if (scan_end) begin
+      select_next = (take_peak ? select : peak) - 3'd1;
+    end else if (state == SCAN) begin
+      select_next = select + 3'd1;
+    end else if (state == FETCH_LOW) begin
+      select_next = peak + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select <= '0;
-    end else if (take_start) begin
-      select <= 3'd1;
-    end else if (scan_end) begin
-      select <= (take_peak ? select : peak) - 3'd1;
-    end else if (state == SCAN) begin
-      select <= select + 3'd1;
-    end else if (state == FETCH_LOW) begin
-      select <= peak + 3'd1;
+      select_hot <= one_hot(3'd0);
+    end else if (take_start || state == SCAN || state == FETCH_LOW) begin
+      select <= select_next;
+      select_hot <= one_hot(select_next);
     end
   end
 

@@ -5,7 +5,8 @@ The implementation plan was checked against the requirements before design
 work began. Each row below is a fault that was shown with a concrete case.
 Rows R1 to R13 are the findings of the design review of the implementation
 plan, and rows C1 to C6 come from a second reading of the plan. Row C7 comes
-from a gate-level simulation from a random start state. Every fix is part of
+from a gate-level simulation from a random start state, and row C8 from the
+flat timing of a release run. Every fix is part of
 the specification, the interface description or the floorplan and clocking
 description.
 
@@ -235,6 +236,23 @@ planned wait for runs that have not been made.
      - passes, all 22 gate-level items from four start states at each
        level (``karlo_tfm_final``, ``release_1_0``, ``release_1_0b``,
        ``release_1_0c``)
+
+   * - C8
+     - The lane passed sign-off at +0.047 ns, but the flat check and the
+       flow's own timing read -0.110 ns on ``fit/_5906_`` (``select``) to
+       ``fit/_5743_`` (``remainder``), through 29 repair buffers in series
+       within 35 um. Sign-off reads the flow platform's standard-cell
+       Liberty (revision 0.1.3), the flow and the own checks the PDK's
+       (revision 0.1.4), whose input capacitance ranges make every stage 2
+       to 5% slower.
+     - high
+     - Setup repair runs without its buffer move, which had strung 278
+       buffers in 18 local chains. The fit's energy select is also held
+       one-hot. The lane repairs to 0.8 ns of transition with a 0.12 ns
+       hold margin, and is closed against the PDK's revision. The own
+       check ``lane-timing`` holds it to 0.05 ns of setup and hold.
+     - ``lane-timing`` and ``flat-timing``
+     - C8_RESULT
 
 Note that the ``resets`` run covers C4 only through the reload rule. The
 testbench drives the top through its ports and cannot corrupt the SRAM model

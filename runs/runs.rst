@@ -164,7 +164,46 @@ been run.
      - DRC and LVS clean at both levels
      - lane 1,545.60 x 812.70 um, 675,654 um2 of cells; top 3,810.24 x
        1,905.12 um, 215,493 um2 of cells
-
+   * - `lane_repair_a <lane_repair.rst>`_
+     - ``fit_lane``
+     - tree to finish from the ``release_1_0c`` placement, setup repair
+       without its buffer move
+     - -0.074 ns (flow's extraction)
+     - -0.089 ns
+     - +0.056 ns (fast)
+     - 0
+     - not run
+     - lane 1,545.60 x 812.70 um, 667,133 um2 of cells
+   * - `lane_repair_b <lane_repair.rst>`_
+     - ``fit_lane``
+     - synthesis to finish, also with the one-hot energy select
+     - -0.038 ns (``func``, flow's extraction)
+     - not counted
+     - +0.039 ns (fast)
+     - 0
+     - not run
+     - lane 1,545.60 x 812.70 um, 667,610 um2 of cells
+   * - `spine_straps <spine_straps.rst>`_
+     - ``karlo_tfm``
+     - power grid to detailed route on the ``release_1_0c`` lane, cosine
+       SRAM straps in pairs every 20 um
+     - +0.058 ns (flow's extraction)
+     - 0 ns
+     - -0.011 ns (fast)
+     - 0
+     - not run
+     - top 3,810.24 x 1,905.12 um
+   * - `eco_rounds <eco_rounds.rst>`_
+     - ``karlo_tfm``
+     - ECO stage alone on the ``release_1_0c`` top, open check every round,
+       clock splits without diodes, best round kept
+     - +0.126 ns (flow's extraction)
+     - 0 ns
+     - +0.135 ns
+     - not counted
+     - routing violations 0
+     - top 3,810.24 x 1,905.12 um
+RELEASE_ROW
 The ``karlo_tfm_place`` figures come from its fourth placement, with the
 views of the routed lane, a tie cell for every tied pin and strict
 constraints in the flow. The trial global routes ran outside the flow.

@@ -18,6 +18,10 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
+# The tree builder left a root buffer of a gated datapath tree with 16
+# sinks against the fanout limit of 8 (run release_1_0d), so wide clock
+# nets are split as at the top.
+set clock_fanout_buffer sg13g2_buf_8
 set subtree_percentile 0.95
 set subtree_delay_cell sg13g2_dlygate4sd3_1
 set subtree_buffer sg13g2_buf_4

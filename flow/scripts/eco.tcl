@@ -42,7 +42,7 @@ proc read_status {round} {
 # each round opens the database that the round before wrote.
 if {![info exists ::env(ECO_ROUND)]} {
   set rows {}
-  for {set round 1} {$round <= $eco_rounds} {incr round} {
+  for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     set ::env(ECO_ROUND) $round
 
     # Run the round, and again without setup repair if it stops
@@ -71,6 +71,15 @@ if {![info exists ::env(ECO_ROUND)]} {
     set status [read_status $round]
     if {[dict exists $status row]} {
       lappend rows [dict get $status row]
+    }
+
+    # Keep the input of a round that gained nothing
+    if {[dict get $status state] eq "regressed"} {
+      set ::env(ECO_ROUND) [expr {$round - 1}]
+      set ::env(ECO_SAVE_INPUT) 1
+      exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/scripts/eco.tcl >@ stdout 2>@ stderr
+      unset ::env(ECO_SAVE_INPUT)
+      set status [read_status [expr {$round - 1}]]
     }
     if {[dict get $status state] eq "saved"} {
       break
@@ -189,8 +198,18 @@ proc round_figures {stage} {
 }
 
 # Tell whether a round improved on the one before
+# The worse of setup and hold counts first. In one trial a round that
+# cleared four fanout misses took setup from +0.120 to -0.103 ns.
 proc round_gains {before after} {
-  foreach key {setup_wns setup_tns hold_wns hold_tns} {
+  set worst_before [expr {min([dict get $before setup_wns], [dict get $before hold_wns])}]
+  set worst_after [expr {min([dict get $after setup_wns], [dict get $after hold_wns])}]
+  if {$worst_after > $worst_before + 0.001} {
+    return 1
+  }
+  if {$worst_after < $worst_before - 0.001} {
+    return 0
+  }
+  foreach key {setup_tns hold_tns} {
     if {[dict get $after $key] > [dict get $before $key] + 0.001} {
       return 1
     }
@@ -416,13 +435,16 @@ proc spef_open_nets {spef} {
 }
 
 # Route the open nets again
-# In run release_1_0b the first round's detailed route left a lane clock
-# trunk net that the round had not changed in two pieces, without a
-# marker; the next round's router then stopped on it (DRT-0206), and
-# sign-off found the open. The result is checked on an extraction of its
-# own before it is saved, and an open net is routed again. The extraction
-# runs in a child, since extracting in this session leaves wires that the
-# router then rejects (DRT-1010).
+# The detailed router can cut a net that the round did not change and
+# report no marker. In runs release_1_0b and release_1_0c the first round
+# moved a jog of the lane clock trunk net u_lane0_trunk_net10458 on
+# TopMetal1 and wrote back the 45.8 um wire above the jog as a single
+# point. The next round's router then reached that net and stopped
+# (DRT-0206), and sign-off found the open. Every round's result is
+# therefore checked on an extraction of its own before it is handed on or
+# saved, and an open net is routed again. The extraction runs in a child,
+# since extracting in this session leaves wires that the router then
+# rejects (DRT-1010).
 proc close_extracted_opens {} {
   for {set attempt 0} {$attempt <= 2} {incr attempt} {
     write_db $::build_dir/9_eco_check.odb
@@ -515,7 +537,13 @@ if {[info exists ::env(ECO_SAVE_INPUT)]} {
   exit
 }
 if {[dict exists $previous figures] && ![round_gains [dict get $previous figures] $figures]} {
-  puts "eco: round [expr {$round - 1}] gains nothing, stopping"
+  puts "eco: round [expr {$round - 1}] gains nothing, so its input stands"
+  dict set status state regressed
+  write_status $status
+  exit
+}
+if {$round > $eco_rounds} {
+  puts "eco: round [expr {$round - 1}] gains, its result stands"
   save_eco $status
   exit
 }
@@ -875,6 +903,16 @@ foreach {line pin_name limit fanout} [regexp -all -inline -line {^(\S+)\s+(\d+)\
       lappend sinks [list [[$iterm getBBox] xMin] [[$iterm getBBox] yMin] $iterm]
     }
   }
+
+  # Leave a net that is over the limit only through its diodes
+  # The fanout limit counts the antenna diodes, which stay on the net, so
+  # a single group would only move the sinks one buffer further down. Each
+  # round did that on clock_fanout10530, and the previous-line SRAM ended
+  # five buffers down, 0.93 ns after the register mean.
+  if {[llength $sinks] <= $limit} {
+    puts "eco: clock net of $pin_name kept, fanout $fanout over $limit with [llength $sinks] sinks besides diodes"
+    continue
+  }
   set groups [expr {int(ceil([llength $sinks] / double($limit)))}]
   set size [expr {int(ceil([llength $sinks] / double($groups)))}]
   set sinks [lsort -integer -index 0 $sinks]
@@ -1054,16 +1092,16 @@ puts "eco: global routes of [llength $changed] nets updated"
 
 # Route in detail
 puts "eco: routing $lowest to $highest"
-set markers [close_open_nets [route_round]]
-dict set status markers $markers
+dict set status markers [close_open_nets [route_round]]
+
+# Close the opens before the next session reads them
+close_extracted_opens
+set markers [dict get $status markers]
 dict set status row [list $round $figures $added $resized [llength $changed] $markers [expr {[clock seconds] - $started}]]
 puts "eco: [format_row [dict get $status row]]"
 
 # Save the round
-if {$round < $eco_rounds} {
-  write_db $build_dir/9_eco_round$round.odb
-  puts "eco: wrote $build_dir/9_eco_round$round.odb"
-  write_status $status
-} else {
-  save_eco $status
-}
+# The next session judges it and repairs again or saves it.
+write_db $build_dir/9_eco_round$round.odb
+puts "eco: wrote $build_dir/9_eco_round$round.odb"
+write_status $status

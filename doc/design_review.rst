@@ -252,7 +252,9 @@ planned wait for runs that have not been made.
        hold margin, and is closed against the PDK's revision. The own
        check ``lane-timing`` holds it to 0.05 ns of setup and hold.
      - ``lane-timing`` and ``flat-timing``
-     - C8_RESULT
+     - passes: lane timing +0.213 ns setup and +0.090 ns hold, flat
+       +0.213 ns and +0.096 ns (``release_1_0d``), and +0.329 ns and
+       +0.098 ns with the lane of ``lane_split``
 
 Note that the ``resets`` run covers C4 only through the reload rule. The
 testbench drives the top through its ports and cannot corrupt the SRAM model

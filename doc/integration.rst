@@ -15,7 +15,7 @@ The abstract gives the block as ``CLASS BLOCK`` with its origin at the lower
 left corner and a size of 3,810.24 x 1,905.12 um, twice as wide as tall. The
 outline is derived in Floorplan and clocking, section Outline. The outline,
 pin and tap positions in these notes were read from the abstract and pin
-order file of the routed top of run ``release_1_0c``.
+order file of the routed top of run ``release_1_0d``.
 
 Place the block in R0. The floorplan sets every pin side for that
 orientation only. In R0 the waveform input faces the beamformer, the taps
@@ -109,7 +109,7 @@ Every tap is 20 um wide and 10 um tall. The centers below are rounded to
 
 Size your straps and the vias at the taps for the currents below. They
 are the currents through the edge of each tap in sign-off's static IR drop
-analysis of run ``release_1_0c``, at the power that sign-off gives the
+analysis of run ``release_1_0d``, at the power that sign-off gives the
 sustained part of the testbench's workload run (``make tap-currents``).
 Taps are listed from west to east.
 
@@ -124,19 +124,19 @@ Taps are listed from west to east.
      - Tap 4
      - All taps
    * - VDD
-     - 18.1 mA
-     - 57.7 mA
-     - 37.7 mA
-     - 45.7 mA
-     - 37.7 mA
-     - 196.9 mA
+     - 17.9 mA
+     - 57.1 mA
+     - 37.3 mA
+     - 45.3 mA
+     - 37.3 mA
+     - 194.8 mA
    * - VSS
-     - 23.2 mA
-     - 39.3 mA
-     - 38.5 mA
-     - 37.1 mA
-     - 45.1 mA
-     - 183.3 mA
+     - 23.0 mA
+     - 38.9 mA
+     - 38.1 mA
+     - 36.7 mA
+     - 44.7 mA
+     - 181.4 mA
 
 At 1.25 times full load, as the IR drop budget assumes, each figure is a
 quarter higher.
@@ -219,19 +219,19 @@ reverse.
      - Typical (``typ_1p20V_25C``)
      - Fast (``fast_1p32V_m40C``)
    * - ``clk``
-     - 3.83 ns
-     - 2.43 ns
-     - 1.66 ns
+     - 3.70 ns
+     - 2.34 ns
+     - 1.60 ns
    * - ``pclk``
      - 0.71 ns
      - 0.46 ns
      - 0.32 ns
 
 The figures are the mean register clock arrivals that the top's Liberty
-views of run ``release_1_0c`` state, measured from the clock pins with
+views of run ``release_1_0d`` state, measured from the clock pins with
 sign-off's parasitics of each corner and an ideal edge at the pin. With the
 ``sg13g2_buf_4`` driver that the constraints assume, sign-off measures
-4.02, 2.55 and 1.74 ns for ``clk``. Each Liberty view ends with a comment line for each clock that states the
+3.89, 2.46 and 1.68 ns for ``clk``. Each Liberty view ends with a comment line for each clock that states the
 mean register clock arrival at its corner, in the form
 ``/* mean register clock arrival: clk N ns */``. The timing arcs of the
 views count from the clock pin with no source latency.
@@ -401,9 +401,9 @@ are bypassed, and every flop is reset directly by ``rst_n`` or
 ``presetn``. Hold both resets high during shift, and tie ``test_mode`` and
 ``scan_en`` low in normal operation. Shift both clocks at 25 MHz.
 
-The block has twelve chains, 18,902 flops in all. The lengths below were
+The block has twelve chains, 18,914 flops in all. The lengths below were
 traced, and a pattern shifted through every chain, on the final netlists of
-run ``release_1_0c``. Chains 0 to 7 belong to the lanes, two for
+run ``release_1_0d``. Chains 0 to 7 belong to the lanes, two for
 each lane, 8 to 10 to the top's ``clk`` domain, and 11 to its ``pclk``
 domain. No chain crosses between domains, so the block needs no lockup
 latch. If you concatenate its chains with chains in other clock domains,
@@ -421,42 +421,42 @@ you must add your own.
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
      - ``u_lane0``
-     - 2,210
+     - 2,211
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
      - ``u_lane0``
-     - 2,209
+     - 2,211
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
      - ``u_lane1``
-     - 2,210
+     - 2,211
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk``
      - ``u_lane1``
-     - 2,209
+     - 2,211
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
      - ``u_lane2``
-     - 2,210
+     - 2,211
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``clk``
      - ``u_lane2``
-     - 2,209
+     - 2,211
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
      - ``u_lane3``
-     - 2,210
+     - 2,211
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk``
      - ``u_lane3``
-     - 2,209
+     - 2,211
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk``
@@ -565,7 +565,8 @@ The following figures rest on an estimate or were not checked.
 * Scan is constrained and simulated for shift only. Capture, with
   ``test_mode`` high and ``scan_en`` low, is not a timed mode, and no test
   patterns or fault coverage were produced.
-* The block's own flat timing misses setup by 0.105 ns at the slow corner
-  on one path inside each lane (run ``release_1_0c``), although both
-  levels pass sign-off. The Liberty view of the top states the sign-off
-  timing of its boundary, which does not include that path.
+* The views come from run ``release_1_0d``, whose lane failed sign-off on
+  the fanout of one clock buffer inside it, and whose top was built before
+  the ECO's round fixes. The lane's later build (run ``lane_split``)
+  passes, but no release run has built the top on it, so a release run of
+  the present commit may give views that differ from these.

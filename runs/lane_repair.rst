@@ -126,8 +126,8 @@ lane-timing`` in ``func`` and ``mbist``, which read alike.
      - -0.180 ns
      - +0.167 ns
      - +0.213 / +0.090 ns
-     - RELEASE_SIGNOFF
-     - RELEASE_FLAT
+     - +0.382 / +0.127 ns
+     - +0.213 / +0.096 ns
 
 In ``lane_repair_a`` no chain of four or more buffers was left, and the
 lane had 6,464 buffers against 7,550. Its worst path was the fit path
@@ -158,6 +158,41 @@ The same registers, with ``select`` and ``select_hot`` in yellow and
 
 .. image:: lane_chains_release_1_0d.png
 
+Clock split
+-----------
+
+The lane of run ``release_1_0d`` failed one sign-off check. The tree
+builder gave the root buffer of the gated tree ``g_datapath[1].datapath/_07769_``
+(67 sinks) 16 loads, against the fanout limit of 8:
+
+.. code-block:: text
+
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_g_datapath[1].datapath/_07769_/X 16 (at most 8)
+
+The lane's tree stage now splits every clock net over the limit after the
+tree, as the top's does. Run ``lane_split`` took the lane of run
+``release_1_0d`` from its placement through the tree stage with that
+change (``cts: 2 buffers split wide clock nets``) to the finish stage and a
+whole sign-off run. The flat check of that lane, with the top of run
+``release_1_0d`` and each level's sign-off parasitics, passed with setup
++0.329 ns and hold +0.098 ns, both the lane's own worst paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global route
+     - Detailed route
+     - Own timing, setup / hold
+     - Sign-off, setup / hold
+     - Flat, setup / hold
+   * - ``lane_split``
+     - -0.168 ns
+     - +0.329 ns
+     - +0.329 / +0.098 ns
+     - LANE_SPLIT_SETUP / LANE_SPLIT_HOLD ns
+     - +0.329 / +0.098 ns
+
 Liberty revisions
 -----------------
 
@@ -181,5 +216,7 @@ which is the stricter one for setup and for hold.
 Not checked
 -----------
 
-The two trial runs were not taken to sign-off or flat timing. The picture
+The runs ``lane_repair_a`` and ``lane_repair_b`` were not taken to
+sign-off or flat timing. The lane of run ``lane_split`` has not been
+through a release run with the top built on its views. The picture
 marks cells only, not their wires.

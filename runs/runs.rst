@@ -203,7 +203,29 @@ been run.
      - not counted
      - routing violations 0
      - top 3,810.24 x 1,905.12 um
-RELEASE_ROW
+   * - `release_1_0d <release_1_0d.rst>`_
+     - both
+     - clean clone of ``300bc3d``, ``make signoff``: every own check
+       passes; sign-off fails the lane's clock fanout, ``rebuilt`` at both
+       levels and the top's ``levels``
+     - lane +0.382 ns, top +0.589 ns (sign-off), flat +0.213 ns
+     - 0 ns at both (sign-off), flat 0 ns
+     - lane +0.127 ns, top +0.148 ns (sign-off), flat +0.096 ns
+     - 0
+     - DRC and LVS clean at both levels
+     - lane 1,545.60 x 812.70 um, 682,278 um2 of cells; top 3,810.24 x
+       1,905.12 um, 212,473 um2 of cells
+   * - `lane_split <lane_repair.rst>`_
+     - ``fit_lane``
+     - tree to sign-off from the ``release_1_0d`` placement with wide
+       clock nets split (``aca8b65``), and flat timing in the
+       ``release_1_0d`` top
+     - LANE_SPLIT_SETUP ns (sign-off), flat +0.329 ns
+     - 0 ns
+     - LANE_SPLIT_HOLD ns (sign-off), flat +0.098 ns
+     - 0
+     - LANE_SPLIT_DRC
+     - lane 1,545.60 x 812.70 um
 The ``karlo_tfm_place`` figures come from its fourth placement, with the
 views of the routed lane, a tie cell for every tied pin and strict
 constraints in the flow. The trial global routes ran outside the flow.

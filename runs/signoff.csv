@@ -1,28 +1,28 @@
 name,figure,value
 fit_lane,bench_lane_cycles_per_pixel,4170
-fit_lane,cell_area_um2,675654
+fit_lane,cell_area_um2,682278
 fit_lane,core_area_um2,1.20513e+06
 fit_lane,die_area_um2,1.25611e+06
 fit_lane,excepted_endpoints,0
 fit_lane,exceptions,6
-fit_lane,hold_slack_ns,0.094196
+fit_lane,hold_slack_ns,0.126705
 fit_lane,period_ns,7.35
-fit_lane,power_mw,52.5236
-fit_lane,setup_slack_ns,0.047368
-fit_lane,synth_cells,35497
-fit_lane,timed_endpoints,40440
-fit_lane,wire_length_um,1.75066e+06
+fit_lane,power_mw,51.968
+fit_lane,setup_slack_ns,0.381578
+fit_lane,synth_cells,35725
+fit_lane,timed_endpoints,40470
+fit_lane,wire_length_um,1.72556e+06
 karlo_tfm,bench_lane_cycles_per_pixel,4170
-karlo_tfm,cell_area_um2,215493
+karlo_tfm,cell_area_um2,212473
 karlo_tfm,core_area_um2,7.04861e+06
 karlo_tfm,die_area_um2,7.25896e+06
-karlo_tfm,excepted_endpoints,522
+karlo_tfm,excepted_endpoints,526
 karlo_tfm,exceptions,10
-karlo_tfm,hold_slack_ns,0.093554
+karlo_tfm,hold_slack_ns,0.147741
 karlo_tfm,max_delays_ns,7.35
 karlo_tfm,period_ns,7.35
-karlo_tfm,power_mw,220.013
-karlo_tfm,setup_slack_ns,0.20182
+karlo_tfm,power_mw,217.66
+karlo_tfm,setup_slack_ns,0.58935
 karlo_tfm,synth_cells,5962
-karlo_tfm,timed_endpoints,14917
-karlo_tfm,wire_length_um,1.75186e+06
+karlo_tfm,timed_endpoints,14919
+karlo_tfm,wire_length_um,1.72427e+06

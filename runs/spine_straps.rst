@@ -149,5 +149,9 @@ measured.
 Not run
 -------
 
-The ECO, the finish stage and sign-off (timing on sign-off's extraction, IR
-drop, DRC and LVS among them) have not been run on this grid.
+The trial itself stopped after detailed routing. The release run
+``release_1_0d`` then built the top with this grid through the ECO, the
+finish stage and sign-off, in which every check of the top passed except
+``rebuilt`` and ``levels``, which do not concern the grid (IR drop 0.415%,
+DRC and LVS clean). The SRAM's own drop with fewer straps was not
+measured apart from the top's.

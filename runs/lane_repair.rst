@@ -190,7 +190,7 @@ whole sign-off run. The flat check of that lane, with the top of run
      - -0.168 ns
      - +0.329 ns
      - +0.329 / +0.098 ns
-     - LANE_SPLIT_SETUP / LANE_SPLIT_HOLD ns
+     - +0.512 / +0.129 ns
      - +0.329 / +0.098 ns
 
 Liberty revisions

@@ -220,11 +220,11 @@ been run.
      - tree to sign-off from the ``release_1_0d`` placement with wide
        clock nets split (``aca8b65``), and flat timing in the
        ``release_1_0d`` top
-     - LANE_SPLIT_SETUP ns (sign-off), flat +0.329 ns
+     - +0.512 ns (sign-off), flat +0.329 ns
      - 0 ns
-     - LANE_SPLIT_HOLD ns (sign-off), flat +0.098 ns
+     - +0.129 ns (sign-off), flat +0.098 ns
      - 0
-     - LANE_SPLIT_DRC
+     - DRC and LVS clean
      - lane 1,545.60 x 812.70 um
 The ``karlo_tfm_place`` figures come from its fourth placement, with the
 views of the routed lane, a tie cell for every tied pin and strict

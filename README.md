@@ -27,7 +27,7 @@ included, and every sign-off check of both levels passed except these:
   16 sinks against the fanout limit of 8. The lane's flow now splits such
   nets after the tree (commit `aca8b65`). The lane built with that change
   from the release run's placement (run `lane_split`) passes every
-  sign-off check (setup LANE_SPLIT_SETUP ns, hold LANE_SPLIT_HOLD ns), and
+  sign-off check (setup +0.512 ns, hold +0.129 ns), and
   the flat check of that lane in the release run's top passes (setup
   +0.329 ns, hold +0.098 ns).
 - `rebuilt` at both levels: `views/` held the views of the previous release
@@ -43,7 +43,9 @@ signed off. That run is the main open item.
 
 - `fit_lane`, run `release_1_0d`: setup +0.382 ns, hold +0.127 ns, power
   51.97 mW over the sustained workload, 28 of 30 checks pass.
-- `fit_lane`, run `lane_split`: LANE_SPLIT_VERDICT
+- `fit_lane`, run `lane_split`: setup +0.512 ns, hold +0.129 ns, power 52.05 mW,
+  DRC and LVS clean, every check passes but `rebuilt` and `record`, which
+  compared it with the committed views and figures of the run before. LANE_RELEASE
 - `karlo_tfm`, run `release_1_0d`: setup +0.589 ns, hold +0.148 ns, power
   217.66 mW, IR drop 0.415%, DRC and LVS clean, 30 of 32 checks pass.
 - Own checks, run `release_1_0d`: scan shift, four-state reset, memory BIST on the final
@@ -66,7 +68,7 @@ on DRT-0206 (run `eco_rounds`, not yet in a release run).
 | gate-level runs, final netlists | pass | 22 of 22 items at each level | `release_1_0d` |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 at the top, 26 of 30 / 17 of 20 in the lane | `release_1_0d` |
 | coverage, lines / branches | 90% / 90% | 99.2% / 98.7% at the top, 98.8% / 98.1% in the lane | `release_1_0d` |
-| setup and hold, lane, sign-off | 0 ns or more | +0.382 / +0.127 ns (`release_1_0d`), LANE_SPLIT_SETUP / LANE_SPLIT_HOLD ns (`lane_split`) | both |
+| setup and hold, lane, sign-off | 0 ns or more | +0.382 / +0.127 ns (`release_1_0d`), +0.512 / +0.129 ns (`lane_split`) | both |
 | setup and hold, lane, own timing (PDK Liberty) | 0.05 ns or more | +0.213 / +0.090 ns (`release_1_0d`), +0.329 / +0.098 ns (`lane_split`) | both |
 | setup and hold, top, sign-off | 0 ns or more | +0.589 / +0.148 ns | `release_1_0d` |
 | setup and hold, flat | 0 ns or more | +0.213 / +0.096 ns (`release_1_0d`), +0.329 / +0.098 ns with the `lane_split` lane | both |

@@ -193,6 +193,15 @@ whole sign-off run. The flat check of that lane, with the top of run
      - +0.512 / +0.129 ns
      - +0.329 / +0.098 ns
 
+Its sign-off failed only ``rebuilt`` and ``record``, which compared it
+with the views and figures of run ``release_1_0c``. With its own views
+under ``views/fit_lane/`` and its figures in ``runs/signoff.csv``, the
+release bars on the same build passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS fit_lane: 31 passed; not applicable: frozen, levels, faults
+
 Liberty revisions
 -----------------
 

@@ -218,8 +218,8 @@ been run.
    * - `lane_split <lane_repair.rst>`_
      - ``fit_lane``
      - tree to sign-off from the ``release_1_0d`` placement with wide
-       clock nets split (``aca8b65``), and flat timing in the
-       ``release_1_0d`` top
+       clock nets split (``aca8b65``), flat timing in the
+       ``release_1_0d`` top, and ``--release``: SIGNOFF PASS
      - +0.512 ns (sign-off), flat +0.329 ns
      - 0 ns
      - +0.129 ns (sign-off), flat +0.098 ns

@@ -36,16 +36,23 @@ included, and every sign-off check of both levels passed except these:
   committed.
 - `karlo_tfm` `levels`, because the lane's run failed.
 
+The lane of the present commit is signed off: `signoff run --release` on
+the build of run `lane_split` gives SIGNOFF PASS at `fit_lane` (31 checks).
+
 Commit `aca8b65` also changes the top's ECO stage, so that its rounds run
 to the end and the best round stands (run `eco_rounds`). No clean release
-run has been made of a commit with both changes, so the design is not
-signed off. That run is the main open item.
+run has been made of a commit with these changes, so the design is not
+signed off. That run is the main open item. Besides `aca8b65`, the commits
+after `300bc3d` add run records, documents, the committed views and the
+sign-off record, and change no input of a flow stage.
 
 - `fit_lane`, run `release_1_0d`: setup +0.382 ns, hold +0.127 ns, power
   51.97 mW over the sustained workload, 28 of 30 checks pass.
 - `fit_lane`, run `lane_split`: setup +0.512 ns, hold +0.129 ns, power 52.05 mW,
   DRC and LVS clean, every check passes but `rebuilt` and `record`, which
-  compared it with the committed views and figures of the run before. LANE_RELEASE
+  compared it with the committed views and figures of the run before.
+  With its views and figures committed, `signoff run --release` on its
+  build gives SIGNOFF PASS (31 checks).
 - `karlo_tfm`, run `release_1_0d`: setup +0.589 ns, hold +0.148 ns, power
   217.66 mW, IR drop 0.415%, DRC and LVS clean, 30 of 32 checks pass.
 - Own checks, run `release_1_0d`: scan shift, four-state reset, memory BIST on the final

@@ -226,6 +226,7 @@ been run.
      - 0
      - DRC and LVS clean
      - lane 1,545.60 x 812.70 um
+
 The ``karlo_tfm_place`` figures come from its fourth placement, with the
 views of the routed lane, a tie cell for every tied pin and strict
 constraints in the flow. The trial global routes ran outside the flow.

@@ -39,6 +39,20 @@ was not found. The rerouted stretch fills one band of router workers
 (957.6 to 1008.0 um are both multiples of 50.4 um), and the lost piece
 starts on its upper edge, but that was not shown to be the mechanism.
 
+A later repeat of round 1 on the same database, at 4 threads, cut the net
+at the same place. In that repeat the router's workers of the first
+iteration round the net were dumped (``detailed_route_debug -dump_dr``).
+Their route boxes are squares of 50.4 um, and the worker from x = 756.0 to
+806.4 um and y = 957.6 to 1008.0 um holds the rerouted stretch. Before the
+route, the wire crossed that box's upper edge at x = 760.70 um. After it,
+the new wire ends on that edge at the same x. The lost piece, from
+y = 1008.0 to 1053.78 um, lies wholly in the worker above and begins on
+the edge the two share. The wire's west stretch at x = 756.14 um also lies
+0.14 um inside the box's west edge. ``detailed_route_run_worker`` replayed
+both workers from the dump without an error. It does not write a worker's
+result back to the database, so these runs did not show which worker
+removed the piece.
+
 Fixes
 -----
 

@@ -88,7 +88,8 @@ planned wait for runs that have not been made.
        every chain
      - ``mbist`` passes on the RTL and on the lane's final netlist
        (``fit_lane_final``). The scan shift passes through all 12 chains of
-       the flat design with both final netlists (``release_1_0c``), and
+       the flat design with both final netlists (``release_1_0c``,
+       ``release_1_0e``), and
        ``mbist`` passes on the top's final netlist (``karlo_tfm_route``,
        ``karlo_tfm_final``).
    * - R7
@@ -128,7 +129,7 @@ planned wait for runs that have not been made.
      - floorplan check in CI, global route of the top without overflow
      - passes at placement in ``karlo_tfm_place``. The top's global route
        ends without overflow (``karlo_tfm_route``, ``karlo_tfm_final``,
-       ``release_1_0``).
+       ``release_1_0``, ``release_1_0e``).
    * - R11
      - The top has only horizontal TopMetal2 over the lanes, so the spine and
        the south row are fed 880 um from the north edge. The column alone
@@ -153,7 +154,8 @@ planned wait for runs that have not been made.
        registers. The lane clock pin moves to the center of its port edge,
        which shortens the longest trunk.
      - sign-off timing of the top (sdc and clocks)
-     - ``sdc`` and ``clocks`` pass at both levels (``release_1_0c``).
+     - ``sdc`` and ``clocks`` pass at both levels (``release_1_0c``,
+       ``release_1_0e``).
    * - R13
      - The plan quoted 5.3 ns SRAM access and 0.9 ns hold. The Liberty gives
        up to 5.46 ns (256x64) and 1.38 ns at the slow corner, and the fast
@@ -164,10 +166,10 @@ planned wait for runs that have not been made.
      - sign-off timing at both corners in every mode, SRAM read paths in the
        run record
      - ``slack`` passes at both levels in every mode at every corner
-       (``release_1_0c``): setup +0.047 ns and +0.202 ns, hold +0.094 ns
-       at both. Flat setup misses by 0.105 ns inside each lane on one
-       path, which an own session on the lane alone reads the same way
-       (``release_1_0c``, ``lane_eco``). Open.
+       (``release_1_0e``): setup +0.512 ns and +0.553 ns, hold +0.129 ns
+       and +0.152 ns. Flat timing passes at +0.329 ns setup and +0.098 ns
+       hold (``release_1_0e``). In ``release_1_0c`` flat setup had missed
+       by 0.105 ns inside each lane, closed under C8.
    * - C1
      - A wall whose spacing lies within half a maximum step of ``S_min`` or
        ``S_max`` never locks. The clamp holds the widest comb in place and
@@ -187,9 +189,9 @@ planned wait for runs that have not been made.
      - sign-off timing (sdc and clocks), latency per corner recorded at
        clock tree synthesis
      - the top's views state the mean clock arrival at its registers for
-       each corner, 3.83, 2.43 and 1.66 ns for ``clk`` at the slow,
+       each corner, 3.58, 2.27 and 1.55 ns for ``clk`` at the slow,
        typical and fast corners, and the integration notes give them
-       (``release_1_0c``)
+       (``release_1_0e``)
    * - C3
      - The change between two 16-bit thicknesses needs 17 bits. With 40,000
        followed by 2,000 it wrapped and read as a gain.
@@ -235,7 +237,7 @@ planned wait for runs that have not been made.
        netlists
      - passes, all 22 gate-level items from four start states at each
        level (``karlo_tfm_final``, ``release_1_0``, ``release_1_0b``,
-       ``release_1_0c``)
+       ``release_1_0c``, ``release_1_0e``)
 
    * - C8
      - The lane passed sign-off at +0.047 ns, but the flat check and the
@@ -253,8 +255,9 @@ planned wait for runs that have not been made.
        check ``lane-timing`` holds it to 0.05 ns of setup and hold.
      - ``lane-timing`` and ``flat-timing``
      - passes: lane timing +0.213 ns setup and +0.090 ns hold, flat
-       +0.213 ns and +0.096 ns (``release_1_0d``), and +0.329 ns and
-       +0.098 ns with the lane of ``lane_split``
+       +0.213 ns and +0.096 ns (``release_1_0d``); lane timing and flat
+       +0.329 ns setup and +0.098 ns hold with the lane's clock split
+       (``lane_split``, ``release_1_0e``)
 
 Note that the ``resets`` run covers C4 only through the reload rule. The
 testbench drives the top through its ports and cannot corrupt the SRAM model

@@ -446,6 +446,12 @@ are 4.26 ns for the top and 4.21 to 4.32 ns for the lanes, the insertion
 delay is 4.595 ns and the skew 0.693 ns at the slow corner (2.072 ns and
 0.329 ns at the fast corner), and the SRAM clock pins lie 0.005 to
 0.375 ns before the register mean.
+In the release run ``release_1_0e`` the register means are 4.00 ns for
+the top and 3.97 to 4.02 ns for the lanes, the insertion delay is
+4.243 ns and the skew 0.523 ns at the slow corner (1.883 ns and 0.274 ns
+at the fast corner). The SRAM clock pins lie from 0.274 ns before to
+0.005 ns after the register mean. The check notes the one pin after the
+mean, which lies outside the aimed window of 0 to 0.4 ns before it.
 
 In run ``karlo_tfm_closure`` the estimate at the clock-tree stage had the
 lanes' registers 0.07 ns after the top's, and flat timing on sign-off's

@@ -15,7 +15,7 @@ The abstract gives the block as ``CLASS BLOCK`` with its origin at the lower
 left corner and a size of 3,810.24 x 1,905.12 um, twice as wide as tall. The
 outline is derived in Floorplan and clocking, section Outline. The outline,
 pin and tap positions in these notes were read from the abstract and pin
-order file of the routed top of run ``release_1_0d``.
+order file of the routed top of run ``release_1_0e``.
 
 Place the block in R0. The floorplan sets every pin side for that
 orientation only. In R0 the waveform input faces the beamformer, the taps
@@ -109,7 +109,7 @@ Every tap is 20 um wide and 10 um tall. The centers below are rounded to
 
 Size your straps and the vias at the taps for the currents below. They
 are the currents through the edge of each tap in sign-off's static IR drop
-analysis of run ``release_1_0d``, at the power that sign-off gives the
+analysis of run ``release_1_0e``, at the power that sign-off gives the
 sustained part of the testbench's workload run (``make tap-currents``).
 Taps are listed from west to east.
 
@@ -125,18 +125,18 @@ Taps are listed from west to east.
      - All taps
    * - VDD
      - 17.9 mA
-     - 57.1 mA
-     - 37.3 mA
-     - 45.3 mA
-     - 37.3 mA
-     - 194.8 mA
+     - 57.2 mA
+     - 37.4 mA
+     - 45.4 mA
+     - 37.4 mA
+     - 195.3 mA
    * - VSS
-     - 23.0 mA
-     - 38.9 mA
-     - 38.1 mA
-     - 36.7 mA
-     - 44.7 mA
-     - 181.4 mA
+     - 23.1 mA
+     - 39.0 mA
+     - 38.3 mA
+     - 36.8 mA
+     - 44.8 mA
+     - 181.9 mA
 
 At 1.25 times full load, as the IR drop budget assumes, each figure is a
 quarter higher.
@@ -219,19 +219,19 @@ reverse.
      - Typical (``typ_1p20V_25C``)
      - Fast (``fast_1p32V_m40C``)
    * - ``clk``
-     - 3.70 ns
-     - 2.34 ns
-     - 1.60 ns
+     - 3.58 ns
+     - 2.27 ns
+     - 1.55 ns
    * - ``pclk``
      - 0.71 ns
      - 0.46 ns
      - 0.32 ns
 
 The figures are the mean register clock arrivals that the top's Liberty
-views of run ``release_1_0d`` state, measured from the clock pins with
+views of run ``release_1_0e`` state, measured from the clock pins with
 sign-off's parasitics of each corner and an ideal edge at the pin. With the
 ``sg13g2_buf_4`` driver that the constraints assume, sign-off measures
-3.89, 2.46 and 1.68 ns for ``clk``. Each Liberty view ends with a comment line for each clock that states the
+3.77, 2.39 and 1.62 ns for ``clk``. Each Liberty view ends with a comment line for each clock that states the
 mean register clock arrival at its corner, in the form
 ``/* mean register clock arrival: clk N ns */``. The timing arcs of the
 views count from the clock pin with no source latency.
@@ -403,7 +403,7 @@ are bypassed, and every flop is reset directly by ``rst_n`` or
 
 The block has twelve chains, 18,914 flops in all. The lengths below were
 traced, and a pattern shifted through every chain, on the final netlists of
-run ``release_1_0d``. Chains 0 to 7 belong to the lanes, two for
+run ``release_1_0e``. Chains 0 to 7 belong to the lanes, two for
 each lane, 8 to 10 to the top's ``clk`` domain, and 11 to its ``pclk``
 domain. No chain crosses between domains, so the block needs no lockup
 latch. If you concatenate its chains with chains in other clock domains,
@@ -565,8 +565,7 @@ The following figures rest on an estimate or were not checked.
 * Scan is constrained and simulated for shift only. Capture, with
   ``test_mode`` high and ``scan_en`` low, is not a timed mode, and no test
   patterns or fault coverage were produced.
-* The views come from run ``release_1_0d``, whose lane failed sign-off on
-  the fanout of one clock buffer inside it, and whose top was built before
-  the ECO's round fixes. The lane's later build (run ``lane_split``)
-  passes, but no release run has built the top on it, so a release run of
-  the present commit may give views that differ from these.
+* The views come from the release run ``release_1_0e``, which passed
+  sign-off at both levels. A build of a commit that changes any input of a
+  flow stage gives other views, and sign-off's ``rebuilt`` check then
+  fails until they are copied again.

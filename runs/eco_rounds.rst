@@ -118,6 +118,13 @@ slack,electrical,routing,clocks``, a partial run):
 Sign-off read setup +0.261 ns and hold +0.158 ns, against +0.202 ns and
 +0.094 ns for the same top in run ``release_1_0c``.
 
+In the release run ``release_1_0e`` (commit ``2cb7eac``, 8 threads) the
+stage ran two rounds. The second round's result was judged in a third
+session at setup +0.098 ns against the first round's +0.109 ns, so the
+first round's result stood, with hold at +0.139 ns. The router cut the
+trunk net ``u_lane1_trunk_net10234`` in both rounds, and the open-net
+check routed it again each time (``runs/release_1_0e.rst``).
+
 Not checked
 -----------
 

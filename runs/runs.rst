@@ -226,6 +226,18 @@ been run.
      - 0
      - DRC and LVS clean
      - lane 1,545.60 x 812.70 um
+   * - `release_1_0e <release_1_0e.rst>`_
+     - both
+     - clean clone of ``2cb7eac``, ``make signoff``: every own check
+       passes, SIGNOFF PASS at ``fit_lane``; then ``--release`` at both
+       levels with the run's views committed: SIGNOFF PASS at both
+     - lane +0.512 ns, top +0.553 ns (sign-off), flat +0.329 ns
+     - 0 ns at both (sign-off), flat 0 ns
+     - lane +0.129 ns, top +0.152 ns (sign-off), flat +0.098 ns
+     - 0
+     - DRC and LVS clean at both levels
+     - lane 1,545.60 x 812.70 um, 683,169 um2 of cells; top 3,810.24 x
+       1,905.12 um, 214,333 um2 of cells
 
 The ``karlo_tfm_place`` figures come from its fourth placement, with the
 views of the routed lane, a tie cell for every tied pin and strict

@@ -11,93 +11,69 @@ collector, APB interface, memory BIST and eleven SRAMs in all.
 
 ![Routed top level](runs/karlo_tfm_final.png)
 
-The routed top level of the release run `release_1_0d`: the four lanes in
+The routed top level of the release run `release_1_0e`: the four lanes in
 the east, the spine with the cosine SRAM between the lane rows, and the
 west column with the previous-line and window SRAMs turned by 90 degrees.
 
 ## Status
 
-Release 1.0 is **not complete**. The release run `release_1_0d`
-(`runs/release_1_0d.rst`) ran `make signoff` from a clean clone of commit
-`300bc3d` in 2 h 44 min, and every figure below comes from it unless the
-row names another run. In that run every own check passed, flat timing
-included, and every sign-off check of both levels passed except these:
+Release 1.0 is **signed off**. The release run `release_1_0e`
+(`runs/release_1_0e.rst`) ran `make signoff` from a clean clone of commit
+`2cb7eac` in 2 h 7 min, and every figure below comes from it. In that run
+every own check passed, flat timing included. Sign-off gave SIGNOFF PASS at
+`fit_lane` (30 checks). At `karlo_tfm` 31 checks passed. `rebuilt` was
+open and `record` failed there, both because `views/` and the pending list
+still held the top's views of run `release_1_0d`. The run's views and
+figures were then committed with an empty pending list (commit `b151e94`,
+which changes no flow input), and `signoff run --release` on the run's
+build gave SIGNOFF PASS at both levels: `fit_lane` with 31 checks and
+`karlo_tfm` with 33, `rebuilt`, `levels` and `record` among them.
 
-- `fit_lane` `electrical`: one clock buffer of a gated datapath tree drove
-  16 sinks against the fanout limit of 8. The lane's flow now splits such
-  nets after the tree (commit `aca8b65`). The lane built with that change
-  from the release run's placement (run `lane_split`) passes every
-  sign-off check (setup +0.512 ns, hold +0.129 ns), and
-  the flat check of that lane in the release run's top passes (setup
-  +0.329 ns, hold +0.098 ns).
-- `rebuilt` at both levels: `views/` held the views of the previous release
-  run, which this run's lane and top no longer match. The views of the
-  lane of run `lane_split` and of the top of run `release_1_0d` are now
-  committed.
-- `karlo_tfm` `levels`, because the lane's run failed.
+- `fit_lane`: setup +0.512 ns, hold +0.129 ns, power 52.05 mW over the
+  sustained workload, IR drop 0.052%, DRC and LVS clean.
+- `karlo_tfm`: setup +0.553 ns, hold +0.152 ns, power 218.27 mW, IR drop
+  0.423%, DRC and LVS clean.
+- Own checks: scan shift, four-state reset, memory BIST on the final
+  netlists, lane timing (+0.329 ns setup, +0.098 ns hold), flat timing
+  (setup +0.329 ns, hold +0.098 ns), clock spread, workload power, SRAM
+  enables, clock gates, pass-through and IR budget all pass.
 
-The lane of the present commit is signed off: `signoff run --release` on
-the build of run `lane_split` gives SIGNOFF PASS at `fit_lane` (31 checks).
-
-Commit `aca8b65` also changes the top's ECO stage, so that its rounds run
-to the end and the best round stands (run `eco_rounds`). No clean release
-run has been made of a commit with these changes, so the design is not
-signed off. That run is the main open item. Besides `aca8b65`, the commits
-after `300bc3d` add run records, documents, the committed views and the
-sign-off record, and change no input of a flow stage.
-
-- `fit_lane`, run `release_1_0d`: setup +0.382 ns, hold +0.127 ns, power
-  51.97 mW over the sustained workload, 28 of 30 checks pass.
-- `fit_lane`, run `lane_split`: setup +0.512 ns, hold +0.129 ns, power 52.05 mW,
-  DRC and LVS clean, every check passes but `rebuilt` and `record`, which
-  compared it with the committed views and figures of the run before.
-  With its views and figures committed, `signoff run --release` on its
-  build gives SIGNOFF PASS (31 checks).
-- `karlo_tfm`, run `release_1_0d`: setup +0.589 ns, hold +0.148 ns, power
-  217.66 mW, IR drop 0.415%, DRC and LVS clean, 30 of 32 checks pass.
-- Own checks, run `release_1_0d`: scan shift, four-state reset, memory BIST on the final
-  netlists, lane timing, flat timing (setup +0.213 ns, hold +0.096 ns),
-  clock spread, workload power, SRAM enables, clock gates, pass-through
-  and IR budget all pass.
-
-Closed since run `release_1_0c`: the lane's setup at its cause (no chain
-of repair buffers is left, the lane's own timing reads +0.213 ns in
-`func`, against -0.110 ns, run `lane_repair`), the flat setup miss, the
-spine detours round a lane row (run `spine_straps`), and the ECO's stop
-on DRT-0206 (run `eco_rounds`, not yet in a release run).
+The ECO stage ran until a round gained nothing, as it should. The
+detailed router still cuts a lane trunk net in each round, and the ECO
+routes it again (see Open items).
 
 ## Targets
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| lane cycles a pixel (workload) | at most 4,206 | 4,170 | `release_1_0d` |
-| testbench runs | 11 of 11 pass | 15 of 15 sign-off bench items at the top, 14 of 14 in the lane | `release_1_0d` |
-| gate-level runs, final netlists | pass | 22 of 22 items at each level | `release_1_0d` |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 at the top, 26 of 30 / 17 of 20 in the lane | `release_1_0d` |
-| coverage, lines / branches | 90% / 90% | 99.2% / 98.7% at the top, 98.8% / 98.1% in the lane | `release_1_0d` |
-| setup and hold, lane, sign-off | 0 ns or more | +0.382 / +0.127 ns (`release_1_0d`), +0.512 / +0.129 ns (`lane_split`) | both |
-| setup and hold, lane, own timing (PDK Liberty) | 0.05 ns or more | +0.213 / +0.090 ns (`release_1_0d`), +0.329 / +0.098 ns (`lane_split`) | both |
-| setup and hold, top, sign-off | 0 ns or more | +0.589 / +0.148 ns | `release_1_0d` |
-| setup and hold, flat | 0 ns or more | +0.213 / +0.096 ns (`release_1_0d`), +0.329 / +0.098 ns with the `lane_split` lane | both |
-| fanout, lane clock nets | at most 8 | 16 on one buffer (`release_1_0d`), none over (`lane_split`) | both |
-| DRC and LVS, both levels | clean | clean | `release_1_0d` |
-| clock slew at register pins, top | at most 150 ps | 65 ps | `release_1_0d` |
-| insertion delay from `clk`, flat | at most 5.1 ns, aimed at 4.6 ns | 4.491 ns slow, 1.941 ns fast | `release_1_0d` |
-| skew, flat | at most 0.8 ns, aimed at 0.65 ns | 0.719 ns slow, 0.276 ns fast | `release_1_0d` |
-| lane clock arrival (register mean), slow / typical / fast | | 1.97 / 1.27 / 0.89 ns in the views | `release_1_0d` |
-| top clock arrival at its registers, slow / typical / fast | | 3.70 / 2.34 / 1.60 ns (`clk`), 0.71 / 0.46 / 0.32 ns (`pclk`) in the views; 3.89 / 2.46 / 1.68 ns (`clk`) at sign-off | `release_1_0d` |
-| scan chains, flat final netlists | every chain shifts | 12 chains, 18,914 flops, all shift | `release_1_0d` |
-| supply taps of the top | five a rail on TopMetal2, north edge | 5 and 5, 194.8 mA on VDD and 181.4 mA on VSS | `release_1_0d` |
-| memory BIST on every SRAM, final netlist | passes | 11 of 11 in the top with the lane netlists, 2 of 2 in the lane alone | `release_1_0d` |
-| flops behind clock gates | at least 90% | 99.30% flat (lane 97.85%, top alone 89.23%) | `release_1_0d` |
-| SRAM enabled without access | none | none in 11 runs on the final netlists, and on the RTL in `make test` | `release_1_0d` |
-| standard-cell power, full / partial / idle | | 212.7 / 60.6 / 6.9 mW | `release_1_0d` |
-| partial and idle against full load | 40% and 15% | 28.5% and 3.2% | `release_1_0d` |
-| power at sign-off, lane / top | | 51.97 mW / 217.66 mW (each lane counted at its own 51.97 mW) | `release_1_0d` |
-| static IR drop, lane / top | 0.6% / 1.0% | 0.052% / 0.415% | `release_1_0d` |
-| static IR drop at 1.25 times full load, lane plus straps plus top | 2% | 1.088% on VDD, 1.142% on VSS | `release_1_0d` |
-| cells a lane (`DATAPATHS` = 3) | about 18,000 planned, 36,000 size guard | 35,725 synthesized, 42,080 placed with buffers | `release_1_0d` |
-| die outline | about twice as wide as tall | 3,810.24 x 1,905.12 um | `release_1_0d` |
+| Target | Limit | Measured |
+|---|---|---|
+| lane cycles a pixel (workload) | at most 4,206 | 4,170 |
+| testbench runs | 11 of 11 pass | 15 of 15 sign-off bench items at the top, 14 of 14 in the lane |
+| gate-level runs, final netlists | pass | 22 of 22 items at each level |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 at the top, 26 of 30 / 17 of 20 in the lane |
+| coverage, lines / branches | 90% / 90% | 99.2% / 98.7% at the top, 98.8% / 98.1% in the lane |
+| setup and hold, lane, sign-off | 0 ns or more | +0.512 / +0.129 ns |
+| setup and hold, lane, own timing (PDK Liberty) | 0.05 ns or more | +0.329 / +0.098 ns |
+| setup and hold, top, sign-off | 0 ns or more | +0.553 / +0.152 ns |
+| setup and hold, flat | 0 ns or more | +0.329 / +0.098 ns |
+| fanout, clock nets, both levels (sign-off) | at most 8 | none over |
+| DRC and LVS, both levels | clean | clean |
+| clock slew at register pins, lane / top | at most 150 ps | 129 / 101 ps |
+| insertion delay from `clk`, flat | at most 5.1 ns, aimed at 4.6 ns | 4.243 ns slow, 1.883 ns fast |
+| skew, flat | at most 0.8 ns, aimed at 0.65 ns | 0.523 ns slow, 0.274 ns fast |
+| lane clock arrival (register mean), slow / typical / fast | | 1.98 / 1.28 / 0.89 ns in the views |
+| top clock arrival at its registers, slow / typical / fast | | 3.58 / 2.27 / 1.55 ns (`clk`), 0.71 / 0.46 / 0.32 ns (`pclk`) in the views; 3.77 / 2.39 / 1.62 ns (`clk`) at sign-off |
+| scan chains, flat final netlists | every chain shifts | 12 chains, 18,914 flops, all shift |
+| supply taps of the top | five a rail on TopMetal2, north edge | 5 and 5, 195.3 mA on VDD and 181.9 mA on VSS |
+| memory BIST on every SRAM, final netlist | passes | 11 of 11 in the top with the lane netlists, 2 of 2 in the lane alone |
+| flops behind clock gates | at least 90% | 99.30% flat (lane 97.85%, top alone 89.23%) |
+| SRAM enabled without access | none | none in 11 runs on the final netlists, and on the RTL in `make test` |
+| standard-cell power, full / partial / idle | | 213.3 / 61.0 / 7.2 mW |
+| partial and idle against full load | 40% and 15% | 28.6% and 3.4% |
+| power at sign-off, lane / top | | 52.05 mW / 218.27 mW (each lane counted at its own 52.05 mW) |
+| static IR drop, lane / top | 0.6% / 1.0% | 0.052% / 0.423% |
+| static IR drop at 1.25 times full load, lane plus straps plus top | 2% | 1.100% on VDD, 1.153% on VSS |
+| cells a lane (`DATAPATHS` = 3) | about 18,000 planned, 36,000 size guard | 35,725 synthesized, 42,121 placed with buffers |
+| die outline | about twice as wide as tall | 3,810.24 x 1,905.12 um |
 
 Own timing figures read the PDK's standard-cell Liberty (revision 0.1.4)
 and sign-off's the flow platform's copy (revision 0.1.3). The PDK's
@@ -144,7 +120,7 @@ what it needs and calls it.
 hand-off views, runs `signoff run` on each level and then the own checks
 listed in `doc/verification.rst`. The lane's sign-off runs beside the
 top's flow, and the top's beside the own checks that read only the final
-databases. The release run `release_1_0d` took 2 h 44 min on 8 threads. A
+databases. The release run `release_1_0e` took 2 h 7 min on 8 threads. A
 release run adds `SIGNOFF_ARGS=--record`, so that sign-off writes
 `runs/signoff.csv`, and `make views-copy` then copies the hand-off views
 that sign-off's `rebuilt` check compares into `views/`. Note that
@@ -192,22 +168,19 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
 
 ## Open items
 
-- One clean release run of a commit with the lane's clock split and the
-  ECO's round fixes (`aca8b65` or later), followed by `signoff run
-  --release` at both levels with its views committed. Until then the
-  design is not signed off. Run `release_1_0d` passed every own check and
-  every sign-off check but the lane's clock fanout (fixed in `aca8b65`,
-  run `lane_split`), `rebuilt` (views of the run before) and the top's
-  `levels` (which follows the lane's verdict). The parts of `aca8b65` were
-  each run on their own: the lane from the release run's placement with
-  full sign-off (run `lane_split`) and the flat check in the release run's
-  top, and the ECO stage on the top of run `release_1_0c` with sign-off's
-  timing, electrical, clock and routing checks (run `eco_rounds`).
+None of these stands in the way of sign-off.
+
 - The detailed router cuts a lane clock trunk net in the ECO's rounds
-  without a marker. The ECO routes it again after every round, which
-  costs an extraction and a route each time. Why the router cuts it was not
-  found (run `eco_rounds`).
+  without a marker (`u_lane1_trunk_net10234` in both rounds of run
+  `release_1_0e`). The ECO routes it again after every round, which costs
+  an extraction and a route each time. A dump of the router's workers
+  shows that the lost piece lies wholly in one worker and begins on the
+  edge it shares with the worker that rerouted the rest. Which worker
+  removes it was not found (run `eco_rounds`).
 - The fit path loses about 0.45 ns to the lane's clock, because its launch
   and capture registers hang on branches that part at the lane's clock
   port, and the 5% derates apply to both whole branches (run
-  `lane_repair`). The path has +0.21 ns or more in the lane's own timing.
+  `lane_repair`). The path has +0.329 ns in the lane's own timing.
+- Not analysed: the flat design's IR drop in one piece, dynamic IR drop
+  and electromigration, and scan capture (no test patterns or fault
+  coverage). The integration notes list these under their limits.

@@ -28,6 +28,10 @@ figures were then committed with an empty pending list (commit `b151e94`,
 which changes no flow input), and `signoff run --release` on the run's
 build gave SIGNOFF PASS at both levels: `fit_lane` with 31 checks and
 `karlo_tfm` with 33, `rebuilt`, `levels` and `record` among them.
+`make signoff` builds the hand-off views and manifest through `make
+handoff` within the same run. The commits after `2cb7eac` change only the
+committed views, the sign-off record, the pending list, documents and run
+records, and no input of a flow stage.
 
 - `fit_lane`: setup +0.512 ns, hold +0.129 ns, power 52.05 mW over the
   sustained workload, IR drop 0.052%, DRC and LVS clean.

@@ -238,6 +238,17 @@ been run.
      - DRC and LVS clean at both levels
      - lane 1,545.60 x 812.70 um, 683,169 um2 of cells; top 3,810.24 x
        1,905.12 um, 214,333 um2 of cells
+   * - `antenna_strict <antenna_strict.rst>`_
+     - both
+     - final GDS of ``release_1_0e`` against a stricter copy of the kit's
+       antenna deck, as a probe
+     - not run
+     - not run
+     - not run
+     - not run
+     - lane none; top two nets at antenna ratio 200.5 and 200.6 against
+       200
+     - as ``release_1_0e``
 
 The ``karlo_tfm_place`` figures come from its fourth placement, with the
 views of the routed lane, a tie cell for every tied pin and strict

@@ -185,6 +185,10 @@ None of these stands in the way of sign-off.
   and capture registers hang on branches that part at the lane's clock
   port, and the 5% derates apply to both whole branches (run
   `lane_repair`). The path has +0.329 ns in the lane's own timing.
+- A probe of the release GDS with a stricter copy of the kit's antenna
+  deck, in which only a real diode protects a net, found the lane clean
+  and two Metal2 nets of the top's spine at ratios of 200.5 and 200.6
+  against 200 (run `antenna_strict`). They are left as they are.
 - Not analysed: the flat design's IR drop in one piece, dynamic IR drop
   and electromigration, and scan capture (no test patterns or fault
   coverage). The integration notes list these under their limits.

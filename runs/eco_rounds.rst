@@ -53,6 +53,15 @@ both workers from the dump without an error. It does not write a worker's
 result back to the database, so these runs did not show which worker
 removed the piece.
 
+The database was then saved just before round 1's detailed route, and the
+route was run again from it with ``-droute_end_iter`` set to 0, 1, 2 and
+3, at 4 threads each. After iterations 0 to 2 the net was whole and
+unchanged. After iteration 3 it was cut exactly as in the full route. The
+cut is therefore made in iteration 3, the last of the router's
+optimisation passes over the whole die, which starts from 1,102
+violations and leaves 61. Iterations 4 to 7 work only round violations
+and left the net as iteration 3 had.
+
 Fixes
 -----
 

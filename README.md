@@ -179,8 +179,10 @@ None of these stands in the way of sign-off.
   `release_1_0e`). The ECO routes it again after every round, which costs
   an extraction and a route each time. A dump of the router's workers
   shows that the lost piece lies wholly in one worker and begins on the
-  edge it shares with the worker that rerouted the rest. Which worker
-  removes it was not found (run `eco_rounds`).
+  edge it shares with the worker that rerouted the rest, and routes
+  stopped after each iteration show the cut made in iteration 3 of 8.
+  Which worker removes the piece, and why, was not found (run
+  `eco_rounds`).
 - The fit path loses about 0.45 ns to the lane's clock, because its launch
   and capture registers hang on branches that part at the lane's clock
   port, and the 5% derates apply to both whole branches (run

@@ -59,8 +59,9 @@ route was run again from it with ``-droute_end_iter`` set to 0, 1, 2 and
 unchanged. After iteration 3 it was cut exactly as in the full route. The
 cut is therefore made in iteration 3, the last of the router's
 optimisation passes over the whole die, which starts from 1,102
-violations and leaves 61. Iterations 4 to 7 work only round violations
-and left the net as iteration 3 had.
+violations and leaves 61. The full route, whose iterations 4 to 7 are
+the router's guide and stubborn tile passes, ended with the net as
+iteration 3 had left it.
 
 Fixes
 -----

@@ -76,8 +76,11 @@ it again each time (run ``eco_rounds``):
    eco: 2           0.109      0.000      0.139      0      0      10     36       17        99        0   515s
    eco: final       0.109      0.000      0.139      0      0      10
 
-The ten fanout misses are against the flow's own limit on clock nets,
-which counts antenna diodes. Sign-off's ``electrical`` check passed.
+The flow's fanout count includes antenna diodes. Each of the ten nets
+that it counts over the limit of 8 (four clock nets, five nets of the
+ECO's own buffers and one register output) drives two to eight loads
+besides its diodes in the final database. Sign-off's ``electrical`` check,
+fanout included, passed.
 
 Sign-off
 --------

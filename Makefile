@@ -54,6 +54,7 @@ scan-shift-placed: build/fit_lane/6_place.odb
 # Flow stages of both levels
 -include flow/flow.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 # Own checks of the final databases
 # Sign-off writes each level's parasitics at both corners, and the flat

@@ -6,7 +6,8 @@ ready stream and returns thickness results on another. You configure it and
 read its status over APB. The lane partition ``fit_lane`` is placed four
 times inside it, and its ports carry gates, cosine reads, configuration and
 results between the top and each lane. The function behind the ports and
-registers is given in the specification.
+registers is given in the specification. This description is of revision 1.1
+of the design.
 
 Top-level ports
 ---------------
@@ -185,14 +186,14 @@ not listed completes with ``apb_pslverr`` and reads zero.
    * - 0x000
      - ``ID``
      - read
-     - 0x4B540001
-     - identification, served in the ``pclk`` domain
+     - 0x4B540002
+     - identification of revision 1.1, served in the ``pclk`` domain
    * - 0x004
      - ``COMMAND``
      - write
      - 0
-     - 0 frame start, 1 BIST start, 2 clear ``GATE_ERRORS``. A read returns
-       zero.
+     - 0 frame start, 1 BIST start, 2 clear ``GATE_ERRORS``, 3 clear
+       ``THIN_COUNT``. A read returns zero.
    * - 0x008
      - ``STATUS``
      - read
@@ -255,6 +256,16 @@ not listed completes with ``apb_pslverr`` and reads zero.
      - 0
      - 0 window, 1 cosine, 2 previous line, ``3+2i`` and ``4+2i`` buffers 0
        and 1 of lane ``i``
+   * - 0x038
+     - ``THIN_LIMIT``
+     - read and write
+     - 0
+     - 15:0 minimum wall, in the units of the thickness field
+   * - 0x03C
+     - ``THIN_COUNT``
+     - read
+     - 0
+     - 15:0 thin-wall results
    * - 0x400 + 4n
      - ``WINDOW[n]``
      - read and write
@@ -266,9 +277,16 @@ not listed completes with ``apb_pslverr`` and reads zero.
      - undefined
      - 15:0 ``COS[n]``, 31:16 ``SLOPE[n]`` (0 to 255)
 
-Configuration and status live in the ``clk`` domain. Every access except to
-``ID`` crosses to it through a request and acknowledge handshake, so an
-access takes a few cycles of both clocks with ``apb_pready`` low.
+Configuration, status and the thin-wall count live in the ``clk`` domain.
+Every access except to ``ID`` crosses to it through a request and acknowledge
+handshake, so an access takes a few cycles of both clocks with
+``apb_pready`` low. A write to a read-only register completes without
+``apb_pslverr`` and changes nothing. The count rule is given in the
+specification (section Thin-wall count).
+
+Release 1.0 reads ``ID`` as 0x4B540001 and has no thin-wall count. There,
+0x038 and 0x03C are not mapped, so an access to either completes with
+``apb_pslverr`` and reads zero, and ``COMMAND`` bit 3 is ignored.
 
 Lane ports
 ----------
@@ -451,7 +469,13 @@ Where requests meet
      - Handled in order. Each result reads the entry that the result before
        it wrote.
    * - two commands in one ``COMMAND`` write
-     - Frame start, then error clear, then BIST start.
+     - Frame start, then both clears, then BIST start.
+   * - ``THIN_COUNT`` clear in the cycle of a counted result
+     - As the count rule in the specification gives.
+   * - ``THIN_LIMIT`` written during traffic
+     - Applies from the next result loaded into the output register. A result
+       already waiting on the output is judged against the limit it was loaded
+       with.
 
 Resets
 ------

@@ -10,6 +10,11 @@ work and is placed four times. The top level ``karlo_tfm`` holds the input,
 window, dealer, cosine server, result collector, APB interface, memory BIST,
 the clock and reset logic, three SRAMs and the four lanes.
 
+This is revision 1.1 of the design. It adds a thin-wall count to the top
+(see `Thin-wall count`_) by a functional ECO on the routed release 1.0 top,
+and the lanes are those of release 1.0. The registers by which release 1.0
+differs are listed in the interface description.
+
 You will find the ports and registers in the interface description, and the
 floorplan and clocking in the floorplan and clocking description. The
 reference model in ``model/`` follows this specification and writes the
@@ -394,6 +399,31 @@ next result is handled.
      - previous valid
    * - 0
      - lock
+
+Thin-wall count
+~~~~~~~~~~~~~~~
+
+The top counts the results whose wall is thinner than a limit, so you can
+tell how many pixels of a scan fell below the minimum allowed wall without
+reading the map. You set the limit in ``THIN_LIMIT``, in the units of the
+thickness field ``T``, and read the count in ``THIN_COUNT``.
+
+A result is counted once, in the cycle in which it is accepted on the
+thickness output (``thk_valid`` and ``thk_ready`` high), when both of the
+following hold:
+
+* its lock bit (``thk_data`` bit 0) is set
+* its thickness ``T`` (``thk_data`` bits 39:24) is below ``THIN_LIMIT``,
+  compared as unsigned numbers
+
+A limit of zero therefore counts nothing. The count saturates at 0xFFFF.
+Writing ``COMMAND`` bit 3 clears it, and a clear in the same cycle as a
+counted result leaves the count at zero. A frame start does not clear it.
+
+The comparison is made when the result is loaded into the output register,
+and its outcome is held as a flag beside ``thk_data``. Only an AND of
+``thk_valid``, ``thk_ready`` and the flag lies between ``thk_ready`` and the
+counter, so the budget of the thickness output port is unchanged.
 
 Throughput
 ----------

@@ -154,6 +154,187 @@ reset is released. While ``rst_n`` is low the bench checks that
 ``wave_ready`` and ``thk_valid`` are low, and it accepts no result until the
 next ``EXPECT_FROM``.
 
+Release 1.1 checks
+------------------
+
+The testbench of release 1.1 is ``tb/karlo_tfm_tb.sv`` with ``eco/tb.patch``
+applied. ``make eco-src`` patches a copy of the sources in
+``build/karlo_tfm_eco/src``, and ``make eco-bench``, ``make eco-coverage`` and
+``make eco-mutants`` run sign-off's checks on it. It runs the same scripts and
+expect files as release 1.0. Each run also reads
+``tests/cases/NAME.thin.hex``, which the model writes, and fails when the file
+is missing or short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0
+     - ``THIN_LIMIT`` written before the script, or 0 for no write
+   * - 1
+     - results below the limit over the run, as the model counts them
+   * - 2
+     - options: bit 0 runs ``NAME.thin.script.hex`` in place of
+       ``NAME.script.hex``, bit 1 searches for the clear cycle when the held
+       output is released
+
+The model picks each limit from the run's own results. One locked result lies
+exactly at the limit, some locked results lie below and above it, and at
+least one result without lock lies below it. In ``frames`` the limit is
+40,000, above 0x7FFF, so a signed comparison fails there. ``idle`` has no
+results and ``registers`` sets its limit from its script, so both write none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``THIN_LIMIT``
+     - Results below it
+   * - ``workload``
+     - 10,345
+     - 14
+   * - ``partial``
+     - 10,326
+     - 5
+   * - ``mbist``
+     - 10,354
+     - 7
+   * - ``backpressure``
+     - 10,136
+     - 15
+   * - ``malformed``
+     - 9,784
+     - 2
+   * - ``tracking``
+     - 15,588
+     - 12
+   * - ``enables``
+     - 9,748
+     - 4
+   * - ``resets``
+     - 9,990
+     - 2, all before the first core reset
+   * - ``frames``
+     - 40,000
+     - 9
+
+The bench keeps its own count. It counts every result that it takes with the
+lock bit set and a thickness below the limit that stood when the result was
+loaded on the output. A core reset clears its limit and count, and a
+``COMMAND`` write with bit 3 clears its count. After the last result of every
+run the bench:
+
+#. compares its number of results below the limit with the model's figure
+#. reads ``THIN_LIMIT`` and ``THIN_COUNT`` and compares them with its own
+   limit and count
+#. if the count is not zero, writes its inverse to ``THIN_COUNT`` and then
+   clears ``GATE_ERRORS``, and reads the count unchanged after each
+#. clears the count with ``COMMAND`` bit 3 and reads zero
+
+Every access must complete without ``apb_pslverr``. In ``resets`` the first
+core reset clears the limit, so the end reads a limit and a count of zero.
+
+The release 1.1 script of ``registers`` reads ``ID`` as 0x4B540002 and both
+new registers at their reset value of zero. It writes ``THIN_LIMIT`` with the
+four patterns and reads them back masked to 16 bits, reads it at a byte
+offset, writes ``THIN_COUNT`` and reads it unchanged, and writes ``COMMAND``
+bit 3, all without ``apb_pslverr``. 0x040 takes the place of 0x038 among the
+unmapped addresses.
+
+In ``backpressure``, while the queued results are released, the last held
+result is judged against a changed limit. The bench writes ``THIN_LIMIT`` 0
+while that result waits, takes it, and writes the limit back. The result was
+loaded with the old limit, so it must still count.
+
+Clear in the cycle of a counted result
+--------------------------------------
+
+The interface gives no fixed number of cycles from an APB write to its effect
+in the ``clk`` domain, so the bench cannot place a counted result in the
+clear's cycle beforehand. It finds that cycle in ``backpressure``, where
+results queue behind a low ``thk_ready``, before it releases them. Each trial
+starts a ``COMMAND`` write with bit 3 at the same phase of ``clk``, takes one
+held result below the limit at a chosen ``clk`` edge after the edge that
+samples the request, and then reads ``THIN_COUNT``. Every trial starts with a
+count of at least one, because the bench takes one more result without a
+clear when a trial has left zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result taken
+     - ``THIN_COUNT`` read
+   * - before the clear's cycle
+     - 0
+   * - in the clear's cycle
+     - 0, or the old count plus one if the count wins
+   * - after the clear's cycle
+     - 1
+
+A trial that reads 1 at edge n + 1 and one that reads 0 at edge n together
+show that the result taken at edge n met the clear, and that the clear won.
+Any read above 1 fails the run. The bench checks at each trial that the
+request and the ready pulse fall on the planned edges. The search starts at
+edge 5 and goes at most to edge 40. It fails when the held results run out.
+On the release 1.1 RTL two trials were enough. Edge 5 read 1, edge 4 read 0,
+so the clear reaches the count at the fourth ``clk`` edge after the request is
+sampled.
+
+Coverage and mutants
+--------------------
+
+``THIN_COUNT`` saturates at 0xFFFF, which takes 65,535 counted results. The
+longest run has 46 results, so no run of the bench reaches the saturation.
+The model's own test checks the rule on a synthetic list. Coverage does not
+report the gap, because the saturation is a condition of a branch that is
+covered both ways, and no coverage exclusion was needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check of the release 1.1 top
+     - Result
+     - Bar
+   * - bench (``make eco-bench``)
+     - 15 of 15 items, every run passes
+     -
+   * - coverage, lines / branches
+     - 99.2% / 98.7%
+     - 90% / 90%
+   * - mutants, all modules / control
+     - 26 of 30 / 16 of 20
+     - 26 of 30 / 14 of 20
+
+The mutant draw holds no mutant of the thin-wall logic, and the eight
+survivors are those of the release 1.0 top, the seven listed in the run record
+of the testbench and ``lane_reset_hold[2]`` stuck at 0 in ``clock_reset``.
+That one shows only when the lane reset flop powers up low, which the bench
+cannot set. Scratch edits of the RTL (not committed) stand in for mutants of
+the new logic. Each one fails the bench in the runs shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Runs that fail
+   * - count without the lock bit
+     - 8 of 11, every run with a limit except ``resets``
+   * - compare at ``thk_ready`` with the present limit
+     - ``backpressure``
+   * - count wins over a clear in the same cycle
+     - ``backpressure`` (``THIN_COUNT`` 2 in the clear search)
+   * - signed comparison
+     - ``frames``
+   * - ``<=`` in place of ``<``
+     - 8 of 11, every run with a limit except ``resets``
+   * - ``THIN_LIMIT`` without reset
+     - ``resets``
+   * - count cleared by a frame start
+     - ``frames``
+   * - register decode of release 1.0, without words 14 and 15
+     - 11 of 11
+
 Own checks
 ----------
 

@@ -13,6 +13,7 @@ TABLE_WORDS = 256
 COLUMNS = 256
 
 ID_VALUE = 0x4B540001
+ID_VALUE_THIN = 0x4B540002
 
 REG_ID = 0x000
 REG_COMMAND = 0x004
@@ -28,12 +29,17 @@ REG_POWER_SHIFT = 0x028
 REG_THICKNESS_SCALE = 0x02C
 REG_GATE_ERRORS = 0x030
 REG_BIST_FAIL = 0x034
+REG_THIN_LIMIT = 0x038
+REG_THIN_COUNT = 0x03C
 WINDOW_BASE = 0x400
 COSINE_BASE = 0x800
 
 COMMAND_FRAME_START = 1 << 0
 COMMAND_BIST_START = 1 << 1
 COMMAND_CLEAR_ERRORS = 1 << 2
+COMMAND_CLEAR_THIN = 1 << 3
+
+THIN_COUNT_MAX = 0xFFFF
 
 # Writable registers: reset value and mask
 CONFIG_REGISTERS = {
@@ -56,6 +62,10 @@ STATUS_REGISTERS = {
     REG_GATE_ERRORS: 0,
     REG_BIST_FAIL: 0,
 }
+
+# Registers added in release 1.1
+THIN_CONFIG_REGISTERS = {REG_THIN_LIMIT: (0, 0xFFFF)}
+THIN_STATUS_REGISTERS = {REG_THIN_COUNT: 0}
 
 STATUS_IDLE = 1 << 0
 STATUS_BIST_RUNNING = 1 << 1
@@ -399,6 +409,34 @@ def line_change(current, previous):
     return saturate(current - previous, -32768, 32767)
 
 
+# Thin-wall count of release 1.1
+
+def below_limit(word, limit):
+    result = unpack_result(word)
+    return result["lock"] == 1 and result["thickness"] < (limit & 0xFFFF)
+
+
+class ThinCounter:
+    def __init__(self):
+        self.limit = 0
+        self.count = 0
+
+    # One clk cycle: a clear in the same cycle as a counted result leaves zero
+    def step(self, word=None, clear=False):
+        if clear:
+            self.count = 0
+        elif word is not None and below_limit(word, self.limit):
+            self.count = min(self.count + 1, THIN_COUNT_MAX)
+
+
+def thin_count(words, limit):
+    counter = ThinCounter()
+    counter.limit = limit
+    for word in words:
+        counter.step(word)
+    return counter.count
+
+
 @dataclass
 class PreviousEntry:
     valid: bool
@@ -440,9 +478,10 @@ class Table:
 
 
 class Engine:
-    def __init__(self, at_limit_rule=True, honour_new_line=True):
+    def __init__(self, at_limit_rule=True, honour_new_line=True, thin=False):
         self.at_limit_rule = at_limit_rule
         self.honour_new_line = honour_new_line
+        self.thin = thin
         self.window = Table("window")
         self.cosine = Table("cosine")
         self.previous = [None] * COLUMNS
@@ -454,6 +493,7 @@ class Engine:
 
     def core_reset(self):
         self.registers = {address: value for address, (value, _) in CONFIG_REGISTERS.items()}
+        self.thin_counter = ThinCounter()
         self.gate_errors = 0
         self.bist_done = False
         self.frame_pending = False
@@ -478,6 +518,11 @@ class Engine:
     def apb_write(self, address, data):
         address &= 0xFFC
         data &= 0xFFFFFFFF
+        if self.thin and address == REG_THIN_LIMIT:
+            self.thin_counter.limit = data & THIN_CONFIG_REGISTERS[REG_THIN_LIMIT][1]
+            return 0
+        if self.thin and address in THIN_STATUS_REGISTERS:
+            return 0
         if address in CONFIG_REGISTERS:
             self.registers[address] = data & CONFIG_REGISTERS[address][1]
             return 0
@@ -496,10 +541,14 @@ class Engine:
 
     def apb_read(self, address):
         address &= 0xFFC
+        if self.thin and address == REG_THIN_LIMIT:
+            return self.thin_counter.limit, 0
+        if self.thin and address == REG_THIN_COUNT:
+            return self.thin_counter.count, 0
         if address in CONFIG_REGISTERS:
             return self.registers[address], 0
         if address == REG_ID:
-            return ID_VALUE, 0
+            return (ID_VALUE_THIN if self.thin else ID_VALUE), 0
         if address == REG_COMMAND:
             return 0, 0
         if address == REG_STATUS:
@@ -529,6 +578,8 @@ class Engine:
                 self.apply_frame_start()
         if data & COMMAND_CLEAR_ERRORS:
             self.gate_errors = 0
+        if self.thin and data & COMMAND_CLEAR_THIN:
+            self.thin_counter.step(clear=True)
         if data & COMMAND_BIST_START:
             self.run_bist()
 
@@ -632,6 +683,8 @@ class Engine:
         self.previous[pixel.column] = PreviousEntry(True, pixel.line, pixel.thickness)
         word = pack_result(pixel, change, previous_valid, gate.error)
         self.results.append(word)
+        if self.thin:
+            self.thin_counter.step(word)
         self.pixels.append((gate, pixel))
 
     @staticmethod

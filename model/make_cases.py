@@ -9,12 +9,13 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from karlo_model import (  # noqa: E402
-    COLUMNS, COMMAND_BIST_START, COMMAND_CLEAR_ERRORS, COMMAND_FRAME_START, COSINE_BASE,
-    CONFIG_REGISTERS, DATAPATHS, Engine, GATE_BEATS, GATE_SAMPLES, ID_VALUE, LANES, REG_BIST_FAIL,
-    REG_COMMAND, REG_GATE_ERRORS, REG_HARMONIC, REG_ID, REG_LANE_ENABLE,
-    REG_LOCK_THRESHOLD, REG_POWER_SHIFT, REG_SPACING_MAX, REG_SPACING_MIN,
-    REG_SPACING_NOMINAL, REG_STATUS, REG_STEP, REG_THICKNESS_SCALE, STATUS_BIST_DONE,
-    STATUS_IDLE, TABLE_WORDS, WINDOW_BASE, cosine_table, hann_window, unpack_result,
+    COLUMNS, COMMAND_BIST_START, COMMAND_CLEAR_ERRORS, COMMAND_CLEAR_THIN, COMMAND_FRAME_START,
+    COSINE_BASE, CONFIG_REGISTERS, DATAPATHS, Engine, GATE_BEATS, GATE_SAMPLES, ID_VALUE,
+    ID_VALUE_THIN, LANES, REG_BIST_FAIL, REG_COMMAND, REG_GATE_ERRORS, REG_HARMONIC, REG_ID,
+    REG_LANE_ENABLE, REG_LOCK_THRESHOLD, REG_POWER_SHIFT, REG_SPACING_MAX, REG_SPACING_MIN,
+    REG_SPACING_NOMINAL, REG_STATUS, REG_STEP, REG_THICKNESS_SCALE, REG_THIN_COUNT,
+    REG_THIN_LIMIT, STATUS_BIST_DONE, STATUS_IDLE, TABLE_WORDS, THIN_CONFIG_REGISTERS,
+    WINDOW_BASE, below_limit, cosine_table, hann_window, thin_count, unpack_result,
 )
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -147,11 +148,11 @@ def garbage_words(seed, count):
 # Script builder with the model and a rough timing estimate
 
 class Script:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, thin=False):
         self.name = name
         self.seed = seed
         self.words = []
-        self.engine = Engine()
+        self.engine = Engine(thin=thin)
         self.now = 0
         self.lane_free = [0] * LANES
         self.lane_starts = [[] for _ in range(LANES)]
@@ -160,6 +161,13 @@ class Script:
         self.unsettled = []
         self.last_gate_end = 0
         self.after_core_reset = False
+
+        # Results that reach the output while the bench's THIN_LIMIT stands
+        self.counted_words = []
+        self.settled = 0
+        self.counting = True
+        self.held_from = None
+        self.held_words = []
 
     def emit(self, opcode, argument=0, *extra):
         self.words.append((opcode << 24) | (argument & 0xFFFFFF))
@@ -278,6 +286,13 @@ class Script:
         if self.result_times:
             self.now = max(self.now, self.result_times[-1])
         self.unsettled = []
+        self.settle()
+
+    # Take the results that have certainly left into the thin-wall figure
+    def settle(self):
+        if self.counting:
+            self.counted_words.extend(self.engine.results[self.settled:])
+        self.settled = len(self.engine.results)
 
     # Drain by time where the result count is no longer exact
     def drain(self):
@@ -296,7 +311,9 @@ class Script:
         self.last_result = self.now
         self.unsettled = []
 
+    # Drop the results in flight, and stop counting because the reset clears THIN_LIMIT
     def core_reset(self, both=False):
+        self.counting = False
         self.emit(OP_BOTH_RESET if both else OP_CORE_RESET, RESET_NS)
         self.engine.core_reset()
         self.after_core_reset = True
@@ -312,8 +329,14 @@ class Script:
 
     # Output side and figures
 
+    # Note the results queued while the output is held
     def ready_mode(self, mode):
         self.emit(OP_READY_MODE, mode)
+        if mode == 1:
+            self.held_from = len(self.engine.results)
+        elif self.held_from is not None:
+            self.held_words.extend(self.engine.results[self.held_from:])
+            self.held_from = None
 
     def pacing(self, cycles):
         self.emit(OP_PACING, cycles)
@@ -332,6 +355,7 @@ class Script:
         if self.result_times:
             self.now = max(self.now, self.result_times[-1])
         self.now += END_CYCLES
+        self.settle()
 
     # Files
 
@@ -404,22 +428,28 @@ def run_mbist():
     return script
 
 
-def run_registers():
-    script = Script("registers", 5)
+def run_registers(thin=False):
+    script = Script("registers", 5, thin)
+    identity = ID_VALUE_THIN if thin else ID_VALUE
+    config = dict(CONFIG_REGISTERS)
+    if thin:
+        config.update(THIN_CONFIG_REGISTERS)
 
     # Check reset values
-    for address, value in (
-            (REG_ID, ID_VALUE), (REG_COMMAND, 0), (REG_STATUS, 0x1),
-            (REG_GATE_ERRORS, 0), (REG_BIST_FAIL, 0)):
+    status = [(REG_ID, identity), (REG_COMMAND, 0), (REG_STATUS, 0x1), (REG_GATE_ERRORS, 0),
+              (REG_BIST_FAIL, 0)]
+    if thin:
+        status.append((REG_THIN_COUNT, 0))
+    for address, value in status:
         script.apb_read(address, value)
-    for address, (value, _) in CONFIG_REGISTERS.items():
+    for address, (value, _) in config.items():
         script.apb_read(address, value)
 
     # Check masks with four patterns
     for pattern in (0xFFFFFFFF, 0x00000000, 0xA5A5A5A5, 0x5A5A5A5A):
-        for address in CONFIG_REGISTERS:
+        for address in config:
             script.apb_write(address, pattern, error=0)
-        for address, (_, mask) in CONFIG_REGISTERS.items():
+        for address, (_, mask) in config.items():
             script.apb_read(address, pattern & mask)
 
     # Check command reads zero and byte lanes are ignored
@@ -427,10 +457,21 @@ def run_registers():
     script.apb_read(REG_COMMAND, 0)
     script.apb_write(REG_LANE_ENABLE, 0x6, error=0)
     script.apb_read(REG_LANE_ENABLE | 0x2, 0x6)
-    script.apb_read(REG_ID | 0x3, ID_VALUE)
+    script.apb_read(REG_ID | 0x3, identity)
+
+    # Check that the count ignores writes and takes its clear
+    if thin:
+        script.apb_read(REG_THIN_LIMIT | 0x2, 0x5A5A)
+        script.apb_write(REG_THIN_COUNT, 0xFFFFFFFF, error=0)
+        script.apb_read(REG_THIN_COUNT, 0)
+        script.apb_write(REG_COMMAND, COMMAND_CLEAR_THIN, error=0)
+        script.apb_read(REG_THIN_COUNT, 0)
+        script.apb_read(REG_COMMAND, 0)
+        script.apb_read(REG_THIN_LIMIT, 0x5A5A)
 
     # Check unmapped addresses
-    for address in (0x038, 0x100, 0x3FC, 0xC00, 0xFFC):
+    first_unmapped = 0x040 if thin else 0x038
+    for address in (first_unmapped, 0x100, 0x3FC, 0xC00, 0xFFC):
         script.apb_write(address, 0xFFFFFFFF, error=1)
         script.apb_read(address, 0)
 
@@ -443,7 +484,7 @@ def run_registers():
     for index in range(TABLE_WORDS):
         script.apb_read(COSINE_BASE + 4 * index, cosine[index])
 
-    script.apb_read(REG_ID, ID_VALUE)
+    script.apb_read(REG_ID, identity)
     script.end()
     return script
 
@@ -752,12 +793,59 @@ def summary(script):
             f"{len(script.words)} script words, about {script.now:,} cycles")
 
 
+# Thin-wall count of release 1.1
+
+THIN_NEW_SCRIPT = 1 << 0
+THIN_CLEAR_SEARCH = 1 << 1
+
+# The registers run has a release 1.1 script of its own, because ID and the decode change
+THIN_OPTIONS = {"registers": THIN_NEW_SCRIPT, "backpressure": THIN_CLEAR_SEARCH}
+THIN_SCRIPTS = {"registers": lambda: run_registers(thin=True)}
+
+
+# Put one locked result exactly at the limit, some locked results below it and some
+# above, and an unlocked one below it. Where a locked result lies above 0x7FFF, the
+# limit goes there, so that a signed comparison shows. Every held result must count
+# where the run searches for the clear cycle among them.
+def choose_limit(words, held=()):
+    results = [unpack_result(word) for word in words]
+    locked = [r["thickness"] for r in results if r["lock"]]
+    unlocked = [r["thickness"] for r in results if not r["lock"]]
+    floor = max((r["thickness"] for r in map(unpack_result, held) if r["lock"]), default=-1)
+    choices = []
+    for limit in sorted(set(locked)):
+        below = sum(value < limit for value in locked)
+        if limit <= floor or below == 0 or not any(value < limit for value in unlocked):
+            continue
+        choices.append((limit < 0x8000, abs(2 * below - len(locked)), limit))
+    if not choices:
+        return 0
+    return min(choices)[2]
+
+
+def thin_text(name, script):
+    options = THIN_OPTIONS.get(name, 0)
+    limit = 0
+    if name not in THIN_SCRIPTS:
+        limit = choose_limit(script.counted_words, script.held_words)
+    figure = thin_count(script.counted_words, limit)
+    if options & THIN_CLEAR_SEARCH:
+        if not all(below_limit(word, limit) for word in script.held_words
+                   if unpack_result(word)["lock"]):
+            raise AssertionError(f"{name}: a held locked result is not below {limit}")
+    return "".join(f"{word:08x}\n" for word in (limit, figure, options)), limit, figure
+
+
 def build(names, check):
     stale = []
     for name in names:
         script = RUNS[name]()
+        thin, limit, figure = thin_text(name, script)
         files = {CASES / f"{name}.script.hex": script.script_text(),
-                 CASES / f"{name}.expect.hex": script.expect_text()}
+                 CASES / f"{name}.expect.hex": script.expect_text(),
+                 CASES / f"{name}.thin.hex": thin}
+        if name in THIN_SCRIPTS:
+            files[CASES / f"{name}.thin.script.hex"] = THIN_SCRIPTS[name]().script_text()
         for path, text in files.items():
             if check:
                 if not path.exists() or path.read_text() != text:
@@ -765,7 +853,7 @@ def build(names, check):
             else:
                 path.parent.mkdir(parents=True, exist_ok=True)
                 path.write_text(text)
-        print(f"{name}: {summary(script)}", flush=True)
+        print(f"{name}: {summary(script)}, THIN_LIMIT {limit} counts {figure}", flush=True)
     return stale
 
 

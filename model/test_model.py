@@ -464,14 +464,113 @@ def test_registers():
     assert engine.apb_read(km.REG_STEP) == (0x7FF, 0)
 
 
+# Thin-wall count of release 1.1
+
+def result_word(thickness, lock):
+    return km.pack_result(km.PixelResult(5, 1, thickness, 0, 0, 0, lock), 0, 0, 0)
+
+
+def test_thin_count_rule():
+    words = [result_word(100, 1), result_word(99, 1), result_word(99, 0), result_word(0, 1),
+             result_word(0x9000, 1), result_word(0xFFFF, 1)]
+    assert km.thin_count(words, 0) == 0
+    assert km.thin_count(words, 100) == 2
+    assert km.thin_count(words, 101) == 3
+    assert km.thin_count(words, 0x9001) == 4
+    assert km.thin_count(words, 0xFFFF) == 4
+    assert km.thin_count([result_word(0, 0)] * 5, 0xFFFF) == 0
+
+
+def test_thin_clear_wins_in_same_cycle():
+    counter = km.ThinCounter()
+    counter.limit = 50
+    for _ in range(3):
+        counter.step(result_word(10, 1))
+    counter.step(result_word(10, 1), clear=True)
+    assert counter.count == 0
+    counter.step(result_word(10, 1))
+    assert counter.count == 1
+    counter.step(clear=True)
+    counter.step(result_word(10, 0))
+    assert counter.count == 0
+
+
+def test_thin_count_saturates():
+    words = [result_word(7, 1)] * 0x10004
+    assert km.thin_count(words, 8) == 0xFFFF
+    counter = km.ThinCounter()
+    counter.limit = 8
+    counter.count = 0xFFFE
+    counter.step(words[0])
+    counter.step(words[0])
+    assert counter.count == 0xFFFF
+    counter.step(words[0], clear=True)
+    assert counter.count == 0
+
+
+def test_thin_registers():
+    engine = km.Engine(thin=True)
+    assert engine.apb_read(km.REG_ID) == (km.ID_VALUE_THIN, 0)
+    assert engine.apb_read(km.REG_THIN_LIMIT) == (0, 0)
+    assert engine.apb_read(km.REG_THIN_COUNT) == (0, 0)
+    assert engine.apb_write(km.REG_THIN_LIMIT, 0xFFFFFFFF) == 0
+    assert engine.apb_read(km.REG_THIN_LIMIT) == (0xFFFF, 0)
+    assert engine.apb_write(km.REG_THIN_COUNT, 0x1234) == 0
+    assert engine.apb_read(km.REG_THIN_COUNT) == (0, 0)
+    assert engine.apb_write(0x040, 1) == 1
+    assert engine.apb_read(0x040) == (0, 1)
+
+
+def test_thin_engine_counts_and_clears():
+    engine = loaded_engine(thin=True)
+    engine.apb_write(km.REG_THIN_LIMIT, 0xFFFF)
+    for column in range(3):
+        engine.send_beats(3, column, mc.resonance_gate(8000.0, column), True)
+    locked = sum(km.unpack_result(word)["lock"] for word in engine.results)
+    assert engine.apb_read(km.REG_THIN_COUNT) == (locked, 0)
+    engine.apb_write(km.REG_COMMAND, km.COMMAND_CLEAR_ERRORS)
+    assert engine.apb_read(km.REG_THIN_COUNT) == (locked, 0)
+    engine.apb_write(km.REG_COMMAND, km.COMMAND_CLEAR_THIN)
+    assert engine.apb_read(km.REG_THIN_COUNT) == (0, 0)
+    engine.core_reset()
+    assert engine.apb_read(km.REG_THIN_LIMIT) == (0, 0)
+
+
+def read_words(name):
+    return [int(text, 16) for text in (mc.CASES / name).read_text().split()]
+
+
+@pytest.mark.parametrize("name", list(mc.RUNS))
+def test_thin_files(name):
+    limit, figure, options = read_words(f"{name}.thin.hex")
+    expected = read_words(f"{name}.expect.hex")
+    assert limit <= 0xFFFF
+    if limit == 0:
+        assert figure == 0
+        return
+
+    # Check that the limit separates locked results and passes an unlocked one
+    results = [km.unpack_result(word) for word in expected]
+    assert any(r["lock"] and r["thickness"] == limit for r in results)
+    assert any(r["lock"] and r["thickness"] < limit for r in results)
+    assert any(not r["lock"] and r["thickness"] < limit for r in results)
+    # A core reset clears the limit, so resets counts only up to its first reset
+    if name == "resets":
+        assert 0 < figure < km.thin_count(expected, limit)
+    else:
+        assert figure == km.thin_count(expected, limit)
+    assert options & ~(mc.THIN_NEW_SCRIPT | mc.THIN_CLEAR_SEARCH) == 0
+
+
 # Committed vectors
 
 ARGUMENT_WORDS = {mc.OP_APB_WRITE: 2, mc.OP_APB_READ: 3, mc.OP_APB_POLL: 4, mc.OP_APB_PARALLEL: 2}
 
 
-@pytest.mark.parametrize("name", list(mc.RUNS))
-def test_script_structure(name):
-    words = [int(text, 16) for text in (mc.CASES / f"{name}.script.hex").read_text().split()]
+@pytest.mark.parametrize("name, script", [(name, f"{name}.script.hex") for name in mc.RUNS]
+                         + [(name, f"{name}.thin.script.hex") for name in mc.THIN_SCRIPTS])
+def test_script_structure(name, script):
+    words = [int(text, 16) for text in (mc.CASES / script).read_text().split()]
     expected = len((mc.CASES / f"{name}.expect.hex").read_text().split())
     position = 0
     while True:

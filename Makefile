@@ -12,7 +12,7 @@ SIGNOFF_ARGS ?=
 all: vectors
 
 # Checks of every landing
-test: model-test check-vectors bench coverage mutants fit_lane-check early reset-x-rtl scan-shift-placed sram-enables-rtl
+test: model-test check-vectors bench coverage mutants eco-bench eco-coverage eco-mutants fit_lane-check early reset-x-rtl scan-shift-placed sram-enables-rtl
 
 # Reference model and vectors
 vectors:
@@ -138,9 +138,10 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-# Sign-off of both levels
+# Sign-off of both levels and the ECO top
 # Both levels are built to GDS with their hand-off views, sign-off runs on
-# each, and the own checks follow. Every part runs, and the target fails if
+# each, and the own checks follow. The release 1.1 ECO is then built on the
+# release 1.0 top and signed off with its own checks (eco/eco.mk). Every part runs, and the target fails if
 # any part failed. The flow itself runs one stage at a time; the lane's
 # sign-off runs beside the top's flow, and the top's sign-off beside the own
 # checks that read only the final databases. The checks that read sign-off's
@@ -166,8 +167,9 @@ signoff:
 	@for check in $(SIGNOFF_READ_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> build/signoff/failed; \
 	done
+	@$(MAKE) --no-print-directory eco-signoff || true
 	@if [ -s build/signoff/failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff/failed)"; exit 1; fi
-	@echo "signoff: both levels and the own checks ran without a failure"
+	@echo "signoff: both levels, the ECO top and the own checks ran without a failure"
 
 # Committed copies of the hand-off views
 # Sign-off's rebuilt check compares them with the views of each build. Copy

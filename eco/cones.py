@@ -267,6 +267,41 @@ class Simulator:
         return self.memo[net]
 
 
+class Hasher:
+    """Structural hash of each net's fan-in, ending where the simulator's leaves are.
+
+    Two sinks with the same hash are equal without a proof."""
+
+    def __init__(self, simulator):
+        self.simulator = simulator
+        self.netlist = simulator.netlist
+        self.memo = {}
+
+    def __call__(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            leaf = self.simulator.leaf(current)
+            if leaf is not None:
+                self.memo[current] = hashlib.sha1(repr(leaf).encode()).hexdigest()
+                stack.pop()
+                continue
+            cell, pin = self.netlist.driver[current]
+            master, pins = self.netlist.cells[cell]
+            inputs = sorted((name, other) for name, other in pins.items() if name != pin)
+            missing = [other for _, other in inputs if other not in self.memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            parts = [master, pin] + [f"{name}={self.memo[other]}" for name, other in inputs]
+            self.memo[current] = hashlib.sha1(";".join(parts).encode()).hexdigest()
+            stack.pop()
+        return self.memo[net]
+
+
 # Write the cones of some sinks as one combinational module
 def write_sinks_module(netlist, simulator, sinks, module, path, lef_pins):
     def name(text):
@@ -317,26 +352,39 @@ def write_sinks_module(netlist, simulator, sinks, module, path, lef_pins):
 # Prove the sinks that simulation could not tell apart
 # Both netlists' cones are written as combinational modules over the same
 # leaves, and Yosys's equivalence engine proves each sink on its own.
-def prove_sinks(old, new, old_simulator, new_simulator, old_sinks, new_sinks, keys, liberty, lef_pins, folder):
+def prove_sinks(old, new, old_simulator, new_simulator, old_sinks, new_sinks, keys, liberty, lef_pins, folder, jobs):
     import os
     import subprocess
 
     os.makedirs(folder, exist_ok=True)
-    write_sinks_module(old, old_simulator, [(key, old_sinks[key][2]) for key in keys], "gold", f"{folder}/gold.v", lef_pins)
-    write_sinks_module(new, new_simulator, [(key, new_sinks[key][2]) for key in keys], "gate", f"{folder}/gate.v", lef_pins)
-    script = (f"read_liberty -ignore_miss_func {liberty}; read_verilog {folder}/gold.v; read_verilog {folder}/gate.v; "
-              "equiv_make gold gate equiv; hierarchy -top equiv; flatten; opt_clean; equiv_simple; equiv_status")
-    result = subprocess.run(["yosys", "-q", "-p", script, "-l", f"{folder}/prove.log"], capture_output=True, text=True)
-    if result.returncode != 0:
-        raise SystemExit(f"cones: the proof did not run, see {folder}/prove.log")
-    log = open(f"{folder}/prove.log").read()
-    found = re.search(r"Found (\d+) \$equiv cells in equiv:.*?Of those cells (\d+) are proven and (\d+) are unproven", log, re.S)
-    if not found:
-        raise SystemExit(f"cones: no equivalence summary in {folder}/prove.log")
-    total, proven, unproven = (int(value) for value in found.groups())
-    unproven_names = set(re.findall(r"Unproven \$equiv \S+: \\(S:\S+)", log))
-    if len(unproven_names) != unproven:
-        raise SystemExit(f"cones: {unproven} unproven cells but {len(unproven_names)} named in {folder}/prove.log")
+    groups = [keys[index::jobs] for index in range(jobs) if keys[index::jobs]]
+    runs = []
+    for index, group in enumerate(groups):
+        gold = f"{folder}/gold{index}.v"
+        gate = f"{folder}/gate{index}.v"
+        log = f"{folder}/prove{index}.log"
+        write_sinks_module(old, old_simulator, [(key, old_sinks[key][2]) for key in group], "gold", gold, lef_pins)
+        write_sinks_module(new, new_simulator, [(key, new_sinks[key][2]) for key in group], "gate", gate, lef_pins)
+        script = (f"read_liberty -ignore_miss_func {liberty}; read_verilog {gold}; read_verilog {gate}; "
+                  "equiv_make gold gate equiv; hierarchy -top equiv; flatten; opt_clean; equiv_simple; equiv_status")
+        runs.append((log, len(group), subprocess.Popen(["yosys", "-q", "-p", script, "-l", log],
+                                                      stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)))
+    total = proven = 0
+    unproven_names = set()
+    for log, size, process in runs:
+        if process.wait() != 0:
+            raise SystemExit(f"cones: the proof did not run, see {log}")
+        text = open(log).read()
+        found = re.search(r"Found (\d+) \$equiv cells in equiv:.*?Of those cells (\d+) are proven and (\d+) are unproven", text, re.S)
+        if not found:
+            raise SystemExit(f"cones: no equivalence summary in {log}")
+        cells, good, bad = (int(value) for value in found.groups())
+        names = set(re.findall(r"Unproven \$equiv \S+: \\(S:\S+)", text))
+        if len(names) != bad or cells < size:
+            raise SystemExit(f"cones: {bad} unproven cells but {len(names)} named, {cells} of {size} sinks compared in {log}")
+        total += cells
+        proven += good
+        unproven_names |= names
     return total, proven, unproven_names
 
 
@@ -377,6 +425,7 @@ def main():
     parser.add_argument("--liberty", required=True, help="standard-cell Liberty for the cell functions")
     parser.add_argument("--patterns", type=int, default=262144, help="random patterns a sink")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=8, help="proofs run side by side")
     parser.add_argument("--proof", required=True, help="folder of the equivalence proof")
     parser.add_argument("--out", required=True, help="Tcl description of the patch")
     args = parser.parse_args()
@@ -430,17 +479,28 @@ def main():
     if removed:
         raise SystemExit(f"cones: the patch removes sinks, which this ECO does not handle: {removed[:5]}")
 
+    # Sort the sinks
+    # A sink is unchanged where both cones have the same structure, changed
+    # where simulation tells them apart, and proved either way otherwise.
+    old_structure = Hasher(old_hash)
+    new_structure = Hasher(new_hash)
     changed = []
     undecided = []
+    same = 0
     for key, (cell, pin, net) in sorted(new_sinks.items()):
         if key not in old_sinks:
             changed.append((key, "new"))
+        elif new_structure(net) == old_structure(old_sinks[key][2]):
+            same += 1
         elif new_hash(net) != old_hash(old_sinks[key][2]):
             changed.append((key, "changed"))
         elif pin != "CLK":
             undecided.append(key)
+        else:
+            raise SystemExit(f"cones: clock of {key[1]} moved to another source")
+    print(f"cones: {same} sinks have the same structure in both netlists")
     total, proven, unproven = prove_sinks(old, new, old_hash, new_hash, old_sinks, new_sinks, undecided,
-                                          args.liberty, lef_pins, args.proof)
+                                          args.liberty, lef_pins, args.proof, args.jobs)
     print(f"cones: {len(changed)} sinks differ in simulation, {proven} of the other {len(undecided)} proven equal")
     for key in undecided:
         if "S:" + ":".join(key) in unproven:
@@ -450,8 +510,16 @@ def main():
     for (kind, pin, state), count in sorted(kinds.items()):
         print(f"cones: {count} {state} {kind} {pin or 'output'} sinks")
 
+    new_registers = sorted({key[1] for key, state in changed if key[0] == "register" and state == "new"})
+    new_gates = sorted({key[1] for key, state in changed if key[0] == "gate" and state == "new"})
+    register_cells = {new.register(cell): cell for cell in new.flops()}
+    gate_cells = {new_keys[cell]: cell for cell in new.gates()}
+
     # Collect the cones of the changed data sinks
     # Clock pins are joined by the ECO to the clock tree and are not cones.
+    # A new register's output is a patch net, not a leaf. A named net with
+    # the same structure in both netlists, such as the core reset, is taken
+    # from the release and not copied.
     cone = set()
     leaves = {}
     stack = [new_sinks[key][2] for key, _ in changed if key[2] != "CLK"]
@@ -462,8 +530,14 @@ def main():
             continue
         seen.add(net)
         leaf = new_hash.leaf(net)
+        if leaf is not None and leaf[0] == "register" and leaf[1] in new_registers:
+            continue
         if leaf is not None and leaf[0] != "tie":
             leaves[net] = leaf
+            continue
+        if leaf is None and not re.fullmatch(r"_\d+_", net) and net in old.driver \
+                and old_structure(net) == new_structure(net):
+            leaves[net] = ("net", net)
             continue
         cell, pin = new.driver[net]
         cone.add(cell)
@@ -471,49 +545,61 @@ def main():
             if lef_pins[new.master(cell)][name] != "output":
                 stack.append(other)
 
-    new_registers = sorted({key[1] for key, state in changed if key[0] == "register" and state == "new"})
-    new_gates = sorted({key[1] for key, state in changed if key[0] == "gate" and state == "new"})
-    register_cells = {new.register(cell): cell for cell in new.flops()}
-    gate_cells = {new_keys[cell]: cell for cell in new.gates()}
     print(f"cones: {len(cone)} cone cells, {len(leaves)} leaves, {len(new_registers)} new registers, "
           f"{len(new_gates)} new clock gates")
 
-    # Write the patch
+    # Write the patch in the release netlist's names
+    # Leaves name the release cell that drives them: a register by its
+    # instance, a macro by its instance and pin, a port by its name. The
+    # clock pins of new registers name the clock gate that drives them.
+    old_register_cells = {old.register(cell): cell for cell in old.flops()}
+    old_gate_cells = {key: cell for cell, key in old_keys.items()}
+
+    def leaf_reference(leaf):
+        if leaf[0] == "register":
+            return ["register", old_register_cells[leaf[1]]]
+        if leaf[0] == "gate":
+            return ["gate", old_gate_cells[leaf[1]]] if leaf[1] in old_gate_cells else ["new_gate", gate_cells[leaf[1]]]
+        if leaf[0] in ("port", "macro", "net"):
+            return list(leaf)
+        raise SystemExit(f"cones: leaf {leaf} can't be named in the release netlist")
+
+    def pins_list(pins):
+        return tcl_list([item for pair in sorted(pins.items()) for item in pair])
+
     with open(args.out, "w") as out:
-        out.write(f"# Functional patch from {args.new} against {args.old}, written by eco/cones.py\n")
+        out.write(f"# Functional patch of {args.new} against {args.old}, written by eco/cones.py\n")
         out.write("set patch_cells {\n")
         for cell in sorted(cone):
             master, pins = new.cells[cell]
-            out.write(f"  {{{tcl_list([cell, master])} {{{tcl_list([x for item in sorted(pins.items()) for x in item])}}}}}\n")
-        out.write("}\n")
-        out.write("set patch_registers {\n")
+            out.write(f"  {{{tcl_list(['logic', cell, master])} {{{pins_list(pins)}}}}}\n")
         for register in new_registers:
             cell = register_cells[register]
             master, pins = new.cells[cell]
-            clock = pins["CLK"]
-            out.write(f"  {{{tcl_list([register, cell, master])} {{{tcl_list([x for item in sorted(pins.items()) for x in item])}}}}}\n")
-        out.write("}\n")
-        out.write("set patch_gates {\n")
+            out.write(f"  {{{tcl_list(['register', cell, master])} {{{pins_list(pins)}}}}}\n")
         for key in new_gates:
             cell = gate_cells[key]
             master, pins = new.cells[cell]
-            out.write(f"  {{{tcl_list([key, cell, master])} {{{tcl_list([x for item in sorted(pins.items()) for x in item])}}}}}\n")
+            out.write(f"  {{{tcl_list(['gate', cell, master])} {{{pins_list(pins)}}}}}\n")
         out.write("}\n")
         out.write("set patch_leaves {\n")
         for net, leaf in sorted(leaves.items()):
-            out.write(f"  {{{tcl_list([net])} {{{tcl_list(leaf)}}}}}\n")
+            out.write(f"  {{{tcl_list([net])} {{{tcl_list(leaf_reference(leaf))}}}}}\n")
+        for register in new_registers:
+            net = new.cells[register_cells[register]][1]["CLK"]
+            out.write(f"  {{{tcl_list([net])} {{{tcl_list(leaf_reference(new_hash.leaf(net)))}}}}}\n")
         out.write("}\n")
         out.write("set patch_sinks {\n")
         for key, state in changed:
-            if key[1] in new_registers or key[1] in new_gates:
+            if state == "new":
                 continue
-            cell, pin, net = new_sinks[key]
-            out.write(f"  {{{tcl_list(key)} {tcl_list([state, net])}}}\n")
-        out.write("}\n")
-        out.write("set patch_old_gates {\n")
-        for gate, partner in sorted(pairs.items()):
-            if partner:
-                out.write(f"  {{{tcl_list([new_keys[gate], partner])}}}\n")
+            if key[0] == "register":
+                old_cell = old_register_cells[key[1]]
+            elif key[0] == "gate":
+                old_cell = old_gate_cells[key[1]]
+            else:
+                raise SystemExit(f"cones: changed sink {key} is neither a register nor a clock gate")
+            out.write(f"  {{{tcl_list([old_cell, key[2], new_sinks[key][2]])}}}\n")
         out.write("}\n")
     print(f"cones: wrote {args.out}")
 

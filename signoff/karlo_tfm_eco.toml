@@ -63,8 +63,12 @@ reason = "scan chains are stitched by the flow after global placement"
 # absolute, so measure them again whenever the workload vectors change.
 [power]
 workload = "test=workload"
-from_ns = 94138.8
-to_ns = 354850.65
+from_ns = 94293.15
+to_ns = 355005.0
+
+[[fault]]
+patch = "tests/faults/stuck_sram_bit_eco.patch"
+fails = "bench"
 
 # Inputs that the design does not read
 [[allow]]
@@ -99,3 +103,7 @@ reason = "the APB side holds the access from the rising request until the acknow
 scheme = "qualified"
 from = ["response_error", "response_rdata"]
 reason = "the core holds its answer from the acknowledge until the request falls, and the APB side takes it only after the synchronized acknowledge"
+
+[frozen]
+start = "build/karlo_tfm/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

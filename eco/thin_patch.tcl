@@ -1,0 +1,734 @@
+# Thin-wall count patch on the routed release 1.0 top
+
+source flow/scripts/common.tcl
+source flow/scripts/backend.tcl
+source eco/routing.tcl
+source $::env(ECO_PATCH)
+open_clocked_stage start.odb
+lassign [set_layers_from_block] lowest highest
+set block [ord::get_db_block]
+set antenna_master [[ord::get_db] findMaster $antenna_cell]
+set prefix eco_thin_
+
+# Record the release cells and nets
+set release_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict set release_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set release_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set release_nets [$net getName] [net_pins $net]
+  }
+}
+puts "eco: [dict size $release_cells] release cells, [dict size $release_nets] release nets"
+
+# Clear the rows for the new cells
+remove_fillers
+
+# Classify the cells
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
+}
+proc is_sequential {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(s?df|s?lgcp|dl)} $master]}]
+}
+proc is_gate {inst} {
+  return [regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Loads of a net, antenna diodes counted
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Where a net is driven from
+proc driver_point {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [center [$driver getInst]]
+  }
+  set bterm [lindex [$net getBTerms] 0]
+  set box [$bterm getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+# Nets that carry a net's value through buffers
+proc buffered_copies {net} {
+  set copies [list $net]
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    foreach iterm [[lindex $copies $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL" && $output ni $copies} {
+          lappend copies $output
+        }
+      }
+    }
+  }
+  return $copies
+}
+
+# The copy of a net driven nearest a point
+proc nearest_copy {net point} {
+  set best $net
+  set best_distance [distance [driver_point $net] $point]
+  foreach copy [lrange [buffered_copies $net] 1 end] {
+    set gap [distance [driver_point $copy] $point]
+    if {$gap < $best_distance} {
+      set best $copy
+      set best_distance $gap
+    }
+  }
+  return $best
+}
+
+# Find the release net of a leaf
+proc leaf_net {reference} {
+  lassign $reference kind name pin
+  switch $kind {
+    register {
+      set inst [$::block findInst $name]
+      set output Q
+    }
+    gate {
+      set inst [$::block findInst $name]
+      set output GCLK
+    }
+    macro {
+      set inst [$::block findInst $name]
+      set output $pin
+    }
+    net {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: no release net $name"
+      }
+      return $net
+    }
+    port {
+      set bterm [$::block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "eco: no port $name"
+      }
+      return [$bterm getNet]
+    }
+    default {
+      error "eco: leaf $reference is not in the release"
+    }
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no release cell $name for leaf $reference"
+  }
+  return [[$inst findITerm $output] getNet]
+}
+
+# Make the new cells
+# Synthesis gives plain flops, so each takes the release's scan master.
+set leaves [dict create]
+foreach entry $patch_leaves {
+  lassign $entry net reference
+  dict set leaves $net $reference
+}
+set new_cells [dict create]
+set kinds [dict create]
+foreach entry $patch_cells {
+  lassign $entry kind name master pins
+  if {$kind eq "register"} {
+    if {![regsub {^sg13g2_dfrbpq_(\d+)$} $master {sg13g2_sdfrbpq_\1} master]} {
+      error "eco: no scan master for $master of $name"
+    }
+  }
+  set cell_name $prefix[string trim $name _]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $cell_name]
+  if {$inst eq "NULL"} {
+    error "eco: $cell_name can't be made"
+  }
+  dict set new_cells $name $inst
+  dict set kinds $name $kind
+}
+puts "eco: [dict size $new_cells] cells made"
+
+# Make the nets that new cells drive
+# A new register's output net takes the register's name.
+set nets [dict create]
+foreach entry $patch_cells {
+  lassign $entry kind name master pins
+  set inst [dict get $new_cells $name]
+  foreach {pin net} $pins {
+    if {![[$inst findITerm $pin] isOutputSignal]} {
+      continue
+    }
+    set net_name [expr {$kind eq "register" ? $net : "$prefix[string trim $net _]"}]
+    if {[$block findNet $net_name] ne "NULL"} {
+      error "eco: net $net_name is in the release"
+    }
+    dict set nets $net [odb::dbNet_create $block $net_name]
+  }
+}
+
+# Find the net of a patch net
+proc patch_net {net} {
+  if {[dict exists $::nets $net]} {
+    return [dict get $::nets $net]
+  }
+  if {[dict exists $::leaves $net]} {
+    return [leaf_net [dict get $::leaves $net]]
+  }
+  error "eco: patch net $net is neither made nor a leaf"
+}
+
+# Connect the data pins
+# Clock pins and the gates' test enables are joined later, to the tree and
+# to scan_en.
+foreach entry $patch_cells {
+  lassign $entry kind name master pins
+  set inst [dict get $new_cells $name]
+  foreach {pin net} $pins {
+    if {$pin eq "CLK" || ($kind eq "gate" && $pin eq "SCE")} {
+      continue
+    }
+    [$inst findITerm $pin] connect [patch_net $net]
+  }
+}
+
+# Move the changed release pins to the new cones
+set old_nets {}
+foreach entry $patch_sinks {
+  lassign $entry name pin net
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no release cell $name for a changed pin"
+  }
+  set iterm [$inst findITerm $pin]
+  lappend old_nets [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [patch_net $net]
+}
+puts "eco: [llength $patch_sinks] release pins moved to new cones"
+
+# Remove the replaced cones
+# A release cell goes once none of its outputs has a load besides antenna
+# diodes. Registers, clock gates and macros stay.
+set removed {}
+while {[llength $old_nets]} {
+  set net [lindex $old_nets 0]
+  set old_nets [lrange $old_nets 1 end]
+  if {[lsearch -exact $old_nets $net] >= 0 || [llength [$net getBTerms]]} {
+    continue
+  }
+  set diodes {}
+  set loaded 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getInst] getMaster] eq $antenna_master} {
+      lappend diodes [$iterm getInst]
+    } else {
+      set loaded 1
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$loaded || $driver eq "NULL" || [is_sequential [$driver getInst]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend old_nets [$iterm getNet]
+    }
+  }
+  foreach diode $diodes {
+    lappend removed [$diode getName]
+    odb::dbInst_destroy $diode
+  }
+  lappend removed [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "eco: [llength $removed] release cells of the replaced cones removed"
+
+# Place the new cells
+# Each cell goes to the mean of the cells it connects to, repeated until
+# the new cells settle, and legalization then moves only the new cells.
+set points [dict create]
+foreach name [dict keys $new_cells] {
+  set inst [dict get $new_cells $name]
+  set fixed {}
+  set free {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst} {
+        continue
+      }
+      if {[dict exists $release_cells [$cell getName]]} {
+        lappend fixed [center $cell]
+      } else {
+        lappend free $cell
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend fixed [list [$box xMin] [$box yMin]]
+    }
+  }
+  dict set points $name [list $fixed $free]
+}
+set all_fixed [concat {*}[lmap name [dict keys $points] {lindex [dict get $points $name] 0}]]
+set start_x [expr {[tcl::mathop::+ {*}[lmap point $all_fixed {lindex $point 0}]] / [llength $all_fixed]}]
+set start_y [expr {[tcl::mathop::+ {*}[lmap point $all_fixed {lindex $point 1}]] / [llength $all_fixed]}]
+set where [dict create]
+foreach name [dict keys $new_cells] {
+  dict set where [dict get $new_cells $name] [list $start_x $start_y]
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+  foreach name [dict keys $new_cells] {
+    lassign [dict get $points $name] fixed free
+    set neighbours [concat $fixed [lmap cell $free {dict get $where $cell}]]
+    if {![llength $neighbours]} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $neighbours {lindex $point 0}]] / [llength $neighbours]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $neighbours {lindex $point 1}]] / [llength $neighbours]}]
+    dict set where [dict get $new_cells $name] [list $x $y]
+  }
+}
+foreach name [dict keys $new_cells] {
+  set inst [dict get $new_cells $name]
+  lassign [dict get $where $inst] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Legalize the new cells around the locked release cells
+proc legalize_new_cells {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::release_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement {*}$::legalize_args
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize_new_cells
+puts "eco: new cells placed"
+
+# Start the incremental global route
+# It starts once the new cells stand legally in the rows and the cones are
+# gone. The router stopped on a segmentation fault when nets were destroyed
+# while it recorded changes, and gave no guides to 84 nets whose cells
+# stood unlegalized when it started. The layer adjustments are set here
+# too, because setting them reads the database into the router, and its
+# antenna repair then stopped on a cell that the ECO had removed.
+set_route_adjustments
+global_route -start_incremental
+
+# Take each leaf from its nearest buffered copy
+set moved 0
+foreach name [dict keys $new_cells] {
+  set inst [dict get $new_cells $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || ![dict exists $release_nets [$net getName]]} {
+      continue
+    }
+    set copy [nearest_copy $net [center $inst]]
+    if {$copy ne $net} {
+      $iterm disconnect
+      $iterm connect $copy
+      incr moved
+    }
+  }
+}
+puts "eco: $moved leaf pins taken from a nearer buffered copy"
+
+# Find the clock tree's leaves
+# A leaf is a clock net with a register or clock gate among its loads. The
+# ungated leaves of clk are reached from the port through buffers only.
+proc clock_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    set sequential 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL" && $output ni $nets} {
+          lappend nets $output
+        }
+      } elseif {[is_sequential $inst] && ![[$inst getMaster] isBlock]} {
+        set sequential 1
+      }
+    }
+    if {$sequential} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# The leaf with room nearest a point
+# A leaf with room has at most clock_leaf_loads loads once the new one is
+# on it.
+set clock_leaf_loads 8
+proc leaf_with_room {leaves point} {
+  set best NULL
+  set best_distance 0
+  foreach net $leaves {
+    if {[load_count $net] >= $::clock_leaf_loads} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [center [$iterm getInst]]
+      }
+    }
+    set gap [tcl::mathfunc::min {*}[lmap load $loads {distance $load $point}]]
+    if {$best eq "NULL" || $gap < $best_distance} {
+      set best $net
+      set best_distance $gap
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco: no clock leaf with room"
+  }
+  return $best
+}
+
+# Hang the new clock gates on ungated leaves of clk
+set clock_net [[$block findBTerm $clock_port] getNet]
+set ungated [clock_leaves $clock_net]
+set hung {}
+foreach entry $patch_cells {
+  lassign $entry kind name master pins
+  if {$kind ne "gate"} {
+    continue
+  }
+  set inst [dict get $new_cells $name]
+  set leaf [leaf_with_room $ungated [center $inst]]
+  [$inst findITerm CLK] connect $leaf
+  lappend hung "[$inst getName] on [$leaf getName]"
+}
+
+# Hang the new registers under their clock
+# Registers of a new gate are shared out, nearest in x together, among new
+# buffers of clock_leaf_loads loads each. A register of a release gate or
+# of clk takes a leaf with room.
+set clock_buffer_master [[ord::get_db] findMaster $clock_fanout_buffer]
+set clock_buffers 0
+set gate_registers [dict create]
+foreach entry $patch_cells {
+  lassign $entry kind name master pins
+  if {$kind ne "register"} {
+    continue
+  }
+  set inst [dict get $new_cells $name]
+  set reference [dict get $leaves [dict get $pins CLK]]
+  switch [lindex $reference 0] {
+    new_gate {
+      dict lappend gate_registers [lindex $reference 1] $inst
+    }
+    gate -
+    port {
+      set leaf [leaf_with_room [clock_leaves [leaf_net $reference]] [center $inst]]
+      [$inst findITerm CLK] connect $leaf
+      lappend hung "[$inst getName] on [$leaf getName]"
+    }
+    default {
+      error "eco: clock of $name is $reference"
+    }
+  }
+}
+dict for {gate registers} $gate_registers {
+  set gate_inst [dict get $new_cells $gate]
+  set gate_net [odb::dbNet_create $block [$gate_inst getName]_clock]
+  $gate_net setSigType CLOCK
+  [$gate_inst findITerm GCLK] connect $gate_net
+  set ordered [lsort -integer -index 0 [lmap inst $registers {list [lindex [center $inst] 0] $inst}]]
+  set groups [expr {int(ceil([llength $ordered] / double($clock_leaf_loads)))}]
+  set size [expr {int(ceil([llength $ordered] / double($groups)))}]
+  for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+    set group [lmap item [lrange $ordered $first [expr {$first + $size - 1}]] {lindex $item 1}]
+    set x [expr {[tcl::mathop::+ {*}[lmap inst $group {lindex [center $inst] 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap inst $group {lindex [center $inst] 1}]] / [llength $group]}]
+    set buffer [odb::dbInst_create $block $clock_buffer_master ${prefix}clock_buffer_$clock_buffers]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${prefix}clock_net_$clock_buffers]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm X] connect $branch
+    foreach inst $group {
+      [$inst findITerm CLK] connect $branch
+    }
+    lappend hung "[llength $group] registers of [$gate_inst getName] on [$buffer getName]"
+    incr clock_buffers
+  }
+}
+foreach line $hung {
+  puts "eco: clock: $line"
+}
+
+# Join the test enables
+# Every new register and gate takes scan_en from the nearest buffered copy
+# that the release's scan pins use.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+foreach name [dict keys $new_cells] {
+  set inst [dict get $new_cells $name]
+  set iterm [$inst findITerm SCE]
+  if {$iterm ne "NULL"} {
+    $iterm connect [nearest_copy $scan_enable_net [center $inst]]
+  }
+}
+
+# Stitch the new registers into one clk chain
+# The chain link nearest the new registers is opened, and the registers
+# are put in between, each next to the one before.
+set clk_nets [dict create]
+foreach net [clock_leaves $clock_net] {
+  dict set clk_nets [$net getName] 1
+}
+foreach entry $patch_cells {
+  lassign $entry kind name master pins
+  if {$kind eq "gate"} {
+    foreach net [clock_leaves [[[dict get $new_cells $name] findITerm GCLK] getNet]] {
+      dict set clk_nets [$net getName] 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst] && [dict exists $release_cells [$inst getName]]
+      && [dict exists $clk_nets [[[$inst findITerm CLK] getNet] getName]]} {
+    foreach net [clock_leaves [[$inst findITerm GCLK] getNet]] {
+      dict set clk_nets [$net getName] 1
+    }
+  }
+}
+proc on_clk {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net ne "NULL" && [dict exists $::clk_nets [$net getName]]}]
+}
+set registers [lmap entry $patch_cells {
+  if {[lindex $entry 0] ne "register"} continue
+  dict get $new_cells [lindex $entry 1]
+}]
+set middle [list [expr {[tcl::mathop::+ {*}[lmap inst $registers {lindex [center $inst] 0}]] / [llength $registers]}] \
+  [expr {[tcl::mathop::+ {*}[lmap inst $registers {lindex [center $inst] 1}]] / [llength $registers]}]]
+set link NULL
+set link_distance 0
+foreach inst [$block getInsts] {
+  if {![dict exists $release_cells [$inst getName]] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]
+      || ![on_clk $inst]} {
+    continue
+  }
+  set scan_net [[$inst findITerm SCD] getNet]
+  set driver [$scan_net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]
+      || ![on_clk [$driver getInst]] || [$driver getMTerm] ne [[[$driver getInst] getMaster] findMTerm Q]} {
+    continue
+  }
+  set gap [distance [center $inst] $middle]
+  if {$link eq "NULL" || $gap < $link_distance} {
+    set link $inst
+    set link_distance $gap
+  }
+}
+if {$link eq "NULL"} {
+  error "eco: no clk chain link between two release registers"
+}
+set previous [[[$link findITerm SCD] getNet] getFirstOutput]
+set first_register [[$previous getInst] getName]
+set point [center [$previous getInst]]
+set chain {}
+while {[llength $registers]} {
+  set nearest [lindex $registers 0]
+  foreach inst $registers {
+    if {[distance [center $inst] $point] < [distance [center $nearest] $point]} {
+      set nearest $inst
+    }
+  }
+  lappend chain $nearest
+  set registers [lsearch -all -inline -not -exact $registers $nearest]
+  set point [center $nearest]
+}
+set scan_net [$previous getNet]
+[$link findITerm SCD] disconnect
+foreach inst $chain {
+  [$inst findITerm SCD] connect $scan_net
+  set scan_net [[$inst findITerm Q] getNet]
+}
+[$link findITerm SCD] connect $scan_net
+puts "eco: [llength $chain] registers stitched between $first_register and [$link getName]"
+
+# Place the clock buffers and legalize again
+legalize_new_cells
+check_placement -verbose
+
+# Check the release cells
+# No release cell may move or change, and every one that is gone was part
+# of a replaced cone.
+set moved {}
+dict for {name record} $release_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    if {$name ni $removed} {
+      error "eco: release cell $name is gone"
+    }
+    continue
+  }
+  if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne $record} {
+    lappend moved $name
+  }
+}
+if {[llength $moved]} {
+  error "eco: [llength $moved] release cells moved or changed: [lrange $moved 0 9]"
+}
+set added [expr {[llength [lsearch -all -inline -not [lmap inst [$block getInsts] {
+  expr {[string match sg13g2_fill* [[$inst getMaster] getName]] ? "" : [$inst getName]}}] ""]] \
+  - [dict size $release_cells] + [llength $removed]}]
+puts "eco: $added cells added, [llength $removed] removed, none of the release cells moved"
+
+# Remove the wires of the changed nets
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $release_nets $name] || [dict get $release_nets $name] ne [net_pins $net]} {
+    lappend changed $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Hand every changed net to the router
+# The router records only nets that change while it runs, so each release
+# net is taken off one of its pins and put back. A new net made before the
+# router started got no guides that way, so each new net is made again.
+set remade 0
+set changed_names [lmap net $changed {$net getName}]
+foreach name $changed_names {
+  set net [$block findNet $name]
+  if {![dict exists $release_nets $name]} {
+    set type [$net getSigType]
+    set pins [lmap iterm [$net getITerms] {list [$iterm getInst] [[$iterm getMTerm] getName]}]
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach pin $pins {
+      [[lindex $pin 0] findITerm [lindex $pin 1]] connect $net
+    }
+    incr remade
+    continue
+  }
+  touch_nets [list $net]
+}
+set changed [lmap name $changed_names {$block findNet $name}]
+puts "eco: $remade new nets made again for the router"
+puts "eco: wires of [llength $changed] changed nets removed"
+
+# Route the changed nets
+global_route {*}$global_route_flags -end_incremental -congestion_report_file $build_dir/reports/9_thin_congestion.rpt
+proc unguided_nets {nets} {
+  set unguided {}
+  foreach net $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      lappend unguided $net
+    }
+  }
+  return $unguided
+}
+
+# Route the nets left without guides once more
+# Some nets whose cells did not move got no guides from the first pass.
+set unguided [unguided_nets $changed]
+if {[llength $unguided]} {
+  puts "eco: [llength $unguided] changed nets without guides, routing them globally again"
+  global_route -start_incremental
+  touch_nets $unguided
+  global_route {*}$global_route_flags -end_incremental
+}
+set unguided [unguided_nets $changed]
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] changed nets without guides: [lmap net $unguided {$net getName}]"
+}
+puts "eco: routing $lowest to $highest"
+route_until_clean 9_thin
+
+# Name the router's antenna diodes as new cells
+set diodes 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match ${prefix}* $name] && ![string match sg13g2_fill* [[$inst getMaster] getName]]
+      && ![dict exists $release_cells $name]} {
+    $inst rename $prefix$name
+    incr diodes
+  }
+}
+puts "eco: $diodes cells added by the router's antenna repair"
+
+# Save the patched top
+set channel [open $build_dir/reports/9_thin_release_cells.txt w]
+foreach name [lsort [dict keys $release_cells]] {
+  if {$name ni $removed} {
+    puts $channel $name
+  }
+}
+close $channel
+write_db $build_dir/9_thin_patch.odb
+puts "eco: wrote $build_dir/9_thin_patch.odb"
+set channel [open $build_dir/reports/9_thin_patch.txt w]
+puts $channel "added $added"
+puts $channel "removed [llength $removed]"
+puts $channel "removed_cells [lsort $removed]"
+puts $channel "new_cells [lsort [lmap inst [$block getInsts] {expr {[string match ${prefix}* [$inst getName]] ? [$inst getName] : [continue]}}]]"
+puts $channel "changed_nets [llength $changed]"
+puts $channel "chain $first_register [lmap inst $chain {$inst getName}] [$link getName]"
+puts $channel "clock [join $hung {; }]"
+close $channel

@@ -1,0 +1,184 @@
+# Timing round of the thin-wall count patch
+
+source flow/scripts/common.tcl
+source flow/scripts/backend.tcl
+source eco/routing.tcl
+set round $::env(ECO_ROUND)
+set step $::env(ECO_STEP)
+set input [expr {$round == 1 ? "9_thin_patch.odb" : "9_thin_round[expr {$round - 1}].odb"}]
+open_clocked_stage $input
+lassign [set_layers_from_block] lowest highest
+set block [ord::get_db_block]
+set prefix eco_thin_
+
+# Time the resets' removal as shift does
+# The flow constraints drop the hold checks of both reset ports, and shift
+# mode times the same paths, so they are restored here as in the release
+# ECO.
+unset_path_exceptions -hold -from [get_ports $reset_ports]
+
+# Report the figures of a round
+proc round_figures {} {
+  set figures [dict create \
+    setup_wns [expr {min([sta::worst_slack -corner slow -max], [sta::worst_slack -corner fast -max])}] \
+    setup_tns [expr {[sta::total_negative_slack -corner slow -max] + [sta::total_negative_slack -corner fast -max]}] \
+    hold_wns [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}] \
+    hold_tns [expr {[sta::total_negative_slack -corner slow -min] + [sta::total_negative_slack -corner fast -min]}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  return $figures
+}
+
+# Measure the round's input on its extraction
+# The extraction runs in a session of its own, because the router rejects
+# wires that an extraction in the same session leaves (DRT-1010).
+if {$step eq "measure"} {
+  extract_and_annotate $build_dir/9_thin_round$round.spef
+  file delete $build_dir/reports/9_thin_round$round.rpt
+  report_corners 9_thin_round$round
+  set figures [round_figures]
+  set channel [open $build_dir/reports/9_thin_round$round.figures w]
+  puts $channel $figures
+  close $channel
+  puts [format "eco: round %d starts at setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, %d slew, %d capacitance and %d fanout misses" \
+    $round [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures hold_wns] \
+    [dict get $figures hold_tns] [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
+  exit
+}
+
+# Read the extraction of the input
+foreach corner {slow fast} {
+  read_spef -corner $corner [corner_spef $build_dir/9_thin_round$round.spef $corner]
+}
+est::set_parasitics_src placement
+
+# Hold every release cell
+# Repair may resize only the new cells and may add buffers. A release cell
+# keeps its master and place through every round.
+set channel [open $build_dir/reports/9_thin_release_cells.txt]
+set release_names [split [string trim [read $channel]] \n]
+close $channel
+set release_cells [dict create]
+foreach name $release_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: release cell $name is gone"
+  }
+  dict set release_cells $name [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set_dont_touch [get_cells [dict keys $release_cells]]
+puts "eco: [dict size $release_cells] release cells held"
+
+# Record the nets before repair
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set old_nets [dict create]
+set old_cells [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set old_nets [$net getName] [net_pins $net]
+  }
+}
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+remove_fillers
+set_route_adjustments
+global_route -start_incremental
+repair_with_room {repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose}
+repair_with_room {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose}
+repair_with_room {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose}
+
+# Name the repair's cells by the round
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_cells $name]} {
+    $inst rename ${prefix}r${round}_$name
+    incr added
+  } elseif {[lindex [dict get $old_cells $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "eco: round $round added $added cells and resized $resized new cells"
+
+# Legalize the new cells around the locked release cells
+set locked {}
+foreach name [dict keys $release_cells] {
+  set inst [$block findInst $name]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement {*}$legalize_args
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Check the release cells
+dict for {name record} $release_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [list [[$inst getMaster] getName] [$inst getLocation]] ne $record} {
+    error "eco: release cell $name moved, changed or went in round $round"
+  }
+}
+
+# Remove the wires of the changed nets
+# A net is routed again when its pins changed or a cell on it was added,
+# resized or moved.
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set rewire [expr {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$rewire} {
+      break
+    }
+    set inst [$iterm getInst]
+    set rewire [expr {![dict exists $old_cells [$inst getName]]
+      || [dict get $old_cells [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
+  }
+  if {$rewire} {
+    lappend changed $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco: wires of [llength $changed] changed nets removed"
+
+# Route the changed nets
+global_route {*}$global_route_flags -end_incremental -congestion_report_file $build_dir/reports/9_thin_round${round}_congestion.rpt
+puts "eco: routing $lowest to $highest"
+route_until_clean 9_thin_round$round
+# Name the router's antenna diodes as new cells
+set diodes 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match ${prefix}* $name] && ![string match sg13g2_fill* [[$inst getMaster] getName]]
+      && ![dict exists $release_cells $name]} {
+    $inst rename $prefix$name
+    incr diodes
+  }
+}
+puts "eco: $diodes cells added by the router's antenna repair"
+
+write_db $build_dir/9_thin_round$round.odb
+puts "eco: wrote $build_dir/9_thin_round$round.odb"

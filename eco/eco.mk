@@ -33,3 +33,5 @@ eco-coverage: eco-src
 
 eco-mutants: eco-src
 	$(SIGNOFF) run signoff/karlo_tfm_eco.toml -j $(JOBS) --only mutants --out build/signoff/eco-mutants
+
+-include eco/checks.mk

@@ -3,6 +3,7 @@
 set lane_path [expr {[info exists ::env(LANE_DB)] ? $::env(LANE_DB) : "build/fit_lane/6_final.odb"}]
 set top_path [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/karlo_tfm/6_final.odb"}]
 set share_min [expr {[info exists ::env(GATE_SHARE_MIN)] ? $::env(GATE_SHARE_MIN) : 90.0}]
+set top_share_min [expr {[info exists ::env(TOP_SHARE_MIN)] ? $::env(TOP_SHARE_MIN) : ""}]
 set lane_master fit_lane
 set stdcell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set failures 0
@@ -279,6 +280,16 @@ foreach {label gated total} [list $lane_master $lane_gated $lane_total karlo_tfm
 set share [expr {$flat_total ? 100.0 * $flat_gated / $flat_total : 0.0}]
 verdict [expr {$flat_total > 0 && $share >= $share_min}] \
   [format "flat      %6.2f%% of %d flops behind clock gates, at least %.1f%%" $share $flat_total $share_min]
+
+# Hold the top's own share to a floor
+# An ECO adds flops to the top only, and a few ungated ones there barely
+# move the flat share, so the top's own share is judged as well when a
+# floor is given.
+if {$top_share_min ne ""} {
+  set top_share [expr {$top_total ? 100.0 * $top_gated / $top_total : 0.0}]
+  verdict [expr {$top_total > 0 && $top_share >= $top_share_min}] \
+    [format "karlo_tfm %6.2f%% of %d flops behind its own clock gates, at least %.2f%%" $top_share $top_total $top_share_min]
+}
 
 if {$failures} {
   puts "gates: FAIL ($failures failures)"

@@ -35,6 +35,8 @@ def arguments():
     parser.add_argument("--top-report", default=os.environ.get("IR_TOP_REPORT", "build/signoff/karlo_tfm/report.json"))
     parser.add_argument("--lane-config", default=os.environ.get("IR_LANE_CONFIG", "signoff/fit_lane.toml"))
     parser.add_argument("--top-config", default=os.environ.get("IR_TOP_CONFIG", "signoff/karlo_tfm.toml"))
+    parser.add_argument("--top-name", help="name that the top's sign-off report must carry, default: the name that "
+                                            "its configuration gives")
     parser.add_argument("--lane-db", default=os.environ.get("PASS_LANE_ODB", "build/fit_lane/6_final.odb"),
                         help="lane database for the pass-through estimate")
     parser.add_argument("--lane-full-mw", type=float, help="full-load power of the lane, default: its sign-off power")
@@ -59,6 +61,14 @@ def read_power_settings(config_path):
         raise InputError(f"missing {config_path}")
     with open(config_path, "rb") as handle:
         return tomllib.load(handle).get("power", {})
+
+
+def report_name(config_path):
+    # Sign-off names a report after its configuration's name key, or else its file
+    if not config_path.exists():
+        raise InputError(f"missing {config_path}")
+    with open(config_path, "rb") as handle:
+        return tomllib.load(handle).get("name", config_path.stem)
 
 
 def read_window(config_path):
@@ -175,7 +185,8 @@ def main():
     try:
         lane = read_level("fit_lane", ROOT / options.lane_report, ROOT / options.lane_config,
                           options.lane_full_mw, options.load)
-        top = read_level("karlo_tfm", ROOT / options.top_report, ROOT / options.top_config,
+        top_name = options.top_name or report_name(ROOT / options.top_config)
+        top = read_level(top_name, ROOT / options.top_report, ROOT / options.top_config,
                          options.top_full_mw, options.load)
 
         # Check that the top counted this lane run

@@ -189,13 +189,15 @@ def read_assertions(log, release_ns):
     return before, after
 
 
-def simulate(name, top_level, sources, build, control, data, latency):
+def simulate(name, top_level, sources, build, control, data, latency, read_thin=False):
     build.mkdir(parents=True, exist_ok=True)
     say(f"reset_x: {name}: compiling {len(sources)} files")
     command = ["iverilog", "-g2012", "-o", str(build / "reset.vvp"), "-s", "reset_tb",
                f"-Preset_tb.RESET_NS={RESET_NS}", f"-Preset_tb.CYCLE_LIMIT={CYCLE_LIMIT}", "-DFUNCTIONAL"]
     if top_level:
         command.append("-DTOP_LEVEL")
+    if top_level and read_thin:
+        command.append("-Preset_tb.READ_THIN=1")
     command += [str(BENCH_FOLDER / "reset_tb.sv")] + [str(source) for source in sources]
     seconds = run(command, build / "compile.log", timeout=1800)
     say(f"reset_x: {name}: compiled in {seconds:.0f} s, simulating")
@@ -210,6 +212,17 @@ def simulate(name, top_level, sources, build, control, data, latency):
     if "BIST done" not in log:
         say(f"reset_x: {name}: the BIST did not finish, checking the outputs all the same")
         failures.append(f"{name}: the BIST did not finish within {CYCLE_LIMIT} clk cycles")
+
+    # Check that the release 1.1 registers answered
+    # A read that ends with apb_pslverr is answered locally, so it shows nothing of the register's reset.
+    if top_level and read_thin:
+        for address, register in (("038", "THIN_LIMIT"), ("03c", "THIN_COUNT")):
+            answer = re.search(rf"read 0x{address} gave \S+, pready (\S), pslverr (\S)", log)
+            if not answer:
+                failures.append(f"{name}: no read of {register} in the log")
+            elif answer.groups() != ("1", "0"):
+                failures.append(f"{name}: {register} read with pready {answer.group(1)} and pslverr "
+                                f"{answer.group(2)}, so its reset value was not read")
     cycles, values, release = read_trace(build / "outputs.txt")
     missing = [output for output in control + list(data) + list(data.values()) if output not in values]
     if missing:
@@ -270,6 +283,9 @@ def main():
                         help="the RTL of both levels, the final netlists of both levels, or all four")
     parser.add_argument("--lane-netlist", default="build/fit_lane/6_final.odb", help="database or netlist of fit_lane")
     parser.add_argument("--top-netlist", default="build/karlo_tfm/6_final.odb", help="database or netlist of karlo_tfm")
+    parser.add_argument("--top-design", default="karlo_tfm", help="design description in designs/ of the top's RTL")
+    parser.add_argument("--read-thin", action="store_true",
+                        help="read THIN_LIMIT and THIN_COUNT after the top's reset, for release 1.1")
     parser.add_argument("--out", default="build/own/reset")
     parser.add_argument("--mutate", nargs="?", const="rtl/lane/lane_sequencer.sv:res_valid", metavar="FILE:SIGNAL",
                         help="remove the reset of one register from a copy of an RTL file")
@@ -302,11 +318,13 @@ def main():
         # Simulate the RTL of both levels
         runs = []
         if args.level in ("rtl", "all"):
-            runs.append(("karlo_tfm RTL", True, rtl("karlo_tfm") + sram_files + cell_files, TOP_CONTROL, TOP_DATA, TOP_LATENCY))
+            runs.append(("karlo_tfm RTL", True, rtl(args.top_design) + sram_files + cell_files, TOP_CONTROL, TOP_DATA,
+                         TOP_LATENCY))
             runs.append(("fit_lane RTL", False, rtl("fit_lane") + sram_files + cell_files, LANE_CONTROL, LANE_DATA, LANE_LATENCY))
         for name, top_level, sources, control, data, latency in runs:
             try:
-                failures += simulate(name, top_level, sources, out / name.replace(" ", "_"), control, data, latency)
+                failures += simulate(name, top_level, sources, out / name.replace(" ", "_"), control, data, latency,
+                                     args.read_thin)
             except (Failure, subprocess.TimeoutExpired, OSError) as error:
                 failures.append(str(error))
 
@@ -343,7 +361,7 @@ def main():
                     if top_level:
                         check_lanes(sources[0])
                     failures += simulate(name, top_level, sources + models, out / name.replace(" ", "_"), control,
-                                         data, latency)
+                                         data, latency, args.read_thin)
                 except (Failure, subprocess.TimeoutExpired, OSError) as error:
                     failures.append(str(error))
     except (Failure, subprocess.TimeoutExpired, OSError) as error:

@@ -354,6 +354,26 @@ def break_netlist(path, module, results, mode):
     return broken
 
 
+# Comparison with an earlier top
+
+def compare_chains(database, build, masters, results, top_flops, scan_flops, lane_chains):
+    # Trace the earlier top's chains and print each length beside this one's
+    netlist = write_netlist(database, build / f"{TOP}_earlier.v")
+    earlier = parse_netlist(netlist)[TOP]
+    expand_pins(earlier, masters)
+    earlier_flops = sum(cell in scan_flops for cell, _ in earlier.instances.values())
+    say(f"scan_shift: {TOP}: comparing the chains with {database}")
+    for chain, (length, _, problem, _) in results.items():
+        _, earlier_length, _, earlier_problem = trace_chain(earlier, chain, scan_flops, {LANE}, lane_chains)
+        if earlier_problem:
+            raise Failure(f"chain {chain} of {database} is broken: {earlier_problem}")
+        if problem:
+            say(f"scan_shift: {TOP}: chain {chain}: broken, {earlier_length} flops before")
+        else:
+            say(f"scan_shift: {TOP}: chain {chain}: {length} flops, {earlier_length} before ({length - earlier_length:+d})")
+    say(f"scan_shift: {TOP}: {top_flops} scan flops in the top, {earlier_flops} before ({top_flops - earlier_flops:+d})")
+
+
 # Shift simulation
 
 def prbs(seed, count):
@@ -450,6 +470,8 @@ def main():
     parser.add_argument("--out", default="build/own/scan")
     parser.add_argument("--break", dest="fault", choices=["link", "gate"],
                         help="cut the middle link of the lane's chain 0, or tie the test enable of a clock gate on it low")
+    parser.add_argument("--compare-top", metavar="DATABASE",
+                        help="database or netlist of an earlier karlo_tfm, whose chain lengths are printed beside")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--seed", type=int, default=7)
     args = parser.parse_args()
@@ -514,6 +536,12 @@ def main():
                 lane_flops = sum(cell in scan_flops for cell, _ in lane.instances.values())
                 say(f"scan_shift: {TOP}: {top_flops + lanes * lane_flops} scan flops flat ({top_flops} and {lanes} lanes "
                     f"of {lane_flops}), {sum(result[0] for result in results.values())} on traced chains")
+                if args.compare_top:
+                    try:
+                        compare_chains(args.compare_top, build, lane_masters, results, top_flops, scan_flops,
+                                       lane_chains)
+                    except (Failure, subprocess.TimeoutExpired, OSError) as error:
+                        level_failures.append(f"comparison with {args.compare_top}: {error}")
             failures += level_failures
 
             # Simulate whatever was traced, complete or not

@@ -17,6 +17,9 @@ STDCELL_LIB = PDK / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_DIR = PDK / "sg13g2_sram"
 PERIOD_NS = 7.35
 
+# Take the sources, macros and runs from one design description
+DESIGN = os.environ.get("ACTIVITY_DESIGN", "karlo_tfm")
+
 # Keep warnings from stopping the build, because the kit models and the
 # netlists raise many.
 VERILATOR_FLAGS = [
@@ -31,8 +34,19 @@ def say(message):
 
 
 def design():
-    with open(ROOT / "designs" / "karlo_tfm.json") as handle:
+    with open(ROOT / "designs" / f"{DESIGN}.json") as handle:
         return json.load(handle)
+
+
+def testbench():
+    """The top-level testbench file among the design's bench files"""
+    files = [path for path in design()["bench"]["files"] if Path(path).name == "karlo_tfm_tb.sv"]
+    if len(files) != 1:
+        raise RuntimeError(f"designs/{DESIGN}.json names {len(files)} files karlo_tfm_tb.sv in its bench")
+    path = ROOT / files[0]
+    if not path.exists():
+        raise FileNotFoundError(f"no testbench {path}")
+    return path
 
 
 def runs():
@@ -83,7 +97,7 @@ def build(out_dir, sources, trace=False, threads=1, timeout=3600):
                "--output-split", "20000", "--output-split-cfuncs", "2000"]
     if trace:
         command += ["--trace-saif", "--trace-underscore", "--trace-max-array", "64"]
-    command += ["-I" + str(ROOT / "tb"), *sources, str(HERE / "sram_monitor.sv"),
+    command += ["-I" + str(testbench().parent), *sources, str(HERE / "sram_monitor.sv"),
                 str(HERE / "harness.sv")]
     (out_dir / "build.cmd").write_text(shlex.join(command) + "\n")
     log = out_dir / "build.log"
@@ -176,7 +190,7 @@ def gate_harness(build_dir, top_db, lane_db, threads):
         if renamed:
             say(f"  renamed {renamed} nets of {netlist.name} that share an instance's name, for simulation only")
     sources = cell_models(build_dir) + sram_models() + [str(path) for path in simulated]
-    sources.append(str(ROOT / "tb" / "karlo_tfm_tb.sv"))
+    sources.append(str(testbench()))
     inputs = sources + [str(HERE / name) for name in ("harness.sv", "sram_monitor.sv")]
     stamp = build_dir / "inputs.sha256"
     binary = build_dir / "obj" / "harness"

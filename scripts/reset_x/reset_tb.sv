@@ -11,6 +11,9 @@ module reset_tb;
   parameter real RESET_NS = 100.0;
   parameter int CYCLE_LIMIT = 20000;
 
+  // Read the release 1.1 registers after the reset
+  parameter bit READ_THIN = 1'b0;
+
   logic clk = 1'b0;
   logic rst_n = 1'bx;
   int   cycle = 0;
@@ -130,6 +133,10 @@ module reset_tb;
     thk_ready = 1'b1;
     repeat (40) @(posedge clk);
     apb_access(1'b0, 12'h000, 'x, 1'b1, status);
+    if (READ_THIN) begin
+      apb_access(1'b0, 12'h038, 'x, 1'b1, status);
+      apb_access(1'b0, 12'h03C, 'x, 1'b1, status);
+    end
     apb_access(1'b0, 12'h008, 'x, 1'b1, status);
     apb_access(1'b1, 12'h004, 32'h2, 1'b1, status);
     do begin

@@ -195,3 +195,5 @@ eco-signoff:
 	@for check in $(ECO_READ_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> build/signoff/failed; \
 	done
+
+-include eco/checks.mk

@@ -102,13 +102,15 @@ $(ECO_BUILD)/9_thin_patch.odb: $(ECO_BUILD)/9_thin_patch.hash
 	echo "flow: karlo_tfm_eco patch took $$(( $$(date +%s) - start )) s"
 
 # Repair timing in rounds until a round gains nothing
+ECO_ROUNDS ?= 3
 $(ECO_BUILD)/9_thin.hash: $(ECO_BUILD)/9_thin_patch.odb FORCE
 	@scripts/stamp.sh $@ $(ECO_BUILD)/9_thin_patch.odb eco/thin_round.tcl eco/routing.tcl eco/rounds.py $(ECO_STAGE_INPUTS)
 
 $(ECO_BUILD)/9_thin.odb: $(ECO_BUILD)/9_thin.hash
 	@echo "flow: karlo_tfm_eco timing rounds"
 	@start=$$(date +%s); \
-	$(PYTHON) eco/rounds.py --build $(ECO_BUILD) --threads $(FLOW_THREADS) --openroad $(OPENROAD); \
+	$(PYTHON) eco/rounds.py --build $(ECO_BUILD) --rounds $(ECO_ROUNDS) --threads $(FLOW_THREADS) --openroad $(OPENROAD) \
+	  || { echo "flow: karlo_tfm_eco timing rounds failed"; exit 1; }; \
 	echo "flow: karlo_tfm_eco timing rounds took $$(( $$(date +%s) - start )) s"
 
 # Fill and stream out with the release's finish stage
@@ -173,7 +175,7 @@ eco-handoff: eco-views $(ECO_BUILD)/6_final.gds
 eco-views-copy:
 	@mkdir -p views/karlo_tfm_eco
 	@for suffix in $(VIEW_COPIES); do cp $(ECO_VIEWS)/karlo_tfm$$suffix views/karlo_tfm_eco/ || exit 1; done
-	cp $(ECO_HANDOFF_ROOT)/handoff/manifest.csv views/karlo_tfm_eco/
+	cp $(ECO_HANDOFF_ROOT)/handoff/manifest.csv views/manifest_karlo_tfm_eco.csv
 	@ls -l views/karlo_tfm_eco
 
 # Sign-off of the ECO top

@@ -16,13 +16,45 @@ proc touch_nets {nets} {
   }
 }
 
+# Route in detail with antenna rounds, saving the route first
+# This is the flow's route_in_detail with the routed state written before
+# the antenna rounds: a detailed route of the patch took 40 minutes, and
+# the antenna repair that follows it once stopped on a segmentation fault.
+proc route_and_save {stage} {
+  set route_args [list -output_drc $::build_dir/reports/${stage}_drc.rpt \
+    -droute_end_iter $::route_end_iteration -verbose 1]
+  detailed_route {*}$route_args
+  write_db $::build_dir/${stage}_routed.odb
+  puts "eco: wrote $::build_dir/${stage}_routed.odb"
+  set round 0
+  while {[check_antennas] && $round < $::route_antenna_rounds} {
+    incr round
+    puts "eco: antenna round $round"
+    repair_antennas $::antenna_cell -iterations $::antenna_iterations -ratio_margin $::antenna_margin
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::build_dir/reports/${stage}_antennas.rpt
+  set markers [drt::detailed_route_num_drvs]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr markers
+      puts "eco: [$net getName] has no wires"
+    }
+  }
+  puts "eco: $markers routing violations after the $stage route"
+  return $markers
+}
+
 # Route in detail until no marker is left
 # Markers that the router leaves after its last iteration are cleared by
 # routing their signal nets again from the global route, up to twice.
 proc route_until_clean {stage} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set markers [route_in_detail $stage]
+    set markers [route_and_save $stage]
     if {!$markers} {
       return 0
     }
@@ -48,5 +80,22 @@ proc route_until_clean {stage} {
     global_route -start_incremental
     touch_nets $nets
     global_route {*}$::global_route_flags -end_incremental
+  }
+}
+
+# Derate the routing layers for the ECO
+# The release's adjustments stand, and Metal5 over the lanes gets no
+# capacity too: a rerouted spine net was laid along a lane's edge on Metal5
+# and shorted with the lane's obstruction there.
+proc set_eco_route_adjustments {} {
+  set_route_adjustments
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::diode_blocks} {
+      continue
+    }
+    set box [$inst getBBox]
+    set region [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+      [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+    set_global_routing_region_adjustment $region -layer Metal5 -adjustment 1.0
   }
 }

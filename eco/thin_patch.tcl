@@ -5,7 +5,6 @@ source flow/scripts/backend.tcl
 source eco/routing.tcl
 source $::env(ECO_PATCH)
 open_clocked_stage start.odb
-lassign [set_layers_from_block] lowest highest
 set block [ord::get_db_block]
 set antenna_master [[ord::get_db] findMaster $antenna_cell]
 set prefix eco_thin_
@@ -355,10 +354,12 @@ puts "eco: new cells placed"
 # It starts once the new cells stand legally in the rows and the cones are
 # gone. The router stopped on a segmentation fault when nets were destroyed
 # while it recorded changes, and gave no guides to 84 nets whose cells
-# stood unlegalized when it started. The layer adjustments are set here
-# too, because setting them reads the database into the router, and its
-# antenna repair then stopped on a cell that the ECO had removed.
-set_route_adjustments
+# stood unlegalized when it started. The routing layers and their
+# adjustments are set here too, because setting them reads the database
+# into the router, and its antenna repair then stopped on a segmentation
+# fault, most likely on a cell that the ECO had removed since.
+lassign [set_layers_from_block] lowest highest
+set_eco_route_adjustments
 global_route -start_incremental
 
 # Take each leaf from its nearest buffered copy

@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
 
 # Repair
 remove_fillers
-set_route_adjustments
+set_eco_route_adjustments
 global_route -start_incremental
 repair_with_room {repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose}
 repair_with_room {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose}

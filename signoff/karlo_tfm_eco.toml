@@ -107,3 +107,20 @@ reason = "the core holds its answer from the acknowledge until the request falls
 [frozen]
 start = "build/karlo_tfm/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# Committed hand-off views of the ECO top against the ones just built
+[[rebuilt]]
+committed = "views/karlo_tfm_eco/*.lef"
+built = "build/karlo_tfm_eco/views/*.lef"
+
+[[rebuilt]]
+committed = "views/karlo_tfm_eco/*.lib"
+built = "build/karlo_tfm_eco/views/*.lib"
+
+[[rebuilt]]
+committed = "views/karlo_tfm_eco/*.csv"
+built = "build/karlo_tfm_eco/views/*.csv"
+
+[[rebuilt]]
+committed = "views/karlo_tfm_eco/*.sdc"
+built = "build/karlo_tfm_eco/views/*.sdc"

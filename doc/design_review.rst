@@ -6,7 +6,9 @@ work began. Each row below is a fault that was shown with a concrete case.
 Rows R1 to R13 are the findings of the design review of the implementation
 plan, and rows C1 to C6 come from a second reading of the plan. Row C7 comes
 from a gate-level simulation from a random start state, and row C8 from the
-flat timing of a release run. Every fix is part of
+flat timing of a release run. Rows E1 to E5 are the findings of the review
+of the release 1.1 plan, which adds the thin-wall count by a functional ECO
+on the routed release 1.0 top. Every fix is part of
 the specification, the interface description or the floorplan and clocking
 description.
 
@@ -258,6 +260,74 @@ planned wait for runs that have not been made.
        +0.213 ns and +0.096 ns (``release_1_0d``); lane timing and flat
        +0.329 ns setup and +0.098 ns hold with the lane's clock split
        (``lane_split``, ``release_1_0e``)
+
+   * - E1
+     - Software writes ``THIN_LIMIT`` at 0x038 and reads ``THIN_COUNT`` at
+       0x03C. The APB decode answers only words 0 to 13 through the
+       handshake, so both accesses end locally with ``apb_pslverr``, the
+       write is lost, and the limit stays 0, which counts nothing.
+     - high
+     - The patch widens the register decode in ``apb_interface`` to words
+       14 and 15, and the ECO replaces every cone that the wider decode
+       changes.
+     - ``registers`` on the ECO top's RTL and final netlist
+     - passes in ``eco-bench`` on the patched RTL; the final netlist does
+       not exist yet
+
+   * - E2
+     - The limit is needed in ``result_collector`` and the counted event in
+       ``core_registers``, and neither has a port for them, so the patch
+       cannot be written in those two modules alone.
+     - high
+     - ``karlo_tfm`` gains the nets ``thin_limit`` and ``thin_counted`` and
+       is part of the patch. The top is synthesized flat, so they are only
+       nets in the netlist.
+     - sign-off ``equiv`` of the ECO top against the synthesis of the
+       patched RTL
+     - open: ``equiv`` failed on the routed patch of run ``eco_patch``
+       through 31 loops that the patch closed, fixed since and not yet
+       rebuilt
+
+   * - E3
+     - In shift, a chain that the copied flops join stops shifting.
+       Synthesis gives plain flops and clock gates with the test enable
+       tied low, the stitcher takes only scan masters, and ``scan_replace``
+       cannot run once the grid exists.
+     - high
+     - The ECO swaps the copied flops to the release's scan master, ties
+       each copied gate's test enable to ``scan_en``, and stitches the
+       flops between two neighbours of one ``clk`` chain.
+     - ``eco-scan-shift`` through every chain of the ECO top
+     - open: the scan shift has not run on an ECO top (run ``eco_patch``
+       stitched the 33 registers between ``_09458_`` and ``_09497_``)
+
+   * - E4
+     - A new gate hung on a full clock leaf breaks the fanout limit of 8,
+       and the release 1.0 ECO's clock split then moves release 1.0 sinks
+       to new buffers, which fails the ``[frozen]`` clock tree.
+     - high
+     - New gates hang only on leaves with fanout to spare (antenna diodes
+       counted), the buffers under them are new cells, the new gates,
+       buffers and sinks are listed under ``except``, and the ECO has no
+       clock splitting or clean-up step.
+     - sign-off ``frozen`` and ``electrical`` of the ECO top
+     - ``frozen`` passes on the routed patch of run ``eco_patch`` with
+       the 39 clock tree changes all new cells; ``electrical`` not run
+
+   * - E5
+     - ECO timing repair resizes a release 1.0 driver that gained loads
+       (the ``thk_ready`` input buffer, the APB write data drivers), and
+       legalization moves the larger cell, which fails the ``[frozen]``
+       placement. The release 1.0 ECO locks only cells whose master is
+       unchanged.
+     - high
+     - Every release 1.0 cell is held by ``set_dont_touch`` and locked in
+       every legalization of every ECO round, so repair resizes only new
+       cells and otherwise adds buffers. Each round stops if a release cell
+       moved or changed.
+     - sign-off ``frozen`` with ``cells_moved`` = 0
+     - ``frozen`` passes on the routed patch of run ``eco_patch`` with
+       cells_moved 0 and cells_resized 0; no timing round has run
 
 Note that the ``resets`` run covers C4 only through the reload rule. The
 testbench drives the top through its ports and cannot corrupt the SRAM model

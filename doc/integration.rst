@@ -528,6 +528,55 @@ readable form. The constraints of ``mbist`` and ``shift`` are first
 written to ``build/LEVEL/handoff_modes/``, and the logs of the hand-off go
 to ``build/LEVEL/logs/``.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the thin-wall count to the top by a functional ECO on the
+routed release 1.0 top. The lanes, the outline, the pins and their order,
+the supply taps and the clock tree of release 1.0 are kept, and no release
+1.0 cell is moved. What changes for you is listed below. Everything else in
+these notes holds for both releases. Release 1.1 is not signed off yet, and
+its hand-off views have not been written, so the last rows below give what
+the ECO does and not a traced figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``ID``
+     - 0x4B540001
+     - 0x4B540002
+   * - ``THIN_LIMIT`` (0x038), ``THIN_COUNT`` (0x03C)
+     - not mapped, an access completes with ``apb_pslverr``
+     - read and write, and read only (Interface, section Registers)
+   * - ``COMMAND`` bit 3
+     - ignored
+     - clears ``THIN_COUNT``
+   * - scan chains
+     - as listed in `Test`_
+     - the ``clk`` chain that holds register ``_09497_`` is 33 flops
+       longer, because the new registers are stitched into it
+   * - hand-off views
+     - ``views/karlo_tfm/``, ``views/manifest.csv``
+     - ``views/karlo_tfm_eco/``, ``views/manifest_karlo_tfm_eco.csv``
+
+To use the count, write ``THIN_LIMIT`` with the minimum wall in the units
+of the thickness field before a frame starts, and read ``THIN_COUNT`` once
+the frame's last result has been taken. Clear it with ``COMMAND`` bit 3.
+Read ``ID`` first if your software must serve both releases, since a
+release 1.0 block answers the new addresses with ``apb_pslverr``.
+
+The port list and the pin file are the same in both releases. The timing
+views of release 1.1 will differ from release 1.0's where the ECO changed
+the top's logic, which is the APB read path, the ``thk_ready`` input and
+the registers behind them.
+
+``make eco-handoff`` writes the release 1.1 files, named as in `Hand-off
+views`_, to ``build/karlo_tfm_eco/handoff_root/karlo_tfm/handoff/``, with
+the manifest in ``build/karlo_tfm_eco/handoff_root/handoff/``.
+
 Estimates and unchecked items
 -----------------------------
 

@@ -88,18 +88,30 @@ $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/patch.hash
 ECO_STAGE_INPUTS = flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/backend.tcl \
                    $(karlo_tfm_BACKEND_SETTINGS)
 
-$(ECO_BUILD)/9_thin_patch.hash: $(ECO_BUILD)/start.odb $(ECO_BUILD)/patch.tcl FORCE
+$(ECO_BUILD)/9_thin_routed.hash: $(ECO_BUILD)/start.odb $(ECO_BUILD)/patch.tcl FORCE
 	@scripts/stamp.sh $@ $(ECO_BUILD)/start.odb $(ECO_BUILD)/patch.tcl eco/thin_patch.tcl eco/routing.tcl $(ECO_STAGE_INPUTS)
 
+$(ECO_BUILD)/9_thin_routed.odb: $(ECO_BUILD)/9_thin_routed.hash
+	$(call eco_stage,patch,thin_patch,9_thin_patch,ECO_PATCH=$(ECO_BUILD)/patch.tcl)
+
+# Repair antennas and clear the router's markers
+$(ECO_BUILD)/9_thin_patch.hash: $(ECO_BUILD)/9_thin_routed.odb FORCE
+	@scripts/stamp.sh $@ $(ECO_BUILD)/9_thin_routed.odb eco/thin_clean.tcl eco/routing.tcl $(ECO_STAGE_INPUTS)
+
 $(ECO_BUILD)/9_thin_patch.odb: $(ECO_BUILD)/9_thin_patch.hash
-	@echo "flow: karlo_tfm_eco patch"
+	$(call eco_stage,route clean-up,thin_clean,9_thin_clean,)
+
+# Run one ECO session from the project root
+define eco_stage
+	@echo "flow: karlo_tfm_eco $(1)"
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	@start=$$(date +%s); \
-	FLOW_LEVEL=karlo_tfm FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(FLOW_THREADS) ECO_PATCH=$(ECO_BUILD)/patch.tcl \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) eco/thin_patch.tcl \
-	  > $(ECO_BUILD)/logs/9_thin_patch.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/9_thin_patch.log; exit 1; }; \
-	grep "^eco:\|^flow:" $(ECO_BUILD)/logs/9_thin_patch.log; \
-	echo "flow: karlo_tfm_eco patch took $$(( $$(date +%s) - start )) s"
+	$(4) FLOW_LEVEL=karlo_tfm FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) eco/$(2).tcl \
+	  > $(ECO_BUILD)/logs/$(3).log 2>&1 || { tail -30 $(ECO_BUILD)/logs/$(3).log; exit 1; }; \
+	grep "^eco:\|^flow:" $(ECO_BUILD)/logs/$(3).log; \
+	echo "flow: karlo_tfm_eco $(1) took $$(( $$(date +%s) - start )) s"
+endef
 
 # Repair timing in rounds until a round gains nothing
 ECO_ROUNDS ?= 3

@@ -99,3 +99,19 @@ proc set_eco_route_adjustments {} {
     set_global_routing_region_adjustment $region -layer Metal5 -adjustment 1.0
   }
 }
+
+# Give the prefix to cells that the router added
+# Antenna repair names its diodes on its own, and sign-off's frozen check
+# lists the ECO's new cells by the prefix.
+proc name_new_cells {release_cells prefix} {
+  set renamed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match ${prefix}* $name] && ![string match sg13g2_fill* [[$inst getMaster] getName]]
+        && ![dict exists $release_cells $name]} {
+      $inst rename $prefix$name
+      incr renamed
+    }
+  }
+  puts "eco: $renamed cells added by the router's antenna repair"
+}

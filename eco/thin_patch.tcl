@@ -79,13 +79,16 @@ proc driver_point {net} {
   return [list [$box xMin] [$box yMin]]
 }
 
-# Nets that carry a net's value through buffers
+# Nets that carry a net's value through release buffers
+# Only release buffers count. A copied cone holds buffers of its own, and
+# taking a new buffer's output as a copy of its input closed 31 loops in
+# run eco_patch.
 proc buffered_copies {net} {
   set copies [list $net]
   for {set index 0} {$index < [llength $copies]} {incr index} {
     foreach iterm [[lindex $copies $index] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+      if {[$iterm isInputSignal] && [is_buffer $inst] && [dict exists $::release_cells [$inst getName]]} {
         set output [[$inst getFirstOutput] getNet]
         if {$output ne "NULL" && $output ni $copies} {
           lappend copies $output
@@ -699,31 +702,7 @@ set unguided [unguided_nets $changed]
 if {[llength $unguided]} {
   error "eco: [llength $unguided] changed nets without guides: [lmap net $unguided {$net getName}]"
 }
-puts "eco: routing $lowest to $highest"
-route_until_clean 9_thin
-
-# Name the router's antenna diodes as new cells
-set diodes 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match ${prefix}* $name] && ![string match sg13g2_fill* [[$inst getMaster] getName]]
-      && ![dict exists $release_cells $name]} {
-    $inst rename $prefix$name
-    incr diodes
-  }
-}
-puts "eco: $diodes cells added by the router's antenna repair"
-
-# Save the patched top
-set channel [open $build_dir/reports/9_thin_release_cells.txt w]
-foreach name [lsort [dict keys $release_cells]] {
-  if {$name ni $removed} {
-    puts $channel $name
-  }
-}
-close $channel
-write_db $build_dir/9_thin_patch.odb
-puts "eco: wrote $build_dir/9_thin_patch.odb"
+# Record the patch
 set channel [open $build_dir/reports/9_thin_patch.txt w]
 puts $channel "added $added"
 puts $channel "removed [llength $removed]"
@@ -733,3 +712,12 @@ puts $channel "changed_nets [llength $changed]"
 puts $channel "chain $first_register [lmap inst $chain {$inst getName}] [$link getName]"
 puts $channel "clock [join $hung {; }]"
 close $channel
+
+# Route in detail and save the route
+# The antenna rounds and the clean-up of the router's markers run in a
+# session of their own (eco/thin_clean.tcl), because the antenna repair
+# stopped on a segmentation fault in this one.
+puts "eco: routing $lowest to $highest"
+detailed_route -output_drc $build_dir/reports/9_thin_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+write_db $build_dir/9_thin_routed.odb
+puts "eco: wrote $build_dir/9_thin_routed.odb"

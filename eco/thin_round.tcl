@@ -169,16 +169,7 @@ global_route {*}$global_route_flags -end_incremental -congestion_report_file $bu
 puts "eco: routing $lowest to $highest"
 route_until_clean 9_thin_round$round
 # Name the router's antenna diodes as new cells
-set diodes 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match ${prefix}* $name] && ![string match sg13g2_fill* [[$inst getMaster] getName]]
-      && ![dict exists $release_cells $name]} {
-    $inst rename $prefix$name
-    incr diodes
-  }
-}
-puts "eco: $diodes cells added by the router's antenna repair"
+name_new_cells $release_cells $prefix
 
 write_db $build_dir/9_thin_round$round.odb
 puts "eco: wrote $build_dir/9_thin_round$round.odb"

@@ -249,6 +249,17 @@ been run.
      - lane none; top two nets at antenna ratio 200.5 and 200.6 against
        200
      - as ``release_1_0e``
+   * - `eco_patch <eco_patch.rst>`_
+     - ``karlo_tfm`` release 1.1
+     - ECO patch of the ``release_1_0e`` top routed in detail, stopped in
+       the antenna repair; sign-off probe: ``frozen`` and ``crossings``
+       pass, ``structure`` and ``equiv`` fail on 31 loops
+     - not run
+     - not run
+     - not run
+     - 0
+     - 5 markers on ``response_error`` after the detailed route
+     - as ``release_1_0e``, 565 cells added and 311 removed
 
 The ``karlo_tfm_place`` figures come from its fourth placement, with the
 views of the routed lane, a tie cell for every tied pin and strict

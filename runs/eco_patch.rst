@@ -1,0 +1,121 @@
+Run eco_patch
+=============
+
+This run is the first build of the release 1.1 ECO: the thin-wall count
+patched into the routed release 1.0 top. It ran in a development build
+that holds copies of the ``release_1_0e`` databases, lanes and views, with
+the scripts of commit ``0a859c0`` (``make FLOW_THREADS=8
+build/karlo_tfm_eco/9_thin_patch.odb``). It did not reach a final
+database, so the ECO top is not signed off and none of its own checks ran.
+
+Start
+-----
+
+``eco/check_start.py`` found the start database, GDS and views equal to
+the ones that the release 1.0 manifest names::
+
+    check_start: build/karlo_tfm/6_final.odb is the released database da0371b1f3f0d6d1
+    check_start: PASS the ECO starts from release 1.0 (9 files)
+
+Cones
+-----
+
+The patched RTL synthesizes to 6,123 cells against release 1.0's 5,969,
+and the release settings give the release netlist again, byte for byte,
+from the unpatched copy. ``eco/cones.py`` compared every register, clock
+gate, macro input and output port of the two netlists::
+
+    cones: 4938 sinks have the same structure in both netlists
+    cones: 147 sinks differ in simulation, 451 of the other 462 proven equal
+    cones: 42 changed register D sinks
+    cones: 2 changed gate GATE sinks
+    cones: 526 cone cells, 258 leaves, 33 new registers, 2 new clock gates
+
+The changed sinks are ``apb_prdata``, ``apb_pready``, ``apb_pslverr``,
+``request`` and the APB state (the wider decode and the new ``ID``), the
+read data ``response_rdata[15:0]``, and the enables of two release clock
+gates of ``apb_interface``. A structural comparison alone had flagged 470
+sinks, because ABC maps unchanged logic differently once the netlist
+changes, and random simulation alone missed about half of the
+``apb_prdata`` bits between seeds. Hence the proof.
+
+Patch
+-----
+
+::
+
+    eco: 561 cells made
+    eco: 44 release pins moved to new cones
+    eco: 311 release cells of the replaced cones removed
+    eco: clock: eco_thin_09510 on subtree_delay_net10744
+    eco: clock: eco_thin_09432 on subtree_delay_net10807
+    eco: clock: eco_thin_09843 on clknet_4_15__leaf__04480_
+    eco: clock: 8 registers of eco_thin_09510 on eco_thin_clock_buffer_0
+    eco: 33 registers stitched between _09458_ and _09497_
+    eco: 565 cells added, 311 removed, none of the release cells moved
+    eco: wires of 900 changed nets removed
+
+The two new gates hang on leaves with room, each of their 16 registers
+under two new clock buffers. ``thin_flag`` shares ``thk_data``'s release
+gate and took a leaf of its tree with room. The patch adds 561 cells where
+synthesis adds 154, because each changed register's cone is copied whole
+from the new synthesis and the cells it replaces (311) are removed.
+
+Route
+-----
+
+The incremental global route needed three changes before it gave every
+changed net a guide. It stopped on a segmentation fault in
+``updateDirtyRoutes`` while nets were destroyed during it, it refused
+cells that were not yet placed (GRT-0010), and it gave no guides to 84,
+then 491, new nets made before it started. Starting it after the new cells
+are legal, and making every new net again once it runs, gave every net
+its guides.
+
+The detailed route of the 900 nets took 40 minutes, against about 10 for
+a round of the release ECO, and ended with 5 markers. All are one net,
+``response_error``, laid along the edge of ``u_lane2`` on Metal5 and
+TopMetal1 and shorted with the lane's obstruction. The antenna check then
+found 70 nets, and ``repair_antennas`` stopped on a segmentation fault in
+``RepairAntennas::setDiodeLoc``. A second attempt with Metal5 over the
+lanes given no capacity and the router set up after the cones were
+removed ended the same way, but saved its route first
+(``9_thin_routed.odb``). A clean-up in a session of its own on that route
+held 139 markers over its first iterations and was stopped.
+
+Sign-off probe
+--------------
+
+Sign-off ran on the saved route with ``--only
+frozen,equiv,structure,crossings``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``frozen``
+     - passes with the ``except`` list of ``signoff/karlo_tfm_eco.toml``
+       (ports, pins, pin order, outline, placement, clock tree);
+       cells_added 565, cells_removed 306, cells_resized 0,
+       cells_moved 0, nets_rerouted 1,797
+   * - ``crossings``
+     - passes, 9 of 9
+   * - ``structure``
+     - fails: 31 combinational loops through new cells
+   * - ``equiv``
+     - fails: the loops, and 1,100 of 1,112 registers compared differ
+
+The loops came from the patch's own step that takes each leaf from its
+nearest buffered copy: a copied cone holds buffers of its own, and a new
+buffer's output was taken as a copy of its own input. Only release
+buffers count as copies since (``eco/thin_patch.tcl``). The antenna repair
+and the marker clean-up moved to a session of their own
+(``eco/thin_clean.tcl``), after the route is saved.
+
+Not run
+-------
+
+The timing rounds, the finish stage, the hand-off views, the full
+sign-off of ``signoff/karlo_tfm_eco.toml`` and every own check of the ECO
+top. No timing, power, IR drop, DRC or LVS figure of the ECO top exists.

@@ -17,7 +17,49 @@ west column with the previous-line and window SRAMs turned by 90 degrees.
 
 ## Status
 
-Release 1.0 is **signed off**. The release run `release_1_0e`
+Release 1.0 is **signed off**, and release 1.1 is **not signed off**: its
+ECO top has no final database yet.
+
+### Release 1.1
+
+Release 1.1 adds a thin-wall count (`THIN_LIMIT`, `THIN_COUNT`, `COMMAND`
+bit 3, `ID` 0x4B540002) to the top by a functional ECO on the routed
+release 1.0 top (`doc/interface.rst`, `eco/`). The release 1.0 sources,
+constraints, flow and sign-off configuration are unchanged, and `make`
+still builds release 1.0 from them. The RTL and testbench changes are
+`eco/rtl.patch` and `eco/tb.patch`, which `make eco-src` applies to a copy.
+The ECO has its own sign-off configuration, `signoff/karlo_tfm_eco.toml`,
+with the locked limits, a `[frozen]` table and the patched synthesis as
+`files.synth`. What stands at commit HEAD:
+
+- On the patched RTL, sign-off's bench passes 15 of 15 items, coverage
+  is 99.2% of lines and 98.7% of branches, and the mutants score 26 of 30
+  and 16 of 20. CI runs all three (`make test`). The testbench checks the
+  count against the model in every run, the clear in the same cycle as a
+  counted result, and both registers in `registers`. Saturation at 0xFFFF
+  is beyond the bench's length and is covered by the model's tests only.
+- The ECO's start is checked against the release 1.0 manifest, and its
+  cones are found by comparing the release and patched syntheses and
+  proving every register, gate and output that simulation cannot tell
+  apart (`eco/cones.py`): 42 register inputs and 2 gate enables changed,
+  33 registers and 2 clock gates are new.
+- Run `eco_patch` (`runs/eco_patch.rst`) patched the routed top: 565
+  cells added, 311 release cells removed, none of the release cells moved
+  or resized (sign-off's `frozen` passes on its route). Its route ended
+  with 5 markers on one net and a segmentation fault in the router's
+  antenna repair, and sign-off found 31 combinational loops that the
+  patch's buffer step closed. The loop is fixed and the antenna repair
+  moved to a session of its own, and a build with both is in progress as
+  this is written, so neither fix has been seen to work on a full build.
+- Not run on an ECO top: the timing rounds, the finish stage, the
+  hand-off views, the full sign-off and every own check of the ECO top
+  (`eco/checks.mk`). Those ran only on a copy of the release 1.0 top.
+  `signoff/pending` lists each ECO check that has no final database to
+  read.
+
+### Release 1.0
+
+Release 1.0 is commit `2cb7eac`. The release run `release_1_0e`
 (`runs/release_1_0e.rst`) ran `make signoff` from a clean clone of commit
 `2cb7eac` in 2 h 7 min, and every figure below comes from it. In that run
 every own check passed, flat timing included. Sign-off gave SIGNOFF PASS at
@@ -113,7 +155,8 @@ The test command is
 
 It runs the reference model's own tests, checks that the committed vectors
 equal the model's, runs `signoff run --only lock,design,bench`, coverage and
-the mutation check on the top level, builds the lane through detailed
+the mutation check on the top level, the same three on the release 1.1
+top's patched RTL, builds the lane through detailed
 placement and holds it to the floorplan and scan targets, synthesizes the
 top, runs `signoff run --early` on both levels, and runs three own checks:
 the four-state reset simulation of the RTL, the SRAM enable count of every
@@ -124,7 +167,13 @@ what it needs and calls it.
 hand-off views, runs `signoff run` on each level and then the own checks
 listed in `doc/verification.rst`. The lane's sign-off runs beside the
 top's flow, and the top's beside the own checks that read only the final
-databases. The release run `release_1_0e` took 2 h 7 min on 8 threads. A
+databases. It then builds the release 1.1 ECO on the release 1.0 top
+(`make eco`: synthesis of the patched RTL, cone finder, patch, antenna and
+marker clean-up, timing rounds and finish, in `build/karlo_tfm_eco/`),
+writes its views and hand-off (`make eco-views eco-handoff`), and signs it
+off with its own checks (`make eco-signoff`); `make eco-views-copy`
+copies its views into `views/karlo_tfm_eco/`. This second part has not
+yet run to the end. The release run `release_1_0e` took 2 h 7 min on 8 threads. A
 release run adds `SIGNOFF_ARGS=--record`, so that sign-off writes
 `runs/signoff.csv`, and `make views-copy` then copies the hand-off views
 that sign-off's `rebuilt` check compares into `views/`. Note that
@@ -161,9 +210,10 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
 | `rtl/` | SystemVerilog of the lane (`lane/`), the top (`top/`) and the wrappers (`common/`) |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-accurate reference model and the vector generator |
-| `tests/cases/` | generated vectors, `tests/faults/` the sign-off fault |
+| `tests/cases/` | generated vectors (`*.thin.hex` for release 1.1), `tests/faults/` the sign-off faults |
 | `constraints/` | SDC by level and mode (`func`, `mbist`, `shift`) |
-| `flow/` | synthesis settings, the Tcl stages and the view writer |
+| `flow/` | synthesis settings, the Tcl stages and the view writer of release 1.0 |
+| `eco/` | release 1.1: the RTL and testbench patches, the cone finder and the ECO stages on the release 1.0 top |
 | `scripts/` | the own checks and the layout picture |
 | `signoff/` | sign-off configurations and the pending list |
 | `views/` | the release run's LEF, Liberty, pin order and SDC of each level, with its manifest (generated) |
@@ -172,7 +222,17 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
 
 ## Open items
 
-None of these stands in the way of sign-off.
+Release 1.1 is open as described under Status: the ECO top has no final
+database, so none of its layout checks, timing, power or own checks has a
+figure. The two faults seen in run `eco_patch` (the loops and the antenna
+repair's fault) have a fix each that has not yet been seen on a full
+build, and the route's 5 markers on `response_error` along `u_lane2` are
+met by keeping Metal5 off the lanes, also not yet seen to work.
+`eco/thin_patch.tcl` and `eco/thin_round.tcl` repeat a few lines of the
+frozen `flow/scripts/eco.tcl` (net pin lists, the incremental route's net
+hand-over), because that file is part of release 1.0 and cannot be split.
+
+None of the following stands in the way of release 1.0's sign-off.
 
 - The detailed router cuts a lane clock trunk net in the ECO's rounds
   without a marker (`u_lane1_trunk_net10234` in both rounds of run

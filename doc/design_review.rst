@@ -284,9 +284,9 @@ planned wait for runs that have not been made.
        nets in the netlist.
      - sign-off ``equiv`` of the ECO top against the synthesis of the
        patched RTL
-     - open: ``equiv`` failed on the routed patch of run ``eco_patch``
-       through 31 loops that the patch closed, fixed since and not yet
-       rebuilt
+     - open: on the route of the third ECO build (``eco_patch``),
+       ``equiv`` against the patched synthesis finds 11 of 1,263
+       registers differing, all ``apb_prdata`` bits, cause not found
 
    * - E3
      - In shift, a chain that the copied flops join stops shifting.

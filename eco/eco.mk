@@ -211,3 +211,13 @@ eco-signoff:
 	done
 
 -include eco/checks.mk
+
+# Name the patched synthesis as the layout names its registers
+# Sign-off's equiv pairs registers by name, and the patched synthesis
+# numbers its cells anew. Against the unnamed netlist even the unchanged
+# release top differed in 1,068 of 1,080 registers, against the named one
+# in the 96 registers that the patch changes and the 33 it adds.
+$(ECO_BUILD)/1_synth_named.v: $(ECO_BUILD)/1_synth.v build/karlo_tfm/1_synth.v eco/name_synth.py eco/cones.py
+	$(PYTHON) eco/name_synth.py --old build/karlo_tfm/1_synth.v --new $(ECO_BUILD)/1_synth.v --lef $(ECO_LEFS) --out $@
+
+eco: $(ECO_BUILD)/1_synth_named.v

@@ -231,9 +231,25 @@ foreach entry $patch_sinks {
     error "eco: no release cell $name for a changed pin"
   }
   set iterm [$inst findITerm $pin]
-  lappend old_nets [$iterm getNet]
+  set old_net [$iterm getNet]
+  lappend old_nets $old_net
   $iterm disconnect
   $iterm connect [patch_net $net]
+
+  # Move the enables of the gate's copies too
+  # A copy of a clock gate that shares its enable net would keep the old
+  # enable. Sign-off's equiv found 11 APB read data registers differing on
+  # the route of run eco_patch, and such a copy is one possible cause that
+  # was not confirmed.
+  if {[is_gate $inst]} {
+    foreach other [$old_net getITerms] {
+      if {[$other isInputSignal] && [[$other getMTerm] getName] eq $pin && [is_gate [$other getInst]]} {
+        puts "eco: clone [[$other getInst] getName] of clock gate $name takes the new enable"
+        $other disconnect
+        $other connect [patch_net $net]
+      }
+    }
+  }
 }
 puts "eco: [llength $patch_sinks] release pins moved to new cones"
 

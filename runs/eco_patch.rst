@@ -113,6 +113,39 @@ buffers count as copies since (``eco/thin_patch.tcl``). The antenna repair
 and the marker clean-up moved to a session of their own
 (``eco/thin_clean.tcl``), after the route is saved.
 
+Third build
+-----------
+
+With the loop fixed, the next build (``make FLOW_THREADS=8
+build/karlo_tfm_eco/9_thin_routed.odb`` with the scripts of commit
+``a8e22a0``) made the same patch, took 926 changed nets, and routed them in
+37 minutes (2,208 s for the stage) to 4 markers. All four are again
+``response_error`` on TopMetal1 along the west edge of ``u_lane2``, shorted
+with the lane and with VSS, so keeping Metal5 off the lanes only moved the
+wire up a layer. The antenna rounds were not reached in this build, since
+they now run in the clean-up stage.
+
+On this route ``structure``, ``crossings`` and ``frozen`` pass. ``equiv``
+first failed in 1,100 of 1,112 registers again, and so did the unchanged
+start database against the patched synthesis (1,068 of 1,080). Sign-off
+pairs registers by name, and the patched synthesis numbers its cells and
+unnamed register nets anew. With the patched netlist renamed to the
+release's register and gate names (``eco/name_synth.py``), the start
+database differs in the 96 registers that the patch changes and lacks the
+33 it adds, which is what is expected, and the routed patch differs in
+11::
+
+    FAIL  equiv        5 of 6 items passed, 6 s
+            fail registers: 11 of 1263 registers' next states differ from the
+            synthesised netlist: apb_prdata[6], apb_prdata[10], apb_prdata[16],
+            apb_prdata[18], apb_prdata[21] and 6 more
+
+They are the 11 bits of ``apb_prdata`` whose data input the cone finder
+proved unchanged, while their clock gate's enable is replaced. The cause
+was not found. One possible cause, a copy of that gate sharing its enable
+net, is now handled by the patch, which moves every gate on the replaced
+enable net, but it was not confirmed.
+
 Not run
 -------
 

@@ -252,13 +252,14 @@ been run.
    * - `eco_patch <eco_patch.rst>`_
      - ``karlo_tfm`` release 1.1
      - ECO patch of the ``release_1_0e`` top routed in detail, stopped in
-       the antenna repair; sign-off probe: ``frozen`` and ``crossings``
-       pass, ``structure`` and ``equiv`` fail on 31 loops
+       the antenna repair; sign-off probe of the third build's route:
+       ``frozen``, ``structure`` and ``crossings`` pass, ``equiv`` finds
+       11 registers differing
      - not run
      - not run
      - not run
      - 0
-     - 5 markers on ``response_error`` after the detailed route
+     - 4 markers on ``response_error`` after the detailed route
      - as ``release_1_0e``, 565 cells added and 311 removed
 
 The ``karlo_tfm_place`` figures come from its fourth placement, with the

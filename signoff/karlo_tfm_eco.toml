@@ -3,7 +3,7 @@ design = "designs/karlo_tfm_eco.json"
 patience = 4
 
 [files]
-synth = "build/karlo_tfm_eco/1_synth.v"
+synth = "build/karlo_tfm_eco/1_synth_named.v"
 odb = "build/karlo_tfm_eco/6_final.odb"
 gds = "build/karlo_tfm_eco/6_final.gds"
 

@@ -45,12 +45,16 @@ with the locked limits, a `[frozen]` table and the patched synthesis as
   33 registers and 2 clock gates are new.
 - Run `eco_patch` (`runs/eco_patch.rst`) patched the routed top: 565
   cells added, 311 release cells removed, none of the release cells moved
-  or resized (sign-off's `frozen` passes on its route). Its route ended
-  with 5 markers on one net and a segmentation fault in the router's
-  antenna repair, and sign-off found 31 combinational loops that the
-  patch's buffer step closed. The loop is fixed and the antenna repair
-  moved to a session of its own, and a build with both is in progress as
-  this is written, so neither fix has been seen to work on a full build.
+  or resized. On the route of its third build sign-off's `frozen`,
+  `structure` and `crossings` pass (cells_moved 0, cells_resized 0), and
+  `equiv`, against the patched synthesis named as the layout names its
+  registers, finds 11 of 1,263 registers differing, all bits of
+  `apb_prdata`; the cause was not found. The detailed route of the patch
+  takes about 37 minutes and leaves 4 markers on `response_error`, laid
+  along a lane's edge on TopMetal1, and the router's antenna repair
+  stopped on a segmentation fault in the session that made the patch. It
+  now runs in a clean-up session of its own (`eco/thin_clean.tcl`), which
+  has not yet run to the end.
 - Not run on an ECO top: the timing rounds, the finish stage, the
   hand-off views, the full sign-off and every own check of the ECO top
   (`eco/checks.mk`). Those ran only on a copy of the release 1.0 top.
@@ -224,10 +228,11 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
 
 Release 1.1 is open as described under Status: the ECO top has no final
 database, so none of its layout checks, timing, power or own checks has a
-figure. The two faults seen in run `eco_patch` (the loops and the antenna
-repair's fault) have a fix each that has not yet been seen on a full
-build, and the route's 5 markers on `response_error` along `u_lane2` are
-met by keeping Metal5 off the lanes, also not yet seen to work.
+figure. Three faults of run `eco_patch` are open: the 11 `apb_prdata` registers
+that `equiv` finds differing, the 4 markers on `response_error` along
+`u_lane2` (keeping Metal5 off the lanes moved the wire to TopMetal1), and
+the antenna repair, which stopped on a segmentation fault in the patch's
+session and now runs in a session of its own that has not yet finished.
 `eco/thin_patch.tcl` and `eco/thin_round.tcl` repeat a few lines of the
 frozen `flow/scripts/eco.tcl` (net pin lists, the incremental route's net
 hand-over), because that file is part of release 1.0 and cannot be split.

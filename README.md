@@ -30,7 +30,9 @@ still builds release 1.0 from them. The RTL and testbench changes are
 `eco/rtl.patch` and `eco/tb.patch`, which `make eco-src` applies to a copy.
 The ECO has its own sign-off configuration, `signoff/karlo_tfm_eco.toml`,
 with the locked limits, a `[frozen]` table and the patched synthesis as
-`files.synth`. What stands at commit HEAD:
+`files.synth`. The bench, coverage and mutant figures below come from the
+patches of commit `891ec09`, unchanged since, and the layout figures from
+run `eco_patch` on the ECO scripts of commits `0a859c0` and `a8e22a0`:
 
 - On the patched RTL, sign-off's bench passes 15 of 15 items, coverage
   is 99.2% of lines and 98.7% of branches, and the mutants score 26 of 30

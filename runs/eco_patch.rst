@@ -146,6 +146,20 @@ was not found. One possible cause, a copy of that gate sharing its enable
 net, is now handled by the patch, which moves every gate on the replaced
 enable net, but it was not confirmed.
 
+The clean-up session (``eco/thin_clean.tcl``, run by hand with the
+command of its make rule) then read that route. Its detailed route held
+126 markers over its first iterations and stopped with DRT-0206::
+
+    Error: u_lane1_trunk_net10234 1 pin not visited #guides = 18
+    Error: checkConnectivity break, net clock_trunk_net10218
+    Error: checkConnectivity break, net u_lane1_trunk_net10234
+    [ERROR DRT-0206] checkConnectivity error.
+
+``u_lane1_trunk_net10234`` is the lane clock trunk net that the router
+already cut in the release 1.0 ECO's rounds (run ``eco_rounds``), which
+the release ECO routes again after each round. The clean-up stage does not
+do that yet.
+
 Not run
 -------
 

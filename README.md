@@ -55,8 +55,10 @@ run `eco_patch` on the ECO scripts of commits `0a859c0` and `a8e22a0`:
   takes about 37 minutes and leaves 4 markers on `response_error`, laid
   along a lane's edge on TopMetal1, and the router's antenna repair
   stopped on a segmentation fault in the session that made the patch. It
-  now runs in a clean-up session of its own (`eco/thin_clean.tcl`), which
-  has not yet run to the end.
+  now runs in a clean-up session of its own (`eco/thin_clean.tcl`), whose
+  detailed route on that route stopped with DRT-0206 on the lane clock
+  trunk net `u_lane1_trunk_net10234`, the net that the release 1.0 ECO's
+  router also cuts (see below).
 - Not run on an ECO top: the timing rounds, the finish stage, the
   hand-off views, the full sign-off and every own check of the ECO top
   (`eco/checks.mk`). Those ran only on a copy of the release 1.0 top.
@@ -234,7 +236,8 @@ figure. Three faults of run `eco_patch` are open: the 11 `apb_prdata` registers
 that `equiv` finds differing, the 4 markers on `response_error` along
 `u_lane2` (keeping Metal5 off the lanes moved the wire to TopMetal1), and
 the antenna repair, which stopped on a segmentation fault in the patch's
-session and now runs in a session of its own that has not yet finished.
+session and now runs in a session of its own, whose route stopped with
+DRT-0206 on the lane trunk net `u_lane1_trunk_net10234`.
 `eco/thin_patch.tcl` and `eco/thin_round.tcl` repeat a few lines of the
 frozen `flow/scripts/eco.tcl` (net pin lists, the incremental route's net
 hand-over), because that file is part of release 1.0 and cannot be split.

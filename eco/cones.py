@@ -379,7 +379,7 @@ def prove_sinks(old, new, old_simulator, new_simulator, old_sinks, new_sinks, ke
         if not found:
             raise SystemExit(f"cones: no equivalence summary in {log}")
         cells, good, bad = (int(value) for value in found.groups())
-        names = set(re.findall(r"Unproven \$equiv \S+: \\(S:\S+)", text))
+        names = set(re.findall(r"Unproven \$equiv \S+: \\(S:\S+)_gold ", text))
         if len(names) != bad or cells < size:
             raise SystemExit(f"cones: {bad} unproven cells but {len(names)} named, {cells} of {size} sinks compared in {log}")
         total += cells
@@ -502,9 +502,15 @@ def main():
     total, proven, unproven = prove_sinks(old, new, old_hash, new_hash, old_sinks, new_sinks, undecided,
                                           args.liberty, lef_pins, args.proof, args.jobs)
     print(f"cones: {len(changed)} sinks differ in simulation, {proven} of the other {len(undecided)} proven equal")
-    for key in undecided:
-        if "S:" + ":".join(key) in unproven:
-            changed.append((key, "changed"))
+    # Every unproven name must be one of the undecided sinks. Run eco_patch
+    # read the names with the prover's "_gold" suffix, matched none, and
+    # took 11 changed APB read data bits as unchanged.
+    undecided_names = {"S:" + ":".join(key): key for key in undecided}
+    unmatched = sorted(unproven - set(undecided_names))
+    if unmatched:
+        raise SystemExit(f"cones: unproven points that are no sink: {unmatched[:5]}")
+    for name in sorted(unproven):
+        changed.append((undecided_names[name], "changed"))
     changed.sort()
     kinds = collections.Counter((key[0], key[2], state) for key, state in changed)
     for (kind, pin, state), count in sorted(kinds.items()):

@@ -85,6 +85,8 @@ $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/patch.hash
 	  --liberty $(ECO_LIBERTY) --proof $(ECO_BUILD)/proof --jobs $(FLOW_THREADS) --out $@
 
 # Patch the routed top
+# The patch session also routes the patch in detail, with antenna diodes,
+# and leaves what it could not clear to the timing rounds.
 ECO_STAGE_INPUTS = flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/backend.tcl \
                    $(karlo_tfm_BACKEND_SETTINGS)
 
@@ -93,13 +95,6 @@ $(ECO_BUILD)/9_thin_routed.hash: $(ECO_BUILD)/start.odb $(ECO_BUILD)/patch.tcl F
 
 $(ECO_BUILD)/9_thin_routed.odb: $(ECO_BUILD)/9_thin_routed.hash
 	$(call eco_stage,patch,thin_patch,9_thin_patch,ECO_PATCH=$(ECO_BUILD)/patch.tcl)
-
-# Repair antennas and clear the router's markers
-$(ECO_BUILD)/9_thin_patch.hash: $(ECO_BUILD)/9_thin_routed.odb FORCE
-	@scripts/stamp.sh $@ $(ECO_BUILD)/9_thin_routed.odb eco/thin_clean.tcl eco/routing.tcl $(ECO_STAGE_INPUTS)
-
-$(ECO_BUILD)/9_thin_patch.odb: $(ECO_BUILD)/9_thin_patch.hash
-	$(call eco_stage,route clean-up,thin_clean,9_thin_clean,)
 
 # Run one ECO session from the project root
 define eco_stage
@@ -115,8 +110,8 @@ endef
 
 # Repair timing in rounds until a round gains nothing
 ECO_ROUNDS ?= 3
-$(ECO_BUILD)/9_thin.hash: $(ECO_BUILD)/9_thin_patch.odb FORCE
-	@scripts/stamp.sh $@ $(ECO_BUILD)/9_thin_patch.odb eco/thin_round.tcl eco/routing.tcl eco/rounds.py $(ECO_STAGE_INPUTS)
+$(ECO_BUILD)/9_thin.hash: $(ECO_BUILD)/9_thin_routed.odb FORCE
+	@scripts/stamp.sh $@ $(ECO_BUILD)/9_thin_routed.odb eco/thin_round.tcl eco/routing.tcl eco/rounds.py $(ECO_STAGE_INPUTS)
 
 $(ECO_BUILD)/9_thin.odb: $(ECO_BUILD)/9_thin.hash
 	@echo "flow: karlo_tfm_eco timing rounds"
@@ -190,6 +185,13 @@ eco-views-copy:
 	cp $(ECO_HANDOFF_ROOT)/handoff/manifest.csv views/manifest_karlo_tfm_eco.csv
 	@ls -l views/karlo_tfm_eco
 
+# The frozen table's except list against the patch
+# It must name the release cells that the patch removed; write it with
+# eco/frozen_except.py without --check after a change to the patch.
+.PHONY: eco-frozen-except
+eco-frozen-except: $(ECO_BUILD)/9_thin_routed.odb
+	$(PYTHON) eco/frozen_except.py --report $(ECO_BUILD)/reports/9_thin_patch.txt --config signoff/karlo_tfm_eco.toml --check
+
 # Sign-off of the ECO top
 # The ECO is built on the release 1.0 top and signed off beside its own
 # checks, as the release levels are. Failures are added to the release's
@@ -199,6 +201,7 @@ ECO_READ_CHECKS = eco-flat-timing eco-clock-spread eco-ir-budget
 eco-signoff:
 	@mkdir -p build/signoff
 	@$(MAKE) --no-print-directory eco eco-views eco-handoff || { echo eco >> build/signoff/failed; exit 1; }
+	@$(MAKE) --no-print-directory eco-frozen-except || echo eco-frozen-except >> build/signoff/failed
 	@{ $(SIGNOFF) run signoff/karlo_tfm_eco.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/karlo_tfm_eco \
 	  > build/signoff/karlo_tfm_eco.log 2>&1 || echo karlo_tfm_eco >> build/signoff/failed; } & \
 	top=$$!; \

@@ -1,92 +1,284 @@
 # Routing steps of the thin-wall count ECO
 
+# Every cell that the ECO adds is named with this prefix.
+set eco_prefix eco_thin_
+
 # Hand nets to the incremental global route
-# The router records only nets that change while it runs, so each net is
-# taken off one of its pins and put back, after its wires are removed.
+# The router records only pins that change while it runs, so every pin of
+# each net is taken off and put back, after the net's wires are removed.
+# In run eco_patch only one pin of each net was moved: the guides of
+# response_error then missed a new load 340 um away, and the detailed
+# route crossed lane u_lane2 on TopMetal1 to reach it.
 proc touch_nets {nets} {
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
+    foreach iterm [$net getITerms] {
       $iterm disconnect
       $iterm connect $net
     }
   }
 }
 
-# Route in detail with antenna rounds, saving the route first
-# This is the flow's route_in_detail with the routed state written before
-# the antenna rounds: a detailed route of the patch took 40 minutes, and
-# the antenna repair that follows it once stopped on a segmentation fault.
-proc route_and_save {stage} {
-  set route_args [list -output_drc $::build_dir/reports/${stage}_drc.rpt \
-    -droute_end_iter $::route_end_iteration -verbose 1]
-  detailed_route {*}$route_args
-  write_db $::build_dir/${stage}_routed.odb
-  puts "eco: wrote $::build_dir/${stage}_routed.odb"
-  set round 0
-  while {[check_antennas] && $round < $::route_antenna_rounds} {
-    incr round
-    puts "eco: antenna round $round"
-    repair_antennas $::antenna_cell -iterations $::antenna_iterations -ratio_margin $::antenna_margin
-    detailed_route {*}$route_args
+# Start the incremental global route
+# In incremental mode the router updates only nets that it has read, and
+# it reads none from the database by itself. In run eco_patch each release
+# net that gained a load kept its release guides, 179 nets in all (found by
+# check_guides below). A full global route of the routed top stops on
+# congestion (GRT-0116), so the router reads the database's own guides
+# instead, written out in its guide format.
+proc start_global_route {} {
+  set path $::build_dir/eco_start.guide
+  set channel [open $path w]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+      continue
+    }
+    puts $channel [$net getName]
+    puts $channel "("
+    foreach guide $guides {
+      set box [$guide getBox]
+      puts $channel "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $channel ")"
+    incr count
   }
-  check_antennas -report_file $::build_dir/reports/${stage}_antennas.rpt
-  set markers [drt::detailed_route_num_drvs]
+  close $channel
+  read_guides $path
+  file delete $path
+  puts "eco: the global router read the guides of $count nets"
+  global_route -start_incremental
+}
+
+# Hand changed nets to the router once the edits are made
+# The router reroutes in incremental mode only nets whose pins moved while
+# it ran, and it stopped on a segmentation fault in updateDirtyRoutes when
+# cells and nets were destroyed while it ran. So the edits are made first,
+# each changed net then loses its wires and pins, the router reads the
+# database, and the pins are put back. The caller ends the incremental
+# route.
+proc start_changed_route {nets} {
+  set pins {}
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm [$net getITerms] {
+      lappend pins [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+  start_global_route
+  foreach pin $pins {
+    [lindex $pin 0] connect [lindex $pin 1]
+  }
+}
+
+# Nets with a pin that no guide of theirs reaches
+proc guide_gaps {nets} {
+  set gaps {}
+  foreach net $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    set pins [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+    foreach pin $pins {
+      set reached 0
+      foreach box $boxes {
+        if {[$box xMin] <= [$pin xMax] && [$pin xMin] <= [$box xMax]
+            && [$box yMin] <= [$pin yMax] && [$pin yMin] <= [$box yMax]} {
+          set reached 1
+          break
+        }
+      }
+      if {!$reached} {
+        lappend gaps $net
+        break
+      }
+    }
+  }
+  return $gaps
+}
+
+# Stop unless every pin of the nets lies on their guides
+# Nets that miss a pin are routed globally once more first.
+proc check_guides {nets} {
+  set gaps [guide_gaps $nets]
+  if {![llength $gaps]} {
+    puts "eco: guides of [llength $nets] nets reach all their pins"
+    return
+  }
+  puts "eco: [llength $gaps] nets with a pin off their guides, routing them globally again\
+    ([join [lrange [lmap net $gaps {$net getName}] 0 9] { }])"
+  global_route -start_incremental
+  touch_nets $gaps
+  global_route {*}$::global_route_flags -end_incremental
+  set gaps [guide_gaps $gaps]
+  if {[llength $gaps]} {
+    error "eco: [llength $gaps] nets with a pin off their guides: [join [lmap net $gaps {$net getName}] { }]"
+  }
+  puts "eco: guides of [llength $nets] nets reach all their pins"
+}
+
+# Route nets globally and check their guides
+proc route_globally {nets} {
+  global_route -start_incremental
+  touch_nets $nets
+  global_route {*}$::global_route_flags -end_incremental
+  check_guides $nets
+}
+
+# Legalize the new cells around the locked release cells
+proc legalize_new_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::release_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement {*}$::legalize_args
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Pins that break an antenna rule, from a check_antennas report
+proc antenna_pins {report} {
+  set pins {}
+  set pin ""
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^Net:} $line]} {
+      set pin ""
+    } elseif {[string match *(VIOLATED)* $line]} {
+      if {$pin eq ""} {
+        close $channel
+        error "eco: a violation in $report names no pin"
+      }
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $channel
+  return $pins
+}
+
+# Put an antenna diode beside each pin that breaks a rule
+# The router's repair_antennas stopped on a segmentation fault
+# (RepairAntennas::setDiodeLoc) on the patched top, so the ECO places the
+# diodes itself, as the flow does beside the lanes' pins, and legalizes
+# them with the other new cells. Returns the nets that took a diode.
+proc place_antenna_diodes {stage} {
+  set block [ord::get_db_block]
+  set report $::build_dir/reports/${stage}_antennas.rpt
+  check_antennas -report_file $report
+  set pins [antenna_pins $report]
+  set nets [dict create]
+  foreach name $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: antenna pin $name is not in the database"
+    }
+    set index 0
+    while {[$block findInst ${::eco_prefix}diode_$index] ne "NULL"} {
+      incr index
+    }
+    place_diode $iterm ${::eco_prefix}diode_$index
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  if {[llength $pins]} {
+    legalize_new_cells
+    puts "eco: [llength $pins] antenna diodes placed on [dict size $nets] nets"
+  }
+  return [dict values $nets]
+}
+
+# Signal nets that have pins to join and no wires
+proc nets_without_wires {} {
+  set open {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
       continue
     }
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-      incr markers
-      puts "eco: [$net getName] has no wires"
+      lappend open $net
     }
   }
-  puts "eco: $markers routing violations after the $stage route"
-  return $markers
+  return $open
 }
 
-# Route in detail until no marker is left
-# Markers that the router leaves after its last iteration are cleared by
-# routing their signal nets again from the global route, up to twice.
-proc route_until_clean {stage} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set markers [route_and_save $stage]
-    if {!$markers} {
-      return 0
-    }
-    set names {}
-    set channel [open $::build_dir/reports/${stage}_drc.rpt]
+# Nets named by the router's markers
+proc marker_nets {report} {
+  set names {}
+  if {[file exists $report]} {
+    set channel [open $report]
     foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
       if {$name ni {VDD VSS} && $name ni $names} {
         lappend names $name
       }
     }
     close $channel
-    set nets {}
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net ne "NULL"} {
-        lappend nets $net
+  }
+  return $names
+}
+
+# Route in detail, with antenna diodes, until no marker is left
+# Antenna diodes are placed and routed up to route_antenna_rounds times.
+# Markers that the router leaves are cleared by routing their nets again
+# from the global route, up to twice. The database is written in the end,
+# and the markers that are left, with their nets, go to STAGE.markers,
+# where the next round picks them up.
+proc route_until_clean {stage} {
+  set block [ord::get_db_block]
+  set route_args [list -output_drc $::build_dir/reports/${stage}_drc.rpt \
+    -droute_end_iter $::route_end_iteration -verbose 1]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    detailed_route {*}$route_args
+    for {set round 1} {$round <= $::route_antenna_rounds} {incr round} {
+      set nets [place_antenna_diodes ${stage}_$attempt$round]
+      if {![llength $nets]} {
+        break
+      }
+      route_globally $nets
+      detailed_route {*}$route_args
+    }
+    set names [marker_nets $::build_dir/reports/${stage}_drc.rpt]
+    set open [nets_without_wires]
+    foreach net $open {
+      if {[$net getName] ni $names} {
+        lappend names [$net getName]
       }
     }
-    if {$attempt == 3 || ![llength $nets]} {
-      error "eco: $markers routing violations left after the $stage route"
+    set markers [expr {[drt::detailed_route_num_drvs] + [llength $open]}]
+    puts "eco: $markers routing violations after route $attempt of $stage"
+    if {!$markers || $attempt == 3 || ![llength $names]} {
+      break
     }
-    puts "eco: $markers routing violations, routing [llength $nets] nets again ([join $names { }])"
-    global_route -start_incremental
-    touch_nets $nets
-    global_route {*}$::global_route_flags -end_incremental
+    puts "eco: routing [llength $names] nets again ([join $names { }])"
+    route_globally [lmap name $names {$block findNet $name}]
   }
+  check_antennas -report_file $::build_dir/reports/${stage}_antennas.rpt
+  set antennas [llength [antenna_pins $::build_dir/reports/${stage}_antennas.rpt]]
+  set channel [open $::build_dir/reports/${stage}.markers w]
+  puts $channel "markers $markers"
+  puts $channel "antennas $antennas"
+  puts $channel "nets [list $names]"
+  close $channel
+  puts "eco: $stage leaves $markers routing violations and $antennas antenna pins"
+  return $markers
 }
 
 # Derate the routing layers for the ECO
 # The release's adjustments stand, and Metal5 over the lanes gets no
-# capacity too: a rerouted spine net was laid along a lane's edge on Metal5
-# and shorted with the lane's obstruction there.
+# capacity too, since the lane's abstract obstructs nearly all of it.
 proc set_eco_route_adjustments {} {
   set_route_adjustments
   foreach inst [[ord::get_db_block] getInsts] {
@@ -101,8 +293,7 @@ proc set_eco_route_adjustments {} {
 }
 
 # Give the prefix to cells that the router added
-# Antenna repair names its diodes on its own, and sign-off's frozen check
-# lists the ECO's new cells by the prefix.
+# Sign-off's frozen check lists the ECO's new cells by the prefix.
 proc name_new_cells {release_cells prefix} {
   set renamed 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -113,5 +304,5 @@ proc name_new_cells {release_cells prefix} {
       incr renamed
     }
   }
-  puts "eco: $renamed cells added by the router's antenna repair"
+  puts "eco: $renamed cells renamed with the prefix"
 }

@@ -7,7 +7,7 @@ source $::env(ECO_PATCH)
 open_clocked_stage start.odb
 set block [ord::get_db_block]
 set antenna_master [[ord::get_db] findMaster $antenna_cell]
-set prefix eco_thin_
+set prefix $eco_prefix
 
 # Record the release cells and nets
 set release_cells [dict create]
@@ -37,6 +37,12 @@ puts "eco: [dict size $release_cells] release cells, [dict size $release_nets] r
 
 # Clear the rows for the new cells
 remove_fillers
+
+# Set the routing layers and their adjustments
+# Setting them reads the database into the router, which is done before
+# the first edit.
+lassign [set_layers_from_block] lowest highest
+set_eco_route_adjustments
 
 # Classify the cells
 proc is_buffer {inst} {
@@ -352,34 +358,8 @@ foreach name [dict keys $new_cells] {
   $inst setPlacementStatus PLACED
 }
 
-# Legalize the new cells around the locked release cells
-proc legalize_new_cells {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::release_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement {*}$::legalize_args
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
 legalize_new_cells
 puts "eco: new cells placed"
-
-# Start the incremental global route
-# It starts once the new cells stand legally in the rows and the cones are
-# gone. The router stopped on a segmentation fault when nets were destroyed
-# while it recorded changes, and gave no guides to 84 nets whose cells
-# stood unlegalized when it started. The routing layers and their
-# adjustments are set here too, because setting them reads the database
-# into the router, and its antenna repair then stopped on a segmentation
-# fault, most likely on a cell that the ECO had removed since.
-lassign [set_layers_from_block] lowest highest
-set_eco_route_adjustments
-global_route -start_incremental
 
 # Take each leaf from its nearest buffered copy
 set moved 0
@@ -652,7 +632,7 @@ set added [expr {[llength [lsearch -all -inline -not [lmap inst [$block getInsts
   - [dict size $release_cells] + [llength $removed]}]
 puts "eco: $added cells added, [llength $removed] removed, none of the release cells moved"
 
-# Remove the wires of the changed nets
+# Hand the changed nets to the router
 set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -661,63 +641,15 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $release_nets $name] || [dict get $release_nets $name] ne [net_pins $net]} {
     lappend changed $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
   }
 }
-
-# Hand every changed net to the router
-# The router records only nets that change while it runs, so each release
-# net is taken off one of its pins and put back. A new net made before the
-# router started got no guides that way, so each new net is made again.
-set remade 0
-set changed_names [lmap net $changed {$net getName}]
-foreach name $changed_names {
-  set net [$block findNet $name]
-  if {![dict exists $release_nets $name]} {
-    set type [$net getSigType]
-    set pins [lmap iterm [$net getITerms] {list [$iterm getInst] [[$iterm getMTerm] getName]}]
-    odb::dbNet_destroy $net
-    set net [odb::dbNet_create $block $name]
-    $net setSigType $type
-    foreach pin $pins {
-      [[lindex $pin 0] findITerm [lindex $pin 1]] connect $net
-    }
-    incr remade
-    continue
-  }
-  touch_nets [list $net]
-}
-set changed [lmap name $changed_names {$block findNet $name}]
-puts "eco: $remade new nets made again for the router"
+start_changed_route $changed
 puts "eco: wires of [llength $changed] changed nets removed"
 
 # Route the changed nets
 global_route {*}$global_route_flags -end_incremental -congestion_report_file $build_dir/reports/9_thin_congestion.rpt
-proc unguided_nets {nets} {
-  set unguided {}
-  foreach net $nets {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-      lappend unguided $net
-    }
-  }
-  return $unguided
-}
+check_guides $changed
 
-# Route the nets left without guides once more
-# Some nets whose cells did not move got no guides from the first pass.
-set unguided [unguided_nets $changed]
-if {[llength $unguided]} {
-  puts "eco: [llength $unguided] changed nets without guides, routing them globally again"
-  global_route -start_incremental
-  touch_nets $unguided
-  global_route {*}$global_route_flags -end_incremental
-}
-set unguided [unguided_nets $changed]
-if {[llength $unguided]} {
-  error "eco: [llength $unguided] changed nets without guides: [lmap net $unguided {$net getName}]"
-}
 # Record the patch
 set channel [open $build_dir/reports/9_thin_patch.txt w]
 puts $channel "added $added"
@@ -729,11 +661,17 @@ puts $channel "chain $first_register [lmap inst $chain {$inst getName}] [$link g
 puts $channel "clock [join $hung {; }]"
 close $channel
 
-# Route in detail and save the route
-# The antenna rounds and the clean-up of the router's markers run in a
-# session of their own (eco/thin_clean.tcl), because the antenna repair
-# stopped on a segmentation fault in this one.
+# List the release cells that the patch kept
+# The timing rounds hold them.
+set channel [open $build_dir/reports/9_thin_release_cells.txt w]
+puts $channel [join [lsort [lmap inst [$block getInsts] {
+  expr {[dict exists $release_cells [$inst getName]] ? [$inst getName] : [continue]}}]] \n]
+close $channel
+
+# Route in detail
+# Antenna diodes are placed by the ECO, and markers are cleared by routing
+# their nets again. What is left goes to the timing rounds.
 puts "eco: routing $lowest to $highest"
-detailed_route -output_drc $build_dir/reports/9_thin_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+route_until_clean 9_thin_routed
 write_db $build_dir/9_thin_routed.odb
 puts "eco: wrote $build_dir/9_thin_routed.odb"

@@ -5,11 +5,12 @@ source flow/scripts/backend.tcl
 source eco/routing.tcl
 set round $::env(ECO_ROUND)
 set step $::env(ECO_STEP)
-set input [expr {$round == 1 ? "9_thin_patch.odb" : "9_thin_round[expr {$round - 1}].odb"}]
+set input_stage [expr {$round == 1 ? "9_thin_routed" : "9_thin_round[expr {$round - 1}]"}]
+set input $input_stage.odb
 open_clocked_stage $input
 lassign [set_layers_from_block] lowest highest
 set block [ord::get_db_block]
-set prefix eco_thin_
+set prefix $eco_prefix
 
 # Time the resets' removal as shift does
 # The flow constraints drop the hold checks of both reset ports, and shift
@@ -38,12 +39,15 @@ if {$step eq "measure"} {
   file delete $build_dir/reports/9_thin_round$round.rpt
   report_corners 9_thin_round$round
   set figures [round_figures]
+  check_antennas -report_file $build_dir/reports/9_thin_round${round}_input_antennas.rpt
+  dict set figures antennas [llength [antenna_pins $build_dir/reports/9_thin_round${round}_input_antennas.rpt]]
   set channel [open $build_dir/reports/9_thin_round$round.figures w]
   puts $channel $figures
   close $channel
-  puts [format "eco: round %d starts at setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, %d slew, %d capacitance and %d fanout misses" \
+  puts [format "eco: round %d starts at setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, %d slew, %d capacitance and %d fanout misses, %d antenna pins" \
     $round [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures hold_wns] \
-    [dict get $figures hold_tns] [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
+    [dict get $figures hold_tns] [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout] \
+    [dict get $figures antennas]]
   exit
 }
 
@@ -95,7 +99,6 @@ foreach inst [$block getInsts] {
 # Repair
 remove_fillers
 set_eco_route_adjustments
-global_route -start_incremental
 repair_with_room {repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose}
 repair_with_room {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose}
 repair_with_room {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose}
@@ -115,18 +118,7 @@ foreach inst [$block getInsts] {
 puts "eco: round $round added $added cells and resized $resized new cells"
 
 # Legalize the new cells around the locked release cells
-set locked {}
-foreach name [dict keys $release_cells] {
-  set inst [$block findInst $name]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement {*}$legalize_args
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_new_cells
 check_placement -verbose
 
 # Check the release cells
@@ -137,16 +129,39 @@ dict for {name record} $release_cells {
   }
 }
 
+# Put antenna diodes where the input breaks a rule
+place_antenna_diodes 9_thin_round${round}_input
+
+# Nets of the input to route again
+# The router's markers name nets, and the round's extraction found the
+# open ones (rounds.py).
+set again [dict create]
+set channel [open $build_dir/reports/$input_stage.markers]
+set names [lindex [regexp -inline -line {^nets (.*)$} [read $channel]] 1]
+close $channel
+set channel [open $build_dir/reports/9_thin_round$round.opens]
+set names [concat [lindex $names 0] [split [string trim [read $channel]] \n]]
+close $channel
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name to route again is not in the database"
+  }
+  dict set again $name $net
+}
+puts "eco: [dict size $again] nets of the input routed again ([join [dict keys $again] { }])"
+
 # Remove the wires of the changed nets
-# A net is routed again when its pins changed or a cell on it was added,
-# resized or moved.
+# A net is routed again when its pins changed, a cell on it was added,
+# resized or moved, or it is one of the nets above.
 set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  set rewire [expr {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net]}]
+  set rewire [expr {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net]
+    || [dict exists $again $name]}]
   foreach iterm [$net getITerms] {
     if {$rewire} {
       break
@@ -157,15 +172,14 @@ foreach net [$block getNets] {
   }
   if {$rewire} {
     lappend changed $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
   }
 }
+start_changed_route $changed
 puts "eco: wires of [llength $changed] changed nets removed"
 
 # Route the changed nets
 global_route {*}$global_route_flags -end_incremental -congestion_report_file $build_dir/reports/9_thin_round${round}_congestion.rpt
+check_guides $changed
 puts "eco: routing $lowest to $highest"
 route_until_clean 9_thin_round$round
 # Name the router's antenna diodes as new cells

@@ -3,24 +3,6 @@
 # Every cell that the ECO adds is named with this prefix.
 set eco_prefix eco_thin_
 
-# Hand nets to the incremental global route
-# The router records only pins that change while it runs, so every pin of
-# each net is taken off and put back, after the net's wires are removed.
-# In run eco_patch only one pin of each net was moved: the guides of
-# response_error then missed a new load 340 um away, and the detailed
-# route crossed lane u_lane2 on TopMetal1 to reach it.
-proc touch_nets {nets} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-}
-
 # Start the incremental global route
 # In incremental mode the router updates only nets that it has read, and
 # it reads none from the database by itself. In run eco_patch each release
@@ -114,8 +96,7 @@ proc check_guides {nets} {
   }
   puts "eco: [llength $gaps] nets with a pin off their guides, routing them globally again\
     ([join [lrange [lmap net $gaps {$net getName}] 0 9] { }])"
-  global_route -start_incremental
-  touch_nets $gaps
+  start_changed_route $gaps
   global_route {*}$::global_route_flags -end_incremental
   set gaps [guide_gaps $gaps]
   if {[llength $gaps]} {
@@ -125,9 +106,11 @@ proc check_guides {nets} {
 }
 
 # Route nets globally and check their guides
+# The router is started afresh, since in a session that has routed, nets
+# that gained an antenna diode before it started kept their guides, 16 of
+# 76 in one build.
 proc route_globally {nets} {
-  global_route -start_incremental
-  touch_nets $nets
+  start_changed_route $nets
   global_route {*}$::global_route_flags -end_incremental
   check_guides $nets
 }
@@ -242,6 +225,10 @@ proc route_until_clean {stage} {
     -droute_end_iter $::route_end_iteration -verbose 1]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     detailed_route {*}$route_args
+    if {$attempt == 1} {
+      write_db $::build_dir/${stage}_first.odb
+      puts "eco: wrote $::build_dir/${stage}_first.odb"
+    }
     for {set round 1} {$round <= $::route_antenna_rounds} {incr round} {
       set nets [place_antenna_diodes ${stage}_$attempt$round]
       if {![llength $nets]} {

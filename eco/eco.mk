@@ -64,7 +64,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.hash
 # manifest names.
 $(ECO_BUILD)/start.odb: build/karlo_tfm/6_final.odb build/karlo_tfm/6_final.gds build/karlo_tfm/views/karlo_tfm.lef \
     $(foreach corner,slow typ fast,build/karlo_tfm/views/karlo_tfm_$(corner).lib) build/karlo_tfm/views/karlo_tfm.sdc \
-    build/karlo_tfm/views/karlo_tfm.v views/manifest.csv eco/check_start.py
+    build/karlo_tfm/views/karlo_tfm.v views/manifest.csv eco/check_start.py eco/release_1_0_gds.txt
 	@mkdir -p $(ECO_BUILD)
 	$(PYTHON) eco/check_start.py --manifest views/manifest.csv
 	cp $< $@

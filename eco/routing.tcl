@@ -115,6 +115,32 @@ proc route_globally {nets} {
   check_guides $nets
 }
 
+# Give release cells back their masters after repair
+# Repair may not resize a release cell, and holding the cells by
+# set_dont_touch also bars the buffers that repair puts before their
+# inputs (RSZ-3006 on 30 nets in one build). So repair runs with the cells
+# free, and each release cell that it resized takes its master back. The
+# value of each entry of release_cells starts with the master's name.
+proc restore_release_masters {release_cells} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name record} $release_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [lindex $record 0]
+    if {[[$inst getMaster] getName] ne $master} {
+      if {![$inst swapMaster [$db findMaster $master]]} {
+        error "eco: release cell $name can't take its master $master back"
+      }
+      incr restored
+    }
+  }
+  puts "eco: $restored release cells resized by repair took their masters back"
+}
+
 # Legalize the new cells around the locked release cells
 proc legalize_new_cells {} {
   set locked {}

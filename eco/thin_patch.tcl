@@ -606,6 +606,65 @@ puts "eco: [llength $chain] registers stitched between $first_register and [$lin
 
 # Place the clock buffers and legalize again
 legalize_new_cells
+
+# Repair the patch before it is routed
+# The copied cones are synthesis cells, placed among their loads but
+# neither sized nor buffered for the distances between them. Routed so, the
+# third build read -4.408 ns of setup and 444 slew misses at the slow
+# corner. Repair sizes new cells and adds buffers, on estimates from the
+# placement as in the flow's tree stage, and release cells keep their
+# masters. Hold is repaired in the timing rounds, on the extracted route.
+proc patch_slack {} {
+  estimate_parasitics -placement
+  return [format "setup WNS %.3f ns, TNS %.3f ns, %d slew and %d capacitance misses" \
+    [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Release nets that the patch leaves alone are held by set_dont_touch, so
+# that repair works only on the patch's nets, and a net on which repair
+# cannot insert a buffer (RSZ-3006) is held too and repair runs again.
+set held_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [dict exists $release_nets $name]
+      && [dict get $release_nets $name] eq [net_pins $net]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "eco: [llength $held_nets] unchanged release nets held"
+puts "eco: before repair at the slow corner: [patch_slack]"
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {repair_with_room {repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose}} message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 30 || ![regexp {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $messages -> name]} {
+    error $message
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: repair could not buffer $name, which is not in the database"
+  }
+  puts "eco: repair could not buffer $name among held cells, so it is held"
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+estimate_parasitics -placement
+repair_with_room {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+restore_release_masters $release_cells
+name_new_cells $release_cells $prefix
+legalize_new_cells
+puts "eco: after repair at the slow corner: [patch_slack]"
 check_placement -verbose
 
 # Check the release cells

@@ -57,9 +57,10 @@ foreach corner {slow fast} {
 }
 est::set_parasitics_src placement
 
-# Hold every release cell
+# Record every release cell
 # Repair may resize only the new cells and may add buffers. A release cell
-# keeps its master and place through every round.
+# takes its master back after repair and is locked in legalization, so it
+# keeps both through every round.
 set channel [open $build_dir/reports/9_thin_release_cells.txt]
 set release_names [split [string trim [read $channel]] \n]
 close $channel
@@ -71,8 +72,6 @@ foreach name $release_names {
   }
   dict set release_cells $name [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set_dont_touch [get_cells [dict keys $release_cells]]
-puts "eco: [dict size $release_cells] release cells held"
 
 # Record the nets before repair
 proc net_pins {net} {
@@ -102,6 +101,7 @@ set_eco_route_adjustments
 repair_with_room {repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose}
 repair_with_room {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose}
 repair_with_room {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose}
+restore_release_masters $release_cells
 
 # Name the repair's cells by the round
 set added 0

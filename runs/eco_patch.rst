@@ -160,6 +160,56 @@ already cut in the release 1.0 ECO's rounds (run ``eco_rounds``), which
 the release ECO routes again after each round. The clean-up stage does not
 do that yet.
 
+Fourth build
+------------
+
+The fourth build (``make FLOW_THREADS=8 eco`` with the scripts of the
+commits after ``d55c3c2``) fixed the causes found in the third:
+
+* ``equiv``: the cone finder read the prover's unproven points with the
+  suffix ``_gold`` that Yosys gives them, so they matched no sink, and the
+  11 ``apb_prdata`` bits that only the proof told apart were taken as
+  unchanged. It now reads the names without the suffix and stops on an
+  unproven point that names no sink (``eco/cones.py``). It now takes 53
+  register inputs as changed, against 42 before::
+
+      cones: 147 sinks differ in simulation, 451 of the other 462 proven equal
+      cones: 53 changed register D sinks
+      cones: 537 cone cells, 269 leaves, 33 new registers, 2 new clock gates
+* Guides: in incremental mode the global router reroutes only nets that
+  it has read and whose pins moved while it ran, and it reads no net of
+  the database by itself. Every release net that gained a load therefore
+  kept its release guides, and the detailed router reached the far loads
+  off its guides; that is how ``response_error`` crossed ``u_lane2`` on
+  TopMetal1. A full global route of the routed top stops on congestion
+  (GRT-0116), and destroying cells while the router records stopped it
+  with a segmentation fault in ``updateDirtyRoutes``. The patch is now
+  made first; each changed net then loses its pins, the router reads the
+  database's own guides (``read_guides``, under a second), and the pins
+  are put back. A new check stops the stage when a pin of a changed net
+  lies off its guides: on the old order it named 179 nets, on the new one
+  none of 951.
+* Antennas: ``repair_antennas`` stopped on a segmentation fault in
+  ``RepairAntennas::setDiodeLoc`` on the patched top, so the ECO puts an
+  ``sg13g2_antennanp`` beside each pin that ``check_antennas`` reports,
+  legalizes it with the other new cells, and routes its net again. The
+  stage saves the first detailed route before that.
+* Open nets: each timing round extracts its input, and nets whose
+  extracted resistor network leaves a pin apart are routed again
+  (``eco/rounds.py``). A copy of a release extraction with one resistor
+  removed was reported open.
+* Repair before the route: the third build's route read -4.408 ns of
+  setup and 444 slew misses at the slow corner, because the copied cones
+  are synthesis cells that are neither sized nor buffered for the
+  distances between their loads. The patch is now repaired on placement
+  estimates before it is routed, with the unchanged release nets held.
+  Holding the release cells as well stopped repair on 30 nets whose loads
+  are release cells (RSZ-3006), so the cells stay free and each release
+  cell that repair resized takes its master back.
+
+The clean-up stage is gone: the patch session routes with antenna diodes
+and marker clean-up, and the timing rounds take what it leaves.
+
 Not run
 -------
 

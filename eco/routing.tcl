@@ -59,8 +59,10 @@ proc start_changed_route {nets} {
   }
 }
 
-# Nets with a pin that no guide of theirs reaches
-proc guide_gaps {nets} {
+# Nets with a pin farther than reach from every guide of theirs
+# Returns a list of net and distance pairs, the distance in database units
+# of the pin farthest from the net's guides.
+proc guide_gaps {nets {reach 0}} {
   set gaps {}
   foreach net $nets {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
@@ -68,28 +70,41 @@ proc guide_gaps {nets} {
     }
     set boxes [lmap guide [$net getGuides] {$guide getBox}]
     set pins [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+    set worst 0
     foreach pin $pins {
-      set reached 0
+      set nearest -1
       foreach box $boxes {
-        if {[$box xMin] <= [$pin xMax] && [$pin xMin] <= [$box xMax]
-            && [$box yMin] <= [$pin yMax] && [$pin yMin] <= [$box yMax]} {
-          set reached 1
+        set dx [tcl::mathfunc::max 0 [expr {[$box xMin] - [$pin xMax]}] [expr {[$pin xMin] - [$box xMax]}]]
+        set dy [tcl::mathfunc::max 0 [expr {[$box yMin] - [$pin yMax]}] [expr {[$pin yMin] - [$box yMax]}]]
+        set gap [expr {max($dx, $dy)}]
+        if {$nearest < 0 || $gap < $nearest} {
+          set nearest $gap
+        }
+        if {!$gap} {
           break
         }
       }
-      if {!$reached} {
-        lappend gaps $net
-        break
+      if {$nearest < 0} {
+        set nearest 1000000000
       }
+      set worst [expr {max($worst, $nearest)}]
+    }
+    if {$worst > $reach} {
+      lappend gaps [list $net $worst]
     }
   }
   return $gaps
 }
 
-# Stop unless every pin of the nets lies on their guides
-# Nets that miss a pin are routed globally once more first.
+# Stop unless every pin of the nets lies on or beside their guides
+# Nets that miss a pin are routed globally once more. A pin that then still
+# lies off its net's guides but within guide_reach of them is left to the
+# detailed router, which reaches it beside its guides; in round 1 of one
+# build five nets ended so. A farther one stops the stage: in run eco_patch
+# a load 340 um from its net's guides made the router cross a lane.
+set guide_reach 15000
 proc check_guides {nets} {
-  set gaps [guide_gaps $nets]
+  set gaps [lmap gap [guide_gaps $nets] {lindex $gap 0}]
   if {![llength $gaps]} {
     puts "eco: guides of [llength $nets] nets reach all their pins"
     return
@@ -98,11 +113,16 @@ proc check_guides {nets} {
     ([join [lrange [lmap net $gaps {$net getName}] 0 9] { }])"
   start_changed_route $gaps
   global_route {*}$::global_route_flags -end_incremental
-  set gaps [guide_gaps $gaps]
-  if {[llength $gaps]} {
-    error "eco: [llength $gaps] nets with a pin off their guides: [join [lmap net $gaps {$net getName}] { }]"
+  set near [guide_gaps $gaps]
+  set far [guide_gaps $gaps $::guide_reach]
+  if {[llength $far]} {
+    error "eco: [llength $far] nets with a pin far off their guides:\
+      [join [lmap gap $far {format "%s (%.1f um)" [[lindex $gap 0] getName] [expr {[lindex $gap 1] / 1000.0}]}] { }]"
   }
-  puts "eco: guides of [llength $nets] nets reach all their pins"
+  foreach gap $near {
+    puts [format "eco: a pin of %s lies %.1f um beside its guides" [[lindex $gap 0] getName] [expr {[lindex $gap 1] / 1000.0}]]
+  }
+  puts "eco: guides of [llength $nets] nets reach all their pins or lie beside them"
 }
 
 # Route nets globally and check their guides

@@ -84,25 +84,29 @@
    // Hold a frame start until the input reaches a gate boundary
    // A new command wins over the clear, so a frame start written while the
    // previous one is applied is not lost.
-@@ -293,6 +308,17 @@
+@@ -293,6 +308,21 @@
      end
    end
  
 +  // Count thin walls
++  // Each counted result adds one below 0xFFFF and nothing at it, so the
++  // clock gate's enable is only the counted result or the clear. With the
++  // saturation in the enable, synthesis took it from the incrementer's
++  // carry chain, and the gate's enable missed setup by 1.4 ns.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      thin_count <= 16'd0;
 +    end else if (thin_clear) begin
 +      thin_count <= 16'd0;
-+    end else if (thin_counted && thin_count != 16'hFFFF) begin
-+      thin_count <= thin_count + 16'd1;
++    end else if (thin_counted) begin
++      thin_count <= thin_count + {15'd0, thin_count != 16'hFFFF};
 +    end
 +  end
 +
    // Start the BIST only on an idle engine
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -329,6 +355,8 @@
+@@ -329,6 +359,8 @@
        THICKNESS_SCALE: register_rdata = cfg_thickness_scale;
        GATE_ERRORS:     register_rdata = {16'd0, gate_errors};
        BIST_FAIL:       register_rdata = {21'd0, bist_fail};

@@ -287,8 +287,12 @@ Coverage and mutants
 ``THIN_COUNT`` saturates at 0xFFFF, which takes 65,535 counted results. The
 longest run has 46 results, so no run of the bench reaches the saturation.
 The model's own test checks the rule on a synthetic list. Coverage does not
-report the gap, because the saturation is a condition of a branch that is
-covered both ways, and no coverage exclusion was needed.
+report the gap, because the saturation is a term of the count's sum, which
+line and branch coverage do not split, and no coverage exclusion was needed.
+No mutant of the bench's draw and no run of the bench sees the count at
+0xFFFF either; in the design the saturation rests on the model's test and
+on sign-off's ``rtl`` and ``equiv`` checks, which compare the layout with the
+RTL and with its synthesis.
 
 .. list-table::
    :header-rows: 1

@@ -136,7 +136,11 @@ proc leaf_net {reference} {
       set output $pin
     }
     net {
+      # The database escapes the brackets of a bus bit that is no port.
       set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+      }
       if {$net eq "NULL"} {
         error "eco: no release net $name"
       }

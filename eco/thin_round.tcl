@@ -73,6 +73,60 @@ foreach name $release_names {
   dict set release_cells $name [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Keep a release cell's new size only where it fits in place
+# A release cell may be resized in place, never moved. Repair resizes
+# drivers whose loads grew, and giving all of them their masters back, as
+# the patch stage does, undid the first round's setup repair. A resized
+# release cell keeps its size where its new outline stays in the core and
+# overlaps no other release cell or block, since those stay where they are
+# and the new cells are legalized around them; any other takes its master
+# back.
+proc keep_resizes_in_place {release_cells} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $release_cells [$inst getName]] || [[$inst getMaster] isBlock]} {
+      lappend fixed $inst
+    }
+  }
+  set kept 0
+  set restored 0
+  dict for {name record} $release_cells {
+    set inst [$block findInst $name]
+    set master [lindex $record 0]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] eq $master} {
+      continue
+    }
+    set box [$inst getBBox]
+    set fits [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]
+      && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+    foreach other $fixed {
+      if {!$fits} {
+        break
+      }
+      if {$other eq $inst} {
+        continue
+      }
+      set area [$other getBBox]
+      if {[$area xMin] < [$box xMax] && [$box xMin] < [$area xMax]
+          && [$area yMin] < [$box yMax] && [$box yMin] < [$area yMax]} {
+        set fits 0
+      }
+    }
+    if {$fits} {
+      incr kept
+      continue
+    }
+    if {![$inst swapMaster [$db findMaster $master]]} {
+      error "eco: release cell $name can't take its master $master back"
+    }
+    incr restored
+  }
+  puts "eco: $kept release cells resized in place, $restored took their masters back for want of room"
+}
+
 # Record the nets before repair
 proc net_pins {net} {
   set pins {}
@@ -101,7 +155,7 @@ set_eco_route_adjustments
 repair_with_room {repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose}
 repair_with_room {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose}
 repair_with_room {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose}
-restore_release_masters $release_cells
+keep_resizes_in_place $release_cells
 
 # Name the repair's cells by the round
 set added 0
@@ -115,17 +169,18 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts "eco: round $round added $added cells and resized $resized new cells"
+puts "eco: round $round added $added cells and resized $resized cells"
 
 # Legalize the new cells around the locked release cells
 legalize_new_cells
 check_placement -verbose
 
 # Check the release cells
+# Each keeps its place, and its size changed only where it fit in place.
 dict for {name record} $release_cells {
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || [list [[$inst getMaster] getName] [$inst getLocation]] ne $record} {
-    error "eco: release cell $name moved, changed or went in round $round"
+  if {$inst eq "NULL" || [$inst getLocation] ne [lindex $record 1]} {
+    error "eco: release cell $name moved or went in round $round"
   }
 }
 

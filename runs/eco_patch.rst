@@ -210,6 +210,39 @@ commits after ``d55c3c2``) fixed the causes found in the third:
 The clean-up stage is gone: the patch session routes with antenna diodes
 and marker clean-up, and the timing rounds take what it leaves.
 
+The fourth build's patch stage took 2,325 s. Repair before the route
+took the slow corner from -2.163 ns of setup and 345 slew misses to
+-0.384 ns and none, on placement estimates, and 103 release cells that it
+had resized took their masters back::
+
+    eco: before repair at the slow corner: setup WNS -2.163 ns, TNS -206.500 ns, 345 slew and 0 capacitance misses
+    eco: 103 release cells resized by repair took their masters back
+    eco: after repair at the slow corner: setup WNS -0.384 ns, TNS -96.937 ns, 0 slew and 0 capacitance misses
+    eco: 894 cells added, 358 removed, none of the release cells moved
+    eco: wires of 1269 changed nets removed
+    eco: guides of 1269 nets reach all their pins
+    eco: 57 antenna diodes placed on 52 nets
+    eco: 3 antenna diodes placed on 3 nets
+    eco: 1 antenna diodes placed on 1 nets
+    eco: 9_thin_routed leaves 0 routing violations and 0 antenna pins
+
+The route ended with no marker and no antenna pin, and its extraction
+found the lane trunk net ``u_lane1_trunk_net10234`` open, as the release
+ECO's rounds had. The first timing round measured the route::
+
+    eco: round 1 starts at setup WNS -1.369 ns, TNS -14.053 ns, hold WNS -0.451 ns, TNS -0.976 ns, 37 slew, 0 capacitance and 11 fanout misses, 0 antenna pins
+    eco: 9_thin_routed.odb has 1 open nets (u_lane1_trunk_net10234), 0 routing violations and 0 antenna pins
+
+The worst setup path ran from a ``THIN_COUNT`` register through 26 cells
+to the enable of the count's new clock gate, which is clocked earlier than
+the registers. The RTL held the count at 0xFFFF through the register's
+enable, and synthesis took that test from the carry chain of the
+incrementer. Sizing cannot take 1.4 ns out of such a chain, so the patch
+now adds nothing at 0xFFFF instead (``eco/rtl.patch``), which leaves the
+enable with the counted result and the clear; the deepest path to that
+gate's enable is now 13 cells from the address register, and
+``eco-bench`` passes 15 of 15 items on the new RTL.
+
 Not run
 -------
 

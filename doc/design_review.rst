@@ -271,8 +271,8 @@ planned wait for runs that have not been made.
        14 and 15, and the ECO replaces every cone that the wider decode
        changes.
      - ``registers`` on the ECO top's RTL and final netlist
-     - passes in ``eco-bench`` on the patched RTL; the final netlist does
-       not exist yet
+     - passes in ``eco-bench`` on the patched RTL (15 of 15 items); on the
+       final netlist see the run record of ``eco_patch``
 
    * - E2
      - The limit is needed in ``result_collector`` and the counted event in
@@ -284,9 +284,11 @@ planned wait for runs that have not been made.
        nets in the netlist.
      - sign-off ``equiv`` of the ECO top against the synthesis of the
        patched RTL
-     - open: on the route of the third ECO build (``eco_patch``),
-       ``equiv`` against the patched synthesis finds 11 of 1,263
-       registers differing, all ``apb_prdata`` bits, cause not found
+     - passes on the routed patch of the fifth ECO build (``eco_patch``):
+       the 11 ``apb_prdata`` registers that the third build's route
+       differed in were read data bits that the cone finder took as
+       unchanged, because it read the prover's unproven points with a
+       suffix and matched none of them
 
    * - E3
      - In shift, a chain that the copied flops join stops shifting.
@@ -298,8 +300,9 @@ planned wait for runs that have not been made.
        each copied gate's test enable to ``scan_en``, and stitches the
        flops between two neighbours of one ``clk`` chain.
      - ``eco-scan-shift`` through every chain of the ECO top
-     - open: the scan shift has not run on an ECO top (run ``eco_patch``
-       stitched the 33 registers between ``_09458_`` and ``_09497_``)
+     - the fifth build of run ``eco_patch`` stitched the 33 registers
+       between ``_09491_`` and ``_09493_``; for ``eco-scan-shift`` see its
+       run record
 
    * - E4
      - A new gate hung on a full clock leaf breaks the fanout limit of 8,
@@ -311,8 +314,9 @@ planned wait for runs that have not been made.
        buffers and sinks are listed under ``except``, and the ECO has no
        clock splitting or clean-up step.
      - sign-off ``frozen`` and ``electrical`` of the ECO top
-     - ``frozen`` passes on the routed patch of run ``eco_patch`` with
-       the 39 clock tree changes all new cells; ``electrical`` not run
+     - ``frozen`` passes on the routed patch of the fifth build of run
+       ``eco_patch``, with the 39 clock tree changes all new cells; for
+       ``electrical`` see its run record
 
    * - E5
      - ECO timing repair resizes a release 1.0 driver that gained loads
@@ -321,13 +325,18 @@ planned wait for runs that have not been made.
        placement. The release 1.0 ECO locks only cells whose master is
        unchanged.
      - high
-     - Every release 1.0 cell is held by ``set_dont_touch`` and locked in
-       every legalization of every ECO round, so repair resizes only new
-       cells and otherwise adds buffers. Each round stops if a release cell
-       moved or changed.
+     - Every release 1.0 cell is locked in every legalization of every
+       ECO round, so it never moves. Holding the cells by
+       ``set_dont_touch`` also barred the buffers that repair puts before
+       their inputs (RSZ-3006), so repair runs with them free: the patch
+       stage gives every resized release cell its master back, and a
+       timing round keeps a new size only where the cell's new outline
+       overlaps no other release cell or block. Each round stops if a
+       release cell moved or went.
      - sign-off ``frozen`` with ``cells_moved`` = 0
-     - ``frozen`` passes on the routed patch of run ``eco_patch`` with
-       cells_moved 0 and cells_resized 0; no timing round has run
+     - ``frozen`` passes on the routed patch of the fifth build of run
+       ``eco_patch`` with cells_moved 0 and cells_resized 0; the first
+       timing round resized 19 release cells in place
 
 Note that the ``resets`` run covers C4 only through the reload rule. The
 testbench drives the top through its ports and cannot corrupt the SRAM model

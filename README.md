@@ -30,40 +30,31 @@ still builds release 1.0 from them. The RTL and testbench changes are
 `eco/rtl.patch` and `eco/tb.patch`, which `make eco-src` applies to a copy.
 The ECO has its own sign-off configuration, `signoff/karlo_tfm_eco.toml`,
 with the locked limits, a `[frozen]` table and the patched synthesis as
-`files.synth`. The bench, coverage and mutant figures below come from the
-patches of commit `891ec09`, unchanged since, and the layout figures from
-run `eco_patch` on the ECO scripts of commits `0a859c0` and `a8e22a0`:
+`files.synth`. The figures below come from the commit named with each and
+from the fifth build of run `eco_patch` (`runs/eco_patch.rst`), made in a
+development build that holds copies of the `release_1_0e` databases.
 
-- On the patched RTL, sign-off's bench passes 15 of 15 items, coverage
-  is 99.2% of lines and 98.7% of branches, and the mutants score 26 of 30
-  and 16 of 20. CI runs all three (`make test`). The testbench checks the
-  count against the model in every run, the clear in the same cycle as a
-  counted result, and both registers in `registers`. Saturation at 0xFFFF
-  is beyond the bench's length and is covered by the model's tests only.
+- On the patched RTL of commit `865c703`, sign-off's bench passes 15 of 15
+  items, coverage is 99.2% of lines and 98.7% of branches, and the
+  mutants score 26 of 30 and 16 of 20. CI runs all three (`make test`).
+  The testbench checks the count against the model in every run, the
+  clear in the same cycle as a counted result, and both registers in
+  `registers`. Saturation at 0xFFFF is beyond the bench's length and is
+  covered by the model's tests only.
 - The ECO's start is checked against the release 1.0 manifest, and its
   cones are found by comparing the release and patched syntheses and
   proving every register, gate and output that simulation cannot tell
-  apart (`eco/cones.py`): 42 register inputs and 2 gate enables changed,
-  33 registers and 2 clock gates are new.
-- Run `eco_patch` (`runs/eco_patch.rst`) patched the routed top: 565
-  cells added, 311 release cells removed, none of the release cells moved
-  or resized. On the route of its third build sign-off's `frozen`,
-  `structure` and `crossings` pass (cells_moved 0, cells_resized 0), and
-  `equiv`, against the patched synthesis named as the layout names its
-  registers, finds 11 of 1,263 registers differing, all bits of
-  `apb_prdata`; the cause was not found. The detailed route of the patch
-  takes about 37 minutes and leaves 4 markers on `response_error`, laid
-  along a lane's edge on TopMetal1, and the router's antenna repair
-  stopped on a segmentation fault in the session that made the patch. It
-  now runs in a clean-up session of its own (`eco/thin_clean.tcl`), whose
-  detailed route on that route stopped with DRT-0206 on the lane clock
-  trunk net `u_lane1_trunk_net10234`, the net that the release 1.0 ECO's
-  router also cuts (see below).
-- Not run on an ECO top: the timing rounds, the finish stage, the
-  hand-off views, the full sign-off and every own check of the ECO top
-  (`eco/checks.mk`). Those ran only on a copy of the release 1.0 top.
-  `signoff/pending` lists each ECO check that has no final database to
-  read.
+  apart (`eco/cones.py`): 53 register inputs and 2 gate enables changed,
+  33 registers and 2 clock gates are new. Synthesis adds 143 cells
+  (6,112 against 5,969).
+- The patch stage copies the cones, removes the 358 cells they replace (353
+  of them listed under `[frozen]`, the rest antenna diodes), repairs the
+  patch on placement estimates, and routes it with antenna diodes of its
+  own: 937 cells added before the route, no release cell moved, no marker
+  and no antenna pin left (2,830 s). On that route sign-off's `equiv`,
+  `frozen`, `structure` and `crossings` pass: cells_added 937,
+  cells_removed 353, cells_resized 0, cells_moved 0, nets_rerouted 2,548.
+- Timing rounds: see Open items.
 
 ### Release 1.0
 
@@ -176,8 +167,8 @@ hand-off views, runs `signoff run` on each level and then the own checks
 listed in `doc/verification.rst`. The lane's sign-off runs beside the
 top's flow, and the top's beside the own checks that read only the final
 databases. It then builds the release 1.1 ECO on the release 1.0 top
-(`make eco`: synthesis of the patched RTL, cone finder, patch, antenna and
-marker clean-up, timing rounds and finish, in `build/karlo_tfm_eco/`),
+(`make eco`: synthesis of the patched RTL, cone finder, patch with its
+repair and route, timing rounds and finish, in `build/karlo_tfm_eco/`),
 writes its views and hand-off (`make eco-views eco-handoff`), and signs it
 off with its own checks (`make eco-signoff`); `make eco-views-copy`
 copies its views into `views/karlo_tfm_eco/`. This second part has not

@@ -10,22 +10,28 @@ set eco_prefix eco_thin_
 # check_guides below). A full global route of the routed top stops on
 # congestion (GRT-0116), so the router reads the database's own guides
 # instead, written out in its guide format.
+# read_guides also writes what it reads into the database, beside the
+# guides there: the fifth build's database grew from 37 MB to 833 MB over
+# two rounds, and each session's guide file with it. So each net's guides
+# are written once each and cleared before the router reads them back.
 proc start_global_route {} {
   set path $::build_dir/eco_start.guide
   set channel [open $path w]
   set count 0
   foreach net [[ord::get_db_block] getNets] {
-    set guides [$net getGuides]
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
     if {![llength $guides]} {
       continue
     }
     puts $channel [$net getName]
     puts $channel "("
-    foreach guide $guides {
-      set box [$guide getBox]
-      puts $channel "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
-    }
+    puts $channel [join [lsort -unique $guides] \n]
     puts $channel ")"
+    $net clearGuides
     incr count
   }
   close $channel

@@ -243,6 +243,58 @@ enable with the counted result and the clear; the deepest path to that
 gate's enable is now 13 cells from the address register, and
 ``eco-bench`` passes 15 of 15 items on the new RTL.
 
+Fifth build
+-----------
+
+The fifth build (``make FLOW_THREADS=8 eco`` with the RTL patch of commit
+``865c703`` and the scripts of commit ``1891260``) synthesized the new RTL
+to 6,112 cells, 143 more than release 1.0, and patched it::
+
+    eco: 599 cells made
+    eco: 55 release pins moved to new cones
+    eco: 358 release cells of the replaced cones removed
+    eco: clock: eco_thin_09488 on subtree_delay_net10807
+    eco: clock: eco_thin_09410 on subtree_delay_net10807
+    eco: clock: eco_thin_09821 on clknet_4_14__leaf__04480_
+    eco: 33 registers stitched between _09491_ and _09493_
+    eco: before repair at the slow corner: setup WNS -2.955 ns, TNS -179.830 ns, 285 slew and 0 capacitance misses
+    eco: 109 release cells resized by repair took their masters back
+    eco: after repair at the slow corner: setup WNS -0.382 ns, TNS -101.129 ns, 0 slew and 0 capacitance misses
+    eco: 937 cells added, 358 removed, none of the release cells moved
+    eco: guides of 1315 nets reach all their pins
+    eco: 67 antenna diodes placed on 58 nets
+    eco: 9_thin_routed leaves 0 routing violations and 0 antenna pins
+
+The patch stage took 2,830 s. Sign-off on its route, with ``--only
+frozen,equiv,structure,crossings``::
+
+    PASS  crossings    9 of 9 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 353 changes
+            note: clock_tree: frozen.except allows 39 changes
+    figures: cells_added 937, cells_removed 353, cells_resized 0,
+             cells_moved 0, nets_rerouted 2548
+
+and ``structure`` passed. The patch adds 937 cells where synthesis adds
+143, because each changed register's cone is copied whole from the new
+synthesis, the cells it replaces are removed, and repair adds buffers.
+
+The first timing round measured the route at -1.549 ns of setup and
+-0.685 ns of hold at the slow corner. The worst paths are the core's read
+data registers ``response_rdata``, reached from the address registers
+through the copied read multiplexer, whose last cell stands far from its
+register (six wire buffers, 1.4 ns). The first round resized 19 release
+cells in place and gave 23 their masters back for want of room::
+
+    eco: round 2 starts at setup WNS -0.448 ns, TNS -14.679 ns, hold WNS 0.056 ns, TNS 0.000 ns, 0 slew, 0 capacitance and 6 fanout misses, 0 antenna pins
+    eco: 9_thin_round1.odb has 1 open nets (clock_trunk_net10218), 0 routing violations and 0 antenna pins
+
+Besides the read data paths, ``scan_en`` reaches two release registers
+0.369 ns late against its 7.35 ns limit: the new registers took
+``scan_en`` from a release net of its tree, the first round split that
+net for fanout, and the split put 0.65 ns into every branch below it.
+
 Not run
 -------
 

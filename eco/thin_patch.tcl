@@ -106,10 +106,18 @@ proc buffered_copies {net} {
 }
 
 # The copy of a net driven nearest a point
+# A port's own net takes no new load where the release buffers the port:
+# sign-off's electrical check fails a port that meets logic with no buffer
+# between, and the fifth build of run eco_patch tied new cells to 11 APB
+# input ports so.
 proc nearest_copy {net point} {
-  set best $net
-  set best_distance [distance [driver_point $net] $point]
-  foreach copy [lrange [buffered_copies $net] 1 end] {
+  set copies [buffered_copies $net]
+  if {[llength [$net getBTerms]] && [llength $copies] > 1} {
+    set copies [lrange $copies 1 end]
+  }
+  set best [lindex $copies 0]
+  set best_distance [distance [driver_point $best] $point]
+  foreach copy [lrange $copies 1 end] {
     set gap [distance [driver_point $copy] $point]
     if {$gap < $best_distance} {
       set best $copy
@@ -710,7 +718,10 @@ start_changed_route $changed
 puts "eco: wires of [llength $changed] changed nets removed"
 
 # Route the changed nets
-global_route {*}$global_route_flags -end_incremental -congestion_report_file $build_dir/reports/9_thin_congestion.rpt
+# No congestion report is asked for: at the end of an incremental route the
+# router wrote it into the project's root, named after the script's next
+# line.
+global_route {*}$global_route_flags -end_incremental
 check_guides $changed
 
 # Record the patch

@@ -233,7 +233,10 @@ start_changed_route $changed
 puts "eco: wires of [llength $changed] changed nets removed"
 
 # Route the changed nets
-global_route {*}$global_route_flags -end_incremental -congestion_report_file $build_dir/reports/9_thin_round${round}_congestion.rpt
+# No congestion report is asked for: at the end of an incremental route the
+# router wrote it into the project's root, named after the script's next
+# line.
+global_route {*}$global_route_flags -end_incremental
 check_guides $changed
 puts "eco: routing $lowest to $highest"
 route_until_clean 9_thin_round$round

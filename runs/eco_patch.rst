@@ -1,12 +1,14 @@
 Run eco_patch
 =============
 
-This run is the first build of the release 1.1 ECO: the thin-wall count
-patched into the routed release 1.0 top. It ran in a development build
-that holds copies of the ``release_1_0e`` databases, lanes and views, with
-the scripts of commit ``0a859c0`` (``make FLOW_THREADS=8
-build/karlo_tfm_eco/9_thin_patch.odb``). It did not reach a final
-database, so the ECO top is not signed off and none of its own checks ran.
+This run holds the development builds of the release 1.1 ECO: the
+thin-wall count patched into the routed release 1.0 top. They ran in a
+development build that holds copies of the ``release_1_0e`` databases,
+lanes and views. The first build used the scripts of commit ``0a859c0``
+(``make FLOW_THREADS=8 build/karlo_tfm_eco/9_thin_patch.odb``); the later
+ones are named below. The fifth build reached a final database, by hand
+after its second timing round; its sign-off and own checks are at the
+end. The ECO top is not signed off.
 
 Start
 -----
@@ -295,9 +297,142 @@ Besides the read data paths, ``scan_en`` reaches two release registers
 ``scan_en`` from a release net of its tree, the first round split that
 net for fanout, and the split put 0.65 ns into every branch below it.
 
+The second round resized no release cell in place (21 took their masters
+back for want of room) and added 19 cells::
+
+    eco: round 3 starts at setup WNS -0.380 ns, TNS -3.324 ns, hold WNS 0.053 ns, TNS 0.000 ns, 5 slew, 0 capacitance and 4 fanout misses, 0 antenna pins
+    eco: 9_thin_round2.odb has 0 open nets, 0 routing violations and 0 antenna pins
+
+Each session had read the database's guides back into it, and
+``read_guides`` adds what it reads to the guides already there: the
+database grew from 37 MB after the patch to 81 MB after the first round and
+833 MB after the second, and the third round's guide file alone passed
+200 MB. A test on the patch's route showed the growth, and each net's
+guides are now written once and cleared before they are read back
+(``eco/routing.tcl``, not yet run in a build). The third round was stopped
+for time. Because the make stage of the rounds then had no result, the
+finish stage ran by hand on ``9_thin_round2.odb`` with the make recipe's
+command (``FLOW_STAGE_INPUT=9_thin_round2.odb flow/scripts/finish.tcl``)
+in a folder of its own, and the views, the hand-off, sign-off and the own
+checks ran on that with the make recipes' commands (``ECO_BUILD`` set to
+that folder). Sign-off read it through a copy of
+``signoff/karlo_tfm_eco.toml`` with the files of that folder.
+
+Sign-off of the ECO top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every check passed except these (the other failures of the run were the
+pending rows of the earlier builds, under which nothing failed any more)::
+
+    OPEN  slack        61 of 63 items passed
+            fail setup/func/slow_1p08V_125C: -0.28934 ns (at least 0), _10125_/Q to _10349_/D; 7 of 3820 endpoints miss, by 1.111 ns in all
+            fail setup/mbist/slow_1p08V_125C: -0.28934 ns (at least 0), _10125_/Q to _10349_/D; 7 of 3820 endpoints miss, by 1.111 ns in all
+    OPEN  electrical   27 of 28 items passed
+            fail port_buffers: 11 ports meet logic with no buffer or pad between: apb_paddr[10], apb_paddr[11], apb_paddr[2], apb_paddr[3], apb_paddr[4] and 6 more
+    FAIL  faults       0 of 1 items passed
+            fail stuck_sram_bit_eco: no item of bench went from pass to fail
+
+The fault plants its model through ``signoff/karlo_tfm_eco.toml``, which
+the by-hand copy of the configuration does not read; with
+``signoff/karlo_tfm_eco.toml`` itself, ``--only faults`` passes. ``rebuilt``
+passed once the views were copied to ``views/karlo_tfm_eco/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (``release_1_0e``)
+     - Release 1.1 (this build)
+   * - setup, slow corner
+     - +0.553 ns
+     - -0.289 ns (7 endpoints)
+   * - hold
+     - +0.152 ns
+     - +0.159 ns
+   * - power over the workload
+     - 218.27 mW
+     - 218.41 mW
+   * - IR drop
+     - 0.423%
+     - 0.420%
+   * - DRC, LVS, router markers
+     - clean
+     - clean
+   * - clock gates, top's own share
+     - 89.23%
+     - 89.52%
+   * - cells placed in the top
+     - 13,166
+     - 13,869
+
+``frozen`` gives cells_added 1,056, cells_removed 353, cells_resized 19,
+cells_moved 0 and nets_rerouted 2,937, where synthesis adds 143 cells.
+
+The setup misses are the core's read data registers, reached from the
+address registers through the copied read multiplexer: its last cell
+stands where the mean of its connections put it, far from its register,
+and six wire buffers (1.4 ns) bridge the gap. The 11 ports are APB inputs
+that the cone copy took straight from the port's net, which was the
+nearest copy of the signal to the new cell; the patch now takes a
+buffered copy of a port's signal (``eco/thin_patch.tcl``), not yet run in
+a build. The ``scan_en`` path of the first round recovered in the second.
+
+Own checks of the ECO top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the release 1.0 lanes, through the make recipes' commands with
+``ECO_BUILD`` set to the folder of the by-hand finish::
+
+    scan_shift: karlo_tfm: chain 9: 413 flops, 380 before (+33)
+    scan_shift: karlo_tfm: 1259 scan flops in the top, 1226 before (+33)
+    scan_shift: karlo_tfm: chain 9: length 413, pattern arrived after 413 clocks, 2054 of 2054 bits unchanged: ok
+    scan_shift: PASS
+    reset_x: PASS
+    mbist_netlist: PASS
+    gates: pass  flat       99.30% of 18947 flops behind clock gates, at least 90.0%
+    gates: pass  karlo_tfm  89.52% of 1259 flops behind its own clock gates, at least 89.23%
+    workload_power: pass idle 3.4% of full load, at most 15.0%
+    workload_power: pass partial 28.6% of full load, at most 40.0%
+    sram_enables: PASS, no SRAM enabled without a read or write in 11 runs
+    VDD  total 1.100%, VSS total 1.149% (limit 2.00%): ir_budget: PASS
+    flat_timing: func slow: setup WNS -0.380 ns, 10 endpoints, by level top 10 (-0.380)
+    flat_timing: FAIL
+    clock_spread: slow: insertion delay 5.223 ns over 5.1 ns at eco_thin_10535/CLK
+    clock_spread: slow: skew 1.498 ns over 0.8 ns, u_lane0/buffer.g_ram[0].ram/macro/A_CLK to eco_thin_10535/CLK
+    clock_spread: FAIL
+
+The scan shift first failed to trace chain 9: the top's netlist writes the
+16 new ``THIN_COUNT`` register nets as bits of one escaped name, and the
+tracer dropped the bit select, so the chain read as a fork while its
+pattern arrived after the expected 413 clocks. The tracer now keeps the
+bit (``scripts/scan_shift.py``); its trace and the shift then agree.
+The clock spread misses come from the new registers: the patch hangs each
+new clock gate on the release leaf with room nearest to it, both gates
+took the same late leaf (``subtree_delay_net10807``), and each gate drives
+its 16 registers through two new buffers of eight.
+
+Layout picture
+~~~~~~~~~~~~~~
+
+``runs/karlo_tfm_eco_new_cells.png`` shows the ECO top's GDS with the
+cells named ``eco_thin_*`` marked (``eco/new_cells_picture.py``).
+
+Changes since the fifth build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These changes to the ECO scripts came after the fifth build and have not
+run in a build:
+
+* a port's signal is taken from a buffered copy, never from the port's own
+  net (``eco/thin_patch.tcl``);
+* each net's guides are written once and cleared before the global router
+  reads them back (``eco/routing.tcl``);
+* no congestion report is asked for at the end of an incremental global
+  route, because the router wrote it into the project's root under the
+  name of the script's next line (three such files were found and removed).
+
 Not run
 -------
 
-The timing rounds, the finish stage, the hand-off views, the full
-sign-off of ``signoff/karlo_tfm_eco.toml`` and every own check of the ECO
-top. No timing, power, IR drop, DRC or LVS figure of the ECO top exists.
+A third timing round that ran to its end, the make stage's own finish,
+and a release 1.1 run from a clean checkout.

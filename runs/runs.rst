@@ -251,16 +251,26 @@ been run.
      - as ``release_1_0e``
    * - `eco_patch <eco_patch.rst>`_
      - ``karlo_tfm`` release 1.1
-     - ECO patch of the ``release_1_0e`` top routed in detail, stopped in
-       the antenna repair; sign-off probe of the third build's route:
-       ``frozen``, ``structure`` and ``crossings`` pass, ``equiv`` finds
-       11 registers differing
-     - not run
-     - not run
-     - not run
+     - fifth build: ECO patch of the ``release_1_0e`` top, two timing
+       rounds, finish and sign-off by hand on the second round's result;
+       every check passes but ``slack`` and ``electrical``, own checks
+       fail flat timing and clock spread
+     - -0.289 ns (sign-off)
+     - -1.111 ns (7 endpoints)
+     - +0.159 ns
      - 0
-     - 4 markers on ``response_error`` after the detailed route
-     - as ``release_1_0e``, 565 cells added and 311 removed
+     - 0 (DRC and LVS clean)
+     - as ``release_1_0e``, 1,056 cells added and 353 removed
+   * - `release_1_1a <release_1_1a.rst>`_
+     - both, release 1.0
+     - clean clone: release 1.0 rebuilt, signed off with every own check
+       and ``--release``; stopped where the ECO began
+     - +0.512 / +0.553 ns
+     - 0
+     - +0.129 / +0.152 ns
+     - 0
+     - 0
+     - as ``release_1_0e``
 
 The ``karlo_tfm_place`` figures come from its fourth placement, with the
 views of the routed lane, a tie cell for every tied pin and strict

@@ -23,7 +23,11 @@ PATTERN_BITS = 256
 
 BUFFER_CELL = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER_CELL = re.compile(r"sg13g2_inv_\d+$")
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bBhHdD][\w]+|\[\d+:\d+\]|[(){},;.]")
+# An escaped name may carry a bit select after its closing space, as
+# OpenROAD writes the bits of a net named like a bus; the bit is part of
+# the net's name. Without it, the release 1.1 top's 16 THIN_COUNT bits read
+# as one net and its scan chain as a fork.
+TOKEN = re.compile(r"\\\S+(?:\s+\[\d+\])?|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bBhHdD][\w]+|\[\d+:\d+\]|[(){},;.]")
 
 
 class Failure(Exception):
@@ -63,7 +67,7 @@ class Module:
 
 def parse_netlist(path):
     tokens = TOKEN.findall(Path(path).read_text())
-    tokens = [token[1:] if token.startswith("\\") else token for token in tokens]
+    tokens = [re.sub(r"\s+", "", token[1:]) if token.startswith("\\") else token for token in tokens]
     modules = {}
     position = 0
 

@@ -18,7 +18,9 @@ west column with the previous-line and window SRAMs turned by 90 degrees.
 ## Status
 
 Release 1.0 is **signed off**, and release 1.1 is **not signed off**: its
-ECO top has no final database yet.
+ECO top misses setup by 0.289 ns at the slow corner on seven read data
+paths, and 11 APB inputs reach new logic without their input buffers (see
+Release 1.1 and Open items).
 
 ### Release 1.1
 
@@ -54,7 +56,43 @@ development build that holds copies of the `release_1_0e` databases.
   and no antenna pin left (2,830 s). On that route sign-off's `equiv`,
   `frozen`, `structure` and `crossings` pass: cells_added 937,
   cells_removed 353, cells_resized 0, cells_moved 0, nets_rerouted 2,548.
-- Timing rounds: see Open items.
+- The timing rounds (`eco/rounds.py`) repaired the route in two rounds:
+  setup from -1.549 ns to -0.448 ns and then -0.380 ns at the slow corner,
+  hold from -0.685 ns to +0.053 ns, no open net, marker or antenna pin
+  left. The third round was stopped for time, so the make stage did not
+  end; the finish stage, the views, the hand-off and sign-off then ran by
+  hand, with the make recipes' commands, on the second round's result
+  (`runs/eco_patch.rst`, section Fifth build). Those are the figures
+  below, and `views/karlo_tfm_eco/` and `views/manifest_karlo_tfm_eco.csv`
+  hold those views.
+- Sign-off of the ECO top on that database: equiv, rtl, frozen, structure,
+  crossings, gatesim, placement, routing, antenna, DRC, LVS, power, IR
+  drop, clocks, corners, parasitics and the rest pass, and `faults` passes
+  with `signoff/karlo_tfm_eco.toml` (the by-hand configuration cannot plant
+  it). It fails `slack`, setup -0.289 ns at the slow corner in `func` and
+  `mbist` (7 of 3,820 endpoints, `_10125_` to the core's read data
+  registers), and `electrical`, where 11 APB input ports meet new logic
+  with no buffer. Hold is +0.159 ns. `frozen`: cells_added 1,056,
+  cells_removed 353, cells_resized 19 (release cells resized in place by
+  the rounds), cells_moved 0, nets_rerouted 2,937, against 143 cells that
+  synthesis adds. Power 218.41 mW against 218.27 mW, IR drop 0.420%.
+- Own checks on that database with the release 1.0 lanes: scan shift
+  passes through all 12 chains, chain 9 now 413 flops (+33); four-state
+  reset, memory BIST 11 of 11 and clock gates pass (flat 99.30%, the
+  top's own share 89.52% against 89.23%), workload power (standard cells
+  213.5 / 61.1 / 7.2 mW, idle 3.4% and partial 28.6% of full load), SRAM
+  enables and the IR budget (1.100% on VDD, 1.149% on VSS at 1.25 times
+  full load) pass. Flat timing fails with setup -0.380 ns at the slow
+  corner (the same read data paths, timed with the PDK's Liberty), and
+  clock spread fails: the new registers take `clk` 5.223 ns after the
+  port, over the 5.1 ns limit, and 1.498 ns after the earliest SRAM clock
+  pin, over the 0.8 ns skew limit, because the new clock gates hang on
+  late leaves of the release tree and drive their registers through a new
+  buffer each.
+- The clean release run of release 1.1 has not run: run `release_1_1a`
+  rebuilt release 1.0 from a clean clone and signed it off again, with
+  `--release` at both levels and every own check passing, and was stopped
+  where the ECO began, because the ECO changed after its commit.
 
 ### Release 1.0
 
@@ -172,7 +210,7 @@ repair and route, timing rounds and finish, in `build/karlo_tfm_eco/`),
 writes its views and hand-off (`make eco-views eco-handoff`), and signs it
 off with its own checks (`make eco-signoff`); `make eco-views-copy`
 copies its views into `views/karlo_tfm_eco/`. This second part has not
-yet run to the end. The release run `release_1_0e` took 2 h 7 min on 8 threads. A
+yet run to the end in one make run (see Open items). The release run `release_1_0e` took 2 h 7 min on 8 threads. A
 release run adds `SIGNOFF_ARGS=--record`, so that sign-off writes
 `runs/signoff.csv`, and `make views-copy` then copies the hand-off views
 that sign-off's `rebuilt` check compares into `views/`. Note that
@@ -221,17 +259,36 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
 
 ## Open items
 
-Release 1.1 is open as described under Status: the ECO top has no final
-database, so none of its layout checks, timing, power or own checks has a
-figure. Three faults of run `eco_patch` are open: the 11 `apb_prdata` registers
-that `equiv` finds differing, the 4 markers on `response_error` along
-`u_lane2` (keeping Metal5 off the lanes moved the wire to TopMetal1), and
-the antenna repair, which stopped on a segmentation fault in the patch's
-session and now runs in a session of its own, whose route stopped with
-DRT-0206 on the lane trunk net `u_lane1_trunk_net10234`.
-`eco/thin_patch.tcl` and `eco/thin_round.tcl` repeat a few lines of the
-frozen `flow/scripts/eco.tcl` (net pin lists, the incremental route's net
-hand-over), because that file is part of release 1.0 and cannot be split.
+Release 1.1 is not signed off. What stands in its way, each with its best
+figure (fifth build of run `eco_patch`, `runs/eco_patch.rst`):
+
+- Setup on the core's read data registers: -0.289 ns at sign-off's slow
+  corner (7 endpoints), -0.380 ns in flat timing. Attempts: repair of the
+  patch on placement estimates before the route (-2.955 to -0.382 ns
+  estimated), two timing rounds on the extracted route (-1.549, -0.448,
+  -0.380 ns), release cells resized in place where they fit (19). What
+  limits it: the last cell of the copied read multiplexer stands where the
+  mean of its connections put it, far from its register, and six wire
+  buffers take 1.4 ns; placing such a cell beside its load is the next
+  step.
+- Clock spread: the registers under the two new clock gates reach 5.223 ns
+  of insertion delay and 1.498 ns of skew (limits 5.1 and 0.8 ns). The
+  gates hang on late leaves with room, and each feeds its registers
+  through a new buffer. Choosing leaves by arrival time, or a gate for
+  each eight registers without the buffer, is the next step.
+- 11 APB inputs meet new logic with no buffer (`electrical`). The patch
+  now takes a buffered copy of a port's signal; that change has not run
+  in a build.
+- The rounds' database grew with each session, because `read_guides` adds
+  the guides it reads to those in the database; fixed in
+  `eco/routing.tcl` and not yet run in a build.
+- Third and later rounds, the make stage's own finish, and the release 1.1
+  run from a clean checkout have not run: the finish, views, hand-off and
+  sign-off of the fifth build ran by hand on the second round's result.
+  `record` has no release 1.1 figures for that reason.
+- `eco/thin_patch.tcl` and `eco/thin_round.tcl` repeat a few lines of the
+  frozen `flow/scripts/eco.tcl` (net pin lists), because that file is
+  part of release 1.0 and cannot be split.
 
 None of the following stands in the way of release 1.0's sign-off.
 

@@ -19,8 +19,10 @@ west column with the previous-line and window SRAMs turned by 90 degrees.
 
 Release 1.0 is **signed off**, and release 1.1 is **not signed off**: its
 ECO top misses setup by 0.289 ns at the slow corner on seven read data
-paths, and 11 APB inputs reach new logic without their input buffers (see
-Release 1.1 and Open items).
+paths, 11 APB inputs reach new logic without their input buffers, the
+registers under the new clock gates break the clock spread limits, and no
+release 1.1 run from a clean checkout exists (see Release 1.1 and Open
+items).
 
 ### Release 1.1
 
@@ -33,8 +35,11 @@ still builds release 1.0 from them. The RTL and testbench changes are
 The ECO has its own sign-off configuration, `signoff/karlo_tfm_eco.toml`,
 with the locked limits, a `[frozen]` table and the patched synthesis as
 `files.synth`. The figures below come from the commit named with each and
-from the fifth build of run `eco_patch` (`runs/eco_patch.rst`), made in a
-development build that holds copies of the `release_1_0e` databases.
+from the fifth build of run `eco_patch` (`runs/eco_patch.rst`), which ran
+the RTL patch of commit `865c703` and the ECO scripts of commit `1891260`
+in a development build that holds copies of the `release_1_0e` databases.
+Commit `54ef75e` adds its views, records and pending rows, and three
+script changes that have not run in a build yet (see Open items).
 
 - On the patched RTL of commit `865c703`, sign-off's bench passes 15 of 15
   items, coverage is 99.2% of lines and 98.7% of branches, and the

@@ -88,13 +88,15 @@ proc driver_point {net} {
 # Nets that carry a net's value through release buffers
 # Only release buffers count. A copied cone holds buffers of its own, and
 # taking a new buffer's output as a copy of its input closed 31 loops in
-# run eco_patch.
+# run eco_patch. The release's hold delay cells count too: the only load
+# of some APB input ports is one.
 proc buffered_copies {net} {
   set copies [list $net]
   for {set index 0} {$index < [llength $copies]} {incr index} {
     foreach iterm [[lindex $copies $index] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_buffer $inst] && [dict exists $::release_cells [$inst getName]]} {
+      if {[$iterm isInputSignal] && ([is_buffer $inst] || [string match sg13g2_dlygate* [[$inst getMaster] getName]])
+          && [dict exists $::release_cells [$inst getName]]} {
         set output [[$inst getFirstOutput] getNet]
         if {$output ne "NULL" && $output ni $copies} {
           lappend copies $output

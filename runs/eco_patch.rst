@@ -424,7 +424,10 @@ These changes to the ECO scripts came after the fifth build and have not
 run in a build:
 
 * a port's signal is taken from a buffered copy, never from the port's own
-  net (``eco/thin_patch.tcl``);
+  net, and the release's hold delay cells count as buffers, since the only
+  load of some APB input ports is one (``eco/thin_patch.tcl``). In a sixth
+  build, started at the end of this work, the patch took 149 leaf pins
+  from a buffered copy against 112; its route had not ended;
 * each net's guides are written once and cleared before the global router
   reads them back (``eco/routing.tcl``);
 * no congestion report is asked for at the end of an incremental global

@@ -281,9 +281,11 @@ figure (fifth build of run `eco_patch`, `runs/eco_patch.rst`):
   gates hang on late leaves with room, and each feeds its registers
   through a new buffer. Choosing leaves by arrival time, or a gate for
   each eight registers without the buffer, is the next step.
-- 11 APB inputs meet new logic with no buffer (`electrical`). The patch
-  now takes a buffered copy of a port's signal; that change has not run
-  in a build.
+- 11 APB inputs meet new logic with no buffer (`electrical`); their only
+  release load is a hold delay cell, which the patch did not take for a
+  buffer. The patch now takes a buffered copy of a port's signal, delay
+  cells included: it moved 149 leaf pins to buffered copies against 112 in
+  a sixth build whose route had not ended at the time of writing.
 - The rounds' database grew with each session, because `read_guides` adds
   the guides it reads to those in the database; fixed in
   `eco/routing.tcl` and not yet run in a build.

@@ -271,8 +271,9 @@ planned wait for runs that have not been made.
        14 and 15, and the ECO replaces every cone that the wider decode
        changes.
      - ``registers`` on the ECO top's RTL and final netlist
-     - passes in ``eco-bench`` on the patched RTL (15 of 15 items); on the
-       final netlist see the run record of ``eco_patch``
+     - passes in ``eco-bench`` on the patched RTL (15 of 15 items), and
+       ``gatesim`` passes on the final netlist of the fifth build of run
+       ``eco_patch`` (finished by hand after its second round)
 
    * - E2
      - The limit is needed in ``result_collector`` and the counted event in
@@ -300,9 +301,9 @@ planned wait for runs that have not been made.
        each copied gate's test enable to ``scan_en``, and stitches the
        flops between two neighbours of one ``clk`` chain.
      - ``eco-scan-shift`` through every chain of the ECO top
-     - the fifth build of run ``eco_patch`` stitched the 33 registers
-       between ``_09491_`` and ``_09493_``; for ``eco-scan-shift`` see its
-       run record
+     - passes: the fifth build of run ``eco_patch`` stitched the 33
+       registers between ``_09491_`` and ``_09493_``, and ``eco-scan-shift``
+       shifts all 12 chains, chain 9 in 413 clocks (+33)
 
    * - E4
      - A new gate hung on a full clock leaf breaks the fanout limit of 8,
@@ -314,9 +315,11 @@ planned wait for runs that have not been made.
        buffers and sinks are listed under ``except``, and the ECO has no
        clock splitting or clean-up step.
      - sign-off ``frozen`` and ``electrical`` of the ECO top
-     - ``frozen`` passes on the routed patch of the fifth build of run
-       ``eco_patch``, with the 39 clock tree changes all new cells; for
-       ``electrical`` see its run record
+     - ``frozen`` passes on the final database of the fifth build of run
+       ``eco_patch``, with the 39 clock tree changes all new cells, and
+       ``electrical`` finds no fanout miss (it fails only on 11 APB inputs
+       without a buffer, a separate fault); the registers under the new
+       gates break the clock spread limits, see the README
 
    * - E5
      - ECO timing repair resizes a release 1.0 driver that gained loads
@@ -334,9 +337,9 @@ planned wait for runs that have not been made.
        overlaps no other release cell or block. Each round stops if a
        release cell moved or went.
      - sign-off ``frozen`` with ``cells_moved`` = 0
-     - ``frozen`` passes on the routed patch of the fifth build of run
-       ``eco_patch`` with cells_moved 0 and cells_resized 0; the first
-       timing round resized 19 release cells in place
+     - ``frozen`` passes on the final database of the fifth build of run
+       ``eco_patch`` with cells_moved 0 and cells_resized 19, the release
+       cells that the first timing round resized in place
 
 Note that the ``resets`` run covers C4 only through the reload rule. The
 testbench drives the top through its ports and cannot corrupt the SRAM model

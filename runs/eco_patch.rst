@@ -425,9 +425,12 @@ run in a build:
 
 * a port's signal is taken from a buffered copy, never from the port's own
   net, and the release's hold delay cells count as buffers, since the only
-  load of some APB input ports is one (``eco/thin_patch.tcl``). In a sixth
-  build, started at the end of this work, the patch took 149 leaf pins
-  from a buffered copy against 112; its route had not ended;
+  load of some APB input ports is one (``eco/thin_patch.tcl``). A sixth
+  build, started at the end of this work, took 149 leaf pins from a
+  buffered copy against 112, and its first detailed route (0 markers)
+  left no input port with a load other than a buffer, a delay cell or a
+  diode. It was stopped in its antenna rounds, so sign-off did not read
+  it;
 * each net's guides are written once and cleared before the global router
   reads them back (``eco/routing.tcl``);
 * no congestion report is asked for at the end of an incremental global

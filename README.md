@@ -284,8 +284,10 @@ figure (fifth build of run `eco_patch`, `runs/eco_patch.rst`):
 - 11 APB inputs meet new logic with no buffer (`electrical`); their only
   release load is a hold delay cell, which the patch did not take for a
   buffer. The patch now takes a buffered copy of a port's signal, delay
-  cells included: it moved 149 leaf pins to buffered copies against 112 in
-  a sixth build whose route had not ended at the time of writing.
+  cells included. A sixth build moved 149 leaf pins to buffered copies
+  against 112, and its first detailed route left no input port with a
+  load other than a buffer, delay cell or diode; it was stopped in its
+  antenna rounds, so sign-off has not read it.
 - The rounds' database grew with each session, because `read_guides` adds
   the guides it reads to those in the database; fixed in
   `eco/routing.tcl` and not yet run in a build.

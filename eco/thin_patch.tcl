@@ -453,28 +453,15 @@ proc leaf_with_room {leaves point} {
   return $best
 }
 
-# Hang the new clock gates on ungated leaves of clk
-set clock_net [[$block findBTerm $clock_port] getNet]
-set ungated [clock_leaves $clock_net]
-set hung {}
-foreach entry $patch_cells {
-  lassign $entry kind name master pins
-  if {$kind ne "gate"} {
-    continue
-  }
-  set inst [dict get $new_cells $name]
-  set leaf [leaf_with_room $ungated [center $inst]]
-  [$inst findITerm CLK] connect $leaf
-  lappend hung "[$inst getName] on [$leaf getName]"
-}
-
 # Hang the new registers under their clock
 # Registers of a new gate are shared out, nearest in x together, among new
-# buffers of clock_leaf_loads loads each. A register of a release gate or
-# of clk takes a leaf with room.
+# buffers of clock_leaf_loads loads each, and the gate stands at the mean
+# of its registers, as a release gate stands at its subtree. A register of
+# a release gate or of clk takes a leaf with room.
 set clock_buffer_master [[ord::get_db] findMaster $clock_fanout_buffer]
 set clock_buffers 0
 set gate_registers [dict create]
+set hung {}
 foreach entry $patch_cells {
   lassign $entry kind name master pins
   if {$kind ne "register"} {
@@ -497,8 +484,14 @@ foreach entry $patch_cells {
     }
   }
 }
+proc mean_point {insts} {
+  set x [expr {[tcl::mathop::+ {*}[lmap inst $insts {lindex [center $inst] 0}]] / [llength $insts]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap inst $insts {lindex [center $inst] 1}]] / [llength $insts]}]
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
 dict for {gate registers} $gate_registers {
   set gate_inst [dict get $new_cells $gate]
+  $gate_inst setLocation {*}[mean_point $registers]
   set gate_net [odb::dbNet_create $block [$gate_inst getName]_clock]
   $gate_net setSigType CLOCK
   [$gate_inst findITerm GCLK] connect $gate_net
@@ -507,10 +500,8 @@ dict for {gate registers} $gate_registers {
   set size [expr {int(ceil([llength $ordered] / double($groups)))}]
   for {set first 0} {$first < [llength $ordered]} {incr first $size} {
     set group [lmap item [lrange $ordered $first [expr {$first + $size - 1}]] {lindex $item 1}]
-    set x [expr {[tcl::mathop::+ {*}[lmap inst $group {lindex [center $inst] 0}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap inst $group {lindex [center $inst] 1}]] / [llength $group]}]
     set buffer [odb::dbInst_create $block $clock_buffer_master ${prefix}clock_buffer_$clock_buffers]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setLocation {*}[mean_point $group]
     $buffer setPlacementStatus PLACED
     set branch [odb::dbNet_create $block ${prefix}clock_net_$clock_buffers]
     $branch setSigType CLOCK
@@ -522,6 +513,93 @@ dict for {gate registers} $gate_registers {
     lappend hung "[llength $group] registers of [$gate_inst getName] on [$buffer getName]"
     incr clock_buffers
   }
+}
+
+# Hang the new clock gates on leaves of clk at the release gates' depth
+# The fifth build hung both gates on the register leaf nearest them, 4.37 ns
+# into the tree, and their registers came 5.22 ns after the port, 1.5 ns
+# after the earliest sink. A release gate stands on a leaf of its own,
+# which a delay chain brings to the depth that puts its registers at the
+# tree's mean. A new gate is tried on the leaves with room nearest it, at
+# most clock_gate_tries of them among those that carry a release gate, and
+# keeps the one whose registers' mean arrival at the slow corner, on
+# placement estimates, comes nearest the mean of the release's own clk
+# registers.
+set clock_gate_tries 8
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set clock_net [[$block findBTerm $clock_port] getNet]
+set ungated [clock_leaves $clock_net]
+set gate_leaves {}
+foreach net $ungated {
+  if {[load_count $net] >= $clock_leaf_loads} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_gate [$iterm getInst]] && [dict exists $release_cells [[$iterm getInst] getName]]} {
+      lappend gate_leaves $net
+      break
+    }
+  }
+}
+estimate_parasitics -placement
+set release_arrivals {}
+foreach net [clock_leaves $clock_net] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [dict exists $release_cells [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      lappend release_arrivals [clock_arrival $inst]
+    }
+  }
+}
+foreach net $ungated {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_gate $inst] && [dict exists $release_cells [$inst getName]]} {
+      foreach leaf [clock_leaves [[$inst findITerm GCLK] getNet]] {
+        foreach load [$leaf getITerms] {
+          set register [$load getInst]
+          if {[$load isInputSignal] && [string match sg13g2_*df* [[$register getMaster] getName]]} {
+            lappend release_arrivals [clock_arrival $register]
+          }
+        }
+      }
+    }
+  }
+}
+set target [mean_of $release_arrivals]
+puts [format "eco: clock: %d release clk registers, mean arrival %.3f ns, latest %.3f ns on placement estimates" \
+  [llength $release_arrivals] $target [tcl::mathfunc::max {*}$release_arrivals]]
+dict for {gate registers} $gate_registers {
+  set gate_inst [dict get $new_cells $gate]
+  set point [center $gate_inst]
+  set candidates [lsort -integer -index 0 [lmap net $gate_leaves {
+    if {[load_count $net] >= $clock_leaf_loads} continue
+    list [distance [driver_point $net] $point] $net
+  }]]
+  if {![llength $candidates]} {
+    error "eco: no leaf with room carries a release gate"
+  }
+  set best NULL
+  foreach candidate [lrange $candidates 0 [expr {$clock_gate_tries - 1}]] {
+    set net [lindex $candidate 1]
+    [$gate_inst findITerm CLK] connect $net
+    estimate_parasitics -placement
+    set arrival [mean_of [lmap inst $registers {clock_arrival $inst}]]
+    puts [format "eco: clock: %s on %s, %.0f um away: registers at %.3f ns" [$gate_inst getName] [$net getName] \
+      [expr {[lindex $candidate 0] / 1000.0}] $arrival]
+    if {$best eq "NULL" || abs($arrival - $target) < abs($best_arrival - $target)} {
+      set best $net
+      set best_arrival $arrival
+    }
+    [$gate_inst findITerm CLK] disconnect
+  }
+  [$gate_inst findITerm CLK] connect $best
+  lappend hung [format "%s on %s, registers at %.3f ns against %.3f ns" [$gate_inst getName] [$best getName] $best_arrival $target]
 }
 foreach line $hung {
   puts "eco: clock: $line"
@@ -621,6 +699,131 @@ puts "eco: [llength $chain] registers stitched between $first_register and [$lin
 # Place the clock buffers and legalize again
 legalize_new_cells
 
+# Pull the cones toward their critical connections
+# At the plain mean of its connections a read multiplexer sits among its
+# data registers, so the address and the result cross the core twice: in
+# the fifth build the last multiplexer cell stood 820 um from its
+# register, and the wire buffers there left -0.289 ns of setup at sign-off.
+# Each pass weighs a connection by the setup slack at the new cell's pin,
+# on placement estimates at the slow corner, from 1 at timing_margin and
+# above to 1 + timing_weight at the worst slack, places the new
+# combinational cells at the weighted mean of their connections, and
+# legalizes. Weights add up from pass to pass. A pass that leaves the worst
+# slack at the new cells lower is undone, and the passes stop there.
+set timing_passes 4
+set timing_weight 8
+set timing_margin 0.5
+set movable [dict create]
+foreach name [dict keys $new_cells] {
+  if {[dict get $kinds $name] ni {register gate}} {
+    dict set movable [dict get $new_cells $name] 1
+  }
+}
+proc setup_slack {} {
+  estimate_parasitics -placement
+  set worst 1e30
+  set failing 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::release_cells [$inst getName]] || [string match sg13g2_fill* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {[string is double -strict $slack] && $slack < 1e20} {
+          set worst [expr {min($worst, $slack)}]
+          if {$slack < 0} {
+            incr failing
+          }
+        }
+      }
+    }
+  }
+  return [list $worst $failing]
+}
+proc weighted_connections {inst worst} {
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    set slack [get_property [get_pins $pin] slack_max]
+    set weight [expr {[dict exists $::pin_weights $pin] ? [dict get $::pin_weights $pin] : 1.0}]
+    if {[string is double -strict $slack] && $slack < $::timing_margin && $worst < $::timing_margin} {
+      set weight [expr {$weight + $::timing_weight * min(1.0, ($::timing_margin - $slack) / ($::timing_margin - $worst))}]
+    }
+    dict set ::pin_weights $pin $weight
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst} {
+        continue
+      }
+      if {[dict exists $::movable $cell]} {
+        lappend connections $weight $cell
+      } else {
+        lappend connections $weight [list point {*}[center $cell]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend connections $weight [list point [$box xMin] [$box yMin]]
+    }
+  }
+  return $connections
+}
+set pin_weights [dict create]
+lassign [setup_slack] worst failing
+puts [format "eco: placed by connection means: worst setup slack at new cells %.3f ns, %d outputs below 0 on placement estimates" $worst $failing]
+for {set pass 1} {$pass <= $timing_passes} {incr pass} {
+  set before [dict create]
+  set connections [dict create]
+  set where [dict create]
+  foreach inst [dict keys $movable] {
+    dict set before $inst [$inst getLocation]
+    dict set connections $inst [weighted_connections $inst $worst]
+    dict set where $inst [center $inst]
+  }
+  for {set step 0} {$step < 40} {incr step} {
+    foreach inst [dict keys $movable] {
+      set sum_x 0.0
+      set sum_y 0.0
+      set sum_weight 0.0
+      foreach {weight other} [dict get $connections $inst] {
+        if {[lindex $other 0] eq "point"} {
+          lassign $other - x y
+        } else {
+          lassign [dict get $where $other] x y
+        }
+        set sum_x [expr {$sum_x + $weight * $x}]
+        set sum_y [expr {$sum_y + $weight * $y}]
+        set sum_weight [expr {$sum_weight + $weight}]
+      }
+      if {$sum_weight > 0} {
+        dict set where $inst [list [expr {$sum_x / $sum_weight}] [expr {$sum_y / $sum_weight}]]
+      }
+    }
+  }
+  dict for {inst point} $where {
+    lassign $point x y
+    set box [$inst getBBox]
+    $inst setLocation [expr {int($x) - ([$box xMax] - [$box xMin]) / 2}] [expr {int($y) - ([$box yMax] - [$box yMin]) / 2}]
+  }
+  legalize_new_cells
+  lassign [setup_slack] pass_worst pass_failing
+  puts [format "eco: timing placement pass %d: worst setup slack at new cells %.3f ns, %d outputs below 0" $pass $pass_worst $pass_failing]
+  if {$pass_worst < $worst} {
+    dict for {inst location} $before {
+      $inst setLocation {*}$location
+    }
+    legalize_new_cells
+    puts "eco: timing placement pass $pass undone"
+    break
+  }
+  set worst $pass_worst
+}
+
 # Repair the patch before it is routed
 # The copied cones are synthesis cells, placed among their loads but
 # neither sized nor buffered for the distances between them. Routed so, the
@@ -629,10 +832,10 @@ legalize_new_cells
 # placement as in the flow's tree stage, and release cells keep their
 # masters. Hold is repaired in the timing rounds, on the extracted route.
 proc patch_slack {} {
-  estimate_parasitics -placement
-  return [format "setup WNS %.3f ns, TNS %.3f ns, %d slew and %d capacitance misses" \
+  lassign [setup_slack] worst failing
+  return [format "setup WNS %.3f ns, TNS %.3f ns, %d slew and %d capacitance misses; at new cells worst %.3f ns, %d outputs below 0" \
     [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $worst $failing]
 }
 
 # Release nets that the patch leaves alone are held by set_dont_touch, so

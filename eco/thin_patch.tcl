@@ -315,6 +315,99 @@ while {[llength $old_nets]} {
 }
 puts "eco: [llength $removed] release cells of the replaced cones removed"
 
+# Spread cells to the release's placement density
+# The mean of a cell's connections puts cells on top of each other, and the
+# legalizer then packs them into the nearest free sites: in the seventh
+# build, 53 new cells filled a 40 um square to 99%, and its detailed route
+# still held 22 violations after 17 iterations of 4.5 minutes each on one
+# thread (where they lay was not read). Each cell
+# given here keeps its point if the 30 um bin there stays at or below the
+# top's placement density (place_density of the floorplan) with it, and
+# otherwise goes to the centre of the nearest bin with room (the point of
+# that bin nearest its own piled the cells up on the bin's edge, and the
+# legalizer pushed them back into full bins). Bins under a macro or lane
+# count as full.
+set spread_bin 30000
+proc bin_areas {skip} {
+  set areas [dict create]
+  set die [[ord::get_db_block] getDieArea]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $skip $inst] || [string match sg13g2_fill* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      for {set x [expr {[$box xMin] / $::spread_bin}]} {$x <= ([$box xMax] - 1) / $::spread_bin} {incr x} {
+        for {set y [expr {[$box yMin] / $::spread_bin}]} {$y <= ([$box yMax] - 1) / $::spread_bin} {incr y} {
+          dict set areas $x,$y 1e30
+        }
+      }
+      continue
+    }
+    set key [expr {[$box xMin] / $::spread_bin}],[expr {[$box yMin] / $::spread_bin}]
+    set area [expr {double(([$box xMax] - [$box xMin])) * ([$box yMax] - [$box yMin])}]
+    dict set areas $key [expr {([dict exists $areas $key] ? [dict get $areas $key] : 0.0) + $area}]
+  }
+  return $areas
+}
+proc spread_cells {points} {
+  set areas [bin_areas $points]
+  set die [[ord::get_db_block] getDieArea]
+  set core [[ord::get_db_block] getCoreArea]
+  set bins_x [expr {[$core xMax] / $::spread_bin}]
+  set bins_y [expr {[$core yMax] / $::spread_bin}]
+  set room [expr {$::place_density * $::spread_bin * $::spread_bin}]
+  set spread 0
+  dict for {inst point} $points {
+    lassign $point x y
+    set box [$inst getBBox]
+    set area [expr {double(([$box xMax] - [$box xMin])) * ([$box yMax] - [$box yMin])}]
+    set bin_x [expr {min(max(int($x) / $::spread_bin, [$core xMin] / $::spread_bin), $bins_x)}]
+    set bin_y [expr {min(max(int($y) / $::spread_bin, [$core yMin] / $::spread_bin), $bins_y)}]
+    set found ""
+    for {set ring 0} {$ring < 40 && $found eq ""} {incr ring} {
+      set best_gap 0
+      for {set dx -$ring} {$dx <= $ring} {incr dx} {
+        foreach dy [lsort -unique [list [expr {$ring - abs($dx)}] [expr {abs($dx) - $ring}]]] {
+          set key [expr {$bin_x + $dx}],[expr {$bin_y + $dy}]
+          if {$bin_x + $dx < 0 || $bin_y + $dy < 0 || $bin_x + $dx > $bins_x || $bin_y + $dy > $bins_y} {
+            continue
+          }
+          set used [expr {[dict exists $areas $key] ? [dict get $areas $key] : 0.0}]
+          if {$used + $area > $room} {
+            continue
+          }
+          set low_x [expr {($bin_x + $dx) * $::spread_bin}]
+          set low_y [expr {($bin_y + $dy) * $::spread_bin}]
+          if {$ring == 0} {
+            set near_x $x
+            set near_y $y
+          } else {
+            set near_x [expr {$low_x + $::spread_bin / 2}]
+            set near_y [expr {$low_y + $::spread_bin / 2}]
+          }
+          set gap [expr {abs($near_x - $x) + abs($near_y - $y)}]
+          if {$found eq "" || $gap < $best_gap} {
+            set found [list $key $near_x $near_y]
+            set best_gap $gap
+          }
+        }
+      }
+    }
+    if {$found eq ""} {
+      error "eco: no bin with room within 40 bins of [$inst getName]"
+    }
+    lassign $found key near_x near_y
+    dict set areas $key [expr {([dict exists $areas $key] ? [dict get $areas $key] : 0.0) + $area}]
+    if {$near_x != $x || $near_y != $y} {
+      incr spread
+    }
+    $inst setLocation [expr {int($near_x) - ([$box xMax] - [$box xMin]) / 2}] [expr {int($near_y) - ([$box yMax] - [$box yMin]) / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: $spread of [dict size $points] cells moved to bins with room"
+}
+
 # Place the new cells
 # Each cell goes to the mean of the cells it connects to, repeated until
 # the new cells settle, and legalization then moves only the new cells.
@@ -365,13 +458,7 @@ for {set pass 0} {$pass < 40} {incr pass} {
     dict set where [dict get $new_cells $name] [list $x $y]
   }
 }
-foreach name [dict keys $new_cells] {
-  set inst [dict get $new_cells $name]
-  lassign [dict get $where $inst] x y
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-}
-
+spread_cells $where
 legalize_new_cells
 puts "eco: new cells placed"
 
@@ -805,11 +892,7 @@ for {set pass 1} {$pass <= $timing_passes} {incr pass} {
       }
     }
   }
-  dict for {inst point} $where {
-    lassign $point x y
-    set box [$inst getBBox]
-    $inst setLocation [expr {int($x) - ([$box xMax] - [$box xMin]) / 2}] [expr {int($y) - ([$box yMax] - [$box yMin]) / 2}]
-  }
+  spread_cells $where
   legalize_new_cells
   lassign [setup_slack] pass_worst pass_failing
   puts [format "eco: timing placement pass %d: worst setup slack at new cells %.3f ns, %d outputs below 0" $pass $pass_worst $pass_failing]

@@ -149,13 +149,201 @@ foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Keep the new loads within the fanout limit
+# A new cell took each leaf from the buffered copy nearest it. A release
+# net that the new loads take over the fanout limit of 8 (antenna diodes
+# aside, as sign-off counts) would fail sign-off's electrical check, so a
+# new cell's input on such a net goes to the nearest other net of the same
+# release buffer tree with room; a port's own net takes none. On the
+# eighth build's route no net was over.
+set fanout_limit 8
+proc is_release {inst} {
+  return [dict exists $::release_cells [$inst getName]]
+}
+proc signal_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_cell} {
+      incr count
+    }
+  }
+  return $count
+}
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[is_release $inst] && ([regexp {^sg13g2_buf_\d+$} $master] || [string match sg13g2_dlygate* $master])}]
+}
+proc repeater_tree {net} {
+  set root $net
+  while {1} {
+    set driver [$root getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      break
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL"} {
+      break
+    }
+    set root $input
+  }
+  set tree [list $root]
+  for {set index 0} {$index < [llength $tree]} {incr index} {
+    foreach iterm [[lindex $tree $index] getITerms] {
+      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+        set output [[[$iterm getInst] getFirstOutput] getNet]
+        if {$output ne "NULL" && $output ni $tree} {
+          lappend tree $output
+        }
+      }
+    }
+  }
+  return $tree
+}
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc net_point {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [inst_center [$driver getInst]]
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+set moved_loads 0
+set full_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [signal_loads $net] <= $fanout_limit} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[signal_loads $net] <= $fanout_limit} {
+      break
+    }
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [is_release $inst] || [[$inst getMaster] getName] eq $antenna_cell} {
+      continue
+    }
+    set point [inst_center $inst]
+    set best NULL
+    foreach copy [repeater_tree $net] {
+      if {$copy eq $net || [llength [$copy getBTerms]] || [signal_loads $copy] >= $fanout_limit} {
+        continue
+      }
+      lassign [net_point $copy] x y
+      set gap [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$best eq "NULL" || $gap < $best_gap} {
+        set best $copy
+        set best_gap $gap
+      }
+    }
+    if {$best eq "NULL"} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_loads
+  }
+  if {[signal_loads $net] > $fanout_limit} {
+    lappend full_nets [$net getName]
+  }
+}
+puts "eco: $moved_loads new loads moved to a copy with room; nets still over $fanout_limit loads: [llength $full_nets] ([join $full_nets { }])"
+
+# Allow for the route at the patch's endpoints
+# Repair reads the nets it changes on placement estimates. In the eighth
+# build, the first round's repair left the read data paths at +0.069 ns on
+# them, and the route that followed read -0.284 ns, 0.35 ns less. While
+# repair runs, the clock pins of the new sequential cells, and of every
+# release register or gate with an input driven by a new cell, take the
+# setup uncertainty of the top's flow constraints plus route_allowance, so
+# repair aims that much higher on the patch's paths alone; the release's
+# own paths keep their margin. The hold uncertainty is set again with it,
+# since a pin's uncertainty replaces its clock's. The allowance is taken
+# off before the round's route.
+set route_allowance 0.35
+set flow_uncertainty {clk {0.221 0.05} pclk {0.6 0.05}}
+set allowance_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_(s?df|s?lgcp)} $master] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set patched [expr {![is_release $inst]}]
+  foreach iterm [$inst getITerms] {
+    if {$patched} {
+      break
+    }
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && $net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      set patched [expr {$driver ne "NULL" && ![is_release [$driver getInst]]}]
+    }
+  }
+  if {$patched} {
+    lappend allowance_pins [$inst getName]/CLK
+  }
+}
+set check_pin [lsearch -inline -glob [lmap pin $allowance_pins {
+  expr {[string match sg13g2_*df* [[[$block findInst [file dirname $pin]] getMaster] getName]] ? $pin : [continue]}
+}] *]
+if {$check_pin eq ""} {
+  error "eco: no register among the patch's clock pins"
+}
+set check_before [get_property [get_pins [regsub {/CLK$} $check_pin /D]] slack_max]
+foreach pin $allowance_pins {
+  set clocks [get_property [get_pins $pin] clocks]
+  if {[llength $clocks] != 1 || ![dict exists $flow_uncertainty [get_name [lindex $clocks 0]]]} {
+    error "eco: $pin is clocked by [llength $clocks] clocks ([lmap clock $clocks {get_name $clock}])"
+  }
+  lassign [dict get $flow_uncertainty [get_name [lindex $clocks 0]]] setup hold
+  set_clock_uncertainty -setup [expr {$setup + $route_allowance}] [get_pins $pin]
+  set_clock_uncertainty -hold $hold [get_pins $pin]
+}
+set check_after [get_property [get_pins [regsub {/CLK$} $check_pin /D]] slack_max]
+if {[string is double -strict $check_before] && abs($check_before - $check_after - $route_allowance) > 0.001} {
+  error "eco: the allowance moved the slack at $check_pin by [expr {$check_before - $check_after}] ns, not $route_allowance ns"
+}
+puts "eco: [llength $allowance_pins] clock pins of the patch repaired with $route_allowance ns more setup uncertainty"
+
 # Repair
+# Repair's fanout count takes antenna diodes as loads, which sign-off's
+# fanout limit sets aside, and in the eighth build's first round each of
+# its 10 fanout misses was such a net: the fanout buffer it put on a
+# scan_en net of the release with 2 loads and 7 diodes cost 0.55 ns, and 5
+# release scan enables came 0.25 ns over their 7.35 ns max delay. The
+# diodes of a net that is within the limit without them are taken off for
+# repair_design and put back after it.
 remove_fillers
 set_eco_route_adjustments
+set diodes {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads [signal_loads $net]
+  set all [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+  if {$all > $fanout_limit && $loads <= $fanout_limit} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $antenna_cell} {
+        lappend diodes $iterm $net
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "eco: [expr {[llength $diodes] / 2}] antenna diodes off their nets for repair_design"
 repair_with_room {repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose}
+foreach {iterm net} $diodes {
+  $iterm connect $net
+}
 repair_with_room {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose}
 repair_with_room {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose}
 keep_resizes_in_place $release_cells
+foreach pin $allowance_pins {
+  unset_clock_uncertainty -setup -hold [get_pins $pin]
+}
 
 # Name the repair's cells by the round
 set added 0

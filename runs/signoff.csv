@@ -26,3 +26,17 @@ karlo_tfm,setup_slack_ns,0.552614
 karlo_tfm,synth_cells,5962
 karlo_tfm,timed_endpoints,14917
 karlo_tfm,wire_length_um,1.71239e+06
+karlo_tfm_eco,bench_lane_cycles_per_pixel,4170
+karlo_tfm_eco,cell_area_um2,223828
+karlo_tfm_eco,core_area_um2,7.04861e+06
+karlo_tfm_eco,die_area_um2,7.25896e+06
+karlo_tfm_eco,excepted_endpoints,522
+karlo_tfm_eco,exceptions,10
+karlo_tfm_eco,hold_slack_ns,0.160313
+karlo_tfm_eco,max_delays_ns,7.35
+karlo_tfm_eco,period_ns,7.35
+karlo_tfm_eco,power_mw,218.378
+karlo_tfm_eco,setup_slack_ns,0.322169
+karlo_tfm_eco,synth_cells,6105
+karlo_tfm_eco,timed_endpoints,15220
+karlo_tfm_eco,wire_length_um,1.82966e+06

@@ -272,8 +272,8 @@ planned wait for runs that have not been made.
        changes.
      - ``registers`` on the ECO top's RTL and final netlist
      - passes in ``eco-bench`` on the patched RTL (15 of 15 items), and
-       ``gatesim`` passes on the final netlist of the fifth build of run
-       ``eco_patch`` (finished by hand after its second round)
+       ``gatesim`` passes on the final netlist of the ECO top in run
+       ``release_1_1b`` (22 of 22 items)
 
    * - E2
      - The limit is needed in ``result_collector`` and the counted event in
@@ -285,11 +285,11 @@ planned wait for runs that have not been made.
        nets in the netlist.
      - sign-off ``equiv`` of the ECO top against the synthesis of the
        patched RTL
-     - passes on the routed patch of the fifth ECO build (``eco_patch``):
-       the 11 ``apb_prdata`` registers that the third build's route
-       differed in were read data bits that the cone finder took as
-       unchanged, because it read the prover's unproven points with a
-       suffix and matched none of them
+     - passes on the final ECO top of run ``release_1_1b``. Before that,
+       the 11 ``apb_prdata`` registers that the third development build's
+       route differed in (run ``eco_patch``) were read data bits that the
+       cone finder took as unchanged, because it read the prover's
+       unproven points with a suffix and matched none of them
 
    * - E3
      - In shift, a chain that the copied flops join stops shifting.
@@ -301,9 +301,9 @@ planned wait for runs that have not been made.
        each copied gate's test enable to ``scan_en``, and stitches the
        flops between two neighbours of one ``clk`` chain.
      - ``eco-scan-shift`` through every chain of the ECO top
-     - passes: the fifth build of run ``eco_patch`` stitched the 33
-       registers between ``_09491_`` and ``_09493_``, and ``eco-scan-shift``
-       shifts all 12 chains, chain 9 in 413 clocks (+33)
+     - passes: run ``release_1_1b`` stitched the 33 registers between
+       ``_09493_`` and ``_09453_``, and ``eco-scan-shift`` shifts all 12
+       chains, chain 9 in 413 clocks (+33)
 
    * - E4
      - A new gate hung on a full clock leaf breaks the fanout limit of 8,
@@ -315,11 +315,12 @@ planned wait for runs that have not been made.
        buffers and sinks are listed under ``except``, and the ECO has no
        clock splitting or clean-up step.
      - sign-off ``frozen`` and ``electrical`` of the ECO top
-     - ``frozen`` passes on the final database of the fifth build of run
-       ``eco_patch``, with the 39 clock tree changes all new cells, and
-       ``electrical`` finds no fanout miss (it fails only on 11 APB inputs
-       without a buffer, a separate fault); the registers under the new
-       gates break the clock spread limits, see the README
+     - ``frozen`` passes on the ECO top of run ``release_1_1b`` with the
+       39 clock tree changes all new cells, and ``electrical`` finds no
+       net over 8 loads (diodes aside) and no port without a buffer. Each
+       new gate hangs on a release gate's own leaf, chosen by its
+       registers' arrival, and the flat clock spread passes (4.273 ns of
+       insertion delay, 0.538 ns of skew)
 
    * - E5
      - ECO timing repair resizes a release 1.0 driver that gained loads
@@ -337,9 +338,9 @@ planned wait for runs that have not been made.
        overlaps no other release cell or block. Each round stops if a
        release cell moved or went.
      - sign-off ``frozen`` with ``cells_moved`` = 0
-     - ``frozen`` passes on the final database of the fifth build of run
-       ``eco_patch`` with cells_moved 0 and cells_resized 19, the release
-       cells that the first timing round resized in place
+     - ``frozen`` passes on the ECO top of run ``release_1_1b`` with
+       cells_moved 0 and cells_resized 19, the release cells that the
+       timing rounds resized in place
 
 Note that the ``resets`` run covers C4 only through the reload rule. The
 testbench drives the top through its ports and cannot corrupt the SRAM model

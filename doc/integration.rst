@@ -535,9 +535,8 @@ Release 1.1 adds the thin-wall count to the top by a functional ECO on the
 routed release 1.0 top. The lanes, the outline, the pins and their order,
 the supply taps and the clock tree of release 1.0 are kept, and no release
 1.0 cell is moved. What changes for you is listed below. Everything else in
-these notes holds for both releases. Release 1.1 is not signed off (see the
-README), and its views in ``views/karlo_tfm_eco/`` come from the
-development build of run ``eco_patch``, not from a release run.
+these notes holds for both releases. The views of release 1.1 in
+``views/karlo_tfm_eco/`` come from the release run ``release_1_1b``.
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +557,7 @@ development build of run ``eco_patch``, not from a release run.
      - as listed in `Test`_
      - chain 9, a ``clk`` chain of the top, is 413 flops long instead of
        380: the 33 new registers are stitched into it between
-       ``_09491_`` and ``_09493_``, and it shifts through in 413 clocks
+       ``_09493_`` and ``_09453_``, and it shifts through in 413 clocks
        (``eco-scan-shift``). The other eleven chains are unchanged.
    * - hand-off views
      - ``views/karlo_tfm/``, ``views/manifest.csv``
@@ -572,40 +571,40 @@ release 1.0 block answers the new addresses with ``apb_pslverr``.
 
 The port list and the pin file are the same in both releases, and the
 LEF abstracts differ only in the obstruction shapes of the top's own
-wiring. Of the 350 timing arcs of the slow Liberty view, 221 changed by
-more than 50 ps. The largest changes are on the APB inputs and the clock
-tree:
+wiring. Of the 350 timing arcs of the slow Liberty view, 101 changed by
+more than 50 ps, taking the largest value of each arc's tables. The
+largest changes are on the APB inputs and the read data:
 
 .. list-table::
    :header-rows: 1
 
-   * - Arc (slow corner)
+   * - Arc (slow corner, largest table value)
      - Release 1.0
      - Release 1.1
    * - ``apb_psel`` setup to ``pclk``
      - 1.349 ns
-     - 3.050 ns
+     - 2.787 ns
    * - ``apb_paddr`` setup to ``pclk``, worst bit
-     - 2.928 ns
-     - 3.953 ns
-   * - ``apb_prdata`` clock to output, worst change (bit 28)
-     - 2.581 ns
-     - 3.194 ns
+     - 2.983 ns (bit 8)
+     - 4.290 ns (bit 10)
+   * - ``apb_prdata`` clock to output, worst change (bit 10)
+     - 2.560 ns
+     - 3.168 ns
    * - ``thk_valid`` and ``thk_data`` clock to output
-     - up to 6.194 ns
-     - up to 6.339 ns
+     - up to 6.288 ns
+     - up to 6.341 ns
    * - ``thk_ready`` hold to ``clk``
      - 2.341 ns
-     - 2.581 ns
-   * - longest clock tree path of ``clk``
-     - 3.842 ns
-     - 4.776 ns
+     - 2.345 ns
+   * - longest / shortest clock tree path of ``clk``
+     - 3.842 / 1.529 ns
+     - 3.871 / 1.549 ns
 
 The APB address and select reach the copied decode and read logic, which
-stands farther from the ports than release 1.0's, and the registers under
-the two new clock gates take ``clk`` through a new buffer below a release
-leaf, about 0.9 ns after the other registers at the slow corner. Budget
-the APB inputs with the release 1.1 views.
+stands farther from the ports than release 1.0's. The registers under the
+two new clock gates take ``clk`` within the release's spread (flat, 4.273
+ns of insertion delay and 0.538 ns of skew at the slow corner, against
+4.243 and 0.523 ns). Budget the APB inputs with the release 1.1 views.
 
 ``make eco-handoff`` writes the release 1.1 files, named as in `Hand-off
 views`_, to ``build/karlo_tfm_eco/handoff_root/karlo_tfm/handoff/``, with

@@ -437,8 +437,119 @@ run in a build:
   route, because the router wrote it into the project's root under the
   name of the script's next line (three such files were found and removed).
 
-Not run
--------
+Seventh and eighth builds
+-------------------------
 
-A third timing round that ran to its end, the make stage's own finish,
-and a release 1.1 run from a clean checkout.
+These builds ran the same RTL patch and cones in the development build,
+with ``make FLOW_THREADS=6 JOBS=3 eco-signoff``.
+
+Seventh build, placement weighed by slack (commit ``8adf59e``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fifth build's read data misses were read on its final route: the
+path runs from the address register ``_10124_`` at x = 467 um out to the
+copied multiplexer cells at x = 1,000 to 1,650 um, among the data
+registers, and back to the read data register ``_10339_`` at x = 478 um,
+the last 820 um through seven wire buffers. At the plain mean of its
+connections each multiplexer cell sits among its data registers, so the
+address and the result cross the core twice. Two changes followed
+(``eco/thin_patch.tcl``):
+
+* after the clock gates are hung, the new combinational cells are placed
+  again with each connection weighed by the setup slack at the cell's
+  pin, on placement estimates, and legalized; weights add up over up to
+  four passes, and a pass that lowers the worst slack at the new cells is
+  undone. On placement estimates the worst slack at the new cells before
+  repair went from -2.955 ns to +0.012 ns, and the read data registers'
+  worst from +0.005 ns to more than +0.3 ns. (The top's worst slack on
+  placement estimates, -0.38 ns, is a release 1.0 reset path that the
+  start database also shows on estimates, and that passes at sign-off.)
+* each new clock gate stands at the mean of its registers, and is tried
+  on the eight leaves with room nearest it among the leaves that carry a
+  release clock gate (each release gate has a leaf of its own, at the
+  depth that puts its registers at the tree's mean); it keeps the leaf on
+  which its registers' mean arrival on placement estimates comes nearest
+  the mean of the release's own ``clk`` registers (4.241 ns on estimates,
+  latest 4.427 ns). The registers came at 4.214 and 4.265 ns.
+
+The patch stage's detailed route then held 113 violations after 10
+iterations and 22 after 17, its late iterations taking 4.5 minutes each
+on one thread. In the placement, 53 new cells filled one 40 um square to
+99%; where the violations lay was not read. The build was stopped.
+
+Eighth build, spread to the placement density (commit ``58d91ec``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before each legalization the new cells are now spread so that no 30 um
+bin is fuller than the top's placement density, 0.60; a cell keeps its
+point where its bin has room and otherwise goes to the centre of the
+nearest bin with room. The fullest 30 um bin holding new cells is then
+at 71%. The clock leaves and arrivals stayed as above, and on placement
+estimates every endpoint of the patch but the two new gates' enables
+(+0.037 and +0.201 ns) kept more than +0.3 ns.
+
+The patch stage's first detailed route ended with 0 violations, and its
+antenna rounds placed 59, 7 and 1 diodes; it left 0 markers and 1
+antenna pin to the rounds. On the extracted route the first round read::
+
+    eco: round 1 starts at setup WNS -0.505 ns, TNS -2.903 ns, hold WNS 0.121 ns, TNS 0.000 ns, 24 slew, 0 capacitance and 10 fanout misses, 1 antenna pins
+
+against -1.549 ns of setup and -0.685 ns of hold in the fifth build. The
+worst path is again the address register to a read data register, now
+through unsized copied cells (``sg13g2_a21oi_1``, ``sg13g2_nor2_1``) with
+0.6 ns slews on wires that the placement estimates had put shorter.
+
+Timing rounds of the eighth build (commits ``58d91ec`` and ``426fbe2``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the rounds of commit ``58d91ec`` the second round started at setup
+-0.284 ns and TNS -7.819 ns: besides one read data path, release scan
+enables (``_09456_/SCE`` and others) came 0.25 ns over their 7.35 ns max
+delay. The first round's ``repair_design`` had put a fanout buffer (0.55
+ns) on a release ``scan_en`` net with 2 loads and 7 antenna diodes. Every
+one of the first round's 10 fanout misses was such a net, within 8 loads
+but for its diodes, which sign-off's fanout limit sets aside; no new load
+had taken a net over 8. The first round's repair had also left the read
+data paths at +0.069 ns on its estimates, while the route that followed
+read -0.284 ns. A test of giving the release cells that repair could not
+resize in place a second repair with the release cells held stopped on
+``ODB-0370`` (repair may not move a held antenna diode), and the same
+test showed that the 14 cells given back their masters cost only 0.002 ns
+on repair's estimates. That build's rounds were stopped, and the rounds
+of commit ``426fbe2`` (``eco/thin_round.tcl``):
+
+* take the diodes of a net that is within the fanout limit without them
+  off the net while ``repair_design`` runs, and put them back after it;
+* give the clock pins of the patch's endpoints (new sequential cells, and
+  release registers and gates with an input driven by a new cell) 0.35
+  ns more setup uncertainty while repair runs, and check on one register
+  that its slack moved by exactly that;
+* move a new cell's input off a release net that it takes over the fanout
+  limit (none on this route).
+
+Run again on the eighth build's patch::
+
+    eco: round 1 starts at setup WNS -0.505 ns, TNS -2.903 ns, hold WNS 0.121 ns, TNS 0.000 ns, 24 slew, 0 capacitance and 10 fanout misses, 1 antenna pins
+    eco: round 2 starts at setup WNS -0.144 ns, TNS -0.144 ns, hold WNS 0.143 ns, TNS 0.000 ns, 0 slew, 0 capacitance and 10 fanout misses, 0 antenna pins
+
+One endpoint is left, the read data register ``_10346_``, on the same
+path: the address still travels from ``_10124_`` (x = 467 um) to
+``eco_thin_07659`` at x = 1,362 um, and the copied ``sg13g2_o21ai_1``
+that drives the register stands 430 um from it behind three wire
+buffers; ``sg13g2_nor2_1`` and
+``sg13g2_o21ai_1`` cells on it still switch with 0.63 to 0.69 ns slews,
+which repair did not size up. (The fanout figure counts antenna diodes,
+as the timer does.)
+
+Result
+------
+
+The eighth build's scripts (commit ``426fbe2``) then ran in the release
+run ``release_1_1b`` from a clean clone, which gave the same databases
+byte for byte. The rounds ended at setup +0.052 ns and hold +0.147 ns;
+the third round gained nothing, and sign-off of the ECO top found setup
++0.322 ns and hold +0.160 ns with every own check passing (see that
+run's record).
+The changes listed under "Changes since the fifth build" ran in the
+seventh and eighth builds and in that run: no port takes new logic
+without a buffer, and sign-off's ``electrical`` passes.

@@ -271,6 +271,17 @@ been run.
      - 0
      - 0
      - as ``release_1_0e``
+   * - `release_1_1b <release_1_1b.rst>`_
+     - both, and the release 1.1 ECO top
+     - clean clone: release 1.0 built and signed off with ``--release``,
+       then the ECO built, signed off with every own check passing, and
+       ``--release`` on the ECO top (see the record)
+     - +0.322 ns (ECO top, sign-off)
+     - 0
+     - +0.160 ns
+     - 0
+     - 0 (DRC and LVS clean)
+     - as ``release_1_0e``, 939 cells added and 353 removed
 
 The ``karlo_tfm_place`` figures come from its fourth placement, with the
 views of the routed lane, a tie cell for every tied pin and strict

@@ -17,87 +17,80 @@ west column with the previous-line and window SRAMs turned by 90 degrees.
 
 ## Status
 
-Release 1.0 is **signed off**, and release 1.1 is **not signed off**: its
-ECO top misses setup by 0.289 ns at the slow corner on seven read data
-paths, 11 APB inputs reach new logic without their input buffers, the
-registers under the new clock gates break the clock spread limits, and no
-release 1.1 run from a clean checkout exists (see Release 1.1 and Open
-items).
+Release 1.0 is **signed off** (commit `2cb7eac`, run `release_1_0e`).
+Release 1.1, the thin-wall count added by a functional ECO on the routed
+release 1.0 top, is **signed off**: SIGNOFF PASS on
+`signoff/karlo_tfm_eco.toml` with `--release`, `fit_lane` and `karlo_tfm`
+SIGNOFF PASS with `--release` in the same run, and every own check
+passing on the ECO top. Its figures come from the release
+run `release_1_1b` (`runs/release_1_1b.rst`), which built release 1.0 and
+then the ECO from a clean clone with the ECO scripts of commit `426fbe2`,
+and from `signoff run --release` on that run's build at commit `111cbee`.
 
 ### Release 1.1
 
-Release 1.1 adds a thin-wall count (`THIN_LIMIT`, `THIN_COUNT`, `COMMAND`
-bit 3, `ID` 0x4B540002) to the top by a functional ECO on the routed
-release 1.0 top (`doc/interface.rst`, `eco/`). The release 1.0 sources,
-constraints, flow and sign-off configuration are unchanged, and `make`
-still builds release 1.0 from them. The RTL and testbench changes are
-`eco/rtl.patch` and `eco/tb.patch`, which `make eco-src` applies to a copy.
-The ECO has its own sign-off configuration, `signoff/karlo_tfm_eco.toml`,
-with the locked limits, a `[frozen]` table and the patched synthesis as
-`files.synth`. The figures below come from the commit named with each and
-from the fifth build of run `eco_patch` (`runs/eco_patch.rst`), which ran
-the RTL patch of commit `865c703` and the ECO scripts of commit `1891260`
-in a development build that holds copies of the `release_1_0e` databases.
-Commit `54ef75e` adds its views, records and pending rows, and three
-script changes that have not run in a build yet (see Open items).
+Release 1.1 adds `THIN_LIMIT`, `THIN_COUNT`, `COMMAND` bit 3 and `ID`
+0x4B540002 to the top (`doc/interface.rst`, `eco/`). The release 1.0
+sources, constraints, flow and sign-off configuration are unchanged, and
+`make` still builds release 1.0 from them. The RTL and testbench changes
+are `eco/rtl.patch` and `eco/tb.patch`, which `make eco-src` applies to a
+copy. The ECO has its own sign-off configuration,
+`signoff/karlo_tfm_eco.toml`, with the locked limits, a `[frozen]` table
+whose start is the release 1.0 top, and the patched synthesis as
+`files.synth`.
 
-- On the patched RTL of commit `865c703`, sign-off's bench passes 15 of 15
-  items, coverage is 99.2% of lines and 98.7% of branches, and the
-  mutants score 26 of 30 and 16 of 20. CI runs all three (`make test`).
-  The testbench checks the count against the model in every run, the
-  clear in the same cycle as a counted result, and both registers in
-  `registers`. Saturation at 0xFFFF is beyond the bench's length and is
-  covered by the model's tests only.
-- The ECO's start is checked against the release 1.0 manifest, and its
-  cones are found by comparing the release and patched syntheses and
-  proving every register, gate and output that simulation cannot tell
-  apart (`eco/cones.py`): 53 register inputs and 2 gate enables changed,
-  33 registers and 2 clock gates are new. Synthesis adds 143 cells
-  (6,112 against 5,969).
-- The patch stage copies the cones, removes the 358 cells they replace (353
-  of them listed under `[frozen]`, the rest antenna diodes), repairs the
-  patch on placement estimates, and routes it with antenna diodes of its
-  own: 937 cells added before the route, no release cell moved, no marker
-  and no antenna pin left (2,830 s). On that route sign-off's `equiv`,
-  `frozen`, `structure` and `crossings` pass: cells_added 937,
-  cells_removed 353, cells_resized 0, cells_moved 0, nets_rerouted 2,548.
-- The timing rounds (`eco/rounds.py`) repaired the route in two rounds:
-  setup from -1.549 ns to -0.448 ns and then -0.380 ns at the slow corner,
-  hold from -0.685 ns to +0.053 ns, no open net, marker or antenna pin
-  left. The third round was stopped for time, so the make stage did not
-  end; the finish stage, the views, the hand-off and sign-off then ran by
-  hand, with the make recipes' commands, on the second round's result
-  (`runs/eco_patch.rst`, section Fifth build). Those are the figures
-  below, and `views/karlo_tfm_eco/` and `views/manifest_karlo_tfm_eco.csv`
-  hold those views.
-- Sign-off of the ECO top on that database: equiv, rtl, frozen, structure,
-  crossings, gatesim, placement, routing, antenna, DRC, LVS, power, IR
-  drop, clocks, corners, parasitics and the rest pass, and `faults` passes
-  with `signoff/karlo_tfm_eco.toml` (the by-hand configuration cannot plant
-  it). It fails `slack`, setup -0.289 ns at the slow corner in `func` and
-  `mbist` (7 of 3,820 endpoints, `_10125_` to the core's read data
-  registers), and `electrical`, where 11 APB input ports meet new logic
-  with no buffer. Hold is +0.159 ns. `frozen`: cells_added 1,056,
-  cells_removed 353, cells_resized 19 (release cells resized in place by
-  the rounds), cells_moved 0, nets_rerouted 2,937, against 143 cells that
-  synthesis adds. Power 218.41 mW against 218.27 mW, IR drop 0.420%.
-- Own checks on that database with the release 1.0 lanes: scan shift
-  passes through all 12 chains, chain 9 now 413 flops (+33); four-state
-  reset, memory BIST 11 of 11 and clock gates pass (flat 99.30%, the
-  top's own share 89.52% against 89.23%), workload power (standard cells
-  213.5 / 61.1 / 7.2 mW, idle 3.4% and partial 28.6% of full load), SRAM
-  enables and the IR budget (1.100% on VDD, 1.149% on VSS at 1.25 times
-  full load) pass. Flat timing fails with setup -0.380 ns at the slow
-  corner (the same read data paths, timed with the PDK's Liberty), and
-  clock spread fails: the new registers take `clk` 5.223 ns after the
-  port, over the 5.1 ns limit, and 1.498 ns after the earliest SRAM clock
-  pin, over the 0.8 ns skew limit, because the new clock gates hang on
-  late leaves of the release tree and drive their registers through a new
-  buffer each.
-- The clean release run of release 1.1 has not run: run `release_1_1a`
-  rebuilt release 1.0 from a clean clone and signed it off again, with
-  `--release` at both levels and every own check passing, and was stopped
-  where the ECO began, because the ECO changed after its commit.
+- Run `release_1_1b`: `make FLOW_THREADS=8 JOBS=4 SIGNOFF_ARGS=--record
+  signoff` from a clean clone took 5 h 9 min (release 1.0 2 h 19 min,
+  the ECO 2 h 50 min), beside a development build. The clone moved from
+  `8adf59e` to `58d91ec` and `426fbe2` during the run, each time before
+  the ECO stage that the change touches began; no release 1.0 input
+  differs between them (see the run record). `make handoff` followed.
+- Release 1.0 in that run: SIGNOFF PASS at `fit_lane` and `karlo_tfm`,
+  also with `--release`, every own check passing, and the ECO's start
+  checked against the release 1.0 manifest.
+- On the patched RTL, sign-off's bench passes 15 of 15 items, coverage
+  is 99.2% of lines and 98.7% of branches, and the mutants score 26 of 30
+  and 16 of 20. CI runs all three (`make test`). Saturation of
+  `THIN_COUNT` at 0xFFFF is beyond the bench's length and is covered by
+  the model's tests only.
+- The cone finder (`eco/cones.py`) finds 53 changed register inputs and
+  2 changed gate enables; the patch copies 599 cells (564 cone cells, 33
+  registers, 2 clock gates) of a synthesis that is 143 cells larger than
+  release 1.0's (6,105 against 5,962).
+- The patch stage (`eco/thin_patch.tcl`, 3,657 s) removes the 358 cells
+  the cones replace (353 listed under `[frozen]`, 5 antenna diodes),
+  places the copies at the mean of their connections, again with
+  connections weighed by setup slack, spread to the top's placement
+  density, hangs each new clock gate on the release leaf that brings its
+  registers nearest the release's mean arrival, stitches the 33 new
+  registers into chain 9, repairs the patch on placement estimates and
+  routes it with antenna diodes of its own. Three timing rounds
+  (`eco/rounds.py`, 4,414 s) took setup from -0.505 ns to -0.144 ns and
+  +0.052 ns; the third gained nothing, so the second round's database
+  stands.
+- Sign-off of the ECO top: setup +0.322 ns, hold +0.160 ns, power 218.38
+  mW, IR drop 0.4185%, DRC and LVS clean, `equiv`, `rtl`, `frozen`,
+  `structure` and `crossings` pass; `frozen`: cells_added 939,
+  cells_removed 353, cells_resized 19, cells_moved 0, nets_rerouted
+  2,506, against 143 cells more in synthesis. Within the run it failed
+  only on the project's records (three pending rows of the fifth build
+  under which nothing failed, and the fifth build's committed views);
+  commit `111cbee` committed the run's views and record and emptied the
+  pending list. `signoff run signoff/karlo_tfm_eco.toml --release` on the
+  run's build at `111cbee` then gave SIGNOFF PASS with 33 checks, `rebuilt`,
+  `record`, `faults` and `mutants` among them (`lock`, not applicable in
+  the clone, passes in the project's checkout).
+- Own checks on the ECO top with the release 1.0 lanes all pass: flat
+  timing (setup +0.205 ns, hold +0.098 ns), clock spread (4.273 ns
+  insertion, 0.538 ns skew slow, 0.277 ns fast), scan shift (all 12
+  chains, chain 9 413 flops, +33), four-state reset, memory BIST 11 of
+  11, clock gates (99.30% flat, the top's own 89.52% against 89.23%),
+  workload power (idle 3.4%, partial 28.6% of full load), SRAM enables
+  and IR budget (1.102% on VDD, 1.147% on VSS at 1.25 times full load).
+- The ECO top's views and manifest are in `views/karlo_tfm_eco/` and
+  `views/manifest_karlo_tfm_eco.csv`, and `runs/karlo_tfm_eco_new_cells.png`
+  shows its layout with the new cells marked. The integration notes say
+  what changed for the integrator.
 
 ### Release 1.0
 
@@ -131,6 +124,10 @@ detailed router still cuts a lane trunk net in each round, and the ECO
 routes it again (see Open items).
 
 ## Targets
+
+The measured column gives release 1.0 (run `release_1_0e`). Release 1.1's
+figures, from run `release_1_1b`, are in the list under Release 1.1 and
+in `runs/release_1_1b.rst`, with a table against release 1.0.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -214,8 +211,8 @@ databases. It then builds the release 1.1 ECO on the release 1.0 top
 repair and route, timing rounds and finish, in `build/karlo_tfm_eco/`),
 writes its views and hand-off (`make eco-views eco-handoff`), and signs it
 off with its own checks (`make eco-signoff`); `make eco-views-copy`
-copies its views into `views/karlo_tfm_eco/`. This second part has not
-yet run to the end in one make run (see Open items). The release run `release_1_0e` took 2 h 7 min on 8 threads. A
+copies its views into `views/karlo_tfm_eco/`. Run `release_1_1b` ran both
+parts in one make run in 5 h 9 min. The release run `release_1_0e` took 2 h 7 min on 8 threads. A
 release run adds `SIGNOFF_ARGS=--record`, so that sign-off writes
 `runs/signoff.csv`, and `make views-copy` then copies the hand-off views
 that sign-off's `rebuilt` check compares into `views/`. Note that
@@ -264,42 +261,28 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
 
 ## Open items
 
-Release 1.1 is not signed off. What stands in its way, each with its best
-figure (fifth build of run `eco_patch`, `runs/eco_patch.rst`):
+Nothing is on the pending list. What is weak or was not done for release
+1.1:
 
-- Setup on the core's read data registers: -0.289 ns at sign-off's slow
-  corner (7 endpoints), -0.380 ns in flat timing. Attempts: repair of the
-  patch on placement estimates before the route (-2.955 to -0.382 ns
-  estimated), two timing rounds on the extracted route (-1.549, -0.448,
-  -0.380 ns), release cells resized in place where they fit (19). What
-  limits it: the last cell of the copied read multiplexer stands where the
-  mean of its connections put it, far from its register, and six wire
-  buffers take 1.4 ns; placing such a cell beside its load is the next
-  step.
-- Clock spread: the registers under the two new clock gates reach 5.223 ns
-  of insertion delay and 1.498 ns of skew (limits 5.1 and 0.8 ns). The
-  gates hang on late leaves with room, and each feeds its registers
-  through a new buffer. Choosing leaves by arrival time, or a gate for
-  each eight registers without the buffer, is the next step.
-- 11 APB inputs meet new logic with no buffer (`electrical`); their only
-  release load is a hold delay cell, which the patch did not take for a
-  buffer. The patch now takes a buffered copy of a port's signal, delay
-  cells included. A sixth build moved 149 leaf pins to buffered copies
-  against 112, and its first detailed route left no input port with a
-  load other than a buffer, delay cell or diode; it was stopped in its
-  antenna rounds, so sign-off has not read it.
-- The rounds' database grew with each session, because `read_guides` adds
-  the guides it reads to those in the database; fixed in
-  `eco/routing.tcl` and not yet run in a build.
-- Third and later rounds, the make stage's own finish, and the release 1.1
-  run from a clean checkout have not run: the finish, views, hand-off and
-  sign-off of the fifth build ran by hand on the second round's result.
-  `record` has no release 1.1 figures for that reason.
+- Run `release_1_1b` is one make run in one clean clone, but the clone
+  moved to two later commits while it ran, each before the ECO stage that
+  the commit changes began (`eco/thin_patch.tcl`, then
+  `eco/thin_round.tcl`). A build of commit `426fbe2` alone from its
+  first step was not made. A development build with the same scripts
+  gave byte-identical ECO databases.
+- The timing rounds repair the patch's endpoints with 0.35 ns more setup
+  uncertainty than the constraints give, a figure measured once, as the
+  gap between repair's placement estimates and the route in one round of
+  the eighth development build (`runs/eco_patch.rst`).
+- The rounds' own fanout figure counts antenna diodes, as the timer does,
+  and the stage's rule allows 10 such misses, the release's count: the
+  result has 12, and sign-off, which sets diodes aside, finds no net over
+  8 loads. The rounds kept going for that figure alone.
 - `eco/thin_patch.tcl` and `eco/thin_round.tcl` repeat a few lines of the
   frozen `flow/scripts/eco.tcl` (net pin lists), because that file is
   part of release 1.0 and cannot be split.
 
-None of the following stands in the way of release 1.0's sign-off.
+None of the following stands in the way of either release's sign-off.
 
 - The detailed router cuts a lane clock trunk net in the ECO's rounds
   without a marker (`u_lane1_trunk_net10234` in both rounds of run

@@ -273,7 +273,7 @@ planned wait for runs that have not been made.
      - ``registers`` on the ECO top's RTL and final netlist
      - passes in ``eco-bench`` on the patched RTL (15 of 15 items), and
        ``gatesim`` passes on the final netlist of the ECO top in run
-       ``release_1_1b`` (22 of 22 items)
+       ``release_1_1c`` (22 of 22 items)
 
    * - E2
      - The limit is needed in ``result_collector`` and the counted event in
@@ -285,7 +285,7 @@ planned wait for runs that have not been made.
        nets in the netlist.
      - sign-off ``equiv`` of the ECO top against the synthesis of the
        patched RTL
-     - passes on the final ECO top of run ``release_1_1b``. Before that,
+     - passes on the final ECO top of run ``release_1_1c``. Before that,
        the 11 ``apb_prdata`` registers that the third development build's
        route differed in (run ``eco_patch``) were read data bits that the
        cone finder took as unchanged, because it read the prover's
@@ -301,7 +301,7 @@ planned wait for runs that have not been made.
        each copied gate's test enable to ``scan_en``, and stitches the
        flops between two neighbours of one ``clk`` chain.
      - ``eco-scan-shift`` through every chain of the ECO top
-     - passes: run ``release_1_1b`` stitched the 33 registers between
+     - passes: run ``release_1_1c`` stitched the 33 registers between
        ``_09493_`` and ``_09453_``, and ``eco-scan-shift`` shifts all 12
        chains, chain 9 in 413 clocks (+33)
 
@@ -315,7 +315,7 @@ planned wait for runs that have not been made.
        buffers and sinks are listed under ``except``, and the ECO has no
        clock splitting or clean-up step.
      - sign-off ``frozen`` and ``electrical`` of the ECO top
-     - ``frozen`` passes on the ECO top of run ``release_1_1b`` with the
+     - ``frozen`` passes on the ECO top of run ``release_1_1c`` with the
        39 clock tree changes all new cells, and ``electrical`` finds no
        net over 8 loads (diodes aside) and no port without a buffer. Each
        new gate hangs on a release gate's own leaf, chosen by its
@@ -338,7 +338,7 @@ planned wait for runs that have not been made.
        overlaps no other release cell or block. Each round stops if a
        release cell moved or went.
      - sign-off ``frozen`` with ``cells_moved`` = 0
-     - ``frozen`` passes on the ECO top of run ``release_1_1b`` with
+     - ``frozen`` passes on the ECO top of run ``release_1_1c`` with
        cells_moved 0 and cells_resized 19, the release cells that the
        timing rounds resized in place
 

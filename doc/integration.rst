@@ -536,7 +536,7 @@ routed release 1.0 top. The lanes, the outline, the pins and their order,
 the supply taps and the clock tree of release 1.0 are kept, and no release
 1.0 cell is moved. What changes for you is listed below. Everything else in
 these notes holds for both releases. The views of release 1.1 in
-``views/karlo_tfm_eco/`` come from the release run ``release_1_1b``.
+``views/karlo_tfm_eco/`` come from the release run ``release_1_1c``.
 
 .. list-table::
    :header-rows: 1

@@ -282,6 +282,17 @@ been run.
      - 0
      - 0 (DRC and LVS clean)
      - as ``release_1_0e``, 939 cells added and 353 removed
+   * - `release_1_1c <release_1_1c.rst>`_
+     - both, and the release 1.1 ECO top
+     - clean clone of one commit: release 1.0 and the ECO built in one
+       ``make`` run, all three signed off with ``--release`` and every own
+       check passing; the ECO database is that of ``release_1_1b``
+     - +0.322 ns (ECO top, sign-off)
+     - 0
+     - +0.160 ns
+     - 0
+     - 0 (DRC and LVS clean)
+     - as ``release_1_0e``, 939 cells added and 353 removed
 
 The ``karlo_tfm_place`` figures come from its fourth placement, with the
 views of the routed lane, a tie cell for every tied pin and strict

@@ -22,10 +22,12 @@ Release 1.1, the thin-wall count added by a functional ECO on the routed
 release 1.0 top, is **signed off**: SIGNOFF PASS on
 `signoff/karlo_tfm_eco.toml` with `--release`, `fit_lane` and `karlo_tfm`
 SIGNOFF PASS with `--release` in the same run, and every own check
-passing on the ECO top. Its figures come from the release
-run `release_1_1b` (`runs/release_1_1b.rst`), which built release 1.0 and
-then the ECO from a clean clone with the ECO scripts of commit `426fbe2`,
-and from `signoff run --release` on that run's build at commit `111cbee`.
+passing on the ECO top. Release 1.1 is commit `ea610cf`. Its figures
+come from the release run `release_1_1c` (`runs/release_1_1c.rst`), which
+built release 1.0 and then the ECO from a clean clone of `ea610cf` in one
+`make` run, and from `signoff run --release` on that run's build at the
+same commit. The commits after `ea610cf` change only the ECO top's
+manifest, documents and run records, and no input of a flow stage.
 
 ### Release 1.1
 
@@ -39,12 +41,12 @@ copy. The ECO has its own sign-off configuration,
 whose start is the release 1.0 top, and the patched synthesis as
 `files.synth`.
 
-- Run `release_1_1b`: `make FLOW_THREADS=8 JOBS=4 SIGNOFF_ARGS=--record
-  signoff` from a clean clone took 5 h 9 min (release 1.0 2 h 19 min,
-  the ECO 2 h 50 min), beside a development build. The clone moved from
-  `8adf59e` to `58d91ec` and `426fbe2` during the run, each time before
-  the ECO stage that the change touches began; no release 1.0 input
-  differs between them (see the run record). `make handoff` followed.
+- Run `release_1_1c`: `make FLOW_THREADS=8 JOBS=4 SIGNOFF_ARGS=--record
+  signoff` from a clean clone of `ea610cf` took 4 h 46 min (release 1.0
+  2 h 13 min, the ECO 2 h 33 min), and `make handoff` followed. It
+  repeats run `release_1_1b` (`runs/release_1_1b.rst`), whose clone moved
+  to two later ECO script commits while it ran, and gave the same ECO
+  database byte for byte.
 - Release 1.0 in that run: SIGNOFF PASS at `fit_lane` and `karlo_tfm`,
   also with `--release`, every own check passing, and the ECO's start
   checked against the release 1.0 manifest.
@@ -57,7 +59,7 @@ whose start is the release 1.0 top, and the patched synthesis as
   2 changed gate enables; the patch copies 599 cells (564 cone cells, 33
   registers, 2 clock gates) of a synthesis that is 143 cells larger than
   release 1.0's (6,105 against 5,962).
-- The patch stage (`eco/thin_patch.tcl`, 3,657 s) removes the 358 cells
+- The patch stage (`eco/thin_patch.tcl`, 3,261 s) removes the 358 cells
   the cones replace (353 listed under `[frozen]`, 5 antenna diodes),
   places the copies at the mean of their connections, again with
   connections weighed by setup slack, spread to the top's placement
@@ -65,21 +67,19 @@ whose start is the release 1.0 top, and the patched synthesis as
   registers nearest the release's mean arrival, stitches the 33 new
   registers into chain 9, repairs the patch on placement estimates and
   routes it with antenna diodes of its own. Three timing rounds
-  (`eco/rounds.py`, 4,414 s) took setup from -0.505 ns to -0.144 ns and
+  (`eco/rounds.py`, 4,027 s) took setup from -0.505 ns to -0.144 ns and
   +0.052 ns; the third gained nothing, so the second round's database
   stands.
 - Sign-off of the ECO top: setup +0.322 ns, hold +0.160 ns, power 218.38
   mW, IR drop 0.4185%, DRC and LVS clean, `equiv`, `rtl`, `frozen`,
   `structure` and `crossings` pass; `frozen`: cells_added 939,
   cells_removed 353, cells_resized 19, cells_moved 0, nets_rerouted
-  2,506, against 143 cells more in synthesis. Within the run it failed
-  only on the project's records (three pending rows of the fifth build
-  under which nothing failed, and the fifth build's committed views);
-  commit `111cbee` committed the run's views and record and emptied the
-  pending list. `signoff run signoff/karlo_tfm_eco.toml --release` on the
-  run's build at `111cbee` then gave SIGNOFF PASS with 33 checks, `rebuilt`,
-  `record`, `faults` and `mutants` among them (`lock`, not applicable in
-  the clone, passes in the project's checkout).
+  2,506, against 143 cells more in synthesis. Within the run it gave
+  SIGNOFF PASS with 32 checks (`rebuilt` among them), and
+  `signoff run signoff/karlo_tfm_eco.toml --release` on the run's build
+  gave SIGNOFF PASS with 33 checks, `rebuilt`, `record`, `faults` and
+  `mutants` among them (`lock`, not applicable in the clone, passes in
+  the project's checkout).
 - Own checks on the ECO top with the release 1.0 lanes all pass: flat
   timing (setup +0.205 ns, hold +0.098 ns), clock spread (4.273 ns
   insertion, 0.538 ns skew slow, 0.277 ns fast), scan shift (all 12
@@ -126,8 +126,8 @@ routes it again (see Open items).
 ## Targets
 
 The measured column gives release 1.0 (run `release_1_0e`). Release 1.1's
-figures, from run `release_1_1b`, are in the list under Release 1.1 and
-in `runs/release_1_1b.rst`, with a table against release 1.0.
+figures, from run `release_1_1c`, are in the list under Release 1.1 and
+in `runs/release_1_1c.rst`, with a table against release 1.0.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -211,8 +211,8 @@ databases. It then builds the release 1.1 ECO on the release 1.0 top
 repair and route, timing rounds and finish, in `build/karlo_tfm_eco/`),
 writes its views and hand-off (`make eco-views eco-handoff`), and signs it
 off with its own checks (`make eco-signoff`); `make eco-views-copy`
-copies its views into `views/karlo_tfm_eco/`. Run `release_1_1b` ran both
-parts in one make run in 5 h 9 min. The release run `release_1_0e` took 2 h 7 min on 8 threads. A
+copies its views into `views/karlo_tfm_eco/`. Run `release_1_1c` ran both
+parts in one make run in 4 h 46 min. The release run `release_1_0e` took 2 h 7 min on 8 threads. A
 release run adds `SIGNOFF_ARGS=--record`, so that sign-off writes
 `runs/signoff.csv`, and `make views-copy` then copies the hand-off views
 that sign-off's `rebuilt` check compares into `views/`. Note that
@@ -264,16 +264,13 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
 Nothing is on the pending list. What is weak or was not done for release
 1.1:
 
-- Run `release_1_1b` is one make run in one clean clone, but the clone
-  moved to two later commits while it ran, each before the ECO stage that
-  the commit changes began (`eco/thin_patch.tcl`, then
-  `eco/thin_round.tcl`). A build of commit `426fbe2` alone from its
-  first step was not made. A development build with the same scripts
-  gave byte-identical ECO databases.
 - The timing rounds repair the patch's endpoints with 0.35 ns more setup
-  uncertainty than the constraints give, a figure measured once, as the
-  gap between repair's placement estimates and the route in one round of
-  the eighth development build (`runs/eco_patch.rst`).
+  uncertainty than the constraints give, a figure taken from one round of
+  the eighth development build as the gap between repair's placement
+  estimates and the route (`runs/eco_patch.rst`). In run `release_1_1c`
+  the gap was at least 0.49 ns in the first round and at least 0.30 ns in
+  the second, so the allowance fell short once and the second round made
+  up the rest (`runs/release_1_1c.rst`, section Route allowance).
 - The rounds' own fanout figure counts antenna diodes, as the timer does,
   and the stage's rule allows 10 such misses, the release's count: the
   result has 12, and sign-off, which sets diodes aside, finds no net over

@@ -40,6 +40,12 @@ Steps
      - ``ea610cf``
      - ``signoff run signoff/karlo_tfm_eco.toml -j 4 --release``
      - 20:48 to 21:03, begun beside the run's last own check (``ir_budget``)
+   * - ``--release`` of the ECO top again, on the commit that records
+       this run (its manifest, documents and run records only)
+     - ``ecebe1c``
+     - ``signoff run signoff/karlo_tfm_eco.toml -j 4 --release``
+     - 21:06 to 21:21: ``SIGNOFF PASS karlo_tfm_eco: 33 passed; not
+       applicable: lock``
 
 No other flow ran on the machine during this run; its own ``--release``
 sign-off runs and one ``--only lock`` run in the project's checkout did. The run repeats run

@@ -12,7 +12,24 @@ SIGNOFF_ARGS ?=
 all: vectors
 
 # Checks of every landing
-test: model-test check-vectors bench coverage mutants eco-bench eco-coverage eco-mutants fit_lane-check early reset-x-rtl scan-shift-placed sram-enables-rtl
+# The 150 MHz grade's checks run beside the release checks, with their log
+# in build/test_grade.log.
+TEST_RELEASE = model-test check-vectors bench coverage mutants eco-bench eco-coverage eco-mutants fit_lane-check early \
+               reset-x-rtl scan-shift-placed sram-enables-rtl
+TEST_GRADE = grade-bench fit_lane_150-check grade-early
+.PHONY: test-release test-grade
+test:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory grade-src
+	@{ $(MAKE) --no-print-directory test-grade > build/test_grade.log 2>&1; echo $$? > build/test_grade.rc; } & \
+	grade=$$!; \
+	$(MAKE) --no-print-directory test-release; release=$$?; \
+	wait $$grade; echo "test: grade checks"; cat build/test_grade.log; \
+	if [ $$release -ne 0 ] || [ "$$(cat build/test_grade.rc)" != 0 ]; then echo "test: failed"; exit 1; fi
+	@echo "test: every check passed"
+
+test-release: $(TEST_RELEASE)
+test-grade: $(TEST_GRADE)
 
 # Reference model and vectors
 vectors:
@@ -51,10 +68,12 @@ sram-enables-rtl:
 scan-shift-placed: build/fit_lane/6_place.odb
 	$(PYTHON) scripts/scan_shift.py --level fit_lane --lane build/fit_lane/6_place.odb
 
-# Flow stages of both levels
+# Flow stages of both levels and of the 150 MHz grade
+-include grade/levels.mk
 -include flow/flow.mk
 -include flow/views.mk
 -include eco/eco.mk
+-include grade/grade.mk
 
 # Own checks of the final databases
 # Sign-off writes each level's parasitics at both corners, and the flat
@@ -148,7 +167,8 @@ own-checks:
 # parasitics or drop figures run last.
 SIGNOFF_FREE_CHECKS = scan-shift reset-x mbist-netlist lane-timing workload-power sram-enables clock-gates
 SIGNOFF_READ_CHECKS = $(filter-out $(SIGNOFF_FREE_CHECKS),$(OWN_CHECKS))
-signoff:
+.PHONY: release-signoff
+release-signoff:
 	@mkdir -p build/signoff; rm -f build/signoff/failed
 	$(MAKE) --no-print-directory fit_lane-views build/fit_lane/6_final.gds
 	@{ $(SIGNOFF) run signoff/fit_lane.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/fit_lane \
@@ -170,6 +190,22 @@ signoff:
 	@$(MAKE) --no-print-directory eco-signoff || true
 	@if [ -s build/signoff/failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff/failed)"; exit 1; fi
 	@echo "signoff: both levels, the ECO top and the own checks ran without a failure"
+
+# Sign-off of every release
+# The 150 MHz grade is built and signed off beside releases 1.0 and 1.1,
+# with its log in build/signoff/grade.log. Both copies of the sources are
+# made first, since both parts read the release 1.1 copy.
+signoff:
+	@mkdir -p build/signoff; rm -f build/signoff/failed build/signoff/grade_failed
+	@$(MAKE) --no-print-directory grade-src
+	@{ $(MAKE) --no-print-directory grade-signoff > build/signoff/grade.log 2>&1 || echo grade-signoff >> build/signoff/grade_failed; } & \
+	grade=$$!; \
+	$(MAKE) --no-print-directory release-signoff; release=$$?; \
+	wait $$grade; tail -5 build/signoff/grade.log; \
+	if [ $$release -ne 0 ] || [ -s build/signoff/grade_failed ]; then \
+	  echo "signoff: failed: $$(cat build/signoff/failed build/signoff/grade_failed 2>/dev/null | sort -u | tr '\n' ' ')"; exit 1; \
+	fi
+	@echo "signoff: releases 1.0, 1.1 and 2.0 and every own check ran without a failure"
 
 # Committed copies of the hand-off views
 # Sign-off's rebuilt check compares them with the views of each build. Copy

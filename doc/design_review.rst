@@ -8,7 +8,9 @@ plan, and rows C1 to C6 come from a second reading of the plan. Row C7 comes
 from a gate-level simulation from a random start state, and row C8 from the
 flat timing of a release run. Rows E1 to E5 are the findings of the review
 of the release 1.1 plan, which adds the thin-wall count by a functional ECO
-on the routed release 1.0 top. Every fix is part of
+on the routed release 1.0 top. Rows G1 to G5 are the findings of the
+review of the release 2.0 plan, the 150 MHz grade of the release 1.1
+engine. Every fix is part of
 the specification, the interface description or the floorplan and clocking
 description.
 
@@ -341,6 +343,62 @@ planned wait for runs that have not been made.
      - ``frozen`` passes on the ECO top of run ``release_1_1c`` with
        cells_moved 0 and cells_resized 19, the release cells that the
        timing rounds resized in place
+   * - G1
+     - The plan booked about 0.45 ns from a rebuilt lane clock tree. With
+       5% derates, launch and capture branches that part at the lane's
+       clock port lose at most 0.05 x (1.98 + 1.98) = 0.2 ns, so the fit
+       path would still miss by about 0.2 ns after that step.
+     - high
+     - Register stages come first: the fit unit's select, energy
+       multiplexer and subtraction get one, and so does any path that a
+       first placement at 6.66 ns shows failing by its logic depth. The
+       clock step is booked at 0.15 ns at most, after reading the path
+       report's reconvergence pessimism line.
+     - the grade's placed timing at 6.66 ns before and after the RTL
+       stages and the lane tree change
+     - STATUS_G1
+   * - G2
+     - A stage on the dealer-to-lane bus delays ``gate_commit`` by one
+       cycle, but the lane gate's enable at the top falls the cycle after
+       the dealer sends it. An idle lane misses the commit, never releases
+       its buffer, and the next pixel dealt to it holds ``wave_ready`` low
+       for good.
+     - high
+     - Every stage between the top and a lane pin is matched in that
+       lane's gate enable, a stage on ``res_valid`` and ``res_ready`` is a
+       two-entry skid buffer, and the gate enable path is checked first.
+     - ``partial``, ``idle``, ``enables`` and ``workload`` on the grade's
+       RTL and final netlists
+     - STATUS_G2
+   * - G3
+     - Power at 1.25 times full load comes from testbench activity. An own
+       script that runs the testbench without the grade's period records
+       136 MHz activity, about 9% low, and the IR budget with it.
+     - medium
+     - The testbench takes its period as a plusarg. Every own script that
+       runs it for the grade passes 6.66 ns, and the power windows are
+       measured again.
+     - the grade's workload power record, whose testbench line shows
+       ``clk 6.660 ns``
+     - STATUS_G3
+   * - G4
+     - The plan committed the grade's GDS, netlist and SPEF, which the
+       requirements keep out of the repository.
+     - medium
+     - LEF, Liberty, SDC and pin order are committed with a manifest of
+       the checksums of the GDS, netlist and SPEF, as for release 1.x.
+     - ``rebuilt`` in the grade's sign-off configurations, and the
+       manifest compared in the release run
+     - STATUS_G4
+   * - G5
+     - ``pclk`` at 20 ns is within 0.02 ns of three 6.66 ns core periods,
+       so a run at the grade's period sees nearly one phase of the APB
+       crossing.
+     - low
+     - The ``resets`` and ``registers`` runs on the grade's RTL also run
+       at 7.35 ns and at 6.9 ns, off the 3:1 ratio.
+     - ``make grade-periods``
+     - STATUS_G5
 
 Note that the ``resets`` run covers C4 only through the reload rule. The
 testbench drives the top through its ports and cannot corrupt the SRAM model

@@ -15,32 +15,33 @@ lane-views: fit_lane-views
 
 define view_rules
 .PHONY: $(1)-views
-$(1)-views: build/$(1)/views/$(1).lef $(foreach corner,slow typ fast,build/$(1)/views/$(1)_$(corner).lib) \
-            build/$(1)/views/$(1).sdc build/$(1)/views/$(1).v
+$(1)-views: build/$(1)/views/$$($(1)_DESIGN).lef $(foreach corner,slow typ fast,build/$(1)/views/$$($(1)_DESIGN)_$(corner).lib) \
+            build/$(1)/views/$$($(1)_DESIGN).sdc build/$(1)/views/$$($(1)_DESIGN).v
 
 build/$(1)/views/views.hash: build/$(1)/6_final.odb $$($(1)_VIEW_INPUTS) FORCE
-	@scripts/stamp.sh $$@ build/$(1)/6_final.odb flow/scripts/views.tcl flow/scripts/parasitics.tcl $$(wildcard constraints/$(1)/*.sdc) $$($(1)_VIEW_INPUTS)
+	@scripts/stamp.sh $$@ build/$(1)/6_final.odb flow/scripts/views.tcl flow/scripts/parasitics.tcl \
+	  $$(wildcard constraints/$$($(1)_DESIGN)/*.sdc) $$($(1)_VIEW_INPUTS) $$($(1)_GRADE_SETTINGS)
 
-build/$(1)/views/$(1).lef: build/$(1)/views/views.hash
+build/$(1)/views/$$($(1)_DESIGN).lef: build/$(1)/views/views.hash
 	$$(call write_view,$(1),lef)
-build/$(1)/views/$(1)_%.lib: build/$(1)/views/views.hash
+build/$(1)/views/$$($(1)_DESIGN)_%.lib: build/$(1)/views/views.hash
 	$$(call write_view,$(1),$$*)
-build/$(1)/views/$(1).sdc: build/$(1)/views/views.hash
+build/$(1)/views/$$($(1)_DESIGN).sdc: build/$(1)/views/views.hash
 	$$(call write_view,$(1),sdc)
-build/$(1)/views/$(1).v: build/$(1)/views/views.hash
+build/$(1)/views/$$($(1)_DESIGN).v: build/$(1)/views/views.hash
 	$$(call write_view,$(1),netlist)
 endef
 
 define write_view
 	@echo "flow: $(1) $(2) view"
 	@mkdir -p build/$(1)/views build/$(1)/logs
-	$($(1)_VIEW_ENV) VIEW_LEVEL=$(1) VIEW_KIND=$(2) VIEW_DIR=build/$(1)/views VIEW_ODB=build/$(1)/6_final.odb \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/views.tcl \
+	$($(1)_VIEW_ENV) $($(1)_STAGE_ENV) VIEW_LEVEL=$($(1)_DESIGN) VIEW_KIND=$(2) VIEW_DIR=build/$(1)/views VIEW_ODB=build/$(1)/6_final.odb \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $($(1)_THREADS) flow/scripts/views.tcl \
 	  > build/$(1)/logs/views_$(2).log 2>&1 || { tail -20 build/$(1)/logs/views_$(2).log; exit 1; }
 	@grep "^views:" build/$(1)/logs/views_$(2).log
 endef
 
-$(foreach level,fit_lane karlo_tfm,$(eval $(call view_rules,$(level))))
+$(foreach level,fit_lane karlo_tfm $(GRADE_LEVELS),$(eval $(call view_rules,$(level))))
 
 # Estimated lane abstract
 # The top starts from the lane's RTL ports on an estimated outline, and the
@@ -93,37 +94,37 @@ $(1)_HANDOFF_BLOCK_LIBS ?= $$($(1)_VIEW_INPUTS)
 $(1)_HANDOFF := $(HANDOFF_ROOT)/$(1)/handoff
 $(1)_HANDOFF_LOGS := $(HANDOFF_ROOT)/$(1)/logs
 $(1)_HANDOFF_MODES := $(HANDOFF_ROOT)/$(1)/handoff_modes
-$(1)_HANDOFF_FILES := $$(addprefix $$($(1)_HANDOFF)/$(1),.gds .lef _lef.txt _slow.lib _typ.lib _fast.lib .v _pins.csv \
+$(1)_HANDOFF_FILES := $$(addprefix $$($(1)_HANDOFF)/$$($(1)_DESIGN),.gds .lef _lef.txt _slow.lib _typ.lib _fast.lib .v _pins.csv \
                         _rcmax.spef _rcnom.spef _rcmin.spef _func.sdc $$(foreach mode,$(HANDOFF_MODES),_$$(mode).sdc))
 
 $$($(1)_HANDOFF) $$($(1)_HANDOFF_LOGS):
 	mkdir -p $$@
 
 # Copy the written views
-$$($(1)_HANDOFF)/$(1).gds: $$($(1)_HANDOFF_GDS) | $$($(1)_HANDOFF)
+$$($(1)_HANDOFF)/$$($(1)_DESIGN).gds: $$($(1)_HANDOFF_GDS) | $$($(1)_HANDOFF)
 	cp $$< $$@
-$$($(1)_HANDOFF)/$(1).lef: $$($(1)_HANDOFF_VIEWS)/$(1).lef | $$($(1)_HANDOFF)
+$$($(1)_HANDOFF)/$$($(1)_DESIGN).lef: $$($(1)_HANDOFF_VIEWS)/$$($(1)_DESIGN).lef | $$($(1)_HANDOFF)
 	cp $$< $$@
-$$($(1)_HANDOFF)/$(1)_%.lib: $$($(1)_HANDOFF_VIEWS)/$(1)_%.lib | $$($(1)_HANDOFF)
+$$($(1)_HANDOFF)/$$($(1)_DESIGN)_%.lib: $$($(1)_HANDOFF_VIEWS)/$$($(1)_DESIGN)_%.lib | $$($(1)_HANDOFF)
 	cp $$< $$@
-$$($(1)_HANDOFF)/$(1).v: $$($(1)_HANDOFF_VIEWS)/$(1).v | $$($(1)_HANDOFF)
+$$($(1)_HANDOFF)/$$($(1)_DESIGN).v: $$($(1)_HANDOFF_VIEWS)/$$($(1)_DESIGN).v | $$($(1)_HANDOFF)
 	cp $$< $$@
-$$($(1)_HANDOFF)/$(1)_pins.csv: $$($(1)_HANDOFF_VIEWS)/$(1).v | $$($(1)_HANDOFF)
-	cp $$($(1)_HANDOFF_VIEWS)/$(1)_pins.csv $$@
-$$($(1)_HANDOFF)/$(1)_func.sdc: $$($(1)_HANDOFF_VIEWS)/$(1).sdc | $$($(1)_HANDOFF)
+$$($(1)_HANDOFF)/$$($(1)_DESIGN)_pins.csv: $$($(1)_HANDOFF_VIEWS)/$$($(1)_DESIGN).v | $$($(1)_HANDOFF)
+	cp $$($(1)_HANDOFF_VIEWS)/$$($(1)_DESIGN)_pins.csv $$@
+$$($(1)_HANDOFF)/$$($(1)_DESIGN)_func.sdc: $$($(1)_HANDOFF_VIEWS)/$$($(1)_DESIGN).sdc | $$($(1)_HANDOFF)
 	cp $$< $$@
 
 # Summarize the abstract
-$$($(1)_HANDOFF)/$(1)_lef.txt: $$($(1)_HANDOFF)/$(1).lef scripts/lef_summary.py | $$($(1)_HANDOFF_LOGS)
+$$($(1)_HANDOFF)/$$($(1)_DESIGN)_lef.txt: $$($(1)_HANDOFF)/$$($(1)_DESIGN).lef scripts/lef_summary.py | $$($(1)_HANDOFF_LOGS)
 	$$(PYTHON) scripts/lef_summary.py $$< --out $$@ $$($(1)_HANDOFF_SUPPLY) > $$($(1)_HANDOFF_LOGS)/handoff_lef.log 2>&1 \
 	  || { cat $$($(1)_HANDOFF_LOGS)/handoff_lef.log; exit 1; }
 	@cat $$($(1)_HANDOFF_LOGS)/handoff_lef.log
 
 # Extract the parasitics of every RC corner
-$$(foreach rc,rcmax rcnom rcmin,$$($(1)_HANDOFF)/$(1)_$$(rc).spef) &: $$($(1)_HANDOFF_ODB) flow/scripts/handoff.tcl flow/scripts/parasitics.tcl \
+$$(foreach rc,rcmax rcnom rcmin,$$($(1)_HANDOFF)/$$($(1)_DESIGN)_$$(rc).spef) &: $$($(1)_HANDOFF_ODB) flow/scripts/handoff.tcl flow/scripts/parasitics.tcl \
     | $$($(1)_HANDOFF) $$($(1)_HANDOFF_LOGS)
 	@echo "flow: $(1) hand-off parasitics"
-	HANDOFF_LEVEL=$(1) HANDOFF_ODB=$$($(1)_HANDOFF_ODB) HANDOFF_DIR=$$($(1)_HANDOFF) \
+	$$($(1)_STAGE_ENV) HANDOFF_LEVEL=$$($(1)_DESIGN) HANDOFF_ODB=$$($(1)_HANDOFF_ODB) HANDOFF_DIR=$$($(1)_HANDOFF) \
 	  $$(OPENROAD) -no_init -no_splash -exit -threads $$(HANDOFF_THREADS) flow/scripts/handoff.tcl \
 	  > $$($(1)_HANDOFF_LOGS)/handoff_spef.log 2>&1 || { tail -20 $$($(1)_HANDOFF_LOGS)/handoff_spef.log; exit 1; }
 	@grep "^handoff:" $$($(1)_HANDOFF_LOGS)/handoff_spef.log
@@ -131,19 +132,19 @@ $$(foreach rc,rcmax rcnom rcmin,$$($(1)_HANDOFF)/$(1)_$$(rc).spef) &: $$($(1)_HA
 # Write the constraints of the test modes as the tree leaves them
 # The view script writes one SDC under the level's name, so each mode gets
 # a folder of its own.
-$$(foreach mode,$(HANDOFF_MODES),$$($(1)_HANDOFF)/$(1)_$$(mode).sdc): $$($(1)_HANDOFF)/$(1)_%.sdc: \
-    $$($(1)_HANDOFF_ODB) $$(wildcard constraints/$(1)/*.sdc) flow/scripts/views.tcl flow/scripts/parasitics.tcl $$($(1)_HANDOFF_BLOCK_LIBS) \
+$$(foreach mode,$(HANDOFF_MODES),$$($(1)_HANDOFF)/$$($(1)_DESIGN)_$$(mode).sdc): $$($(1)_HANDOFF)/$$($(1)_DESIGN)_%.sdc: \
+    $$($(1)_HANDOFF_ODB) $$(wildcard constraints/$$($(1)_DESIGN)/*.sdc) $$($(1)_GRADE_SETTINGS) flow/scripts/views.tcl flow/scripts/parasitics.tcl $$($(1)_HANDOFF_BLOCK_LIBS) \
     | $$($(1)_HANDOFF) $$($(1)_HANDOFF_LOGS)
 	@echo "flow: $(1) $$* constraints"
 	@mkdir -p $$($(1)_HANDOFF_MODES)/$$*
-	$$($(1)_VIEW_ENV) VIEW_SDC=constraints/$(1)/$$*.sdc VIEW_LEVEL=$(1) VIEW_KIND=sdc VIEW_DIR=$$($(1)_HANDOFF_MODES)/$$* \
+	$$($(1)_VIEW_ENV) $$($(1)_STAGE_ENV) VIEW_SDC=constraints/$$($(1)_DESIGN)/$$*.sdc VIEW_LEVEL=$$($(1)_DESIGN) VIEW_KIND=sdc VIEW_DIR=$$($(1)_HANDOFF_MODES)/$$* \
 	  VIEW_ODB=$$($(1)_HANDOFF_ODB) $$(OPENROAD) -no_init -no_splash -exit -threads $$(HANDOFF_THREADS) flow/scripts/views.tcl \
 	  > $$($(1)_HANDOFF_LOGS)/handoff_sdc_$$*.log 2>&1 || { tail -20 $$($(1)_HANDOFF_LOGS)/handoff_sdc_$$*.log; exit 1; }
 	@grep "^views:" $$($(1)_HANDOFF_LOGS)/handoff_sdc_$$*.log
-	cp $$($(1)_HANDOFF_MODES)/$$*/$(1).sdc $$@
+	cp $$($(1)_HANDOFF_MODES)/$$*/$$($(1)_DESIGN).sdc $$@
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+$(foreach level,$(HANDOFF_LEVELS) $(GRADE_LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # Write the manifest
 # It is written on every call, because the commit and the state of the work

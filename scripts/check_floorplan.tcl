@@ -368,6 +368,135 @@ foreach chain $scan_chain_list {
 }
 verdict [expr {$scan_flops > 0 && $chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
 
+# Compare with a released outline
+# A drop-in build keeps the released abstract's outline and every signal
+# pin's layer and shape exactly, and the released macro places. The
+# reference LEF and macro list are given in CHECK_REFERENCE_LEF and
+# CHECK_REFERENCE_MACROS.
+if {[info exists ::env(CHECK_REFERENCE_LEF)]} {
+  set reference $::env(CHECK_REFERENCE_LEF)
+  set channel [open $reference]
+  set lef_text [read $channel]
+  close $channel
+  if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $lef_text -> ref_width ref_height]} {
+    error "check: no SIZE in $reference"
+  }
+  set width [expr {[$die dx] / double($dbu)}]
+  set height [expr {[$die dy] / double($dbu)}]
+  verdict [expr {abs($width - $ref_width) < 0.0005 && abs($height - $ref_height) < 0.0005}] \
+    [format "outline %.3f x %.3f um, released %s x %s um" $width $height $ref_width $ref_height]
+
+  # Read the released signal pins
+  set released [dict create]
+  set pin_name ""
+  foreach line [split $lef_text "\n"] {
+    set line [string trim $line]
+    if {[regexp {^PIN\s+(\S+)} $line -> name]} {
+      set pin_name $name
+      set pin_use SIGNAL
+      set pin_layer ""
+      set pin_rects {}
+    } elseif {$pin_name eq ""} {
+      continue
+    } elseif {[regexp {^DIRECTION\s+(\S+)} $line -> direction]} {
+      set pin_direction $direction
+    } elseif {[regexp {^USE\s+(\S+)} $line -> use]} {
+      set pin_use $use
+    } elseif {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+      set pin_layer $layer
+    } elseif {[regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+      lappend pin_rects [list $pin_layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    } elseif {$line eq "END $pin_name"} {
+      if {$pin_use ni {POWER GROUND}} {
+        dict set released $pin_name [list $pin_direction [lsort $pin_rects]]
+      }
+      set pin_name ""
+    }
+  }
+  if {[dict size $released] == 0} {
+    error "check: no signal pin in $reference"
+  }
+
+  # Compare pin by pin
+  set moved {}
+  set ported 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr ported
+    set name [$bterm getName]
+    set rects {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend rects [list [[$box getTechLayer] getName] [expr {[$box xMin] - [$die xMin]}] \
+          [expr {[$box yMin] - [$die yMin]}] [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+      }
+    }
+    set shape [list [$bterm getIoType] [lsort $rects]]
+    if {![dict exists $released $name] || [dict get $released $name] ne $shape} {
+      lappend moved $name
+    }
+  }
+  verdict [expr {$ported == [dict size $released]}] "$ported signal pins, released [dict size $released]"
+  verdict [expr {[llength $moved] == 0}] \
+    "every signal pin has its released direction, layer and shape ([llength $moved] differ[expr {[llength $moved] ? ": [lrange $moved 0 7]" : ""}])"
+
+  # Compare the order along each edge
+  foreach edge {south north west east} {
+    set here {}
+    set there {}
+    dict for {name pin} $pins {
+      if {$edge in [lindex $pin 0]} {
+        lappend here [list $name [lindex $pin [expr {$edge in {south north} ? 1 : 2}]]]
+      }
+    }
+    dict for {name shape} $released {
+      lassign [lindex [lindex $shape 1] 0] layer x0 y0 x1 y1
+      set edges {}
+      if {$y0 == 0} { lappend edges south }
+      if {$y1 == round($ref_height * $dbu)} { lappend edges north }
+      if {$x0 == 0} { lappend edges west }
+      if {$x1 == round($ref_width * $dbu)} { lappend edges east }
+      if {$edge in $edges} {
+        lappend there [list $name [expr {$edge in {south north} ? ($x0 + $x1) / 2.0 : ($y0 + $y1) / 2.0}]]
+      }
+    }
+    set here [lmap entry [lsort -real -index 1 [lsort -index 0 $here]] {lindex $entry 0}]
+    set there [lmap entry [lsort -real -index 1 [lsort -index 0 $there]] {lindex $entry 0}]
+    verdict [expr {$here eq $there}] "[llength $here] pins on the $edge edge in the released order"
+  }
+}
+if {[info exists ::env(CHECK_REFERENCE_MACROS)]} {
+  set reference $::env(CHECK_REFERENCE_MACROS)
+  set channel [open $reference]
+  set listed 0
+  set misplaced {}
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "instance,*" $line]} {
+      continue
+    }
+    lassign [split $line ,] name master x y orient
+    incr listed
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend misplaced $name
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set here [format "%s,%.3f,%.3f,%s" [[$inst getMaster] getName] [expr {$inst_x / double($dbu)}] \
+      [expr {$inst_y / double($dbu)}] [$inst getOrient]]
+    if {$here ne [format "%s,%.3f,%.3f,%s" $master $x $y $orient]} {
+      lappend misplaced $name
+    }
+  }
+  close $channel
+  verdict [expr {$listed > 0 && $listed == [llength $macros]}] "[llength $macros] macros, released $listed"
+  verdict [expr {$listed > 0 && [llength $misplaced] == 0}] \
+    "every macro at its released place and orientation ([llength $misplaced] differ[expr {[llength $misplaced] ? ": $misplaced" : ""}])"
+}
+
 if {$failures} {
   puts "check: $failures failures in $database"
   exit 1

@@ -12,7 +12,6 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 RAILS = ("VDD", "VSS")
-CLOCK_NS = 7.35
 DROP = re.compile(r"^([0-9.eE+-]+) % \(at most [0-9.]+\), ([0-9.eE+-]+) mV at ")
 LANE_POWER_NOTE = re.compile(r"each fit_lane counts with the ([0-9.]+) mW of its own run")
 PASS_CURRENT = re.compile(r"pass_through: pass-through ([0-9.]+) mA \(south lane ([0-9.]+) mW, ([0-9.]+) of spine "
@@ -71,6 +70,20 @@ def report_name(config_path):
         return tomllib.load(handle).get("name", config_path.stem)
 
 
+def clock_period(config_path):
+    # Core period of the design description that a configuration names
+    if not config_path.exists():
+        raise InputError(f"missing {config_path}")
+    with open(config_path, "rb") as handle:
+        design_path = ROOT / tomllib.load(handle).get("design", "")
+    if not design_path.is_file():
+        raise InputError(f"{config_path} names no design description")
+    periods = [clock.get("period_ns") for clock in read_json(design_path).get("clocks", []) if clock.get("port") == "clk"]
+    if len(periods) != 1 or not isinstance(periods[0], (int, float)) or periods[0] <= 0:
+        raise InputError(f"{design_path} gives no clk period")
+    return float(periods[0])
+
+
 def read_window(config_path):
     power = read_power_settings(config_path)
     start, end = power.get("from_ns"), power.get("to_ns")
@@ -113,7 +126,7 @@ def read_level(name, report_path, config_path, full_mw, load):
     # needs the full-load figure given.
     if full_mw is None:
         start, end = read_window(config_path)
-        if abs(figures["workload_ns"] - (end - start)) > CLOCK_NS:
+        if abs(figures["workload_ns"] - (end - start)) > clock_period(config_path):
             raise InputError(f"{report_path} counts power over {figures['workload_ns']:.2f} ns, not over the "
                              f"sustained window of {config_path} ({start} to {end} ns): run its power and ir "
                              f"checks again, or give the full-load power")
@@ -183,7 +196,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     say(f"limit {options.limit_pct:.2f}% per rail at {options.load:.2f} times full-load power")
     try:
-        lane = read_level("fit_lane", ROOT / options.lane_report, ROOT / options.lane_config,
+        lane = read_level(report_name(ROOT / options.lane_config), ROOT / options.lane_report, ROOT / options.lane_config,
                           options.lane_full_mw, options.load)
         top_name = options.top_name or report_name(ROOT / options.top_config)
         top = read_level(top_name, ROOT / options.top_report, ROOT / options.top_config,

@@ -101,7 +101,10 @@ def main():
     parser.add_argument("--level", nargs=5, action="append", required=True,
                         metavar=("NAME", "HANDOFF", "DATABASE", "FLOW_LOGS", "HANDOFF_LOGS"))
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
+    parser.add_argument("--design", nargs=2, action="append", default=[], metavar=("NAME", "DESIGN"),
+                        help="module of a level whose views are named after it rather than the level")
     arguments = parser.parse_args()
+    designs = dict(arguments.design)
 
     # Remove the last manifest, so that a failed run leaves none
     for name in ("manifest.csv", "manifest.txt"):
@@ -125,9 +128,10 @@ def main():
             fail(f"{name}: database {database} is missing")
         database_digest = sha256(database)
         levels.append((name, database, database_digest, signoff_verdict(arguments.signoff, name, database_digest)))
-        lef_copy = os.path.join(handoff, f"{name}.lef")
+        design = designs.get(name, name)
+        lef_copy = os.path.join(handoff, f"{design}.lef")
         for view, pattern, folder, log_name in VIEWS:
-            path = os.path.join(handoff, pattern.format(level=name))
+            path = os.path.join(handoff, pattern.format(level=design))
             log = os.path.join(flow_logs if folder == "flow" else handoff_logs, log_name)
             if not os.path.isfile(path):
                 problems.append(f"{name} {view}: {path} is missing")

@@ -12,7 +12,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from scan_shift import Failure, run, write_netlist
-from reset_x import SRAM_MODELS, SRAMS, delayed_cell_models
+from reset_x import SRAM_MODELS, SRAMS, clock_period, delayed_cell_models
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH_FOLDER = ROOT / "scripts" / "mbist"
@@ -214,11 +214,11 @@ def inject_stuck_bit(target, bit, netlists, lane_srams, top_srams, build):
     return sources
 
 
-def simulate(run_level, sources, srams, build, models, timeout):
+def simulate(run_level, sources, srams, build, models, timeout, clock_ns):
     build.mkdir(parents=True, exist_ok=True)
     write_monitors(srams, build / "monitors.svh")
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-o", str(build / "mbist.vvp"), "-s", "mbist_tb",
-               f"-Pmbist_tb.CYCLE_LIMIT={CYCLE_LIMIT}", "-I", str(build)]
+               f"-Pmbist_tb.CYCLE_LIMIT={CYCLE_LIMIT}", f"-Pmbist_tb.CLK_NS={clock_ns}", "-I", str(build)]
     if run_level == TOP:
         command.append("-DTOP_LEVEL")
     command += [str(BENCH_FOLDER / "mbist_tb.sv"), str(BENCH_FOLDER / "sram_monitor.sv")]
@@ -337,6 +337,8 @@ def main():
     parser = argparse.ArgumentParser(description="Run memory BIST on the final netlists and report every SRAM.")
     parser.add_argument("--lane", default="build/fit_lane/6_final.odb", help="database or netlist of fit_lane")
     parser.add_argument("--top", default="build/karlo_tfm/6_final.odb", help="database or netlist of karlo_tfm")
+    parser.add_argument("--design", default="karlo_tfm",
+                        help="design description in designs/ whose clk period the testbench takes")
     parser.add_argument("--out", default="build/own/mbist")
     parser.add_argument("--stuck-bit", metavar="PATH", help="hold a data bit of one SRAM instance at 0, in a copy")
     parser.add_argument("--bit", type=int, default=9, help="data bit that --stuck-bit holds")
@@ -351,6 +353,9 @@ def main():
     failures = []
     rows = {}
     try:
+        clock_ns = clock_period(args.design)
+        say(f"mbist_netlist: clk {clock_ns:.3f} ns from designs/{args.design}.json")
+
         # Write both netlists
         build = out / "netlists"
         build.mkdir(exist_ok=True)
@@ -377,7 +382,7 @@ def main():
         # Simulate the lane alone and the top with four lanes
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             jobs = {level: pool.submit(simulate, level, sources[level], runs[level], out / level, models,
-                                       args.timeout) for level in (LANE, TOP)}
+                                       args.timeout, clock_ns) for level in (LANE, TOP)}
             for level, job in jobs.items():
                 try:
                     rows[level], found = read_results(level, job.result(), runs[level])

@@ -21,8 +21,8 @@ SRAM_MODELS = PDK_REF / "sg13g2_sram" / "verilog"
 SRAMS = ["RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 
 # Reset length and clocks (Interface, section Resets)
+# The core period comes from the top's design description.
 RESET_NS = 100.0
-CLK_NS = 7.35
 PCLK_NS = 20.0
 CYCLE_LIMIT = 20000
 
@@ -32,7 +32,6 @@ CYCLE_LIMIT = 20000
 # Skip scan_out, which is shift data. A chain may end on a data register without
 # reset (the previous-line SRAM's read capture) that stays unknown until the
 # first read.
-TOP_LATENCY = math.ceil(max(4 * CLK_NS, 3 * PCLK_NS) / CLK_NS)
 TOP_CONTROL = ["wave_ready", "thk_valid", "apb_pready", "apb_pslverr"]
 TOP_DATA = {"thk_data": "thk_valid", "apb_prdata": "apb_pready"}
 LANE_LATENCY = 1
@@ -52,6 +51,19 @@ PASS_CELL = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1|inv_\d+)$")
 
 def design_files(level):
     return [ROOT / name for name in json.loads((ROOT / "designs" / f"{level}.json").read_text())["files"]]
+
+
+def clock_period(level, port="clk"):
+    # Period of one clock in a design description
+    clocks = json.loads((ROOT / "designs" / f"{level}.json").read_text())["clocks"]
+    periods = [clock["period_ns"] for clock in clocks if clock["port"] == port]
+    if len(periods) != 1 or not isinstance(periods[0], (int, float)) or periods[0] <= 0:
+        raise Failure(f"designs/{level}.json gives no period for {port}")
+    return float(periods[0])
+
+
+def top_latency(clock_ns):
+    return math.ceil(max(4 * clock_ns, 3 * PCLK_NS) / clock_ns)
 
 
 def mutate(spec, build):
@@ -189,11 +201,12 @@ def read_assertions(log, release_ns):
     return before, after
 
 
-def simulate(name, top_level, sources, build, control, data, latency, read_thin=False):
+def simulate(name, top_level, sources, build, control, data, latency, clock_ns, read_thin=False):
     build.mkdir(parents=True, exist_ok=True)
-    say(f"reset_x: {name}: compiling {len(sources)} files")
+    say(f"reset_x: {name}: compiling {len(sources)} files, clk {clock_ns:.3f} ns")
     command = ["iverilog", "-g2012", "-o", str(build / "reset.vvp"), "-s", "reset_tb",
-               f"-Preset_tb.RESET_NS={RESET_NS}", f"-Preset_tb.CYCLE_LIMIT={CYCLE_LIMIT}", "-DFUNCTIONAL"]
+               f"-Preset_tb.RESET_NS={RESET_NS}", f"-Preset_tb.CYCLE_LIMIT={CYCLE_LIMIT}",
+               f"-Preset_tb.CLK_NS={clock_ns}", "-DFUNCTIONAL"]
     if top_level:
         command.append("-DTOP_LEVEL")
     if top_level and read_thin:
@@ -283,7 +296,9 @@ def main():
                         help="the RTL of both levels, the final netlists of both levels, or all four")
     parser.add_argument("--lane-netlist", default="build/fit_lane/6_final.odb", help="database or netlist of fit_lane")
     parser.add_argument("--top-netlist", default="build/karlo_tfm/6_final.odb", help="database or netlist of karlo_tfm")
-    parser.add_argument("--top-design", default="karlo_tfm", help="design description in designs/ of the top's RTL")
+    parser.add_argument("--top-design", default="karlo_tfm",
+                        help="design description in designs/ of the top's RTL, whose clk period every run takes")
+    parser.add_argument("--lane-design", default="fit_lane", help="design description in designs/ of the lane's RTL")
     parser.add_argument("--read-thin", action="store_true",
                         help="read THIN_LIMIT and THIN_COUNT after the top's reset, for release 1.1")
     parser.add_argument("--out", default="build/own/reset")
@@ -308,6 +323,8 @@ def main():
         if args.tie_reset and args.tie_reset.split(":")[0] not in ("fit_lane", "karlo_tfm"):
             raise Failure(f"--tie-reset {args.tie_reset} names no level")
         replaced = mutate(args.mutate, out) if args.mutate else None
+        clock_ns = clock_period(args.top_design)
+        say(f"reset_x: clk {clock_ns:.3f} ns from designs/{args.top_design}.json, pclk {PCLK_NS:.1f} ns")
 
         def rtl(level):
             files = design_files(level)
@@ -319,12 +336,13 @@ def main():
         runs = []
         if args.level in ("rtl", "all"):
             runs.append(("karlo_tfm RTL", True, rtl(args.top_design) + sram_files + cell_files, TOP_CONTROL, TOP_DATA,
-                         TOP_LATENCY))
-            runs.append(("fit_lane RTL", False, rtl("fit_lane") + sram_files + cell_files, LANE_CONTROL, LANE_DATA, LANE_LATENCY))
+                         top_latency(clock_ns)))
+            runs.append(("fit_lane RTL", False, rtl(args.lane_design) + sram_files + cell_files, LANE_CONTROL, LANE_DATA,
+                         LANE_LATENCY))
         for name, top_level, sources, control, data, latency in runs:
             try:
                 failures += simulate(name, top_level, sources, out / name.replace(" ", "_"), control, data, latency,
-                                     args.read_thin)
+                                     clock_ns, args.read_thin)
             except (Failure, subprocess.TimeoutExpired, OSError) as error:
                 failures.append(str(error))
 
@@ -355,13 +373,13 @@ def main():
                 runs.append(("fit_lane netlist", False, [netlists["fit_lane"]], LANE_CONTROL, LANE_DATA, LANE_LATENCY))
             if "fit_lane" in netlists and "karlo_tfm" in netlists:
                 runs.append(("karlo_tfm netlist", True, [netlists["karlo_tfm"], netlists["fit_lane"]], TOP_CONTROL,
-                             TOP_DATA, TOP_LATENCY))
+                             TOP_DATA, top_latency(clock_ns)))
             for name, top_level, sources, control, data, latency in runs:
                 try:
                     if top_level:
                         check_lanes(sources[0])
                     failures += simulate(name, top_level, sources + models, out / name.replace(" ", "_"), control,
-                                         data, latency, args.read_thin)
+                                         data, latency, clock_ns, args.read_thin)
                 except (Failure, subprocess.TimeoutExpired, OSError) as error:
                     failures.append(str(error))
     except (Failure, subprocess.TimeoutExpired, OSError) as error:

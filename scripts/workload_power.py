@@ -129,6 +129,14 @@ def main():
         if not rtl.passed:
             bench.say(f"workload_power: FAIL RTL run {plusargs} does not pass, see {rtl.log}")
             return 1
+
+        # Check the period that the testbench ran at
+        clock = bench.bench_clock(rtl.log.read_text())
+        if clock is None or abs(clock - bench.PERIOD_NS) > 0.0005:
+            bench.say(f"workload_power: FAIL RTL run {plusargs} reports clk {clock} ns, not {bench.PERIOD_NS} ns, "
+                      f"see {rtl.log}")
+            return 1
+        bench.say(f"workload_power: {name:7s} testbench at clk {clock:.3f} ns")
         rtl_runs[name] = rtl
         windows[name] = window(name, rtl)
         start, end = windows[name]

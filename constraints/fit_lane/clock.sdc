@@ -3,8 +3,11 @@
 source /opt/signoff/sdc.tcl
 
 # Pick the period
+# The 150 MHz grade passes its core period in KARLO_CLK_PERIOD_NS.
 if {$lane_mode eq "shift"} {
   set period 40.0
+} elseif {[info exists ::env(KARLO_CLK_PERIOD_NS)]} {
+  set period $::env(KARLO_CLK_PERIOD_NS)
 } else {
   set period 7.35
 }

@@ -5,13 +5,21 @@ if {![info exists sdc_mode] || $sdc_mode ni {func mbist shift flow}} {
 }
 set shift_mode [expr {$sdc_mode eq "shift"}]
 
+# Pick the core period
+# The 150 MHz grade passes it in KARLO_CLK_PERIOD_NS. Setup uncertainty is
+# 3% of the period, rounded up to the picosecond.
+set core_period 7.35
+if {[info exists ::env(KARLO_CLK_PERIOD_NS)]} {
+    set core_period $::env(KARLO_CLK_PERIOD_NS)
+}
+
 # Core clock
 if {$shift_mode} {
     create_clock -name clk -period 40.0 [get_ports clk]
     set_clock_uncertainty -setup 1.2 [get_clocks clk]
 } else {
-    create_clock -name clk -period 7.35 [get_ports clk]
-    set_clock_uncertainty -setup 0.221 [get_clocks clk]
+    create_clock -name clk -period $core_period [get_ports clk]
+    set_clock_uncertainty -setup [expr {ceil(30.0 * $core_period) / 1000.0}] [get_clocks clk]
 }
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -121,7 +129,7 @@ if {$shift_mode} {
     # Bound rst_n and presetn to one core period and drop their hold checks.
     # Both are asserted at any time and reach only the reset synchronizers
     # outside test mode, which release them in their own domain.
-    set_max_delay 7.35 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
     set_false_path -hold -from [get_ports {rst_n presetn}]
 }
 
@@ -130,7 +138,7 @@ if {$shift_mode} {
 # the data that travels with them is held until the other side has sampled it.
 # Bound every path between the clocks to one core period and drop their hold
 # checks, so that the data settles well before the synchronized strobe.
-set_max_delay 7.35 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 7.35 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

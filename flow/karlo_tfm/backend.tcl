@@ -15,7 +15,7 @@ set antenna_cell sg13g2_antennanp
 set clock_port clk
 set lane_gates {u_clock_reset.u_lane_gate*.latch_gate}
 set lane_clock_pin clk
-set lane_views build/fit_lane/views
+set lane_views $lane_build/views
 set clock_root_buffer sg13g2_buf_16
 set clock_root_offset {20.0 8.0}
 set clock_plan_script flow/karlo_tfm/clock_plan.tcl

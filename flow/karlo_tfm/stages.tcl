@@ -15,7 +15,8 @@ set srams [list $window_sram $cosine_sram $previous_sram]
 set macro_lefs {}
 set slow_libs [list $stdcell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib]
 set fast_libs [list $stdcell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib]
-set macro_gds [list build/fit_lane/6_final.gds]
+set lane_build [expr {[info exists ::env(LANE_BUILD)] ? $::env(LANE_BUILD) : "build/fit_lane"}]
+set macro_gds [list $lane_build/6_final.gds]
 foreach sram $srams {
   lappend macro_lefs $sram_dir/lef/$sram.lef
   lappend macro_gds $sram_dir/gds/$sram.gds
@@ -26,7 +27,7 @@ foreach sram $srams {
 # Lane views
 # The placed lane's abstract and timing views are used once they exist, and
 # until then an estimated abstract without timing.
-set lane_views build/fit_lane/views
+set lane_views $lane_build/views
 if {[file exists $lane_views/fit_lane.lef]} {
   set lane_lef $lane_views/fit_lane.lef
   lappend slow_libs $lane_views/fit_lane_slow.lib

@@ -1,6 +1,11 @@
 # Shared back-end steps
 
 source flow/$level/backend.tcl
+
+# Read the settings of another grade over the level's
+if {[info exists ::env(FLOW_GRADE_BACKEND)]} {
+  source $::env(FLOW_GRADE_BACKEND)
+}
 if {![info exists global_route_flags]} {
   set global_route_flags {}
 }

@@ -6,6 +6,11 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set stdcell_lef $platform_dir/lef/sg13g2_stdcell.lef
 source flow/$level/stages.tcl
+
+# Read the stage settings of another grade over the level's
+if {[info exists ::env(FLOW_GRADE_STAGES)]} {
+  source $::env(FLOW_GRADE_STAGES)
+}
 source flow/scripts/parasitics.tcl
 set_thread_count $::env(FLOW_THREADS)
 

@@ -118,8 +118,10 @@ check_placement -verbose
 puts "place: legal"
 
 # Repair setup at the slow corner
+# A level that sets place_repair_moves uses only those of repair_timing's
+# moves.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}[expr {[info exists place_repair_moves] ? [list -sequence $place_repair_moves] : {}}]
 detailed_placement
 check_placement
 puts "place: setup repaired"

@@ -15,9 +15,8 @@ HERE = Path(__file__).resolve().parent
 PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 STDCELL_LIB = PDK / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
 SRAM_DIR = PDK / "sg13g2_sram"
-PERIOD_NS = 7.35
 
-# Take the sources, macros and runs from one design description
+# Take the sources, macros, runs and core period from one design description
 DESIGN = os.environ.get("ACTIVITY_DESIGN", "karlo_tfm")
 
 # Keep warnings from stopping the build, because the kit models and the
@@ -36,6 +35,23 @@ def say(message):
 def design():
     with open(ROOT / "designs" / f"{DESIGN}.json") as handle:
         return json.load(handle)
+
+
+def clock_period(name="clk"):
+    """Period in ns of one clock of the design description"""
+    periods = [entry["period_ns"] for entry in design()["clocks"] if entry["port"] == name]
+    if len(periods) != 1 or not isinstance(periods[0], (int, float)) or periods[0] <= 0:
+        raise RuntimeError(f"designs/{DESIGN}.json gives no period for {name}")
+    return float(periods[0])
+
+
+PERIOD_NS = clock_period()
+
+
+def bench_clock(text):
+    """Core period in ns that the testbench reports in its log, or None"""
+    match = re.search(r"^karlo_tfm_tb: run \S+, seed \S+, clk ([0-9.]+) ns", text, re.M)
+    return float(match.group(1)) if match else None
 
 
 def testbench():
@@ -222,9 +238,10 @@ class RunResult:
     returncode: int = 0
 
 
-def run(binary, plusargs, log, extra=(), timeout=7200):
+def run(binary, plusargs, log, extra=(), timeout=7200, period_ns=None):
     """Run the harness once and read its report lines"""
-    command = [str(binary), "+verilator+seed+1", *plusargs.split(), f"+period_ns={PERIOD_NS}",
+    period_ns = PERIOD_NS if period_ns is None else period_ns
+    command = [str(binary), "+verilator+seed+1", *plusargs.split(), f"+period_ns={period_ns}",
                *extra]
     log.parent.mkdir(parents=True, exist_ok=True)
     Path(str(log) + ".cmd").write_text(f"cd {ROOT} && {shlex.join(command)}\n")

@@ -4,10 +4,10 @@
 
 module reset_tb;
 
-  localparam real CLK_NS = 7.35;
   localparam real PCLK_NS = 20.0;
 
-  // Reset length, and the longest run in clk cycles, from the script
+  // Core period, reset length, and the longest run in clk cycles, from the script
+  parameter real CLK_NS = 7.35;
   parameter real RESET_NS = 100.0;
   parameter int CYCLE_LIMIT = 20000;
 

@@ -454,6 +454,13 @@ most 4,206 cycles a pixel. The turnaround is budgeted as follows.
    * - total with D = 3
      - 84
 
+The 150 MHz grade (release 2.0) has the same function and budget. Its fit
+forms each subtraction in two halves, one a cycle, so the interpolation
+divide takes one cycle more, and the ``workload`` run at 6.66 ns measures
+4,171 cycles a pixel against 4,170 for release 1.x. Its other register
+stages move logic between existing registers and add no cycle, and the
+Goertzel loop keeps its eight registers.
+
 The cosine server grants a lane all ``8 x D`` reads of its turnaround as one
 burst. Lanes that finish together are delayed once, by up to ``8 x D`` cycles
 for each lane ahead, and are at least that far apart afterwards.

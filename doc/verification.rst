@@ -421,6 +421,56 @@ clock), the lane of run ``release_1_0c`` with setup at -0.110 ns (lane
 timing), tighter limits (power, skew, pass-through, IR) and a missing
 database (all).
 
+Checks of the 150 MHz grade
+---------------------------
+
+The grade (release 2.0) is tested with the release 1.1 testbench
+unchanged. ``make grade-src`` copies the release 1.1 sources to
+``build/grade/src`` and applies ``grade/lane.patch`` and
+``grade/top.patch``. The grade's design descriptions
+(``designs/fit_lane_150.json``, ``designs/karlo_tfm_150.json``) give
+``clk`` a period of 6.66 ns, so sign-off runs every testbench run at that
+period, and ``make grade-bench``, ``make grade-coverage`` and ``make
+grade-mutants`` run sign-off's checks on the grade's RTL.
+
+The own checks of the grade are the release targets with ``grade-`` in
+front (``make grade-own-checks`` runs them all). They read the grade's
+final databases, sign-off reports and configurations, take the core
+period from the grade's design description, and pass it to every timing
+session in ``KARLO_CLK_PERIOD_NS`` and to every testbench run as
+``+period_ns``. ``grade-workload-power`` fails unless the testbench's own
+line shows that period. Two checks are the grade's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - What it checks
+   * - ``grade-periods``
+     - ``scripts/bench_periods.py``
+     - the testbench runs ``resets`` (seed 3) and ``registers`` on the
+       grade's RTL at 7.35, 6.9 and 6.66 ns, since at 6.66 ns ``pclk`` is
+       within 0.02 ns of three core periods and the APB crossing sees
+       nearly one phase only
+   * - ``fit_lane_150-check``, ``karlo_tfm_150-check``
+     - ``scripts/check_floorplan.tcl``
+     - the floorplan and scan targets of the placed level, and its outline,
+       the layer and shape of every signal pin, the pin order along each
+       edge and the macro places against release 1.0 (the committed LEF
+       and ``grade/*_macros.csv``)
+
+``make grade-lef-compare`` (``scripts/lef_compare.py``) compares the
+outline and every pin of the grade's abstracts, supply pins included,
+with the release 1.0 LEF. ``make grade-power-window`` measures the
+sustained windows of the grade's ``[power]`` tables from a ``workload``
+run at 6.66 ns and says whether the configurations hold them.
+
+``grade-periods`` was seen to fail on a copy of the sources with another
+``ID`` and on a run cut short, the floorplan comparison on a LEF with one
+pin moved by 0.48 um and a macro list with one SRAM moved, and the LEF
+comparison on the same LEF.
+
 Liberty revisions
 -----------------
 

@@ -52,7 +52,7 @@ reason = "scan chains are stitched by the flow after global placement"
 [power]
 workload = "test=workload"
 from_ns = 94365.54
-to_ns = 320106.24
+to_ns = 320159.52
 
 # Lane port budgets, derived from the top's floorplan
 # The top drives the clock pin from its trunk

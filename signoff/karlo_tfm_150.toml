@@ -68,7 +68,7 @@ reason = "scan chains are stitched by the flow after global placement"
 [power]
 workload = "test=workload"
 from_ns = 94298.94
-to_ns = 330535.8
+to_ns = 330589.08
 
 [[fault]]
 patch = "tests/faults/stuck_sram_bit_150.patch"

@@ -9,7 +9,7 @@ GRADE_PERIOD_NS = 6.66
 GRADE_PERIOD_PS = 6660
 GRADE_SRC = build/grade/src
 GRADE_LEVELS = fit_lane_150 karlo_tfm_150
-GRADE_ECO_LEVELS = karlo_tfm_150
+GRADE_ECO_LEVELS = fit_lane_150 karlo_tfm_150
 
 # Threads of every grade stage
 # The grade runs beside the release builds, whose stages take 8 threads,

@@ -356,7 +356,11 @@ planned wait for runs that have not been made.
        report's reconvergence pessimism line.
      - the grade's placed timing at 6.66 ns before and after the RTL
        stages and the lane tree change
-     - STATUS_G1
+     - the runs have landed (``grade_lane``, ``grade_clock``): the fit
+       unit's register stage took the lane at placement from -0.519 to
+       -0.065 ns, the trunk spacing brought the mean arrival from 2.09
+       to 1.75 ns and left the fit path's reconvergence credit at 0.10
+       to 0.11 ns; the routed lane still misses by 0.287 ns
    * - G2
      - A stage on the dealer-to-lane bus delays ``gate_commit`` by one
        cycle, but the lane gate's enable at the top falls the cycle after
@@ -369,7 +373,10 @@ planned wait for runs that have not been made.
        two-entry skid buffer, and the gate enable path is checked first.
      - ``partial``, ``idle``, ``enables`` and ``workload`` on the grade's
        RTL and final netlists
-     - STATUS_G2
+     - no stage is added between the top and a lane pin; the four runs
+       pass on the grade's RTL (``grade-bench``) and on the final
+       netlists of both levels (``gatesim``, 22 of 22 items each, runs
+       ``grade_lane_g`` and ``grade_top``)
    * - G3
      - Power at 1.25 times full load comes from testbench activity. An own
        script that runs the testbench without the grade's period records
@@ -380,7 +387,11 @@ planned wait for runs that have not been made.
        measured again.
      - the grade's workload power record, whose testbench line shows
        ``clk 6.660 ns``
-     - STATUS_G3
+     - the windows are measured again at 6.66 ns (``make
+       grade-power-window``), and ``grade-workload-power`` fails unless
+       the bench prints the grade's period; on the final netlists of run
+       ``grade_top`` it measured 238.3 mW full load with every bench run
+       at ``clk 6.660 ns``
    * - G4
      - The plan committed the grade's GDS, netlist and SPEF, which the
        requirements keep out of the repository.
@@ -389,7 +400,8 @@ planned wait for runs that have not been made.
        the checksums of the GDS, netlist and SPEF, as for release 1.x.
      - ``rebuilt`` in the grade's sign-off configurations, and the
        manifest compared in the release run
-     - STATUS_G4
+     - planned: the configurations compare the committed views, which a
+       release run of the grade has not yet written
    * - G5
      - ``pclk`` at 20 ns is within 0.02 ns of three 6.66 ns core periods,
        so a run at the grade's period sees nearly one phase of the APB
@@ -398,7 +410,8 @@ planned wait for runs that have not been made.
      - The ``resets`` and ``registers`` runs on the grade's RTL also run
        at 7.35 ns and at 6.9 ns, off the 3:1 ratio.
      - ``make grade-periods``
-     - STATUS_G5
+     - passes on the grade's RTL, 6 of 6 runs at 7.35, 6.9 and
+       6.66 ns
 
 Note that the ``resets`` run covers C4 only through the reload rule. The
 testbench drives the top through its ports and cannot corrupt the SRAM model

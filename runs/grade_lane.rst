@@ -3,7 +3,7 @@ Run grade_lane
 
 The lane of the 150 MHz grade is the release 1.1 lane built again at a
 6.66 ns core clock. These runs built it from synthesis to global route,
-and one of them to detailed route, at each step of the plan's closure:
+and two of them to detailed route, at each step of the plan's closure:
 the release 1.1 RTL as it is, then each RTL stage of ``grade/lane.patch``
 and the clock tree change of run ``grade_clock``. Every figure is setup at
 the slow corner, with ideal clocks at placement and propagated clocks
@@ -50,11 +50,11 @@ took 8 threads, the others 6.
    * - ``grade_lane_g``
      - and the fit's subtractions in halves
      - trunk every 500 um, placement repair without the buffer move
-     - RUN_G_PLACE
-     - RUN_G_CTS
-     - RUN_G_GRT
-     - RUN_G_ROUTE
-     - RUN_G_MEAN
+     - -0.036 / -0.075 ns
+     - -0.088 / -1.567 ns
+     - -0.725 / -32.667 ns
+     - -0.287 / -0.809 ns
+     - 1.850 ns (1.690 ns routed)
 
 The first placement
 -------------------
@@ -134,10 +134,96 @@ repair took the chain apart again (-0.135 ns). The grade's lane settings
 now leave the buffer move out at placement too
 (``grade/fit_lane_stages.tcl``), from run ``grade_lane_g`` on.
 
+The routed lane of ``grade_lane_g``
+-----------------------------------
+
+With every stage of ``grade/lane.patch`` and the grade's clock settings
+the routed lane misses at six endpoints, by 0.809 ns in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family
+     - Endpoints
+     - Routed
+   * - ``tracker/chosen`` to ``tracker/first_spacing``
+     - 3
+     - -0.287 ns
+   * - ``power.level2_first`` to ``energies``
+     - 4
+     - -0.151 ns
+   * - ``lane_busy`` output, 5.5 ns budget
+     - 1
+     - -0.108 ns
+   * - ``cfg_step_shift_max`` to ``tracker/first_spacing``
+     - 2
+     - -0.059 ns
+   * - ``stage1_factor`` to ``stage2_partial`` (Goertzel multiply)
+     - 3
+     - +0.052 ns
+
+The fit unit and the bin power square are no longer within 0.1 ns of
+failing. The tracker path is weak drive, not depth: 21 cells, among them
+sg13g2_buf_1 repeaters at 0.43 to 0.60 ns of slew on 48 to 69 fF, launched
+at 1.907 ns and captured at 1.599 ns on branches that part at the clock
+port (no reconvergence credit). Hold is +0.329 ns slow and +0.090 ns fast,
+and the router left no violation. These are the misses that the plan
+leaves to a timing ECO on the routed lane.
+
+Timing ECO on the routed lane
+-----------------------------
+
+A trial ran the release's timing ECO stage (``flow/scripts/eco.tcl``) on
+the routed lane of ``grade_lane_g``, in a folder of its own at 6 threads,
+with the top's ECO settings for the lane (0.1 ns setup and 0.12 ns hold
+margin, ``rst_n`` as the reset port, two rounds):
+
+.. code-block:: text
+
+   eco: round   setup WNS  setup TNS   hold WNS   slew    cap  fanout  added  resized  rerouted  markers   time
+   eco: 1          -0.287     -0.809      0.090      8      0       0     61       32       213        0  1106s
+   eco: 2          -0.067     -0.067      0.121      0      0       0      0        2        10        0   507s
+   eco: final      -0.067     -0.067      0.121      0      0       0
+
+The first round took five of the six misses away by sizing and buffering
+and left one endpoint at -0.067 ns, which the second round could not
+move. The stage and these settings joined the lane's flow in commit
+``2eca903``, after this build, so the result is not part of it, and the
+lane views of run ``grade_top`` come from the routed lane without it.
+
+Sign-off of the routed lane
+---------------------------
+
+``signoff run signoff/fit_lane_150.toml`` on the finished lane of
+``grade_lane_g`` (without the ECO trial) gave SIGNOFF FAIL with 27 checks
+passing: equivalence, LVS, DRC, antenna, power (58.23 mW over the
+sustained workload at 6.66 ns), IR drop (0.058%), clocks (mean arrival
+1.692 ns, skew 0.362 ns, slew 135 ps), electrical and the bench. Four
+failed:
+
+- ``slack``: setup -0.183 ns at the slow corner in ``func`` and
+  ``mbist``, ``cfg_step_shift_max[0]`` to ``tracker/_7038_/D`` (2 of
+  9,100 endpoints), and ``lane_busy`` at -0.071 ns against its 5.5 ns
+  output budget. Hold is +0.113 ns.
+- ``mutants``: 24 of 30 caught against 26 (80% against 85%), and 85% of
+  the control draw. Four of the six survivors of the full draw are on
+  logic that ``grade/lane.patch`` adds or feeds (``denominator_borrow[0]``
+  stuck at 0, ``state == SCAN`` stuck at 0 in the select, a bit of the
+  square tree's ``level4``, ``loop_step`` stuck at 1 where it now enables
+  the moved subtraction), and two are on release lines
+  (``tracker.center`` bit 15, ``tracker.half_step`` without reset). The
+  testbench is locked, so no run can be added for them.
+- ``rebuilt`` and ``record``: no committed views and no recorded figures
+  of the grade yet.
+
 What was not run
 ----------------
 
-Only ``grade_lane_b`` and ``grade_lane_g`` were routed. The square of bin
+A further stage set for the Goertzel multiply (its multiply-add spread over
+loop stages 2 to 5, 543 more flip-flops and one flush cycle, 4,172 cycles a
+pixel) passed the locked testbench but was not built, since the routed
+lane of ``grade_lane_g`` shows the multiply at +0.052 ns. Only
+``grade_lane_b`` and ``grade_lane_g`` were routed. The square of bin
 power and the sample subtraction (``grade_lane_f``) were judged at global
 route only, where they moved the worst family from the square to the
 Goertzel multiply (-0.847 ns), which the routed ``grade_lane_b`` shows

@@ -293,6 +293,78 @@ been run.
      - 0
      - 0 (DRC and LVS clean)
      - as ``release_1_0e``, 939 cells added and 353 removed
+   * - `grade_lane <grade_lane.rst>`_ (``grade_lane_a``)
+     - ``fit_lane`` at 6.66 ns, release 1.1 RTL
+     - global route
+     - -0.831 ns
+     - -66.787 ns
+     - +0.373 ns
+     - 0
+     - not run
+     - 1,545.60 x 812.70 um, 43,998 cells
+   * - `grade_lane <grade_lane.rst>`_ (``grade_lane_b``)
+     - ``fit_lane`` at 6.66 ns, fit energy register
+     - detailed route
+     - -0.520 ns (global route -0.805 ns)
+     - -9.436 ns
+     - +0.349 ns slow, +0.105 ns fast
+     - 0
+     - 0 router violations
+     - 1,545.60 x 812.70 um, 43,656 cells
+   * - `grade_clock <grade_clock.rst>`_
+     - ``fit_lane`` at 6.66 ns, seven clock trees on one placement
+     - clock tree
+     - -0.142 to -2.924 ns
+     - -0.499 to -1,448 ns
+     - not compared
+     - not run
+     - not run
+     - as ``grade_lane_b``
+   * - `grade_lane <grade_lane.rst>`_ (``grade_lane_f``)
+     - ``fit_lane`` at 6.66 ns, and bin power square in the loop
+     - global route
+     - -0.847 ns
+     - -53.263 ns
+     - not recorded
+     - 0
+     - not run
+     - 1,545.60 x 812.70 um, 43,463 cells
+   * - `grade_lane <grade_lane.rst>`_ (``grade_lane_g``)
+     - ``fit_lane`` at 6.66 ns, ``grade/lane.patch``
+     - GDS, views and sign-off by hand (SIGNOFF FAIL, -0.183 ns)
+     - -0.287 ns (global route -0.725 ns)
+     - -0.809 ns
+     - +0.329 ns slow, +0.090 ns fast
+     - 0
+     - 0 router violations
+     - 1,545.60 x 812.70 um, 43,954 cells
+   * - `grade_top_probe <grade_top_probe.rst>`_
+     - ``karlo_tfm`` at 6.66 ns, release 1.1 RTL, release 1.0 lane views
+     - global route
+     - -0.553 ns
+     - -3.649 ns
+     - +0.146 ns slow, -0.015 ns fast
+     - 0
+     - not run
+     - 3,810.24 x 1,905.12 um, 12,250 cells
+   * - `grade_top_probe <grade_top_probe.rst>`_ (``grade_top_probe_b``)
+     - ``karlo_tfm`` at 6.66 ns, ``grade/top.patch``, release 1.0 lane views
+     - global route
+     - +0.041 ns
+     - 0 ns
+     - +0.050 ns slow, +0.003 ns fast
+     - 0
+     - not run
+     - 3,810.24 x 1,905.12 um, 11,846 cells
+   * - `grade_top <grade_top.rst>`_
+     - ``karlo_tfm`` at 6.66 ns on the lanes of ``grade_lane_g``
+     - GDS, views, sign-off and own checks by hand (SIGNOFF FAIL)
+     - +0.062 ns (sign-off), -0.281 ns flat
+     - 0 ns (sign-off)
+     - -0.035 ns fast (removal in shift)
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - 3,810.24 x 1,905.12 um, 11,725 cells
 
 The ``karlo_tfm_place`` figures come from its fourth placement, with the
 views of the routed lane, a tie cell for every tied pin and strict

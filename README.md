@@ -29,6 +29,66 @@ built release 1.0 and then the ECO from a clean clone of `ea610cf` in one
 same commit. The commits after `ea610cf` change only the ECO top's
 manifest, documents and run records, and no input of a flow stage.
 
+### Release 2.0, the 150 MHz grade
+
+Release 2.0 is the release 1.1 engine built again at a 6.66 ns core clock,
+a drop-in for the chip with the same function, register map, `ID`,
+outlines, pins, pin order and memories. It is **not signed off**: its
+release run has not been made, and the one build of both grade levels
+gives SIGNOFF FAIL at both. The grade's sources, configurations, flow
+settings and own checks are in place, and the figures below come from
+development runs at commit `3dd3402` (`runs/grade_lane.rst`,
+`runs/grade_clock.rst`, `runs/grade_top_probe.rst`, `runs/grade_top.rst`).
+Commit `2eca903` adds the lane's timing ECO stage, which has not run
+through `make`.
+
+- The grade is configured in `signoff/fit_lane_150.toml` and
+  `signoff/karlo_tfm_150.toml` with the locked limits of those names,
+  built in `build/fit_lane_150/` and `build/karlo_tfm_150/` from the
+  release 1.1 sources with `grade/lane.patch` and `grade/top.patch`
+  (`make grade-src`), and the module names stay `fit_lane` and
+  `karlo_tfm`. The constraints, flow scripts and settings are the
+  release ones, which take the core period from `KARLO_CLK_PERIOD_NS`
+  (7.35 ns when unset). The lane's settings that differ from release 1.x
+  are in `grade/fit_lane_stages.tcl` and `grade/fit_lane_backend.tcl`.
+- RTL: the fit unit registers its selected energy, forms its subtractions
+  in halves, and the bin power square and the sample subtraction move
+  between existing loop registers. The lane takes 4,171 cycles a pixel
+  (4,170 in release 1.x, at most 4,206) and its turnaround 75 of 110
+  cycles, and the Goertzel loop keeps its eight registers. The window
+  multiply of the top is recoded over its existing stages and adds no
+  cycle. On the grade's RTL the bench passes 15 of 15 items at 6.66 ns
+  (`make grade-bench`), and `resets` and `registers` pass at 7.35, 6.9
+  and 6.66 ns (`make grade-periods`).
+- The lane's tree repeats its trunk every 500 um instead of 100 um, which
+  brings the lane's mean register arrival to 1.75 ns at the tree stage
+  (2.09 ns with the release settings, 1.98 ns in release 1.0).
+- The placed grade lane meets the release 1.0 outline, pin layers and
+  shapes, pin order and macro places (`make fit_lane_150-check`, in CI),
+  and so does the placed top (`make karlo_tfm_150-check`). Both grade
+  abstracts have release 1.0's outline and pins, supply pins included
+  (`make grade-lef-compare`), and their pin files are the same byte for
+  byte.
+- One build of both grade levels (runs `grade_lane_g` and `grade_top`,
+  commit `3dd3402`, 6 threads) was signed off and checked by hand. It is
+  not closed: the lane misses setup by 0.183 ns at sign-off and by
+  0.287 ns in its own timing. Against release 1.1 (run `release_1_1c`):
+
+| Figure | Release 1.1 | Grade build |
+|---|---|---|
+| core clock | 7.35 ns | 6.66 ns |
+| setup, lane sign-off / own timing | +0.512 / +0.329 ns | -0.183 / -0.287 ns |
+| setup, top sign-off (ECO top in 1.1) | +0.322 ns | +0.062 ns |
+| setup / hold, flat | +0.205 / +0.098 ns | -0.281 / +0.001 ns |
+| hold, lane / top sign-off | +0.129 / +0.160 ns | +0.113 / -0.035 ns (removal in shift) |
+| lane mean register arrival, slow (views) | 1.98 ns | 1.59 ns |
+| insertion / skew from `clk`, flat, slow | 4.273 / 0.538 ns | 3.901 / 0.786 ns |
+| cells, lane placed / top placed (sign-off) | 42,121 / 13,733 | 43,954 / 11,725 |
+| lane cycles a pixel | 4,170 | 4,171 |
+| power full / partial / idle (standard cells) | 213.3 / 61.0 / 7.2 mW (1.0) | 238.3 / 67.0 / 6.6 mW |
+| power at sign-off, lane / top | 52.05 / 218.38 mW | 58.23 / 243.39 mW |
+| IR at 1.25 times full load, VDD / VSS | 1.102 / 1.147% | 1.204 / 1.273% |
+
 ### Release 1.1
 
 Release 1.1 adds `THIN_LIMIT`, `THIN_COUNT`, `COMMAND` bit 3 and `ID`
@@ -199,10 +259,22 @@ top's patched RTL, builds the lane through detailed
 placement and holds it to the floorplan and scan targets, synthesizes the
 top, runs `signoff run --early` on both levels, and runs three own checks:
 the four-state reset simulation of the RTL, the SRAM enable count of every
-testbench run, and a scan shift through the placed lane. `.ci/run` installs
-what it needs and calls it.
+testbench run, and a scan shift through the placed lane. Beside these it
+runs the 150 MHz grade's checks (`make test-grade`, log in
+`build/test_grade.log`): sign-off's bench on the grade's RTL at 6.66 ns,
+the grade's lane built through placement and held to the floorplan and
+scan targets and to release 1.0's outline, pins and macro places, and
+`signoff run --early` on the grade's placed lane and synthesized top.
+`.ci/run` installs what it needs and calls it. On this machine the whole
+test took 20 min (commit `3dd3402`, with a flow running beside it).
 
-`make signoff` rebuilds both levels from the sources to GDS with their
+`make signoff` builds the 150 MHz grade (`make grade-signoff`, log in
+`build/signoff/grade.log`) beside releases 1.0 and 1.1
+(`make release-signoff`): the grade's lane, its sign-off beside the
+grade's top, the top's sign-off beside the grade's own checks, and the
+floorplan and abstract comparisons with release 1.0, and `make
+grade-handoff` writes the grade's hand-off views and manifest in
+`build/grade/handoff/`. `make release-signoff` rebuilds both levels from the sources to GDS with their
 hand-off views, runs `signoff run` on each level and then the own checks
 listed in `doc/verification.rst`. The lane's sign-off runs beside the
 top's flow, and the top's beside the own checks that read only the final
@@ -253,6 +325,7 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
 | `constraints/` | SDC by level and mode (`func`, `mbist`, `shift`) |
 | `flow/` | synthesis settings, the Tcl stages and the view writer of release 1.0 |
 | `eco/` | release 1.1: the RTL and testbench patches, the cone finder and the ECO stages on the release 1.0 top |
+| `grade/` | release 2.0: the lane and top patches, the lane's stage and back-end settings of the grade, release 1.0's macro places, and the grade's make rules and own checks |
 | `scripts/` | the own checks and the layout picture |
 | `signoff/` | sign-off configurations and the pending list |
 | `views/` | the release run's LEF, Liberty, pin order and SDC of each level, with its manifest (generated) |
@@ -261,8 +334,58 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
 
 ## Open items
 
-Nothing is on the pending list. What is weak or was not done for release
-1.1:
+### Release 2.0
+
+Release 2.0 is not signed off, and these parts of it are open:
+
+- The release run: one `make signoff` from a clean checkout of one
+  commit, which builds release 1.0, the release 1.1 ECO and the grade,
+  then `make handoff`, recorded in `runs/` with its wall time and a
+  table of the grade against release 1.1. Not made.
+- Sign-off of `fit_lane_150` and `karlo_tfm_150`, also with `--release`,
+  and the grade's own checks on its final databases (`make
+  grade-own-checks`). Both levels were signed off once by hand on the
+  builds of runs `grade_lane_g` and `grade_top` (commit `3dd3402`): the
+  lane gave SIGNOFF FAIL on `slack`, `mutants`, `rebuilt` and `record`,
+  the top on `slack`, `electrical`, `levels`, `rebuilt` and `record`, and
+  of the own checks flat timing and lane timing fail. `signoff/pending`
+  lists each of these.
+- The hand-off views of both grade levels. `views/fit_lane_150/`,
+  `views/karlo_tfm_150/` and `views/manifest_150.csv` are not committed,
+  so `rebuilt` fails in both grade configurations until a release run's
+  views are copied in (`make grade-views-copy`). The integration notes do
+  not cover the grade yet.
+- The lane's clock tree does not give each unit's registers a branch of
+  their own down to the unit's clock gates. Run `grade_clock` built such
+  branches five ways: they either left some registers 4.9 ns late or,
+  with local trees, raised the lane's mean register arrival to 1.98 to
+  2.15 ns (1.98 ns is the bound) for no gain in reconvergence credit on
+  the fit unit's paths (0.09 to 0.10 ns against 0.10 to 0.11 ns). The
+  grade's tree meets the mean arrival bound by its trunk spacing alone
+  (1.753 ns at the tree stage).
+- Timing closure of the lane. The routed lane of run `grade_lane_g`
+  misses setup at six endpoints (-0.287 ns in the flow's timing with the
+  PDK Liberty, -0.183 ns at sign-off, on the tracker's weak drive, a bin
+  power path and `lane_busy`). The release's timing ECO, tried on that
+  lane in a folder of its own, left one miss: `lane_busy` at -0.067 ns
+  against its 5.5 ns output budget, whose register drives logic inside
+  the lane as well as the pin and is clocked 0.18 ns after the mean. The
+  lane's ECO stage is in the grade's settings from commit `2eca903`
+  (`grade/fit_lane_backend.tcl`) and has not yet run through `make`.
+- Timing closure of the top. The top's `clk` paths meet setup on the
+  routed top of run `grade_top` (+0.03 ns), but its timing ECO gained
+  nothing on the first round, so the ECO's slew, capacitance and fanout
+  misses and a fast-corner hold miss of the routed top stand
+  (`runs/grade_top.rst`).
+- Mutants of the grade's lane: 24 of 30 caught against the bar of 26
+  (`fit_lane_150:mutants`), with four survivors on logic of
+  `grade/lane.patch`. The testbench is locked, so the grade cannot add a
+  run for them.
+
+### Releases 1.0 and 1.1
+
+The pending list holds only rows of the grade. What is weak or was not
+done for release 1.1:
 
 - The timing rounds repair the patch's endpoints with 0.35 ns more setup
   uncertainty than the constraints give, a figure taken from one round of

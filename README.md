@@ -266,7 +266,7 @@ the grade's lane built through placement and held to the floorplan and
 scan targets and to release 1.0's outline, pins and macro places, and
 `signoff run --early` on the grade's placed lane and synthesized top.
 `.ci/run` installs what it needs and calls it. On this machine the whole
-test took 20 min (commit `3dd3402`, with a flow running beside it).
+test took 16 min 52 s at commit `6d7d441`.
 
 `make signoff` builds the 150 MHz grade (`make grade-signoff`, log in
 `build/signoff/grade.log`) beside releases 1.0 and 1.1

@@ -14,7 +14,7 @@ all: vectors
 # Checks of every landing
 # The 150 MHz grade's checks run beside the release checks, with their log
 # in build/test_grade.log.
-TEST_RELEASE = model-test check-vectors bench coverage mutants eco-bench eco-coverage eco-mutants fit_lane-check early \
+TEST_RELEASE = model-test check-vectors bench coverage mutants fit_lane-check early \
                reset-x-rtl scan-shift-placed sram-enables-rtl
 TEST_GRADE = grade-bench fit_lane_150-check grade-early
 .PHONY: test-release test-grade
@@ -72,7 +72,6 @@ scan-shift-placed: build/fit_lane/6_place.odb
 -include grade/levels.mk
 -include flow/flow.mk
 -include flow/views.mk
--include eco/eco.mk
 -include grade/grade.mk
 
 # Own checks of the final databases
@@ -157,10 +156,9 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-# Sign-off of both levels and the ECO top
+# Sign-off of both levels
 # Both levels are built to GDS with their hand-off views, sign-off runs on
-# each, and the own checks follow. The release 1.1 ECO is then built on the
-# release 1.0 top and signed off with its own checks (eco/eco.mk). Every part runs, and the target fails if
+# each, and the own checks follow. Every part runs, and the target fails if
 # any part failed. The flow itself runs one stage at a time; the lane's
 # sign-off runs beside the top's flow, and the top's sign-off beside the own
 # checks that read only the final databases. The checks that read sign-off's
@@ -187,14 +185,13 @@ release-signoff:
 	@for check in $(SIGNOFF_READ_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> build/signoff/failed; \
 	done
-	@$(MAKE) --no-print-directory eco-signoff || true
 	@if [ -s build/signoff/failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff/failed)"; exit 1; fi
-	@echo "signoff: both levels, the ECO top and the own checks ran without a failure"
+	@echo "signoff: both levels and the own checks ran without a failure"
 
 # Sign-off of every release
-# The 150 MHz grade is built and signed off beside releases 1.0 and 1.1,
-# with its log in build/signoff/grade.log. Both copies of the sources are
-# made first, since both parts read the release 1.1 copy.
+# The 150 MHz grade is built and signed off beside release 1.2, with its
+# log in build/signoff/grade.log. Its patched copy of the sources is made
+# first.
 signoff:
 	@mkdir -p build/signoff; rm -f build/signoff/failed build/signoff/grade_failed
 	@$(MAKE) --no-print-directory grade-src
@@ -205,7 +202,7 @@ signoff:
 	if [ $$release -ne 0 ] || [ -s build/signoff/grade_failed ]; then \
 	  echo "signoff: failed: $$(cat build/signoff/failed build/signoff/grade_failed 2>/dev/null | sort -u | tr '\n' ' ')"; exit 1; \
 	fi
-	@echo "signoff: releases 1.0, 1.1 and 2.0 and every own check ran without a failure"
+	@echo "signoff: releases 1.2 and 2.0 and every own check ran without a failure"
 
 # Committed copies of the hand-off views
 # Sign-off's rebuilt check compares them with the views of each build. Copy

@@ -4,15 +4,17 @@ GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
 
 .PHONY: grade-src
 
-# Patch a further copy of the release 1.1 sources
+# Patch a copy of the release sources
+GRADE_RTL := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv))
 grade-src: $(GRADE_SRC)/patched
-build/grade/src.hash: $(ECO_SRC)/patched FORCE
-	@scripts/stamp.sh $@ $(ECO_RTL) tb/karlo_tfm_tb.sv $(ECO_PATCHES) $(GRADE_PATCHES)
+build/grade/src.hash: FORCE
+	@mkdir -p build/grade
+	@scripts/stamp.sh $@ $(GRADE_RTL) tb/karlo_tfm_tb.sv $(GRADE_PATCHES)
 
 $(GRADE_SRC)/patched: build/grade/src.hash
 	@rm -rf $(GRADE_SRC)
 	@mkdir -p $(GRADE_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(GRADE_SRC)/
+	cp -r rtl tb $(GRADE_SRC)/
 	@for patch in $(GRADE_PATCHES); do \
 	  echo "grade: applying $$patch"; \
 	  patch -p1 -s -d $(GRADE_SRC) < $$patch || exit 1; \

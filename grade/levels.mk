@@ -1,6 +1,6 @@
 # Builds of the 150 MHz grade
 
-# Both levels are built again from the release 1.1 sources with the grade's
+# Both levels are built again from the release sources with the grade's
 # patches, at the grade's core period, in build folders of their own. The
 # flow, its settings and the constraints are the release ones, which read
 # the period from KARLO_CLK_PERIOD_NS. The lane's stage and back-end

@@ -21,7 +21,7 @@ module apb_interface (
   input  logic        core_down
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4B54_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4B54_0002;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -63,7 +63,7 @@ module apb_interface (
   // Decode the address
   assign word        = apb_paddr[11:2];
   assign is_id       = word == 10'd0;
-  assign is_register = word[9:4] == 6'd0 && word[3:0] <= 4'd13;
+  assign is_register = word[9:4] == 6'd0;
   assign is_table    = word[9:8] == 2'd1 || word[9:8] == 2'd2;
 
   // Answer ID, unmapped addresses and a core in reset here

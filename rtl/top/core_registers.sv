@@ -21,6 +21,7 @@ module core_registers (
   output logic [31:0] cfg_lock_threshold,
   output logic [4:0]  cfg_power_shift,
   output logic [31:0] cfg_thickness_scale,
+  output logic [15:0] thin_limit,
   output logic        frame_pending,
   input  logic        frame_applied,
   output logic        bist_start,
@@ -29,6 +30,7 @@ module core_registers (
   input  logic [10:0] bist_fail,
   input  logic        gate_done,
   input  logic        gate_malformed,
+  input  logic        thin_counted,
   input  logic        window_idle,
   input  logic        dealer_idle,
   input  logic        fifo_empty,
@@ -59,6 +61,8 @@ module core_registers (
   localparam logic [3:0] THICKNESS_SCALE = 4'd11;
   localparam logic [3:0] GATE_ERRORS     = 4'd12;
   localparam logic [3:0] BIST_FAIL       = 4'd13;
+  localparam logic [3:0] THIN_LIMIT      = 4'd14;
+  localparam logic [3:0] THIN_COUNT      = 4'd15;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -75,6 +79,7 @@ module core_registers (
   logic [9:0]  access_address;
   logic [31:0] access_wdata;
   logic [15:0] gate_errors;
+  logic [15:0] thin_count;
   logic        table_is_cosine;
 
   logic        is_table;
@@ -84,6 +89,7 @@ module core_registers (
   logic        command_frame;
   logic        command_bist;
   logic        command_clear;
+  logic        thin_clear;
   logic        table_grant;
   logic        bist_passed;
   logic [31:0] status_word;
@@ -128,6 +134,7 @@ module core_registers (
   assign command_frame  = register_write && register_index == COMMAND && access_wdata[0];
   assign command_bist   = register_write && register_index == COMMAND && access_wdata[1];
   assign command_clear  = register_write && register_index == COMMAND && access_wdata[2];
+  assign thin_clear     = register_write && register_index == COMMAND && access_wdata[3];
   assign table_grant    = table_is_cosine ? cosine_grant : window_grant;
 
   // Step the access
@@ -269,6 +276,14 @@ module core_registers (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      thin_limit <= 16'd0;
+    end else if (register_write && register_index == THIN_LIMIT) begin
+      thin_limit <= access_wdata[15:0];
+    end
+  end
+
   // Hold a frame start until the input reaches a gate boundary
   // A new command wins over the clear, so a frame start written while the
   // previous one is applied is not lost.
@@ -290,6 +305,21 @@ module core_registers (
       gate_errors <= 16'd0;
     end else if (gate_done && gate_malformed && gate_errors != 16'hFFFF) begin
       gate_errors <= gate_errors + 16'd1;
+    end
+  end
+
+  // Count thin walls
+  // Each counted result adds one below 0xFFFF and nothing at it, so the
+  // clock gate's enable is only the counted result or the clear. With the
+  // saturation in the enable, synthesis took it from the incrementer's
+  // carry chain, and the gate's enable missed setup by 1.4 ns.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      thin_count <= 16'd0;
+    end else if (thin_clear) begin
+      thin_count <= 16'd0;
+    end else if (thin_counted) begin
+      thin_count <= thin_count + {15'd0, thin_count != 16'hFFFF};
     end
   end
 
@@ -329,6 +359,8 @@ module core_registers (
       THICKNESS_SCALE: register_rdata = cfg_thickness_scale;
       GATE_ERRORS:     register_rdata = {16'd0, gate_errors};
       BIST_FAIL:       register_rdata = {21'd0, bist_fail};
+      THIN_LIMIT:      register_rdata = {16'd0, thin_limit};
+      THIN_COUNT:      register_rdata = {16'd0, thin_count};
       default:         register_rdata = 32'd0;
     endcase
   end

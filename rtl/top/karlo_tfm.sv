@@ -59,6 +59,8 @@ module karlo_tfm (
   logic        frame_pending;
   logic        frame_applied;
   logic        bist_start;
+  logic [15:0] thin_limit;
+  logic        thin_counted;
 
   // Table access
   logic        window_request;
@@ -196,6 +198,7 @@ module karlo_tfm (
     .cfg_lock_threshold  (cfg_lock_threshold),
     .cfg_power_shift     (cfg_power_shift),
     .cfg_thickness_scale (cfg_thickness_scale),
+    .thin_limit          (thin_limit),
     .frame_pending       (frame_pending),
     .frame_applied       (frame_applied),
     .bist_start          (bist_start),
@@ -204,6 +207,7 @@ module karlo_tfm (
     .bist_fail           (bist_fail),
     .gate_done           (gate_done),
     .gate_malformed      (gate_malformed),
+    .thin_counted        (thin_counted),
     .window_idle         (gate_idle),
     .dealer_idle         (dealer_idle),
     .fifo_empty          (fifo_empty),
@@ -312,6 +316,8 @@ module karlo_tfm (
     .thk_valid    (thk_valid),
     .thk_ready    (thk_ready),
     .thk_data     (thk_data),
+    .thin_limit   (thin_limit),
+    .thin_counted (thin_counted),
     .idle         (collector_idle),
     .bist_enable  (previous_bist_enable),
     .bist_read    (previous_bist_read),

@@ -12,6 +12,8 @@ module result_collector (
   output logic         thk_valid,
   input  logic         thk_ready,
   output logic [63:0]  thk_data,
+  input  logic [15:0]  thin_limit,
+  output logic         thin_counted,
   output logic         idle,
   input  logic         bist_enable,
   input  logic         bist_read,
@@ -41,6 +43,7 @@ module result_collector (
   logic        previous_match;
   logic [16:0] change_wide;
   logic [7:0]  clear_address;
+  logic        thin_flag;
 
   logic        head_mark;
   logic [1:0]  head_lane;
@@ -180,6 +183,19 @@ module result_collector (
       thk_valid <= state == WRITE;
     end
   end
+
+  // Compare a locked result with the thin-wall limit
+  // The comparison is registered with thk_data to keep thk_ready one gate
+  // away from the count, within the output port budget.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      thin_flag <= 1'b0;
+    end else if (state == WRITE) begin
+      thin_flag <= result_flags[0] && result_thickness < thin_limit;
+    end
+  end
+
+  assign thin_counted = thk_valid && thk_ready && thin_flag;
 
   // Clear the previous line at a frame mark
   always_ff @(posedge clk or negedge rst_n) begin

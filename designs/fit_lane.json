@@ -63,7 +63,8 @@
       "+test=tracking",
       "+test=enables",
       "+test=resets +seed=3",
-      "+test=frames"
+      "+test=frames",
+      "+test=search"
     ],
     "instance": "dut.u_lane0"
   },

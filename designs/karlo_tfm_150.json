@@ -75,7 +75,8 @@
       "+test=tracking",
       "+test=enables",
       "+test=resets +seed=3",
-      "+test=frames"
+      "+test=frames",
+      "+test=search"
     ]
   },
   "spec": "doc/specification.rst",

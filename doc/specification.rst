@@ -241,7 +241,8 @@ evaluates candidate ``S[j]`` on its eight harmonics.
 
 You must keep ``S_min`` above zero and ``S_max - S_min`` at or above
 ``2 * (D - 1) * (STEP_MIN << K_max)``. With the two equal, the widest
-comb reaches both limits. Keep ``S_max / S_min`` below ``(h0 + 6) / (h0 + 5)``
+comb reaches both limits. Within these rules ``lo`` never exceeds ``hi``, so
+every candidate lies between ``S_min`` and ``S_max`` and none wraps. Keep ``S_max / S_min`` below ``(h0 + 6) / (h0 + 5)``
 as well (8/7 for ``h0 = 2``). A comb at a simple ratio of a wall's spacing,
 such as 6/5 or 7/6, lines up one harmonic with the wall and can collect more
 than the lock threshold, so a wider range lets a wall far from every first
@@ -333,7 +334,8 @@ reset every context is invalid and context ``i`` has age ``i``. At the start
 of a pixel of line ``L``:
 
 * If a valid context holds ``L`` and the gate is not marked as a new line,
-  the pixel uses that context's center and search width.
+  the pixel uses that context's center, and its search width limited to
+  ``K_max``.
 * Otherwise the pixel starts from the configured nominal spacing at the
   widest search width (``K_max``). It takes the context that holds ``L``, else
   the lowest-numbered invalid context, else the context of age 3, and sets

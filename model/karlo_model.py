@@ -352,7 +352,7 @@ class Lane:
         if index is not None and not (gate.new_line and self.honour_new_line):
             context = self.contexts[index]
             center = context.center
-            width = context.width
+            width = min(context.width, config.step_shift_max)
         else:
             index = choose_entry(self.contexts, gate.line)
             context = self.contexts[index]

@@ -769,6 +769,39 @@ def run_frames():
     return script
 
 
+# Lower K_max between two pixels of one line, after the first left its
+# context at a wider search width than the new K_max allows
+SEARCH_CASES = [
+    ({REG_HARMONIC: 0, REG_SPACING_NOMINAL: 17000, REG_SPACING_MIN: 15601, REG_SPACING_MAX: 18720,
+      REG_STEP: (7 << 8) | 6, REG_LOCK_THRESHOLD: 0xFFFFFFFF, REG_POWER_SHIFT: 8,
+      REG_THICKNESS_SCALE: 400_000_000, REG_LANE_ENABLE: 0x1},
+     {REG_STEP: 195, REG_LOCK_THRESHOLD: 1000}, 17000.0),
+    ({REG_HARMONIC: 3, REG_SPACING_NOMINAL: 8448, REG_SPACING_MIN: 8148, REG_SPACING_MAX: 9163,
+      REG_STEP: (6 << 8) | 1, REG_LOCK_THRESHOLD: 0xFFFFFFFF, REG_POWER_SHIFT: 9},
+     {REG_STEP: 169, REG_LOCK_THRESHOLD: 3}, 9100.0),
+]
+
+
+def run_search():
+    script = Script("search", 12)
+    script.setup({**BASE_CONFIG, **SEARCH_CASES[0][0]})
+    for line, (config, lowered, spacing) in enumerate(SEARCH_CASES, start=800):
+        script.configure(config)
+        harmonic = config[REG_HARMONIC]
+        seed = (12 << 20) ^ (line << 8)
+        script.gate(line, 0, resonance_gate(spacing, seed, harmonic=harmonic, amplitude=600.0))
+        script.wait_results()
+        script.configure(lowered)
+        script.gate(line, 1, resonance_gate(spacing, seed ^ 1, harmonic=harmonic))
+        script.wait_results()
+    for word in script.engine.results[1::2]:
+        result = unpack_result(word)
+        if result["width"] != 0:
+            raise AssertionError(f"{script.name}: line {result['line']} searched at width {result['width']}")
+    script.end()
+    return script
+
+
 RUNS = {
     "workload": run_workload,
     "partial": run_partial,
@@ -781,6 +814,7 @@ RUNS = {
     "enables": run_enables,
     "resets": run_resets,
     "frames": run_frames,
+    "search": run_search,
 }
 
 

@@ -353,6 +353,16 @@ def test_new_line_mark_restarts_tracking():
     assert widths[1] < BASE.step_shift_max
 
 
+
+def test_lowered_maximum_width_limits_a_context():
+    lane = km.Lane(0)
+    run_line(lane, 5, [None] * 3, BASE)
+    narrow = replace(BASE, step_shift_max=1)
+    result = lane.process(gate(5, 3, mc.resonance_gate(8100.0, 77)), narrow, TABLE)
+    assert result.width == 1
+    assert all(narrow.spacing_min <= spacing <= narrow.spacing_max for spacing in result.spacings)
+
+
 # Engine dealing, gates and results
 
 def loaded_engine(config=None, **options):

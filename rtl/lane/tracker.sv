@@ -54,6 +54,7 @@ module tracker #(
   logic [1:0]  chosen;
   logic        resume;
   logic        chosen_resume;
+  logic [2:0]  resume_shift;
   logic [2:0]  start_shift;
 
   // Candidate preparation
@@ -178,7 +179,10 @@ module tracker #(
   end
 
   // Take the center and search width for the new pixel
-  assign start_shift = chosen_resume ? context_shift[chosen] : cfg_step_shift_max;
+  // A context keeps its width across a write that lowers K_max, so the
+  // width is limited here to keep every candidate inside the spacing range.
+  assign resume_shift = context_shift[chosen] < cfg_step_shift_max ? context_shift[chosen] : cfg_step_shift_max;
+  assign start_shift  = chosen_resume ? resume_shift : cfg_step_shift_max;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

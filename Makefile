@@ -7,7 +7,7 @@ JOBS ?= 8
 # A release run passes --record, so that sign-off writes runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: views-copy all test tap-currents liberty-case vectors check-vectors model-test bench coverage mutants early signoff pictures reset-x-rtl scan-shift-placed sram-enables-rtl
+.PHONY: views-copy all test tap-currents power-window liberty-case vectors check-vectors model-test bench coverage mutants early signoff pictures reset-x-rtl apb-reset-rtl scan-shift-placed sram-enables-rtl
 
 all: vectors
 
@@ -15,7 +15,7 @@ all: vectors
 # The 150 MHz grade's checks run beside the release checks, with their log
 # in build/test_grade.log.
 TEST_RELEASE = model-test check-vectors bench coverage mutants fit_lane-check early \
-               reset-x-rtl scan-shift-placed sram-enables-rtl
+               reset-x-rtl apb-reset-rtl scan-shift-placed sram-enables-rtl
 TEST_GRADE = grade-bench fit_lane_150-check grade-early
 .PHONY: test-release test-grade
 test:
@@ -59,6 +59,11 @@ early: build/fit_lane/6_place.odb build/karlo_tfm/1_synth.v
 # Four-state reset simulation of both RTL levels
 reset-x-rtl:
 	$(PYTHON) scripts/reset_x.py --level rtl
+
+# APB reset around the core's copy of a held access, each path into the core
+# delayed on its own
+apb-reset-rtl:
+	$(PYTHON) scripts/apb_reset.py
 
 # SRAM enables in every testbench run on the RTL
 sram-enables-rtl:
@@ -142,6 +147,13 @@ lane-timing: $(LANE_TIMING_BUILD)/6_final.odb
 	done; \
 	if [ -n "$$failed" ]; then echo "lane_timing: FAIL$$failed"; exit 1; fi; \
 	echo "lane_timing: PASS"
+
+# Sustained windows of the workload run
+# Copy them into [power] of both sign-off configurations whenever the RTL,
+# the testbench or the vectors change.
+power-window:
+	$(PYTHON) scripts/power_window.py --design karlo_tfm --top-config signoff/karlo_tfm.toml \
+	  --lane-config signoff/fit_lane.toml --threads 3 --out build/own/power_window
 
 # Current of each supply tap of the top, from its sign-off IR drop run
 tap-currents:

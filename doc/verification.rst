@@ -28,7 +28,8 @@ Runs
    * - ``idle``
      - configuration and tables loaded, no frame, clocks running
    * - ``mbist``
-     - memory BIST from APB, every SRAM passes, one line a SRAM
+     - memory BIST from APB, every SRAM passes, one line a SRAM, a BIST start
+       swept over the arrival of a gate's first beat
    * - ``registers``
      - every register and both tables read back, unmapped addresses, reset
        values
@@ -43,15 +44,22 @@ Runs
        ``S_min`` and ``S_max``
    * - ``enables``
      - lane enables changed in traffic, with one and with three lanes on four
-       interleaved lines, a line returning to a lane that still holds it
+       interleaved lines, a line returning to a lane that still holds it,
+       first beats held while their lane has no credit or no lane is enabled,
+       enables written while a first beat waits
    * - ``resets``
      - each reset alone in mid-traffic at its minimum length, both together
        from a random point, an access in the first cycle after each reset,
-       tables overwritten before each core reset and reloaded after it
+       tables overwritten before each core reset and reloaded after it, a
+       core reset swept over the handshake of reads and writes
    * - ``frames``
      - frame start with pixels still in the lanes, a one-line scan that
        repeats its line number, change saturation at both limits, results of
        one column back to back
+   * - ``search``
+     - ``K_max`` lowered between two pixels of a line whose context holds a
+       wider search width, at ``h0`` 0 and 3, every candidate between
+       ``S_min`` and ``S_max``
 
 Script format
 -------------
@@ -148,6 +156,27 @@ compared with the next word of the expect file, which holds 64-bit words.
      - ``APB_PARALLEL``
      - address, data
      - start an APB write and go on with the next word without waiting for it
+   * - 0x11
+     - ``ACCESS_RESET``
+     - address, data, offset
+     - start an APB access, a write of data with ``A[0]`` and a read
+       otherwise, and hold ``rst_n`` low for ``A[23:8]`` ns from ``offset``
+       ps after its setup edge. It must not be abandoned. Without
+       ``apb_pslverr`` a read must return data. With ``A[1]`` (``ID``) it
+       must end without ``apb_pslverr``.
+   * - 0x12
+     - ``OFFER``
+     - tags, data
+     - offer a first beat for ``A`` cycles and fail if it is taken. It stays
+       offered for the next ``GATE``, which must start with the same beat.
+   * - 0x13
+     - ``BIST_RACE``
+     - tags, 256 data
+     - write ``COMMAND`` = 0x2 and offer a 256-beat gate ``A`` ``clk`` edges
+       after the write's setup edge, reading ``STATUS`` until the BIST is
+       seen to end. If the BIST started, the first beat must be taken after
+       the last read that saw it running, and the gate's result is not
+       compared. At ``END`` the run fails unless both outcomes were seen.
 
 A command that follows a reset starts in the first ``clk`` cycle after that
 reset is released. While ``rst_n`` is low the bench checks that
@@ -346,8 +375,8 @@ Sign-off runs the testbench on the RTL and on both netlists, and it checks
 coverage, mutants, equivalence and timing of each level. The scripts below
 cover what it does not measure. Each prints its progress and ends with a
 ``PASS`` or ``FAIL`` line, and a missing input is a failure. ``make
-signoff`` runs all of them after both sign-off runs, and ``make test`` runs
-the first three on the RTL and the placed lane.
+signoff`` runs those that read final databases after both sign-off runs,
+and ``make test`` runs those with a ``-rtl`` or ``-placed`` target.
 
 .. list-table::
    :header-rows: 1
@@ -364,6 +393,15 @@ the first three on the RTL and the placed lane.
        control outputs are also checked at their boundaries. ``scan_out``
        is shift data and is not checked, because a chain may end on a data
        register without reset.
+   * - ``apb-reset-rtl``
+     - ``scripts/apb_reset.py``
+     - Icarus on the APB interface and the core registers with their reset
+       synchronizers, each path from the APB side into the core delayed on
+       its own by up to one core period. ``presetn`` falls at 64 points over
+       four core periods after a ``LANE_ENABLE`` write raises its request,
+       with 16 draws of the delays at each. Every copy that the core takes
+       must be the access that was sent, and the settings must show the
+       whole write or none of it. The sweep must see both.
    * - ``mbist-netlist``
      - ``scripts/mbist_netlist.py``
      - memory BIST started from APB on the top's final netlist with the
@@ -415,7 +453,8 @@ the first three on the RTL and the placed lane.
 
 Each script was seen to fail on a bad input: a cut chain link and a clock
 gate held closed (scan), a register without its reset (four-state), an
-SRAM held enabled (enables), a stuck SRAM data bit (BIST), every flop moved
+SRAM held enabled (enables), a held APB access cleared by ``presetn`` (APB
+reset), a stuck SRAM data bit (BIST), every flop moved
 ahead of its gate (clock gates), a net taken out of a SPEF (flat timing and
 clock), the lane of run ``release_1_0c`` with setup at -0.110 ns (lane
 timing), tighter limits (power, skew, pass-through, IR) and a missing

@@ -37,6 +37,9 @@ OP_FIGURE_BEGIN = 0x0D
 OP_INTERVAL_LIMIT = 0x0E
 OP_REPORT_BIST = 0x0F
 OP_APB_PARALLEL = 0x10
+OP_ACCESS_RESET = 0x11
+OP_OFFER = 0x12
+OP_BIST_RACE = 0x13
 
 # Timing estimates in clk cycles
 CLK_NS = 7.35
@@ -49,6 +52,8 @@ BIST_CYCLES = 12000
 END_CYCLES = 10000
 CONFIG_PAUSE = 200
 RESET_NS = 100
+ACCESS_RESET_STEPS = 100
+ACCESS_RESET_STEP_PS = 1650
 
 BASE_CONFIG = {
     REG_HARMONIC: 2,
@@ -256,6 +261,22 @@ class Script:
             self.pixel_timing(gate.lane)
         self.last_gate_end = self.now
 
+    # Offer the first beat of the next gate, which must wait this long
+    def offer(self, line, column, words, cycles):
+        self.emit(OP_OFFER, cycles, (line << 16) | (column << 8), words[0])
+        self.now += cycles
+
+    # Start the BIST against a gate, which the model takes as ignored
+    def bist_race(self, line, column, offset):
+        words = resonance_gate(map_spacing(line, column), (self.seed << 20) ^ (line << 8) ^ column)
+        produced = len(self.engine.results)
+        self.engine.send_beats(line, column, words, True)
+        self.emit(OP_BIST_RACE, offset, (line << 16) | (column << 8), *words)
+        self.now += BIST_CYCLES
+        for gate, _ in self.engine.pixels[produced:]:
+            self.pixel_timing(gate.lane)
+        self.last_gate_end = self.now
+
     def pixel_timing(self, lane):
         start = max(self.now + COMMIT_CYCLES, self.lane_free[lane])
         self.unsettled.append(self.lane_free[lane] <= self.now - 100)
@@ -318,6 +339,18 @@ class Script:
         self.engine.core_reset()
         self.after_core_reset = True
         self.reset_timing()
+
+    # Reset the core behind one access, which is not applied to the model
+    def access_reset(self, address, data=None, offset_ps=0, write=False):
+        local = address == REG_ID
+        if data is None:
+            data, _ = self.engine.apb_read(address)
+        self.counting = False
+        self.emit(OP_ACCESS_RESET, (RESET_NS << 8) | (int(local) << 1) | int(write), address, data, offset_ps)
+        self.engine.core_reset()
+        self.after_core_reset = True
+        self.reset_timing()
+        self.now += APB_CYCLES
 
     def apb_reset(self):
         self.emit(OP_APB_RESET, RESET_NS)
@@ -397,6 +430,9 @@ def run_idle():
     return script
 
 
+BIST_RACE_OFFSETS = 16
+
+
 def run_mbist():
     script = Script("mbist", 4)
     script.configure(BASE_CONFIG)
@@ -424,6 +460,19 @@ def run_mbist():
     for column in range(4, 6):
         for line in lines:
             script.gate(line, column, spiked_gate(map_spacing(line, column), (4 << 20) ^ (line << 8) ^ column))
+    script.wait_results()
+
+    # Start the BIST against a gate offered at each clk edge around the command's arrival
+    # Every step reloads the tables, which a BIST that started has overwritten.
+    # The gates' results stay out of the thin-wall figure, as in the bench.
+    for offset in range(BIST_RACE_OFFSETS):
+        script.load_tables()
+        script.frame_start()
+        script.apb_poll(REG_STATUS, STATUS_IDLE, STATUS_IDLE, 100)
+        script.counting = False
+        script.bist_race(0xA5B0, offset, offset)
+        script.wait_results()
+        script.counting = True
     script.end()
     return script
 
@@ -627,6 +676,9 @@ def check_locked(script, first, lines, from_column):
                                  f"{result['column']} is not locked")
 
 
+OFFER_CYCLES = 1000
+
+
 def run_enables():
     script = Script("enables", 9)
     config = dict(BASE_CONFIG)
@@ -651,6 +703,30 @@ def run_enables():
     script.apb_write(REG_LANE_ENABLE, 0x1, error=0)
     for column in range(4, 6):
         script.resonance(700, column)
+    script.wait_results()
+
+    # Hold a first beat of line 7 while lane 0 has no credit
+    words = [resonance_gate(map_spacing(7, column), (script.seed << 20) ^ (7 << 8) ^ column)
+             for column in range(5)]
+    script.gate(7, 0, words[0])
+    script.gate(7, 1, words[1])
+    script.offer(7, 2, words[2], OFFER_CYCLES)
+    script.gate(7, 2, words[2])
+
+    # Write the enables while the next one waits, which sends line 7 to lane 1
+    script.offer(7, 3, words[3], OFFER_CYCLES)
+    script.apb_parallel(REG_LANE_ENABLE, 0x2)
+    script.gate(7, 3, words[3])
+    script.gate(7, 4, words[4])
+    script.wait_results()
+
+    # Hold a first beat of line 8 while no lane is enabled, with the engine idle
+    words = resonance_gate(map_spacing(8, 0), (script.seed << 20) ^ (8 << 8))
+    script.apb_write(REG_LANE_ENABLE, 0x0, error=0)
+    script.offer(8, 0, words, OFFER_CYCLES)
+    script.apb_read(REG_STATUS, STATUS_IDLE, STATUS_IDLE)
+    script.apb_parallel(REG_LANE_ENABLE, 0x4)
+    script.gate(8, 0, words)
     script.end()
     return script
 
@@ -722,6 +798,19 @@ def run_resets():
         script.idle(50)
         script.apb_read(REG_SPACING_MAX, CONFIG_REGISTERS[REG_SPACING_MAX][0])
         script.apb_read(REG_LANE_ENABLE, 0xF)
+
+    # Sweep a core reset over reads and writes of HARMONIC and reads of ID,
+    # in steps that are a multiple of neither clock period
+    for step in range(ACCESS_RESET_STEPS):
+        offset_ps = step * ACCESS_RESET_STEP_PS
+        script.apb_write(REG_HARMONIC, 7, error=0)
+        script.access_reset(REG_HARMONIC, offset_ps=offset_ps)
+        script.idle(30)
+        script.access_reset(REG_HARMONIC, 9, offset_ps, write=True)
+        script.idle(30)
+        if step % 4 == 0:
+            script.access_reset(REG_ID, ID_VALUE_THIN, offset_ps)
+            script.idle(30)
     script.expect_from()
     script.end()
     return script

@@ -565,8 +565,11 @@ def test_thin_files(name):
     assert any(r["lock"] and r["thickness"] < limit for r in results)
     assert any(not r["lock"] and r["thickness"] < limit for r in results)
     # A core reset clears the limit, so resets counts only up to its first reset
+    # The BIST race's results end mbist and stay out of its figure
     if name == "resets":
         assert 0 < figure < km.thin_count(expected, limit)
+    elif name == "mbist":
+        assert figure == km.thin_count(expected[:-mc.BIST_RACE_OFFSETS], limit)
     else:
         assert figure == km.thin_count(expected, limit)
     assert options & ~(mc.THIN_NEW_SCRIPT | mc.THIN_CLEAR_SEARCH) == 0
@@ -574,7 +577,8 @@ def test_thin_files(name):
 
 # Committed vectors
 
-ARGUMENT_WORDS = {mc.OP_APB_WRITE: 2, mc.OP_APB_READ: 3, mc.OP_APB_POLL: 4, mc.OP_APB_PARALLEL: 2}
+ARGUMENT_WORDS = {mc.OP_APB_WRITE: 2, mc.OP_APB_READ: 3, mc.OP_APB_POLL: 4, mc.OP_APB_PARALLEL: 2,
+                  mc.OP_OFFER: 2, mc.OP_BIST_RACE: 1 + 256, mc.OP_ACCESS_RESET: 3}
 
 
 @pytest.mark.parametrize("name, script", [(name, f"{name}.script.hex") for name in mc.RUNS]
@@ -586,7 +590,7 @@ def test_script_structure(name, script):
     while True:
         opcode = words[position] >> 24
         argument = words[position] & 0xFFFFFF
-        assert opcode <= mc.OP_APB_PARALLEL
+        assert opcode <= mc.OP_APB_PARALLEL or opcode in (mc.OP_ACCESS_RESET, mc.OP_OFFER, mc.OP_BIST_RACE)
         position += 1
         if opcode == mc.OP_END:
             break

@@ -101,12 +101,12 @@ reason = "the APB reset is asserted asynchronously and released through its own 
 [[crossing]]
 scheme = "qualified"
 from = ["request_write", "request_wdata", "request_address"]
-reason = "the APB side holds the access from the rising request until the acknowledge returns, and the core samples it only after the synchronized request"
+reason = "the APB side holds the access from the rising request until the acknowledge returns and has no reset on it, so an APB reset leaves the access as it was while the core may still take it, and the core samples it only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["response_error", "response_rdata"]
-reason = "the core holds its answer from the acknowledge until the request falls, and the APB side takes it only after the synchronized acknowledge"
+reason = "the core holds its answer from the acknowledge until the request falls and has no reset on it, so an acknowledge still in the synchronizer at a core reset takes the answer that the core gave, and the APB side takes it only after the synchronized acknowledge"
 
 # Committed hand-off views against the ones just built
 [[rebuilt]]

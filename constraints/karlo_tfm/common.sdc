@@ -136,6 +136,8 @@ if {$shift_mode} {
 # Crossings between clk and pclk
 # The APB request and acknowledge cross through two-stage synchronizers, and
 # the data that travels with them is held until the other side has sampled it.
+# Neither reset clears that data, so a reset of one side leaves it as it was
+# while the other side may still take it.
 # Bound every path between the clocks to one core period and drop their hold
 # checks, so that the data settles well before the synchronized strobe.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

@@ -88,12 +88,11 @@ module apb_interface (
   end
 
   // Hold the request for the core
-  always_ff @(posedge pclk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_write   <= 1'b0;
-      request_address <= 10'd0;
-      request_wdata   <= 32'd0;
-    end else if (start && !local_answer) begin
+  // The held access has no reset. The core can still copy it for two clk
+  // cycles after an APB reset has cleared the request, and a clear reaching
+  // its bits at different times would turn it into another access.
+  always_ff @(posedge pclk) begin
+    if (start && !local_answer) begin
       request_write   <= apb_pwrite;
       request_address <= word;
       request_wdata   <= apb_pwdata;

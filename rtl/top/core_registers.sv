@@ -25,6 +25,7 @@ module core_registers (
   output logic        frame_pending,
   input  logic        frame_applied,
   output logic        bist_start,
+  output logic        start_hold,
   input  logic        bist_running,
   input  logic        bist_done,
   input  logic [10:0] bist_fail,
@@ -324,13 +325,19 @@ module core_registers (
   end
 
   // Start the BIST only on an idle engine
+  // engine_idle is a cycle old, so the window and a frame start applied at
+  // the last edge are checked again. start_hold keeps wave_ready low for
+  // the next edge, and bist_start blocks the input from then on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_start <= 1'b0;
     end else if (bist_start || command_bist) begin
-      bist_start <= command_bist && engine_idle;
+      bist_start <= command_bist && engine_idle && window_idle && !frame_applied;
     end
   end
+
+  // Hold back dealing while lane enables or a BIST start are written
+  assign start_hold = command_bist || (register_write && register_index == LANE_ENABLE);
 
   // Collect the idle state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -366,11 +373,11 @@ module core_registers (
   end
 
   // Answer the APB side
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response_rdata <= 32'd0;
-      response_error <= 1'b0;
-    end else if (state == ACCESS) begin
+  // The answer has no reset. An acknowledge that is already in the APB side's
+  // synchronizer at a core reset still completes the access, and the answer
+  // it takes must be the one it was given, not a cleared one.
+  always_ff @(posedge clk) begin
+    if (state == ACCESS) begin
       response_rdata <= is_table || access_write ? 32'd0 : register_rdata;
       response_error <= is_table && bist_running;
     end else if (state == READ_DATA) begin

@@ -4,11 +4,13 @@ module dealer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        blocked,
+  input  logic        start_hold,
   input  logic [3:0]  lane_enable,
   input  logic        start_request,
   input  logic [15:0] start_line,
   input  logic [7:0]  start_column,
-  output logic        start_grant,
+  output logic        start_ready,
+  input  logic        start_taken,
   input  logic        word_write,
   input  logic [7:0]  word_address,
   input  logic [31:0] word_data,
@@ -44,6 +46,8 @@ module dealer (
   logic        lookup_ready;
   logic [1:0]  last_lane;
   logic [1:0]  target_lane;
+  logic [1:0]  dealt_lane;
+  logic        dealt_continuing;
   logic [1:0]  credit [4];
   logic [3:0]  commit_delay [3];
 
@@ -61,8 +65,9 @@ module dealer (
   logic [3:0]  lane_grant;
 
   // Look up the line in the map
-  // The map changes only at a grant or a frame start, and neither can fall
-  // between this lookup and the decision that uses it.
+  // The map changes only at a grant or a frame start. The window unit waits
+  // while a frame start is pending, and a grant follows a first beat that
+  // ends the offer, so neither can fall between this lookup and its use.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       hit[i] = map_valid[i] && map_line[i] == start_line;
@@ -113,8 +118,8 @@ module dealer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_ready <= 1'b0;
-    end else if (lookup_ready || start_request) begin
-      lookup_ready <= start_request && !grant && !start_grant;
+    end else if (lookup_ready != start_request) begin
+      lookup_ready <= start_request;
     end
   end
 
@@ -132,15 +137,27 @@ module dealer (
 
   assign chosen_lane  = continuing ? hit_lane : round_robin_lane;
   assign credit_ready = credit[chosen_lane] != 2'd0;
-  assign grant        = lookup_ready && !blocked && lane_enable != 4'd0 && credit_ready && !fifo_full;
+
+  // Deal the offered gate
+  // The window unit raises wave_ready for the first beat one edge after
+  // start_ready, so a LANE_ENABLE write or a BIST command landing at that
+  // edge holds the decision back. Nothing else can take the chosen lane's
+  // credit or fill the order FIFO before the beat is taken, and the choice
+  // of the cycle that takes it is kept for the grant.
+  assign start_ready = lookup_ready && !blocked && !start_hold && lane_enable != 4'd0
+                       && credit_ready && !fifo_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_grant <= 1'b0;
-    end else if (start_grant || grant) begin
-      start_grant <= grant;
+      dealt_lane       <= 2'd0;
+      dealt_continuing <= 1'b0;
+    end else if (lookup_ready) begin
+      dealt_lane       <= chosen_lane;
+      dealt_continuing <= continuing;
     end
   end
+
+  assign grant = start_taken;
 
   // Update the map
   always_ff @(posedge clk or negedge rst_n) begin
@@ -154,7 +171,7 @@ module dealer (
       for (int i = 0; i < 4; i++) begin
         if (2'(i) == entry) begin
           map_line[i] <= start_line;
-          map_lane[i] <= chosen_lane;
+          map_lane[i] <= dealt_lane;
           map_age[i]  <= 2'd0;
         end else if (map_age[i] < map_age[entry]) begin
           map_age[i] <= map_age[i] + 2'd1;
@@ -178,13 +195,14 @@ module dealer (
       last_lane <= 2'd3;
     end else if (apply_frame) begin
       last_lane <= 2'd3;
-    end else if (grant && !continuing) begin
-      last_lane <= chosen_lane;
+    end else if (grant && !dealt_continuing) begin
+      last_lane <= dealt_lane;
     end
   end
 
   // Apply a frame start between gates
-  assign apply_frame = frame_pending && !frame_applied && frame_boundary && !blocked && !fifo_full;
+  assign apply_frame = frame_pending && !frame_applied && frame_boundary && !blocked && !start_hold
+                       && !fifo_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,7 +219,7 @@ module dealer (
   // Count buffer credits
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      lane_grant[i] = grant && chosen_lane == 2'(i);
+      lane_grant[i] = grant && dealt_lane == 2'(i);
     end
   end
 
@@ -227,10 +245,10 @@ module dealer (
       gate_column   <= 8'd0;
       gate_new_line <= 1'b0;
     end else if (grant) begin
-      target_lane   <= chosen_lane;
+      target_lane   <= dealt_lane;
       gate_line     <= start_line;
       gate_column   <= start_column;
-      gate_new_line <= !continuing;
+      gate_new_line <= !dealt_continuing;
     end
   end
 
@@ -288,6 +306,6 @@ module dealer (
     end
   end
 
-  assign idle = !lookup_ready && lane_open == 4'd0;
+  assign idle = lane_open == 4'd0;
 
 endmodule

@@ -59,6 +59,7 @@ module karlo_tfm (
   logic        frame_pending;
   logic        frame_applied;
   logic        bist_start;
+  logic        start_hold;
   logic [15:0] thin_limit;
   logic        thin_counted;
 
@@ -76,7 +77,8 @@ module karlo_tfm (
   logic        start_request;
   logic [15:0] start_line;
   logic [7:0]  start_column;
-  logic        start_grant;
+  logic        start_ready;
+  logic        start_taken;
   logic        word_write;
   logic [7:0]  word_address;
   logic [31:0] word_data;
@@ -118,6 +120,7 @@ module karlo_tfm (
 
   // Memory BIST
   logic        bist_active;
+  logic        input_blocked;
   logic        bist_done;
   logic [10:0] bist_fail;
   logic        lane_bist_start;
@@ -202,6 +205,7 @@ module karlo_tfm (
     .frame_pending       (frame_pending),
     .frame_applied       (frame_applied),
     .bist_start          (bist_start),
+    .start_hold          (start_hold),
     .bist_running        (bist_active),
     .bist_done           (bist_done),
     .bist_fail           (bist_fail),
@@ -225,11 +229,16 @@ module karlo_tfm (
     .cosine_rdata        (cos_rsp_data)
   );
 
+  // Block the input from the BIST start on
+  // The BIST's active flag follows its start by one edge, and the start is
+  // decided on an idle window, so both together keep every first beat out.
+  assign input_blocked = bist_active || bist_start;
+
   window_unit u_window_unit (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .run            (core_run),
-    .blocked        (bist_active),
+    .blocked        (input_blocked),
     .frame_pending  (frame_pending),
     .wave_valid     (wave_valid),
     .wave_ready     (wave_ready),
@@ -240,7 +249,8 @@ module karlo_tfm (
     .start_request  (start_request),
     .start_line     (start_line),
     .start_column   (start_column),
-    .start_grant    (start_grant),
+    .start_ready    (start_ready),
+    .start_taken    (start_taken),
     .word_write     (word_write),
     .word_address   (word_address),
     .word_data      (word_data),
@@ -264,12 +274,14 @@ module karlo_tfm (
   dealer u_dealer (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .blocked        (bist_active),
+    .blocked        (input_blocked),
+    .start_hold     (start_hold),
     .lane_enable    (lane_enable),
     .start_request  (start_request),
     .start_line     (start_line),
     .start_column   (start_column),
-    .start_grant    (start_grant),
+    .start_ready    (start_ready),
+    .start_taken    (start_taken),
     .word_write     (word_write),
     .word_address   (word_address),
     .word_data      (word_data),

@@ -15,7 +15,8 @@ module window_unit (
   output logic        start_request,
   output logic [15:0] start_line,
   output logic [7:0]  start_column,
-  input  logic        start_grant,
+  input  logic        start_ready,
+  output logic        start_taken,
   output logic        word_write,
   output logic [7:0]  word_address,
   output logic [31:0] word_data,
@@ -39,7 +40,6 @@ module window_unit (
   // Input beat
   logic [7:0]  in_index;
   logic        beat_full;
-  logic        beat_go;
   logic [31:0] beat_data;
   logic [7:0]  beat_index;
   logic        beat_final;
@@ -76,11 +76,12 @@ module window_unit (
   logic        accept;
   logic        first_in;
   logic        index_max;
+  logic        waiting;
+  logic        gate_free;
   logic        issue;
   logic        consume;
   logic        grant_next;
   logic        beat_full_kept;
-  logic        beat_go_kept;
   logic        phase_kept;
   logic        ready_next;
   logic [8:0]  sample_number;
@@ -119,21 +120,42 @@ module window_unit (
     end
   end
 
-  // Take the tags from the first beat
+  // Offer a waiting first beat to the dealer
+  // The source holds a beat until it is taken, so the tags are registered
+  // while the first beat waits and the dealer looks them up a cycle later.
+  assign waiting = wave_valid && first_in && !wave_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_request <= 1'b0;
+    end else if (start_request != waiting) begin
+      start_request <= waiting;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_line   <= 16'd0;
       start_column <= 8'd0;
-    end else if (accept && first_in) begin
+    end else if (waiting) begin
       start_line   <= wave_line;
       start_column <= wave_column;
+    end
+  end
+
+  // Tell the dealer that the first beat was taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_taken <= 1'b0;
+    end else if (start_taken || (accept && first_in)) begin
+      start_taken <= accept && first_in;
     end
   end
 
   // Issue one sample a cycle
   // An APB access takes the table for the cycle of its grant, and the issue
   // waits for it.
-  assign issue   = beat_full && beat_go && !table_grant && !blocked;
+  assign issue   = beat_full && !table_grant && !blocked;
   assign consume = issue && phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -146,23 +168,11 @@ module window_unit (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_go <= 1'b0;
-    end else if (accept) begin
-      beat_go <= !first_in;
-    end else if (start_grant) begin
-      beat_go <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       phase <= 1'b0;
     end else if (issue) begin
       phase <= !phase;
     end
   end
-
-  assign start_request = beat_full && !beat_go && !out_active;
 
   // Grant the table to APB
   assign grant_next = table_request && !table_grant;
@@ -176,13 +186,15 @@ module window_unit (
   end
 
   // Decide the next ready
-  // Only the beat register and the frame rule decide, and the port's own
-  // valid enters through accept alone to keep the input path short.
+  // A first beat is taken only in the cycle that the dealer deals its gate,
+  // so its ready follows the dealer's decision on the looked-up line. The
+  // port's own valid enters through accept alone to keep the input path short.
   assign beat_full_kept = beat_full && !consume;
-  assign beat_go_kept   = beat_go || start_grant;
   assign phase_kept     = issue ? !phase : phase;
-  assign ready_next     = run && !blocked && !accept && !(frame_pending && first_in)
-                          && (!beat_full_kept || (beat_go_kept && phase_kept && !grant_next));
+  assign gate_free      = !beat_full && !out_active && !start_taken;
+  assign ready_next     = run && !blocked && !accept
+                          && (first_in ? start_ready && gate_free && !frame_pending
+                                       : !beat_full_kept || (phase_kept && !grant_next));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -319,8 +331,8 @@ module window_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_index <= 8'd0;
-    end else if (start_grant || word_write) begin
-      out_index <= start_grant ? 8'd0 : out_index + 8'd1;
+    end else if (start_taken || word_write) begin
+      out_index <= start_taken ? 8'd0 : out_index + 8'd1;
     end
   end
 
@@ -367,15 +379,15 @@ module window_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_active <= 1'b0;
-    end else if (start_grant || gate_done) begin
-      out_active <= start_grant;
+    end else if (start_taken || gate_done) begin
+      out_active <= start_taken;
     end
   end
 
   // Report a gate boundary
-  // A frame start also waits for wave_ready to fall, so that no first beat
-  // is taken in the cycle that the frame start is applied.
-  assign gate_idle      = !beat_full && first_in && !out_active;
-  assign frame_boundary = gate_idle && !wave_ready;
+  // The boundary also waits for wave_ready to fall, so that no first beat is
+  // taken in the cycle that a frame start or a BIST start is applied.
+  assign gate_idle      = !beat_full && first_in && !out_active && !wave_ready;
+  assign frame_boundary = gate_idle;
 
 endmodule

@@ -635,15 +635,17 @@ Throughput
 ----------
 
 A lane computes for 4,096 cycles a pixel (512 samples, each held for eight
-cycles) and then needs at most 110 cycles of turnaround, so it takes
-4,206 cycles a pixel. With four lanes busy on interleaved lines the engine
-delivers a pixel every 4,206 / 4 = 1,052 cycles on average, or about
-129,000 pixels a second at 136 MHz. A single line keeps only one lane busy,
-at 4,206 cycles a pixel. The testbench measures 4,170 lane cycles a pixel
-on the workload.
+cycles) and then needs at most 110 cycles of turnaround, so it takes 4,206
+cycles a pixel when it meets no other lane at the cosine server. With four
+lanes busy on interleaved lines the engine delivers a pixel every 4,206 / 4
+= 1,052 cycles on average, or about 129,000 pixels a second at 136 MHz. A
+single line keeps only one lane busy, at 4,206 cycles a pixel. The testbench
+measures 4,170 lane cycles a pixel on the workload.
 
-The shared units have room at this rate. The input takes a gate in
-512 cycles (256 beats, one every second cycle), which is 49% of the
-1,052-cycle interval. The cosine server is busy for one burst of 24 reads a
-lane per pixel (``DATAPATHS`` = 3), 96 of every 4,206 cycles. The number of datapaths changes
-the bins (24 to 40) but not the cycles a pixel.
+The shared units have room at this rate. When every gate finds a free lane,
+the input takes a gate every 520 cycles (256 beats, one every second cycle,
+and the dealing of the next gate and the drain of the window pipeline
+between gates), which is 49% of the 1,052-cycle interval. The cosine server
+is busy for one burst of 24 reads a lane per pixel (``DATAPATHS`` = 3), 96
+of every 4,206 cycles. The number of datapaths changes the bins (24 to 40)
+but not the cycles a pixel.

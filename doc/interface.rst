@@ -199,7 +199,14 @@ not listed completes with ``apb_pslverr`` and reads zero.
      - read
      - 0x00000001
      - 0 engine idle, 1 BIST running, 2 BIST done, 3 BIST passed, 7:4 lane
-       busy, 8 frame start pending
+       busy, 8 frame start pending. The engine is idle with no gate taken
+       into the input, dealer or lanes, no result or frame mark waiting, and
+       no BIST. A first beat that waits at the port with ``wave_ready`` low
+       does not make it busy, so a BIST started then runs first.
+       A lane is busy while a gate is written to it or held in its buffers,
+       while a pixel is computed, fitted or divided, while a result is held,
+       and while its BIST runs. Bit 1 can still read 1 in the cycle in which
+       bit 2 rises.
    * - 0x00C
      - ``LANE_ENABLE``
      - read and write
@@ -469,7 +476,8 @@ Where requests meet
      - Handled in order. Each result reads the entry that the result before
        it wrote.
    * - two commands in one ``COMMAND`` write
-     - Frame start, then both clears, then BIST start.
+     - Frame start, then both clears, then BIST start. A frame start written
+       with a BIST start is held until the BIST ends.
    * - ``THIN_COUNT`` clear in the cycle of a counted result
      - As the count rule in the specification gives.
    * - ``THIN_LIMIT`` written during traffic
@@ -497,8 +505,14 @@ bypassed, and every flop is reset directly by ``rst_n`` or ``presetn``.
        logic, dealer, lanes, collector and BIST. ``wave_ready`` and
        ``thk_valid`` are low from the assertion until 4 ``clk`` cycles after
        the release. Pixels in flight are lost. An APB access to any register
-       but ``ID`` completes with ``apb_pslverr`` while the core is in reset.
-       SRAM contents are undefined afterwards.
+       but ``ID`` completes with ``apb_pslverr`` while the core is in reset,
+       and for up to 100 ns after ``rst_n`` rises, until the release has
+       crossed to the ``pclk`` domain. Only an access that the core answered
+       before the assertion can complete without ``apb_pslverr`` once the
+       reset is asserted, within 3 ``pclk`` cycles of the assertion. A read
+       then returns the value that the register held before the reset, and a
+       write took effect before the reset cleared it. SRAM contents are
+       undefined afterwards.
    * - ``presetn`` alone
      - 100 ns
      - Resets the APB interface. An access in progress is abandoned and the

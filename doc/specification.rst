@@ -76,8 +76,9 @@ held through the gate and ``wave_last`` is set on beat 255.
 A gate ends at the beat with ``wave_last`` or at its 256th beat, whichever
 comes first, and takes its line and column from its first beat. A gate that
 ends early, or whose 256th beat has no ``wave_last``, is malformed. Its
-missing samples are zero, the sticky error count is incremented, and its
-result carries the gate-error flag. The next beat after a gate ends always
+missing samples are zero, the sticky error count is incremented once its
+missing words have been written, before its result leaves, and its result
+carries the gate-error flag. The next beat after a gate ends always
 starts a new gate, so the stream realigns after a core reset in the middle of
 a gate.
 
@@ -123,7 +124,10 @@ bit. The dealer holds two buffer credits for each lane. It takes one when it
 accepts the first beat of a gate for that lane and gets it back from the
 lane's one-cycle ``gate_release`` pulse when the lane has finished reading a
 buffer. A gate waits, with ``wave_ready`` low, while its lane has no credit,
-while no lane is enabled, or while the order FIFO is full.
+while no lane is enabled, or while the order FIFO is full. Its first beat is
+taken only in the cycle in which the gate is dealt, so the lane enables, the
+line map and the credits of that cycle decide its lane. ``wave_ready`` rises
+for a first beat three cycles after it is offered at the earliest.
 
 Lane enables only choose the lane of a new line. A lane that is disabled in
 the middle of a line finishes every gate already dealt to it, and the next
@@ -139,7 +143,8 @@ the round-robin order restarts at lane 0, and a frame mark is pushed into the
 order FIFO. When the mark reaches the head of the FIFO, the result collector
 invalidates all 256 entries of the previous-line memory before it handles the
 next result. Results of the earlier frame are therefore compared with the
-earlier frame only, whatever the timing of the command.
+earlier frame only, whatever the timing of the command. At an idle input it
+is applied within a few cycles, once the order FIFO has room for its mark.
 
 Spectral measurement
 --------------------
@@ -242,13 +247,19 @@ evaluates candidate ``S[j]`` on its eight harmonics.
 You must keep ``S_min`` above zero and ``S_max - S_min`` at or above
 ``2 * (D - 1) * (STEP_MIN << K_max)``. With the two equal, the widest
 comb reaches both limits. Within these rules ``lo`` never exceeds ``hi``, so
-every candidate lies between ``S_min`` and ``S_max`` and none wraps. Keep ``S_max / S_min`` below ``(h0 + 6) / (h0 + 5)``
-as well (8/7 for ``h0 = 2``). A comb at a simple ratio of a wall's spacing,
+every candidate lies between ``S_min`` and ``S_max`` and none wraps. We
+recommend keeping ``S_max / S_min`` below ``(h0 + 6) / (h0 + 5)`` as well
+(8/7 for ``h0 = 2``). A comb at a simple ratio of a wall's spacing,
 such as 6/5 or 7/6, lines up one harmonic with the wall and can collect more
 than the lock threshold, so a wider range lets a wall far from every first
 candidate lock on that sidelobe. For a quick first lock, keep the widest
 candidate pitch ``2 * (STEP_MIN << K_max)`` near 300 or below, about the width
-of the comb's main lobe.
+of the comb's main lobe. A weak peak at ``K_max`` keeps the same center and
+width, so the same candidates repeat, and a wall whose energy at the nearest
+candidate of the widest comb stays below the lock threshold is never found
+while it stays there. With ``h0 = 2`` and a pitch of about 300, a wall midway
+between two candidates gives them about a fifth of its own comb energy, so
+set the threshold with that in mind.
 
 Comb fit and lock
 ~~~~~~~~~~~~~~~~~
@@ -432,7 +443,8 @@ Throughput
 
 A lane computes for 4,096 cycles a pixel (512 samples, each held for eight
 cycles), then fits, converts and re-centers within 110 cycles, so it takes at
-most 4,206 cycles a pixel. The turnaround is budgeted as follows.
+most 4,206 cycles a pixel when it meets no other lane at the cosine server.
+The turnaround is budgeted as follows.
 
 .. list-table::
    :header-rows: 1
@@ -509,9 +521,9 @@ read data is available two cycles after the read. The read takes up to
 inputs need up to 1.38 ns of hold there.
 
 Memory BIST runs March C- on every SRAM through its BIST port:
-``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, first with
-all-zero and all-one words. It may start only while the engine is idle. It
-blocks input and APB table access while it runs, opens every lane's clock
+``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, in one pass,
+``w0`` writing all-zero and ``w1`` all-one words. It may start only while the
+engine is idle. It blocks input and APB table access while it runs, opens every lane's clock
 gate, and leaves every SRAM's contents destroyed, so you must reload both
 tables and issue a frame start afterwards. The BIST enable of a macro
 changes only with ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before and

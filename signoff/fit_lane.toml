@@ -47,8 +47,8 @@ reason = "scan chains are stitched by the flow after global placement"
 # whenever the workload vectors change.
 [power]
 workload = "test=workload"
-from_ns = 94212.3
-to_ns = 343340.55
+from_ns = 94366.65
+to_ns = 343494.9
 
 # Lane port budgets, derived from the top's floorplan
 # The top drives the clock pin from its trunk

@@ -63,8 +63,8 @@ reason = "scan chains are stitched by the flow after global placement"
 # absolute, so measure them again whenever the workload vectors change.
 [power]
 workload = "test=workload"
-from_ns = 94138.8
-to_ns = 354850.65
+from_ns = 94315.2
+to_ns = 354982.95
 
 [[fault]]
 patch = "tests/faults/stuck_sram_bit.patch"

@@ -67,8 +67,8 @@ reason = "scan chains are stitched by the flow after global placement"
 # period change. make grade-power-window measures them at the grade's period.
 [power]
 workload = "test=workload"
-from_ns = 94298.94
-to_ns = 330589.08
+from_ns = 94318.92
+to_ns = 330569.1
 
 [[fault]]
 patch = "tests/faults/stuck_sram_bit_150.patch"

@@ -54,7 +54,7 @@ module tracker #(
   logic [1:0]  chosen;
   logic        resume;
   logic        chosen_resume;
-  logic [2:0]  resume_shift;
+  logic [2:0]  limited_shift [4];
   logic [2:0]  start_shift;
 
   // Candidate preparation
@@ -178,11 +178,19 @@ module tracker #(
     end
   end
 
-  // Take the center and search width for the new pixel
+  // Limit each context's width to K_max
   // A context keeps its width across a write that lowers K_max, so the
-  // width is limited here to keep every candidate inside the spacing range.
-  assign resume_shift = context_shift[chosen] < cfg_step_shift_max ? context_shift[chosen] : cfg_step_shift_max;
-  assign start_shift  = chosen_resume ? resume_shift : cfg_step_shift_max;
+  // width is limited to keep every candidate inside the spacing range. Each
+  // context is limited before the choice, to keep the compare off the path
+  // from the chosen context.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      limited_shift[i] = context_shift[i] < cfg_step_shift_max ? context_shift[i] : cfg_step_shift_max;
+    end
+  end
+
+  // Take the center and search width for the new pixel
+  assign start_shift = chosen_resume ? limited_shift[chosen] : cfg_step_shift_max;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -54,8 +54,12 @@ module tracker #(
   logic [1:0]  chosen;
   logic        resume;
   logic        chosen_resume;
-  logic [2:0]  limited_shift [4];
+  logic [2:0]  resume_shift;
+  logic        resume_narrower;
+  logic [15:0] resume_step;
+  logic [15:0] widest_step;
   logic [2:0]  start_shift;
+  logic [15:0] start_step;
 
   // Candidate preparation
   logic        limits_stage;
@@ -178,19 +182,17 @@ module tracker #(
     end
   end
 
-  // Limit each context's width to K_max
-  // A context keeps its width across a write that lowers K_max, so the
-  // width is limited to keep every candidate inside the spacing range. Each
-  // context is limited before the choice, to keep the compare off the path
-  // from the chosen context.
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      limited_shift[i] = context_shift[i] < cfg_step_shift_max ? context_shift[i] : cfg_step_shift_max;
-    end
-  end
-
   // Take the center and search width for the new pixel
-  assign start_shift = chosen_resume ? limited_shift[chosen] : cfg_step_shift_max;
+  // A context keeps its width across a write that lowers K_max, so a
+  // resumed width is limited to K_max to keep every candidate inside the
+  // spacing range. Both half steps are shifted before the choice, which
+  // keeps the compare off the shifter's path.
+  assign resume_shift    = context_shift[chosen];
+  assign resume_narrower = chosen_resume && resume_shift < cfg_step_shift_max;
+  assign resume_step     = 16'(cfg_step_min) << resume_shift;
+  assign widest_step     = 16'(cfg_step_min) << cfg_step_shift_max;
+  assign start_shift     = resume_narrower ? resume_shift : cfg_step_shift_max;
+  assign start_step      = resume_narrower ? resume_step : widest_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,7 +202,7 @@ module tracker #(
     end else if (pixel_start) begin
       current   <= chosen;
       shift     <= start_shift;
-      half_step <= 16'(cfg_step_min) << start_shift;
+      half_step <= start_step;
     end
   end
 
@@ -252,7 +254,7 @@ module tracker #(
       first_spacing <= 16'd0;
     end else if (pixel_start) begin
       center        <= chosen_resume ? context_center[chosen] : cfg_spacing_nominal;
-      first_spacing <= (16'(cfg_step_min) << start_shift) << 1;
+      first_spacing <= start_step << 1;
     end else if (clamp_stage) begin
       if (above || (below && inverted)) begin
         center        <= high[15:0];

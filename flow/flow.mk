@@ -111,7 +111,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 # keep the names that sign-off reads. A level in ECO_LEVELS gets an ECO
 # stage on its routed database, which the finish stage then reads.
 BACKEND_LEVELS ?= fit_lane karlo_tfm $(GRADE_LEVELS)
-ECO_LEVELS ?= karlo_tfm $(GRADE_ECO_LEVELS)
+ECO_LEVELS ?= fit_lane karlo_tfm $(GRADE_ECO_LEVELS)
 STAGE_BACKEND = flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/backend.tcl
 
 define backend_rules
@@ -137,7 +137,8 @@ build/$(1)/9_route.hash: build/$(1)/8_grt.odb FORCE
 	@scripts/stamp.sh $$@ build/$(1)/8_grt.odb flow/scripts/detail_route.tcl $$(STAGE_BACKEND) $$($(1)_BACKEND_SETTINGS)
 
 build/$(1)/9_eco.hash: build/$(1)/9_route.odb FORCE
-	@scripts/stamp.sh $$@ build/$(1)/9_route.odb flow/scripts/eco.tcl $$(STAGE_BACKEND) $$($(1)_BACKEND_SETTINGS)
+	@scripts/stamp.sh $$@ build/$(1)/9_route.odb flow/scripts/eco.tcl $$(STAGE_BACKEND) $$($(1)_BACKEND_SETTINGS) \
+	  $$(wildcard flow/$$($(1)_DESIGN)/eco_settings.tcl)
 
 build/$(1)/10_finish.hash: build/$(1)/$$($(1)_FINISH_INPUT) FORCE
 	@scripts/stamp.sh $$@ build/$(1)/$$($(1)_FINISH_INPUT) flow/scripts/finish.tcl $$(STAGE_BACKEND) $$($(1)_BACKEND_SETTINGS)

@@ -1,6 +1,13 @@
 # Timing ECO on the routed design
 
 source flow/scripts/common.tcl
+
+# Read the level's ECO settings
+# They come ahead of the back-end settings, which a grade extends with its
+# own.
+if {[file exists flow/$level/eco_settings.tcl]} {
+  source flow/$level/eco_settings.tcl
+}
 source flow/scripts/backend.tcl
 if {![info exists eco_rounds]} {
   set eco_rounds 3

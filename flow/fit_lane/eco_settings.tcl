@@ -7,6 +7,9 @@
 # top repairs such paths on the routed database, and the lane takes its
 # margins, with its own reset port. Only the ECO stage reads this file.
 set eco_setup_margin 0.1
+# The lane's own timing keeps 0.05 ns of setup, so a round that starts
+# below that repairs again. One round took the routed lane to +0.027 ns.
+set eco_setup_goal 0.05
 set eco_hold_margin 0.12
 set clock_late_limit 0.35
 set eco_rounds 2

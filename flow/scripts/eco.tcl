@@ -12,6 +12,9 @@ source flow/scripts/backend.tcl
 if {![info exists eco_rounds]} {
   set eco_rounds 3
 }
+if {![info exists eco_setup_goal]} {
+  set eco_setup_goal 0.0
+}
 
 # Format a line of the round table
 proc format_row {row} {
@@ -199,7 +202,7 @@ proc round_figures {stage} {
   dict set figures electrical [expr {[dict get $figures slew] + [dict get $figures capacitance] \
     + [dict get $figures fanout]}]
   set setup_wns [expr {min([sta::worst_slack -corner slow -max], [sta::worst_slack -corner fast -max])}]
-  dict set figures clean [expr {$setup_wns >= 0.0 && [dict get $figures hold_wns] >= 0.0
+  dict set figures clean [expr {$setup_wns >= $::eco_setup_goal && [dict get $figures hold_wns] >= 0.0
     && [dict get $figures electrical] == 0}]
   return $figures
 }

@@ -1,17 +1,17 @@
 name,figure,value
 fit_lane,bench_lane_cycles_per_pixel,4170
-fit_lane,cell_area_um2,683169
+fit_lane,cell_area_um2,682913
 fit_lane,core_area_um2,1.20513e+06
 fit_lane,die_area_um2,1.25611e+06
 fit_lane,excepted_endpoints,0
 fit_lane,exceptions,6
-fit_lane,hold_slack_ns,0.129245
+fit_lane,hold_slack_ns,0.135639
 fit_lane,period_ns,7.35
-fit_lane,power_mw,52.0477
-fit_lane,setup_slack_ns,0.512459
-fit_lane,synth_cells,35725
+fit_lane,power_mw,51.599
+fit_lane,setup_slack_ns,0.357845
+fit_lane,synth_cells,35865
 fit_lane,timed_endpoints,40470
-fit_lane,wire_length_um,1.73401e+06
+fit_lane,wire_length_um,1.75883e+06
 karlo_tfm,bench_lane_cycles_per_pixel,4170
 karlo_tfm,cell_area_um2,214333
 karlo_tfm,core_area_um2,7.04861e+06

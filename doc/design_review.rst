@@ -39,7 +39,7 @@ planned wait for runs that have not been made.
      - The dealer holds two buffer credits a lane. A credit is taken at a
        gate's first beat and returned by the lane's one-cycle
        ``gate_release``.
-     - ``partial``, ``workload``
+     - ``partial``, ``workload``, ``enables``
      - passes in ``bench``
    * - R2
      - After the last pixel of a line or frame the lane holds no gate, so its

@@ -15,7 +15,9 @@ The abstract gives the block as ``CLASS BLOCK`` with its origin at the lower
 left corner and a size of 3,810.24 x 1,905.12 um, twice as wide as tall. The
 outline is derived in Floorplan and clocking, section Outline. The outline,
 pin and tap positions in these notes were read from the abstract and pin
-order file of the routed top of run ``release_1_0e``.
+order file of the routed top of run ``release_1_0e``. Release 1.2's run
+``release_1_2b`` gives the same pin order file, byte for byte, and the
+same outline and pins in its abstract.
 
 Place the block in R0. The floorplan sets every pin side for that
 orientation only. In R0 the waveform input faces the beamformer, the taps
@@ -109,7 +111,7 @@ Every tap is 20 um wide and 10 um tall. The centers below are rounded to
 
 Size your straps and the vias at the taps for the currents below. They
 are the currents through the edge of each tap in sign-off's static IR drop
-analysis of run ``release_1_0e``, at the power that sign-off gives the
+analysis of run ``release_1_2b``, at the power that sign-off gives the
 sustained part of the testbench's workload run (``make tap-currents``).
 Taps are listed from west to east.
 
@@ -124,19 +126,19 @@ Taps are listed from west to east.
      - Tap 4
      - All taps
    * - VDD
-     - 17.9 mA
-     - 57.2 mA
-     - 37.4 mA
-     - 45.4 mA
-     - 37.4 mA
-     - 195.3 mA
-   * - VSS
-     - 23.1 mA
-     - 39.0 mA
-     - 38.3 mA
-     - 36.8 mA
+     - 17.7 mA
+     - 56.5 mA
+     - 36.9 mA
      - 44.8 mA
-     - 181.9 mA
+     - 36.9 mA
+     - 192.9 mA
+   * - VSS
+     - 22.8 mA
+     - 38.5 mA
+     - 37.8 mA
+     - 36.4 mA
+     - 44.2 mA
+     - 179.7 mA
 
 At 1.25 times full load, as the IR drop budget assumes, each figure is a
 quarter higher.
@@ -219,19 +221,19 @@ reverse.
      - Typical (``typ_1p20V_25C``)
      - Fast (``fast_1p32V_m40C``)
    * - ``clk``
-     - 3.58 ns
-     - 2.27 ns
-     - 1.55 ns
+     - 3.25 ns
+     - 2.06 ns
+     - 1.41 ns
    * - ``pclk``
      - 0.71 ns
      - 0.46 ns
      - 0.32 ns
 
 The figures are the mean register clock arrivals that the top's Liberty
-views of run ``release_1_0e`` state, measured from the clock pins with
+views of run ``release_1_2b`` state, measured from the clock pins with
 sign-off's parasitics of each corner and an ideal edge at the pin. With the
 ``sg13g2_buf_4`` driver that the constraints assume, sign-off measures
-3.77, 2.39 and 1.62 ns for ``clk``. Each Liberty view ends with a comment line for each clock that states the
+3.44, 2.18 and 1.48 ns for ``clk``. Each Liberty view ends with a comment line for each clock that states the
 mean register clock arrival at its corner, in the form
 ``/* mean register clock arrival: clk N ns */``. The timing arcs of the
 views count from the clock pin with no source latency.
@@ -329,8 +331,8 @@ length covers the synchronizers of both domains and the return of the APB
 handshake to idle. A reset of one domain alone leaves the other working.
 While the core is in reset, ``wave_ready`` and ``thk_valid`` stay low until
 4 ``clk`` cycles after the release, and APB accesses to any register but
-``ID`` complete with ``apb_pslverr``. The effect of each reset is described
-in Interface, section Resets.
+``ID`` complete with ``apb_pslverr`` until up to 100 ns after the release.
+The effect of each reset is described in Interface, section Resets.
 
 A typical power-up sequence is:
 
@@ -389,8 +391,9 @@ a frame start is held until the BIST ends.
 
 After a core reset you must repeat steps 1 to 3 of the start sequence,
 because the configuration is reset and the SRAM contents are undefined. An
-APB reset alone changes nothing in the engine, but an access in progress is
-abandoned and must be repeated.
+APB reset alone changes nothing in the engine but the access in progress,
+which the core performs whole or not at all. Its answer is lost, so read
+back a register that you wrote before you rely on it.
 
 Test
 ----
@@ -401,9 +404,9 @@ are bypassed, and every flop is reset directly by ``rst_n`` or
 ``presetn``. Hold both resets high during shift, and tie ``test_mode`` and
 ``scan_en`` low in normal operation. Shift both clocks at 25 MHz.
 
-The block has twelve chains, 18,914 flops in all. The lengths below were
+The block has twelve chains, 18,950 flops in all. The lengths below were
 traced, and a pattern shifted through every chain, on the final netlists of
-run ``release_1_0e``. Chains 0 to 7 belong to the lanes, two for
+run ``release_1_2b``. Chains 0 to 7 belong to the lanes, two for
 each lane, 8 to 10 to the top's ``clk`` domain, and 11 to its ``pclk``
 domain. No chain crosses between domains, so the block needs no lockup
 latch. If you concatenate its chains with chains in other clock domains,
@@ -461,17 +464,17 @@ you must add your own.
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk``
      - top
-     - 380
+     - 392
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
      - ``clk``
      - top
-     - 380
+     - 392
    * - 10
      - ``scan_in[10]``, ``scan_out[10]``
      - ``clk``
      - top
-     - 379
+     - 391
    * - 11
      - ``scan_in[11]``, ``scan_out[11]``
      - ``pclk``
@@ -527,6 +530,72 @@ state of the work tree. ``build/handoff/manifest.txt`` gives the same in
 readable form. The constraints of ``mbist`` and ``shift`` are first
 written to ``build/LEVEL/handoff_modes/``, and the logs of the hand-off go
 to ``build/LEVEL/logs/``.
+
+Release 1.2
+-----------
+
+Release 1.2 mends five faults of release 1.1 at the ports and lays both
+levels out again from the mended sources, with the release flow, outline,
+pins, pin order, supply taps and macro places. The register map and ``ID``
+(0x4B540002) are those of release 1.1. What changes for you is listed
+below, and the interface document gives each rule in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - first beat of a gate
+     - taken at once, and the gate dealt when its lane has a credit
+     - taken only in the cycle in which the gate is dealt, three cycles
+       after it is offered at the earliest, so ``wave_ready`` stays low
+       while its lane has no credit, while no lane is enabled or while the
+       order FIFO is full
+   * - lane of a gate
+     - from the enables, line map and credits at the grant
+     - from those of the cycle in which its first beat is taken
+   * - gate interval with every lane free
+     - 521 cycles
+     - 520 cycles
+   * - ``STATUS`` bit 0 while a first beat waits
+     - low
+     - high, so a BIST started then runs first
+   * - BIST start that meets a first beat
+     - could run with the gate half taken
+     - ignored, or no beat is taken before the BIST ends
+   * - APB access that meets a core reset
+     - could complete with zero and no ``apb_pslverr``
+     - completes with ``apb_pslverr``, or within 3 ``pclk`` cycles with
+       the value that the core gave before the reset
+   * - APB access that meets an APB reset
+     - could reach another register
+     - performed whole or not at all
+   * - search width of a line after ``K_max`` is lowered
+     - kept
+     - limited to ``K_max``, so every candidate stays between ``S_min`` and
+       ``S_max``
+   * - hand-off views
+     - ``views/karlo_tfm_eco/``, ``views/manifest_karlo_tfm_eco.csv``
+     - ``views/fit_lane/``, ``views/karlo_tfm/``, ``views/manifest.csv``,
+       from the release run ``release_1_2b``
+   * - scan chains 8 to 10
+     - 380, 413 and 379 flops
+     - 392, 392 and 391 flops
+
+Your source must hold a first beat with ``wave_valid`` high until it is
+taken, as the handshake of the input requires. Writing ``LANE_ENABLE`` to
+zero now stops the input at a gate boundary.
+
+The port list, the pin file and the abstract's outline and pins are those
+of release 1.1. The timing views are new: 315 of the 350 timing arcs of
+the slow Liberty view changed by more than 50 ps, taking the largest value
+of each arc's tables, so budget the ports with the release 1.2 views. The
+APB address setup to ``pclk`` fell from up to 4.29 ns to up to 2.29 ns.
+The view's clock tree path arcs of ``clk`` give 3.10 ns as the shortest
+path and 1.73 ns as the longest, which cannot both hold, and this was not
+analysed; use the mean register arrival of `Clocks`_ to balance your
+registers.
 
 Release 1.1
 -----------
@@ -647,7 +716,9 @@ The following figures rest on an estimate or were not checked.
 * Scan is constrained and simulated for shift only. Capture, with
   ``test_mode`` high and ``scan_en`` low, is not a timed mode, and no test
   patterns or fault coverage were produced.
-* The views come from the release run ``release_1_0e``, which passed
-  sign-off at both levels. A build of a commit that changes any input of a
+* The views come from the release run ``release_1_2b``. Its lane passed
+  sign-off, and its top misses removal in shift at the core reset
+  synchronizer by 0.031 ns at the fast corner, flat hold by 0.005 ns and
+  the flat skew bound (0.896 ns against 0.8 ns), as the README lists. A build of a commit that changes any input of a
   flow stage gives other views, and sign-off's ``rebuilt`` check then
   fails until they are copied again.

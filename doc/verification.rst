@@ -183,16 +183,11 @@ reset is released. While ``rst_n`` is low the bench checks that
 ``wave_ready`` and ``thk_valid`` are low, and it accepts no result until the
 next ``EXPECT_FROM``.
 
-Release 1.1 checks
-------------------
+Thin-wall count checks
+----------------------
 
-The testbench of release 1.1 is ``tb/karlo_tfm_tb.sv`` with ``eco/tb.patch``
-applied. ``make eco-src`` patches a copy of the sources in
-``build/karlo_tfm_eco/src``, and ``make eco-bench``, ``make eco-coverage`` and
-``make eco-mutants`` run sign-off's checks on it. It runs the same scripts and
-expect files as release 1.0. Each run also reads
-``tests/cases/NAME.thin.hex``, which the model writes, and fails when the file
-is missing or short.
+Each run also reads ``tests/cases/NAME.thin.hex``, which the model writes,
+and fails when the file is missing or short.
 
 .. list-table::
    :header-rows: 1
@@ -239,14 +234,17 @@ results and ``registers`` sets its limit from its script, so both write none.
      - 15,588
      - 12
    * - ``enables``
-     - 9,748
-     - 4
+     - 9,750
+     - 5
    * - ``resets``
      - 9,990
      - 2, all before the first core reset
    * - ``frames``
      - 40,000
      - 9
+   * - ``search``
+     - 49,091
+     - 1
 
 The bench keeps its own count. It counts every result that it takes with the
 lock bit set and a thickness below the limit that stood when the result was
@@ -264,7 +262,7 @@ run the bench:
 Every access must complete without ``apb_pslverr``. In ``resets`` the first
 core reset clears the limit, so the end reads a limit and a count of zero.
 
-The release 1.1 script of ``registers`` reads ``ID`` as 0x4B540002 and both
+The script of ``registers`` (``registers.thin.script.hex``) reads ``ID`` as 0x4B540002 and both
 new registers at their reset value of zero. It writes ``THIN_LIMIT`` with the
 four patterns and reads them back masked to 16 bits, reads it at a byte
 offset, writes ``THIN_COUNT`` and reads it unchanged, and writes ``COMMAND``
@@ -326,25 +324,30 @@ RTL and with its synthesis.
 .. list-table::
    :header-rows: 1
 
-   * - Check of the release 1.1 top
+   * - Check of the top (run ``release_1_2b``)
      - Result
      - Bar
-   * - bench (``make eco-bench``)
-     - 15 of 15 items, every run passes
+   * - bench (``make bench``)
+     - 16 of 16 items, every run passes
      -
    * - coverage, lines / branches
-     - 99.2% / 98.7%
+     - 99.5% / 99.1%
      - 90% / 90%
    * - mutants, all modules / control
      - 26 of 30 / 16 of 20
      - 26 of 30 / 14 of 20
 
-The mutant draw holds no mutant of the thin-wall logic, and the eight
-survivors are those of the release 1.0 top, the seven listed in the run record
-of the testbench and ``lane_reset_hold[2]`` stuck at 0 in ``clock_reset``.
-That one shows only when the lane reset flop powers up low, which the bench
-cannot set. Scratch edits of the RTL (not committed) stand in for mutants of
-the new logic. Each one fails the bench in the runs shown.
+The draw holds no mutant of the thin-wall logic. Its eight survivors are
+four registers without a reset that the bench cannot start from another
+value (``fail_q`` of a lane's BIST engine, the first stages of two APB
+synchronizers and the order FIFO's entries), ``lane_reset_hold[2]`` stuck
+at 0 in ``clock_reset``, which shows only when the lane reset flop powers
+up low, the Goertzel loop's ``loop_step`` and a tracker context's ``take``
+stuck at 1, and ``first_in`` stuck at 1 in the window unit's ``waiting``
+term, which only reloads the held line in the middle of a gate. Scratch
+edits of the release 1.1 RTL (not committed) stood in for mutants of the
+thin-wall logic, with the eleven runs of that bench. Each one failed it in
+the runs shown, and they were not repeated on release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -463,8 +466,8 @@ database (all).
 Checks of the 150 MHz grade
 ---------------------------
 
-The grade (release 2.0) is tested with the release 1.1 testbench
-unchanged. ``make grade-src`` copies the release 1.1 sources to
+The grade (release 2.0) is tested with the release testbench unchanged.
+``make grade-src`` copies the release sources to
 ``build/grade/src`` and applies ``grade/lane.patch`` and
 ``grade/top.patch``. The grade's design descriptions
 (``designs/fit_lane_150.json``, ``designs/karlo_tfm_150.json``) give

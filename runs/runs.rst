@@ -293,6 +293,28 @@ been run.
      - 0
      - 0 (DRC and LVS clean)
      - as ``release_1_0e``, 939 cells added and 353 removed
+   * - `release_1_2a <release_1_2a.rst>`_
+     - ``fit_lane``, release 1.2 RTL
+     - detailed route (first form), tree stage (second form); stopped
+     - -0.010 ns (flow, first form), +0.006 ns at the tree stage (second form)
+     - -0.019 ns (flow, first form)
+     - +0.088 ns fast (flow, first form)
+     - 0
+     - 0 router violations (first form)
+     - 1,545.60 x 812.70 um
+   * - `release_1_2b <release_1_2b.rst>`_
+     - both, release 1.2
+     - clean clone, ``make release-signoff`` ending at ``f3d0c61``: the lane
+       SIGNOFF PASS with ``--release``; the top fails removal in shift, and
+       flat timing and clock spread fail, because its timing ECO kept no
+       round
+     - lane +0.358 ns, top +0.509 ns (sign-off), flat +0.147 ns
+     - 0 ns at both (sign-off), flat 0 ns
+     - lane +0.136 ns, top -0.031 ns (removal in shift, fast), flat -0.005 ns
+     - 0
+     - DRC and LVS clean at both levels
+     - lane 1,545.60 x 812.70 um, 682,913 um2 of cells; top 3,810.24 x
+       1,905.12 um, 12,295 cells
    * - `grade_lane <grade_lane.rst>`_ (``grade_lane_a``)
      - ``fit_lane`` at 6.66 ns, release 1.1 RTL
      - global route

@@ -11,41 +11,82 @@ collector, APB interface, memory BIST and eleven SRAMs in all.
 
 ![Routed top level](runs/karlo_tfm_final.png)
 
-The routed top level of the release run `release_1_0e`: the four lanes in
+The routed top level of the release run `release_1_2b`: the four lanes in
 the east, the spine with the cosine SRAM between the lane rows, and the
 west column with the previous-line and window SRAMs turned by 90 degrees.
 
 ## Status
 
-Release 1.0 is **signed off** (commit `2cb7eac`, run `release_1_0e`).
-Release 1.1, the thin-wall count added by a functional ECO on the routed
-release 1.0 top, is **signed off**: SIGNOFF PASS on
-`signoff/karlo_tfm_eco.toml` with `--release`, `fit_lane` and `karlo_tfm`
-SIGNOFF PASS with `--release` in the same run, and every own check
-passing on the ECO top. Release 1.1 is commit `ea610cf`. Its figures
-come from the release run `release_1_1c` (`runs/release_1_1c.rst`), which
-built release 1.0 and then the ECO from a clean clone of `ea610cf` in one
-`make` run, and from `signoff run --release` on that run's build at the
-same commit. The commits after `ea610cf` change only the ECO top's
-manifest, documents and run records, and no input of a flow stage.
+Release 1.2 is the release 1.1 engine with five faults at its ports
+mended, and both levels laid out again in a new run at 136 MHz. It is
+**not signed off**. The lane gives SIGNOFF PASS with `--release`. The top
+misses one check of sign-off, removal in shift at the core reset
+synchronizer's two registers by 0.031 ns at the fast corner, and two own
+checks miss: flat timing, by 0.005 ns of hold at the window SRAM's
+`A_DIN[10]`, and clock spread, with 0.896 ns of skew against 0.8 ns. Every
+other check and own check passes. All three misses follow from the top's
+timing ECO, whose first round mended the hold and balanced the lanes'
+clocks but took the flow's path from `rst_n` to the lanes' reset pins to
+-0.481 ns, so the stage kept the routed database. `signoff/pending` lists
+each of them.
+
+The figures come from the release run `release_1_2b`
+(`runs/release_1_2b.rst`), which ran `make release-signoff` from a clean
+clone and ended at commit `f3d0c61`, and from sign-off runs on that run's
+build with its views committed: `--release` for the lane at commit
+`db052e5`, and a plain run for the top at commit `fbabdec`, which
+gave SIGNOFF OPEN with 31 checks passing and `slack` open. The register map and `ID` are those of release 1.1.
+
+- A gate's first beat is taken only in the cycle in which the gate is
+  dealt, so `wave_ready` stays low for it while its lane has no credit,
+  while no lane is enabled or while the order FIFO is full, and the lane
+  enables of that cycle choose its lane.
+- A BIST start is decided on the input's state of the same cycle and
+  blocks the input from then on, so a first beat never meets it halfway.
+- The core's answer to an APB access and the APB side's held access have
+  no reset. An access that meets a core reset completes with
+  `apb_pslverr` or with the answer the core gave, and the core performs an
+  access that meets an APB reset whole or not at all.
+- A pixel that resumes a line takes the smaller of the line's search width
+  and `K_max`, so every candidate stays between `S_min` and `S_max` after
+  a write lowers `K_max`.
+
+Each mend has a testbench run that fails on the release 1.1 RTL and passes
+now: `enables` (first beats held with no credit and with no lane enabled,
+and enables written while a first beat waits), `mbist` (a BIST start swept
+over the arrival of a first beat), `resets` (a core reset swept over the
+handshake of reads and writes) and `search` (`K_max` lowered within a
+line). `make apb-reset-rtl` delays each held bit into the core on its own
+around an APB reset, and failed 662 of 1,024 trials on the release 1.1 RTL
+and none now. CI runs all of them. Sign-off's bench takes at most 12 runs, so
+`enables`, `mbist` and `resets` carry the new cases.
+
+The lane's layout needed two more changes (runs `release_1_2a` and
+`release_1_2b`). The search width limit shifts the step two ways side by
+side, which keeps its compare off the chosen context's and the port's
+paths, and the lane has the top's timing ECO stage with a 0.05 ns setup
+goal, which took its routed setup from -0.174 ns to +0.105 ns in the
+flow's timing.
 
 ### Release 2.0, the 150 MHz grade
 
-Release 2.0 is the release 1.1 engine built again at a 6.66 ns core clock,
-a drop-in for the chip with the same function, register map, `ID`,
-outlines, pins, pin order and memories. It is **not signed off**: its
-release run has not been made, and the one build of both grade levels
-gives SIGNOFF FAIL at both. The grade's sources, configurations, flow
-settings and own checks are in place, and the figures below come from
-development runs at commit `3dd3402` (`runs/grade_lane.rst`,
-`runs/grade_clock.rst`, `runs/grade_top_probe.rst`, `runs/grade_top.rst`).
-Commit `2eca903` adds the lane's timing ECO stage, which has not run
-through `make`.
+Release 2.0 is the release engine built again at a 6.66 ns core clock, a
+drop-in for the chip with the same function, register map, `ID`,
+outlines, pins, pin order and memories. It is **not signed off**, and its
+work waits behind release 1.2: its release run has not been made, and the
+one build of both grade levels gives SIGNOFF FAIL at both. The grade's
+sources are the release 1.2 sources with the grade's patches, so they
+carry the mends, and CI runs the grade's bench on them. The figures below
+come from development runs at commit `3dd3402`, on the release 1.1
+sources before the mends (`runs/grade_lane.rst`, `runs/grade_clock.rst`,
+`runs/grade_top_probe.rst`, `runs/grade_top.rst`). No grade level has
+been built from the mended sources. Commit `2eca903` adds the lane's
+timing ECO stage, which has not run through `make`.
 
 - The grade is configured in `signoff/fit_lane_150.toml` and
   `signoff/karlo_tfm_150.toml` with the locked limits of those names,
   built in `build/fit_lane_150/` and `build/karlo_tfm_150/` from the
-  release 1.1 sources with `grade/lane.patch` and `grade/top.patch`
+  release sources with `grade/lane.patch` and `grade/top.patch`
   (`make grade-src`), and the module names stay `fit_lane` and
   `karlo_tfm`. The constraints, flow scripts and settings are the
   release ones, which take the core period from `KARLO_CLK_PERIOD_NS`
@@ -57,9 +98,9 @@ through `make`.
   (4,170 in release 1.x, at most 4,206) and its turnaround 75 of 110
   cycles, and the Goertzel loop keeps its eight registers. The window
   multiply of the top is recoded over its existing stages and adds no
-  cycle. On the grade's RTL the bench passes 15 of 15 items at 6.66 ns
-  (`make grade-bench`), and `resets` and `registers` pass at 7.35, 6.9
-  and 6.66 ns (`make grade-periods`).
+  cycle. On the grade's RTL with the mends, the bench passes 16 of 16
+  items at 6.66 ns (`make grade-bench`), and `resets` and `registers`
+  pass at 7.35, 6.9 and 6.66 ns (`make grade-periods`).
 - The lane's tree repeats its trunk every 500 um instead of 100 um, which
   brings the lane's mean register arrival to 1.75 ns at the tree stage
   (2.09 ns with the release settings, 1.98 ns in release 1.0).
@@ -89,135 +130,58 @@ through `make`.
 | power at sign-off, lane / top | 52.05 / 218.38 mW | 58.23 / 243.39 mW |
 | IR at 1.25 times full load, VDD / VSS | 1.102 / 1.147% | 1.204 / 1.273% |
 
-### Release 1.1
+### Releases 1.1 and 1.0
 
-Release 1.1 adds `THIN_LIMIT`, `THIN_COUNT`, `COMMAND` bit 3 and `ID`
-0x4B540002 to the top (`doc/interface.rst`, `eco/`). The release 1.0
-sources, constraints, flow and sign-off configuration are unchanged, and
-`make` still builds release 1.0 from them. The RTL and testbench changes
-are `eco/rtl.patch` and `eco/tb.patch`, which `make eco-src` applies to a
-copy. The ECO has its own sign-off configuration,
-`signoff/karlo_tfm_eco.toml`, with the locked limits, a `[frozen]` table
-whose start is the release 1.0 top, and the patched synthesis as
-`files.synth`.
+Release 1.1 (commit `ea610cf`, run `release_1_1c`, `runs/release_1_1c.rst`)
+added `THIN_LIMIT`, `THIN_COUNT`, `COMMAND` bit 3 and `ID` 0x4B540002 to
+release 1.0 by a functional ECO on the routed release 1.0 top. It was
+signed off: SIGNOFF PASS on `signoff/karlo_tfm_eco.toml`, `fit_lane` and
+`karlo_tfm` with `--release`, and every own check passing on the ECO top
+(setup +0.322 ns, hold +0.160 ns, 218.38 mW, IR drop 0.4185%). Its views
+stay in `views/karlo_tfm_eco/` with `views/manifest_karlo_tfm_eco.csv`.
 
-- Run `release_1_1c`: `make FLOW_THREADS=8 JOBS=4 SIGNOFF_ARGS=--record
-  signoff` from a clean clone of `ea610cf` took 4 h 46 min (release 1.0
-  2 h 13 min, the ECO 2 h 33 min), and `make handoff` followed. It
-  repeats run `release_1_1b` (`runs/release_1_1b.rst`), whose clone moved
-  to two later ECO script commits while it ran, and gave the same ECO
-  database byte for byte.
-- Release 1.0 in that run: SIGNOFF PASS at `fit_lane` and `karlo_tfm`,
-  also with `--release`, every own check passing, and the ECO's start
-  checked against the release 1.0 manifest.
-- On the patched RTL, sign-off's bench passes 15 of 15 items, coverage
-  is 99.2% of lines and 98.7% of branches, and the mutants score 26 of 30
-  and 16 of 20. CI runs all three (`make test`). Saturation of
-  `THIN_COUNT` at 0xFFFF is beyond the bench's length and is covered by
-  the model's tests only.
-- The cone finder (`eco/cones.py`) finds 53 changed register inputs and
-  2 changed gate enables; the patch copies 599 cells (564 cone cells, 33
-  registers, 2 clock gates) of a synthesis that is 143 cells larger than
-  release 1.0's (6,105 against 5,962).
-- The patch stage (`eco/thin_patch.tcl`, 3,261 s) removes the 358 cells
-  the cones replace (353 listed under `[frozen]`, 5 antenna diodes),
-  places the copies at the mean of their connections, again with
-  connections weighed by setup slack, spread to the top's placement
-  density, hangs each new clock gate on the release leaf that brings its
-  registers nearest the release's mean arrival, stitches the 33 new
-  registers into chain 9, repairs the patch on placement estimates and
-  routes it with antenna diodes of its own. Three timing rounds
-  (`eco/rounds.py`, 4,027 s) took setup from -0.505 ns to -0.144 ns and
-  +0.052 ns; the third gained nothing, so the second round's database
-  stands.
-- Sign-off of the ECO top: setup +0.322 ns, hold +0.160 ns, power 218.38
-  mW, IR drop 0.4185%, DRC and LVS clean, `equiv`, `rtl`, `frozen`,
-  `structure` and `crossings` pass; `frozen`: cells_added 939,
-  cells_removed 353, cells_resized 19, cells_moved 0, nets_rerouted
-  2,506, against 143 cells more in synthesis. Within the run it gave
-  SIGNOFF PASS with 32 checks (`rebuilt` among them), and
-  `signoff run signoff/karlo_tfm_eco.toml --release` on the run's build
-  gave SIGNOFF PASS with 33 checks, `rebuilt`, `record`, `faults` and
-  `mutants` among them (`lock`, not applicable in the clone, passes in
-  the project's checkout).
-- Own checks on the ECO top with the release 1.0 lanes all pass: flat
-  timing (setup +0.205 ns, hold +0.098 ns), clock spread (4.273 ns
-  insertion, 0.538 ns skew slow, 0.277 ns fast), scan shift (all 12
-  chains, chain 9 413 flops, +33), four-state reset, memory BIST 11 of
-  11, clock gates (99.30% flat, the top's own 89.52% against 89.23%),
-  workload power (idle 3.4%, partial 28.6% of full load), SRAM enables
-  and IR budget (1.102% on VDD, 1.147% on VSS at 1.25 times full load).
-- The ECO top's views and manifest are in `views/karlo_tfm_eco/` and
-  `views/manifest_karlo_tfm_eco.csv`, and `runs/karlo_tfm_eco_new_cells.png`
-  shows its layout with the new cells marked. The integration notes say
-  what changed for the integrator.
+Release 1.0 (commit `2cb7eac`, run `release_1_0e`, `runs/release_1_0e.rst`)
+was signed off with SIGNOFF PASS at both levels with `--release` and
+every own check passing: `fit_lane` setup +0.512 ns and hold +0.129 ns,
+`karlo_tfm` setup +0.553 ns and hold +0.152 ns, flat timing +0.329 /
++0.098 ns.
 
-### Release 1.0
-
-Release 1.0 is commit `2cb7eac`. The release run `release_1_0e`
-(`runs/release_1_0e.rst`) ran `make signoff` from a clean clone of commit
-`2cb7eac` in 2 h 7 min, and every figure below comes from it. In that run
-every own check passed, flat timing included. Sign-off gave SIGNOFF PASS at
-`fit_lane` (30 checks). At `karlo_tfm` 31 checks passed. `rebuilt` was
-open and `record` failed there, both because `views/` and the pending list
-still held the top's views of run `release_1_0d`. The run's views and
-figures were then committed with an empty pending list (commit `b151e94`,
-which changes no flow input), and `signoff run --release` on the run's
-build gave SIGNOFF PASS at both levels: `fit_lane` with 31 checks and
-`karlo_tfm` with 33, `rebuilt`, `levels` and `record` among them.
-`make signoff` builds the hand-off views and manifest through `make
-handoff` within the same run. The commits after `2cb7eac` change only the
-committed views, the sign-off record, the pending list, documents and run
-records, and no input of a flow stage.
-
-- `fit_lane`: setup +0.512 ns, hold +0.129 ns, power 52.05 mW over the
-  sustained workload, IR drop 0.052%, DRC and LVS clean.
-- `karlo_tfm`: setup +0.553 ns, hold +0.152 ns, power 218.27 mW, IR drop
-  0.423%, DRC and LVS clean.
-- Own checks: scan shift, four-state reset, memory BIST on the final
-  netlists, lane timing (+0.329 ns setup, +0.098 ns hold), flat timing
-  (setup +0.329 ns, hold +0.098 ns), clock spread, workload power, SRAM
-  enables, clock gates, pass-through and IR budget all pass.
-
-The ECO stage ran until a round gained nothing, as it should. The
-detailed router still cuts a lane trunk net in each round, and the ECO
-routes it again (see Open items).
+Both releases carry the five faults that release 1.2 mends.
 
 ## Targets
 
-The measured column gives release 1.0 (run `release_1_0e`). Release 1.1's
-figures, from run `release_1_1c`, are in the list under Release 1.1 and
-in `runs/release_1_1c.rst`, with a table against release 1.0.
+The measured column gives release 1.2 (run `release_1_2b`). Releases 1.0
+and 1.1 are in their run records.
 
 | Target | Limit | Measured |
 |---|---|---|
 | lane cycles a pixel (workload) | at most 4,206 | 4,170 |
-| testbench runs | 11 of 11 pass | 15 of 15 sign-off bench items at the top, 14 of 14 in the lane |
-| gate-level runs, final netlists | pass | 22 of 22 items at each level |
+| testbench runs | 11 of 11 pass | 12 of 12 runs, 16 of 16 sign-off bench items at the top, 15 of 15 in the lane |
+| gate-level runs, final netlists | pass | 24 of 24 items at each level |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 at the top, 26 of 30 / 17 of 20 in the lane |
-| coverage, lines / branches | 90% / 90% | 99.2% / 98.7% at the top, 98.8% / 98.1% in the lane |
-| setup and hold, lane, sign-off | 0 ns or more | +0.512 / +0.129 ns |
-| setup and hold, lane, own timing (PDK Liberty) | 0.05 ns or more | +0.329 / +0.098 ns |
-| setup and hold, top, sign-off | 0 ns or more | +0.553 / +0.152 ns |
-| setup and hold, flat | 0 ns or more | +0.329 / +0.098 ns |
+| coverage, lines / branches | 90% / 90% | 99.5% / 99.1% at the top, 99.3% / 98.9% in the lane |
+| setup and hold, lane, sign-off | 0 ns or more | +0.358 / +0.136 ns |
+| setup and hold, lane, own timing (PDK Liberty) | 0.05 ns or more | +0.178 / +0.113 ns |
+| setup and hold, top, sign-off | 0 ns or more | +0.509 / -0.031 ns (removal in shift, fast; missed) |
+| setup and hold, flat | 0 ns or more | +0.147 / -0.005 ns (hold at the fast corner; missed) |
 | fanout, clock nets, both levels (sign-off) | at most 8 | none over |
 | DRC and LVS, both levels | clean | clean |
-| clock slew at register pins, lane / top | at most 150 ps | 129 / 101 ps |
-| insertion delay from `clk`, flat | at most 5.1 ns, aimed at 4.6 ns | 4.243 ns slow, 1.883 ns fast |
-| skew, flat | at most 0.8 ns, aimed at 0.65 ns | 0.523 ns slow, 0.274 ns fast |
-| lane clock arrival (register mean), slow / typical / fast | | 1.98 / 1.28 / 0.89 ns in the views |
-| top clock arrival at its registers, slow / typical / fast | | 3.58 / 2.27 / 1.55 ns (`clk`), 0.71 / 0.46 / 0.32 ns (`pclk`) in the views; 3.77 / 2.39 / 1.62 ns (`clk`) at sign-off |
-| scan chains, flat final netlists | every chain shifts | 12 chains, 18,914 flops, all shift |
-| supply taps of the top | five a rail on TopMetal2, north edge | 5 and 5, 195.3 mA on VDD and 181.9 mA on VSS |
+| clock slew at register pins, lane / top | at most 150 ps | 121 / 68 ps |
+| insertion delay from `clk`, flat | at most 5.1 ns, aimed at 4.6 ns | 4.318 ns slow, 1.981 ns fast |
+| skew, flat | at most 0.8 ns, aimed at 0.65 ns | 0.896 ns slow (missed), 0.517 ns fast |
+| lane clock arrival (register mean), slow / typical / fast | | 1.93 / 1.25 / 0.87 ns in the views |
+| top clock arrival at its registers, slow / typical / fast | | 3.25 / 2.06 / 1.41 ns (`clk`), 0.71 / 0.46 / 0.32 ns (`pclk`) in the views; 3.44 / 2.18 / 1.48 ns (`clk`) at sign-off |
+| scan chains, flat final netlists | every chain shifts | 12 chains, 18,950 flops, all shift |
+| supply taps of the top | five a rail on TopMetal2, north edge | 5 and 5, 192.9 mA on VDD and 179.7 mA on VSS |
 | memory BIST on every SRAM, final netlist | passes | 11 of 11 in the top with the lane netlists, 2 of 2 in the lane alone |
-| flops behind clock gates | at least 90% | 99.30% flat (lane 97.85%, top alone 89.23%) |
-| SRAM enabled without access | none | none in 11 runs on the final netlists, and on the RTL in `make test` |
-| standard-cell power, full / partial / idle | | 213.3 / 61.0 / 7.2 mW |
-| partial and idle against full load | 40% and 15% | 28.6% and 3.4% |
-| power at sign-off, lane / top | | 52.05 mW / 218.27 mW (each lane counted at its own 52.05 mW) |
-| static IR drop, lane / top | 0.6% / 1.0% | 0.052% / 0.423% |
-| static IR drop at 1.25 times full load, lane plus straps plus top | 2% | 1.100% on VDD, 1.153% on VSS |
-| cells a lane (`DATAPATHS` = 3) | about 18,000 planned, 36,000 size guard | 35,725 synthesized, 42,121 placed with buffers |
+| flops behind clock gates | at least 90% | 99.29% flat (lane 97.85%, top alone 89.30%) |
+| SRAM enabled without access | none | none in 12 runs on the final netlists, and on the RTL in `make test` |
+| power of the workloads, full / partial / idle | | 211.4 / 60.0 / 6.3 mW (SRAMs 0.7 mW or less) |
+| partial and idle against full load | 40% and 15% | 28.4% and 3.0% |
+| power at sign-off, lane / top | | 51.60 mW / 215.60 mW (each lane counted at its own 51.60 mW) |
+| static IR drop, lane / top | 0.6% / 1.0% | 0.046% / 0.411% |
+| static IR drop at 1.25 times full load, lane plus straps plus top | 2% | 1.048% on VDD, 1.132% on VSS |
+| cells a lane (`DATAPATHS` = 3) | about 18,000 planned, 36,000 size guard | 35,865 synthesized, 42,207 placed with buffers |
 | die outline | about twice as wide as tall | 3,810.24 x 1,905.12 um |
 
 Own timing figures read the PDK's standard-cell Liberty (revision 0.1.4)
@@ -237,7 +201,12 @@ which leaves the lane netlist unchanged). Design review row C7 covers them.
 A third holds the fit's energy select one-hot as well as binary
 (`rtl/lane/comb_fit.sv`), because its decoder cost the lane's worst path
 0.6 ns (run `lane_repair`, design review row C8). The fit's cycles are
-unchanged. The lane's outline stays the frozen one, set in its flow settings.
+unchanged. Release 1.2 changes the RTL for the five faults that driving the
+top through its ports found in release 1.1 (`rtl/top/window_unit.sv`,
+`rtl/top/dealer.sv`, `rtl/top/core_registers.sv`,
+`rtl/top/apb_interface.sv`, `rtl/top/karlo_tfm.sv`, `rtl/lane/tracker.sv`),
+each with a testbench run that fails without it. The lane's outline stays
+the frozen one, set in its flow settings.
 At freeze the die is 3,810.24 x 1,905.12 um and its core
 3,774.72 x 1,867.32 um. The lanes' 54% starting utilization gives each lane
 a core of 1,525.44 x 790.02 um (1,206,444 um2 for 552,503 um2 of cells and
@@ -254,57 +223,60 @@ The test command is
 
 It runs the reference model's own tests, checks that the committed vectors
 equal the model's, runs `signoff run --only lock,design,bench`, coverage and
-the mutation check on the top level, the same three on the release 1.1
-top's patched RTL, builds the lane through detailed
+the mutation check on the top level, builds the lane through detailed
 placement and holds it to the floorplan and scan targets, synthesizes the
-top, runs `signoff run --early` on both levels, and runs three own checks:
-the four-state reset simulation of the RTL, the SRAM enable count of every
-testbench run, and a scan shift through the placed lane. Beside these it
-runs the 150 MHz grade's checks (`make test-grade`, log in
-`build/test_grade.log`): sign-off's bench on the grade's RTL at 6.66 ns,
-the grade's lane built through placement and held to the floorplan and
-scan targets and to release 1.0's outline, pins and macro places, and
-`signoff run --early` on the grade's placed lane and synthesized top.
-`.ci/run` installs what it needs and calls it. On this machine the whole
-test took 16 min 52 s at commit `6d7d441`.
+top, runs `signoff run --early` on both levels, and runs four own checks:
+the four-state reset simulation of the RTL, the APB reset simulation
+around the core's copy of an access (`make apb-reset-rtl`), the SRAM
+enable count of every testbench run, and a scan shift through the placed
+lane. Beside these it runs the 150 MHz grade's checks (`make test-grade`,
+log in `build/test_grade.log`): sign-off's bench on the grade's RTL at
+6.66 ns, the grade's lane built through placement and held to the
+floorplan and scan targets and to release 1.0's outline, pins and macro
+places, and `signoff run --early` on the grade's placed lane and
+synthesized top. `.ci/run` installs what it needs and calls it. On this
+machine the whole test took 14 min 11 s at commit `db052e5`, with sign-off and
+own checks of the release run beside it.
 
-`make signoff` builds the 150 MHz grade (`make grade-signoff`, log in
-`build/signoff/grade.log`) beside releases 1.0 and 1.1
-(`make release-signoff`): the grade's lane, its sign-off beside the
-grade's top, the top's sign-off beside the grade's own checks, and the
-floorplan and abstract comparisons with release 1.0, and `make
-grade-handoff` writes the grade's hand-off views and manifest in
-`build/grade/handoff/`. `make release-signoff` rebuilds both levels from the sources to GDS with their
-hand-off views, runs `signoff run` on each level and then the own checks
-listed in `doc/verification.rst`. The lane's sign-off runs beside the
-top's flow, and the top's beside the own checks that read only the final
-databases. It then builds the release 1.1 ECO on the release 1.0 top
-(`make eco`: synthesis of the patched RTL, cone finder, patch with its
-repair and route, timing rounds and finish, in `build/karlo_tfm_eco/`),
-writes its views and hand-off (`make eco-views eco-handoff`), and signs it
-off with its own checks (`make eco-signoff`); `make eco-views-copy`
-copies its views into `views/karlo_tfm_eco/`. Run `release_1_1c` ran both
-parts in one make run in 4 h 46 min. The release run `release_1_0e` took 2 h 7 min on 8 threads. A
-release run adds `SIGNOFF_ARGS=--record`, so that sign-off writes
-`runs/signoff.csv`, and `make views-copy` then copies the hand-off views
-that sign-off's `rebuilt` check compares into `views/`. Note that
-`rebuilt` passes only on a build of the commit whose views are committed,
-so a release run of a changed design fails it until its own views are
-committed and `signoff run --release` runs again on its build. `make
-tap-currents` gives the current of each supply tap of the top from
-sign-off's IR drop run, and `make liberty-case` compares the PDK's
-standard-cell Liberty with the flow platform's copy on one small case.
-`make lane-timing LANE_TIMING_BUILD=DIR` times a routed lane in another
-build folder.
+`make release-signoff` rebuilds both levels of the release from the
+sources to GDS with their hand-off views, runs `signoff run` on each level
+and then the own checks listed in `doc/verification.rst`. The lane's
+sign-off runs beside the top's flow, and the top's beside the own checks
+that read only the final databases. `make signoff` runs it beside the
+150 MHz grade (`make grade-signoff`, log in `build/signoff/grade.log`):
+the grade's lane, its sign-off beside the grade's top, the top's sign-off
+beside the grade's own checks, and the floorplan and abstract comparisons
+with release 1.0, with `make grade-handoff` writing the grade's hand-off
+views and manifest in `build/grade/handoff/`. A release run adds
+`SIGNOFF_ARGS=--record`, so that sign-off writes `runs/signoff.csv`, and
+`make views-copy` then copies the hand-off views that sign-off's `rebuilt`
+check compares into `views/`. Note that `rebuilt` passes only on a build
+of the commit whose views are committed, so a release run of a changed
+design fails it until its own views are committed and `signoff run
+--release` runs again on its build. `make power-window` measures the
+sustained windows of the workload run that both sign-off configurations
+give under `[power]`, and must be run again whenever the RTL, the
+testbench or the vectors change. `make tap-currents` gives the current of
+each supply tap of the top from sign-off's IR drop run, and `make
+liberty-case` compares the PDK's standard-cell Liberty with the flow
+platform's copy on one small case. `make lane-timing
+LANE_TIMING_BUILD=DIR` times a routed lane in another build folder.
 Other targets: `make handoff` writes each level's GDS, LEF abstract, Liberty
 view of each corner, netlist, SPEF of each RC corner, SDC of each mode and
 pin order under `build/LEVEL/handoff/`, with a manifest of checksums in
 `build/handoff/`, `make LEVEL-STAGE` runs the flow up to one stage
 (`synth`, `floorplan`, `macros`, `pins`, `pdn`, `place`, `cts`, `grt`,
-`route`, `eco` for the top, `finish`), `make vectors` regenerates `tests/cases/` and `make
-pictures` draws the layout pictures of the run records. Each stage saves its
-database under `build/LEVEL/` and is redone only when the content of its
-inputs changes.
+`route`, `eco` for the top, `finish`), `make vectors` regenerates
+`tests/cases/` and `make pictures` draws the layout pictures of the run
+records. Each stage saves its database under `build/LEVEL/` and is redone
+only when the content of its inputs changes.
+
+The release 1.1 ECO (`eco/`, `signoff/karlo_tfm_eco.toml`,
+`designs/karlo_tfm_eco.json`, `tests/faults/stuck_sram_bit_eco.patch`)
+is no longer part of the build or of CI, because the sources carry its
+changes and release 1.2 lays both levels out again. Its scripts and
+patches run at commit `ea610cf`, whose `make signoff` builds release 1.0
+and then the ECO on it.
 
 ## Tools
 
@@ -321,18 +293,55 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
 | `rtl/` | SystemVerilog of the lane (`lane/`), the top (`top/`) and the wrappers (`common/`) |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-accurate reference model and the vector generator |
-| `tests/cases/` | generated vectors (`*.thin.hex` for release 1.1), `tests/faults/` the sign-off faults |
+| `tests/cases/` | generated vectors (`*.thin.hex` for the thin-wall count), `tests/faults/` the sign-off faults |
 | `constraints/` | SDC by level and mode (`func`, `mbist`, `shift`) |
-| `flow/` | synthesis settings, the Tcl stages and the view writer of release 1.0 |
-| `eco/` | release 1.1: the RTL and testbench patches, the cone finder and the ECO stages on the release 1.0 top |
-| `grade/` | release 2.0: the lane and top patches, the lane's stage and back-end settings of the grade, release 1.0's macro places, and the grade's make rules and own checks |
+| `flow/` | synthesis settings, the Tcl stages and the view writer |
+| `eco/` | release 1.1's ECO on the release 1.0 top: the RTL and testbench patches, the cone finder and the ECO stages, which run at commit `ea610cf` and are outside the build |
+| `grade/` | release 2.0: the lane and top patches on the release sources, the lane's stage and back-end settings of the grade, release 1.0's macro places, and the grade's make rules and own checks |
 | `scripts/` | the own checks and the layout picture |
 | `signoff/` | sign-off configurations and the pending list |
-| `views/` | the release run's LEF, Liberty, pin order and SDC of each level, with its manifest (generated) |
+| `views/` | the release run's LEF, Liberty, pin order and SDC of each level, with its manifest (generated), and release 1.1's ECO top in `karlo_tfm_eco/` |
 | `doc/` | specification, interface, verification, floorplan, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
+
+### Release 1.2
+
+Release 1.2 is not signed off, and these parts of it are open:
+
+- The top's timing ECO kept no round. Its first round repaired the
+  removal at the core reset synchronizer, the flat hold at the window
+  SRAM and the lanes' clock balance, but setup repair on estimates put a
+  `sg13g2_buf_1` on the `rst_n` path to the lanes' reset pins, which the
+  flow's constraints bound to one core period with `test_mode` free, and
+  the routed result read -0.481 ns there. The stage judges a round by its
+  worst figure, so the routed database stood, with the three misses of
+  `signoff/pending`. Keeping that path out of setup repair, or judging it
+  apart from the timed paths, is the next step, and the run that follows
+  must show the three checks passing.
+- The bound of 3 `pclk` cycles, within which an access that the core
+  answered before a core reset can still complete without `apb_pslverr`
+  (Interface, section Resets), was counted from the synchronizer stages.
+  No simulation measured it.
+- `make apb-reset-rtl` simulates the APB interface, the core registers,
+  both reset synchronizers and the bit synchronizer, not the whole top,
+  and reads two names inside the core registers. It covers a master that
+  keeps the APB protocol during `presetn`, and not one that changes
+  `apb_paddr` with `apb_psel` high while `presetn` is low.
+- The dealing mend relies on the source holding a first beat until it is
+  taken, as the input's handshake requires.
+- The `mbist` run sweeps the BIST start over offsets 0 to 15 and fails
+  unless it sees both outcomes. The race lies at offsets 6 and 7 of the
+  mended RTL. A change of the APB synchronizers' latency can move it out
+  of the sweep, which then fails rather than passing.
+- A new mutant survives at the top: `first_in` stuck at 1 in the window
+  unit's `waiting` term, which only reloads the held line in the middle
+  of a gate. The top still catches 26 of 30.
+- The three forms of the search width limit were compared on the flow's
+  own timing only (`runs/release_1_2a.rst`).
+- The stricter antenna probe (run `antenna_strict`) has not been repeated
+  on the GDS of release 1.2.
 
 ### Release 2.0
 
@@ -378,35 +387,18 @@ Release 2.0 is not signed off, and these parts of it are open:
   misses and a fast-corner hold miss of the routed top stand
   (`runs/grade_top.rst`).
 - Mutants of the grade's lane: 24 of 30 caught against the bar of 26
-  (`fit_lane_150:mutants`), with four survivors on logic of
-  `grade/lane.patch`. The testbench is locked, so the grade cannot add a
-  run for them.
+  (`fit_lane_150:mutants`) on the release 1.1 sources, with four
+  survivors on logic of `grade/lane.patch`. The grade's mutants have not
+  been run on the mended sources, and no run has been added for these
+  survivors.
 
-### Releases 1.0 and 1.1
+### Other items
 
-The pending list holds only rows of the grade. What is weak or was not
-done for release 1.1:
-
-- The timing rounds repair the patch's endpoints with 0.35 ns more setup
-  uncertainty than the constraints give, a figure taken from one round of
-  the eighth development build as the gap between repair's placement
-  estimates and the route (`runs/eco_patch.rst`). In run `release_1_1c`
-  the gap was at least 0.49 ns in the first round and at least 0.30 ns in
-  the second, so the allowance fell short once and the second round made
-  up the rest (`runs/release_1_1c.rst`, section Route allowance).
-- The rounds' own fanout figure counts antenna diodes, as the timer does,
-  and the stage's rule allows 10 such misses, the release's count: the
-  result has 12, and sign-off, which sets diodes aside, finds no net over
-  8 loads. The rounds kept going for that figure alone.
-- `eco/thin_patch.tcl` and `eco/thin_round.tcl` repeat a few lines of the
-  frozen `flow/scripts/eco.tcl` (net pin lists), because that file is
-  part of release 1.0 and cannot be split.
-
-None of the following stands in the way of either release's sign-off.
+None of the following stands in the way of release 1.2's sign-off.
 
 - The detailed router cuts a lane clock trunk net in the ECO's rounds
   without a marker (`u_lane1_trunk_net10234` in both rounds of run
-  `release_1_0e`). The ECO routes it again after every round, which costs
+  `release_1_0e`, `clock_trunk_net10294` in run `release_1_2b`). The ECO routes it again after every round, which costs
   an extraction and a route each time. A dump of the router's workers
   shows that the lost piece lies wholly in one worker and begins on the
   edge it shares with the worker that rerouted the rest, and routes
@@ -416,11 +408,11 @@ None of the following stands in the way of either release's sign-off.
 - The fit path loses about 0.45 ns to the lane's clock, because its launch
   and capture registers hang on branches that part at the lane's clock
   port, and the 5% derates apply to both whole branches (run
-  `lane_repair`). The path has +0.329 ns in the lane's own timing.
-- A probe of the release GDS with a stricter copy of the kit's antenna
-  deck, in which only a real diode protects a net, found the lane clean
-  and two Metal2 nets of the top's spine at ratios of 200.5 and 200.6
-  against 200 (run `antenna_strict`). They are left as they are.
+  `lane_repair`). The path had +0.329 ns in release 1.0's lane timing.
+- A probe of the release 1.0 GDS with a stricter copy of the kit's
+  antenna deck, in which only a real diode protects a net, found the lane
+  clean and two Metal2 nets of the top's spine at ratios of 200.5 and
+  200.6 against 200 (run `antenna_strict`). They were left as they were.
 - Not analysed: the flat design's IR drop in one piece, dynamic IR drop
   and electromigration, and scan capture (no test patterns or fault
   coverage). The integration notes list these under their limits.

@@ -138,7 +138,7 @@ build/$(1)/9_route.hash: build/$(1)/8_grt.odb FORCE
 
 build/$(1)/9_eco.hash: build/$(1)/9_route.odb FORCE
 	@scripts/stamp.sh $$@ build/$(1)/9_route.odb flow/scripts/eco.tcl $$(STAGE_BACKEND) $$($(1)_BACKEND_SETTINGS) \
-	  $$(wildcard flow/$$($(1)_DESIGN)/eco_settings.tcl)
+	  $$(wildcard flow/$$($(1)_DESIGN)/eco_settings.tcl flow/$$($(1)_DESIGN)/eco.sdc)
 
 build/$(1)/10_finish.hash: build/$(1)/$$($(1)_FINISH_INPUT) FORCE
 	@scripts/stamp.sh $$@ build/$(1)/$$($(1)_FINISH_INPUT) flow/scripts/finish.tcl $$(STAGE_BACKEND) $$($(1)_BACKEND_SETTINGS)

@@ -441,6 +441,16 @@ with the same rules:
   ``sg13g2_dlygate4sd3_1`` saw a clock slew of 227 ps at the typical
   corner in run ``release_1_0``, over the 150 ps limit.
 
+The ECO times the top with the flow's constraints and one bound eased
+(``flow/karlo_tfm/eco.sdc``). With ``test_mode`` free, ``rst_n`` reaches
+the lanes' reset pins through the reset bypass, and the flow bounds that
+path by one core period from the port. Only shift opens the bypass, and
+shift gives the path 28.8 ns: a 40 ns period, less the 10 ns input delay
+of ``rst_n`` and 1.2 ns of setup uncertainty. The ECO bounds it so. In the
+release run ``release_1_2b`` setup repair on placement estimates took that
+path to -0.481 ns against the core period, and the stage, which judges a
+round by its worst figure, kept no round.
+
 In flat timing of the release run ``release_1_0c`` the register means
 are 4.26 ns for the top and 4.21 to 4.32 ns for the lanes, the insertion
 delay is 4.595 ns and the skew 0.693 ns at the slow corner (2.072 ns and

@@ -13,19 +13,19 @@ fit_lane,synth_cells,35865
 fit_lane,timed_endpoints,40470
 fit_lane,wire_length_um,1.75883e+06
 karlo_tfm,bench_lane_cycles_per_pixel,4170
-karlo_tfm,cell_area_um2,205180
+karlo_tfm,cell_area_um2,215984
 karlo_tfm,core_area_um2,7.04861e+06
 karlo_tfm,die_area_um2,7.25896e+06
-karlo_tfm,excepted_endpoints,498
+karlo_tfm,excepted_endpoints,530
 karlo_tfm,exceptions,10
-karlo_tfm,hold_slack_ns,-0.030978
+karlo_tfm,hold_slack_ns,0.143451
 karlo_tfm,max_delays_ns,7.35
 karlo_tfm,period_ns,7.35
-karlo_tfm,power_mw,215.601
-karlo_tfm,setup_slack_ns,0.509275
+karlo_tfm,power_mw,215.809
+karlo_tfm,setup_slack_ns,0.367237
 karlo_tfm,synth_cells,6126
-karlo_tfm,timed_endpoints,15007
-karlo_tfm,wire_length_um,1.71517e+06
+karlo_tfm,timed_endpoints,15023
+karlo_tfm,wire_length_um,1.73733e+06
 karlo_tfm_eco,bench_lane_cycles_per_pixel,4170
 karlo_tfm_eco,cell_area_um2,223828
 karlo_tfm_eco,core_area_um2,7.04861e+06

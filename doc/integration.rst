@@ -16,7 +16,7 @@ left corner and a size of 3,810.24 x 1,905.12 um, twice as wide as tall. The
 outline is derived in Floorplan and clocking, section Outline. The outline,
 pin and tap positions in these notes were read from the abstract and pin
 order file of the routed top of run ``release_1_0e``. Release 1.2's run
-``release_1_2b`` gives the same pin order file, byte for byte, and the
+``release_1_2c`` gives the same pin order file, byte for byte, and the
 same outline and pins in its abstract.
 
 Place the block in R0. The floorplan sets every pin side for that
@@ -111,7 +111,7 @@ Every tap is 20 um wide and 10 um tall. The centers below are rounded to
 
 Size your straps and the vias at the taps for the currents below. They
 are the currents through the edge of each tap in sign-off's static IR drop
-analysis of run ``release_1_2b``, at the power that sign-off gives the
+analysis of run ``release_1_2c``, at the power that sign-off gives the
 sustained part of the testbench's workload run (``make tap-currents``).
 Taps are listed from west to east.
 
@@ -126,19 +126,19 @@ Taps are listed from west to east.
      - Tap 4
      - All taps
    * - VDD
-     - 17.7 mA
-     - 56.5 mA
-     - 36.9 mA
-     - 44.8 mA
-     - 36.9 mA
-     - 192.9 mA
+     - 17.8 mA
+     - 56.6 mA
+     - 37.0 mA
+     - 44.9 mA
+     - 37.0 mA
+     - 193.1 mA
    * - VSS
      - 22.8 mA
-     - 38.5 mA
+     - 38.6 mA
      - 37.8 mA
      - 36.4 mA
-     - 44.2 mA
-     - 179.7 mA
+     - 44.3 mA
+     - 179.9 mA
 
 At 1.25 times full load, as the IR drop budget assumes, each figure is a
 quarter higher.
@@ -221,19 +221,19 @@ reverse.
      - Typical (``typ_1p20V_25C``)
      - Fast (``fast_1p32V_m40C``)
    * - ``clk``
-     - 3.25 ns
-     - 2.06 ns
-     - 1.41 ns
+     - 3.67 ns
+     - 2.32 ns
+     - 1.59 ns
    * - ``pclk``
      - 0.71 ns
-     - 0.46 ns
+     - 0.47 ns
      - 0.32 ns
 
 The figures are the mean register clock arrivals that the top's Liberty
-views of run ``release_1_2b`` state, measured from the clock pins with
+views of run ``release_1_2c`` state, measured from the clock pins with
 sign-off's parasitics of each corner and an ideal edge at the pin. With the
 ``sg13g2_buf_4`` driver that the constraints assume, sign-off measures
-3.44, 2.18 and 1.48 ns for ``clk``. Each Liberty view ends with a comment line for each clock that states the
+3.86, 2.44 and 1.67 ns for ``clk``. Each Liberty view ends with a comment line for each clock that states the
 mean register clock arrival at its corner, in the form
 ``/* mean register clock arrival: clk N ns */``. The timing arcs of the
 views count from the clock pin with no source latency.
@@ -406,7 +406,7 @@ are bypassed, and every flop is reset directly by ``rst_n`` or
 
 The block has twelve chains, 18,950 flops in all. The lengths below were
 traced, and a pattern shifted through every chain, on the final netlists of
-run ``release_1_2b``. Chains 0 to 7 belong to the lanes, two for
+run ``release_1_2c``. Chains 0 to 7 belong to the lanes, two for
 each lane, 8 to 10 to the top's ``clk`` domain, and 11 to its ``pclk``
 domain. No chain crosses between domains, so the block needs no lockup
 latch. If you concatenate its chains with chains in other clock domains,
@@ -578,7 +578,7 @@ below, and the interface document gives each rule in full.
    * - hand-off views
      - ``views/karlo_tfm_eco/``, ``views/manifest_karlo_tfm_eco.csv``
      - ``views/fit_lane/``, ``views/karlo_tfm/``, ``views/manifest.csv``,
-       from the release run ``release_1_2b``
+       from the release run ``release_1_2c``
    * - scan chains 8 to 10
      - 380, 413 and 379 flops
      - 392, 392 and 391 flops
@@ -716,9 +716,7 @@ The following figures rest on an estimate or were not checked.
 * Scan is constrained and simulated for shift only. Capture, with
   ``test_mode`` high and ``scan_en`` low, is not a timed mode, and no test
   patterns or fault coverage were produced.
-* The views come from the release run ``release_1_2b``. Its lane passed
-  sign-off, and its top misses removal in shift at the core reset
-  synchronizer by 0.031 ns at the fast corner, flat hold by 0.005 ns and
-  the flat skew bound (0.896 ns against 0.8 ns), as the README lists. A build of a commit that changes any input of a
+* The views come from the release run ``release_1_2c``, in which both
+  levels passed sign-off and every own check. A build of a commit that changes any input of a
   flow stage gives other views, and sign-off's ``rebuilt`` check then
   fails until they are copied again.

@@ -324,7 +324,7 @@ RTL and with its synthesis.
 .. list-table::
    :header-rows: 1
 
-   * - Check of the top (run ``release_1_2b``)
+   * - Check of the top (run ``release_1_2c``)
      - Result
      - Bar
    * - bench (``make bench``)

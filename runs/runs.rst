@@ -315,6 +315,18 @@ been run.
      - DRC and LVS clean at both levels
      - lane 1,545.60 x 812.70 um, 682,913 um2 of cells; top 3,810.24 x
        1,905.12 um, 12,295 cells
+   * - `release_1_2c <release_1_2c.rst>`_
+     - both, release 1.2
+     - the clone of ``release_1_2b`` moved to ``83a0eff``, the top from its
+       timing ECO with the reset bypass bounded as in shift: SIGNOFF PASS
+       at both levels with ``--release``, every own check passing
+     - lane +0.358 ns, top +0.367 ns (sign-off), flat +0.183 ns
+     - 0 ns at both (sign-off), flat 0 ns
+     - lane +0.136 ns, top +0.143 ns, flat +0.113 ns
+     - 0
+     - DRC and LVS clean at both levels
+     - lane 1,545.60 x 812.70 um, 682,913 um2 of cells; top 3,810.24 x
+       1,905.12 um, 13,040 cells
    * - `grade_lane <grade_lane.rst>`_ (``grade_lane_a``)
      - ``fit_lane`` at 6.66 ns, release 1.1 RTL
      - global route

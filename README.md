@@ -11,7 +11,7 @@ collector, APB interface, memory BIST and eleven SRAMs in all.
 
 ![Routed top level](runs/karlo_tfm_final.png)
 
-The routed top level of the release run `release_1_2b`: the four lanes in
+The routed top level of the release run `release_1_2c`: the four lanes in
 the east, the spine with the cosine SRAM between the lane rows, and the
 west column with the previous-line and window SRAMs turned by 90 degrees.
 
@@ -19,23 +19,19 @@ west column with the previous-line and window SRAMs turned by 90 degrees.
 
 Release 1.2 is the release 1.1 engine with five faults at its ports
 mended, and both levels laid out again in a new run at 136 MHz. It is
-**not signed off**. The lane gives SIGNOFF PASS with `--release`. The top
-misses one check of sign-off, removal in shift at the core reset
-synchronizer's two registers by 0.031 ns at the fast corner, and two own
-checks miss: flat timing, by 0.005 ns of hold at the window SRAM's
-`A_DIN[10]`, and clock spread, with 0.896 ns of skew against 0.8 ns. Every
-other check and own check passes. All three misses follow from the top's
-timing ECO, whose first round mended the hold and balanced the lanes'
-clocks but took the flow's path from `rst_n` to the lanes' reset pins to
--0.481 ns, so the stage kept the routed database. `signoff/pending` lists
-each of them.
+**signed off**: SIGNOFF PASS at both levels with `--release`, and every
+own check passes. The top's timing ECO times the path from `rst_n`
+through the reset bypass to the lanes' reset pins as shift does, 28.8 ns
+in place of the flow's one core period (`flow/karlo_tfm/eco.sdc`), and
+its first round now stands. It repaired hold, the reset synchronizer's
+removal in shift and the lanes' clock balance.
 
-The figures come from the release run `release_1_2b`
-(`runs/release_1_2b.rst`), which ran `make release-signoff` from a clean
-clone and ended at commit `f3d0c61`, and from sign-off runs on that run's
-build with its views committed: `--release` for the lane at commit
-`db052e5`, and a plain run for the top at commit `fbabdec`, which
-gave SIGNOFF OPEN with 31 checks passing and `slack` open. The register map and `ID` are those of release 1.1.
+The figures come from the release run `release_1_2c`
+(`runs/release_1_2c.rst`): the clone of the release run `release_1_2b`,
+moved to commit `83a0eff`, where `make release-signoff` redid only the
+top's ECO stage and what follows it. Sign-off with `--release` of both
+levels ran on that build at commit `758892e`, with the run's views and
+record committed. The register map and `ID` are those of release 1.1.
 
 - A gate's first beat is taken only in the cycle in which the gate is
   dealt, so `wave_ready` stays low for it while its lane has no credit,
@@ -150,7 +146,7 @@ Both releases carry the five faults that release 1.2 mends.
 
 ## Targets
 
-The measured column gives release 1.2 (run `release_1_2b`). Releases 1.0
+The measured column gives release 1.2 (run `release_1_2c`). Releases 1.0
 and 1.1 are in their run records.
 
 | Target | Limit | Measured |
@@ -162,25 +158,25 @@ and 1.1 are in their run records.
 | coverage, lines / branches | 90% / 90% | 99.5% / 99.1% at the top, 99.3% / 98.9% in the lane |
 | setup and hold, lane, sign-off | 0 ns or more | +0.358 / +0.136 ns |
 | setup and hold, lane, own timing (PDK Liberty) | 0.05 ns or more | +0.178 / +0.113 ns |
-| setup and hold, top, sign-off | 0 ns or more | +0.509 / -0.031 ns (removal in shift, fast; missed) |
-| setup and hold, flat | 0 ns or more | +0.147 / -0.005 ns (hold at the fast corner; missed) |
+| setup and hold, top, sign-off | 0 ns or more | +0.367 / +0.143 ns |
+| setup and hold, flat | 0 ns or more | +0.183 / +0.113 ns |
 | fanout, clock nets, both levels (sign-off) | at most 8 | none over |
 | DRC and LVS, both levels | clean | clean |
-| clock slew at register pins, lane / top | at most 150 ps | 121 / 68 ps |
-| insertion delay from `clk`, flat | at most 5.1 ns, aimed at 4.6 ns | 4.318 ns slow, 1.981 ns fast |
-| skew, flat | at most 0.8 ns, aimed at 0.65 ns | 0.896 ns slow (missed), 0.517 ns fast |
+| clock slew at register pins, lane / top | at most 150 ps | 121 / 72 ps |
+| insertion delay from `clk`, flat | at most 5.1 ns, aimed at 4.6 ns | 4.360 ns slow, 2.004 ns fast |
+| skew, flat | at most 0.8 ns, aimed at 0.65 ns | 0.506 ns slow, 0.344 ns fast |
 | lane clock arrival (register mean), slow / typical / fast | | 1.93 / 1.25 / 0.87 ns in the views |
-| top clock arrival at its registers, slow / typical / fast | | 3.25 / 2.06 / 1.41 ns (`clk`), 0.71 / 0.46 / 0.32 ns (`pclk`) in the views; 3.44 / 2.18 / 1.48 ns (`clk`) at sign-off |
+| top clock arrival at its registers, slow / typical / fast | | 3.67 / 2.32 / 1.59 ns (`clk`), 0.71 / 0.47 / 0.32 ns (`pclk`) in the views; 3.86 / 2.44 / 1.67 ns (`clk`) at sign-off |
 | scan chains, flat final netlists | every chain shifts | 12 chains, 18,950 flops, all shift |
-| supply taps of the top | five a rail on TopMetal2, north edge | 5 and 5, 192.9 mA on VDD and 179.7 mA on VSS |
+| supply taps of the top | five a rail on TopMetal2, north edge | 5 and 5, 193.1 mA on VDD and 179.9 mA on VSS |
 | memory BIST on every SRAM, final netlist | passes | 11 of 11 in the top with the lane netlists, 2 of 2 in the lane alone |
 | flops behind clock gates | at least 90% | 99.29% flat (lane 97.85%, top alone 89.30%) |
 | SRAM enabled without access | none | none in 12 runs on the final netlists, and on the RTL in `make test` |
-| power of the workloads, full / partial / idle | | 211.4 / 60.0 / 6.3 mW (SRAMs 0.7 mW or less) |
+| power of the workloads, full / partial / idle | | 211.0 / 60.0 / 6.4 mW (SRAMs 0.7 mW or less) |
 | partial and idle against full load | 40% and 15% | 28.4% and 3.0% |
-| power at sign-off, lane / top | | 51.60 mW / 215.60 mW (each lane counted at its own 51.60 mW) |
-| static IR drop, lane / top | 0.6% / 1.0% | 0.046% / 0.411% |
-| static IR drop at 1.25 times full load, lane plus straps plus top | 2% | 1.048% on VDD, 1.132% on VSS |
+| power at sign-off, lane / top | | 51.60 mW / 215.81 mW (each lane counted at its own 51.60 mW) |
+| static IR drop, lane / top | 0.6% / 1.0% | 0.046% / 0.416% |
+| static IR drop at 1.25 times full load, lane plus straps plus top | 2% | 1.071% on VDD, 1.140% on VSS |
 | cells a lane (`DATAPATHS` = 3) | about 18,000 planned, 36,000 size guard | 35,865 synthesized, 42,207 placed with buffers |
 | die outline | about twice as wide as tall | 3,810.24 x 1,905.12 um |
 
@@ -308,18 +304,14 @@ Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 PDK in
 
 ### Release 1.2
 
-Release 1.2 is not signed off, and these parts of it are open:
+Release 1.2 is signed off. These parts of it are open or were not
+measured:
 
-- The top's timing ECO kept no round. Its first round repaired the
-  removal at the core reset synchronizer, the flat hold at the window
-  SRAM and the lanes' clock balance, but setup repair on estimates put a
-  `sg13g2_buf_1` on the `rst_n` path to the lanes' reset pins, which the
-  flow's constraints bound to one core period with `test_mode` free, and
-  the routed result read -0.481 ns there. The stage judges a round by its
-  worst figure, so the routed database stood, with the three misses of
-  `signoff/pending`. Keeping that path out of setup repair, or judging it
-  apart from the timed paths, is the next step, and the run that follows
-  must show the three checks passing.
+- The top's flow keeps the one core period bound from `rst_n` through the
+  reset bypass to the lanes' reset pins, which no sign-off mode has, and
+  only its ECO stage bounds that path as shift does. The flow's finish
+  report of run `release_1_2c` therefore reads -0.357 ns of setup there,
+  on the path that the ECO's first round lengthened.
 - The bound of 3 `pclk` cycles, within which an access that the core
   answered before a core reset can still complete without `apb_pslverr`
   (Interface, section Resets), was counted from the synchronizer stages.
@@ -340,8 +332,6 @@ Release 1.2 is not signed off, and these parts of it are open:
   of a gate. The top still catches 26 of 30.
 - The three forms of the search width limit were compared on the flow's
   own timing only (`runs/release_1_2a.rst`).
-- The stricter antenna probe (run `antenna_strict`) has not been repeated
-  on the GDS of release 1.2.
 
 ### Release 2.0
 
@@ -398,7 +388,7 @@ None of the following stands in the way of release 1.2's sign-off.
 
 - The detailed router cuts a lane clock trunk net in the ECO's rounds
   without a marker (`u_lane1_trunk_net10234` in both rounds of run
-  `release_1_0e`, `clock_trunk_net10294` in run `release_1_2b`). The ECO routes it again after every round, which costs
+  `release_1_0e`, `clock_trunk_net10294` in runs `release_1_2b` and `release_1_2c`). The ECO routes it again after every round, which costs
   an extraction and a route each time. A dump of the router's workers
   shows that the lost piece lies wholly in one worker and begins on the
   edge it shares with the worker that rerouted the rest, and routes
@@ -413,6 +403,8 @@ None of the following stands in the way of release 1.2's sign-off.
   antenna deck, in which only a real diode protects a net, found the lane
   clean and two Metal2 nets of the top's spine at ratios of 200.5 and
   200.6 against 200 (run `antenna_strict`). They were left as they were.
+  The same probe found no marker on either level's GDS of run
+  `release_1_2c`.
 - Not analysed: the flat design's IR drop in one piece, dynamic IR drop
   and electromigration, and scan capture (no test patterns or fault
   coverage). The integration notes list these under their limits.

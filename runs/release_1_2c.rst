@@ -144,7 +144,10 @@ databases), the lane ran from 15:29 to 15:44 and the top from 15:44 to
     SIGNOFF PASS karlo_tfm: 32 passed; not applicable: lock, frozen
 
 ``rebuilt``, ``record`` and ``levels`` pass, and ``slack`` passes with
-no pending row of the release levels. Release 1.2 is signed off.
+no pending row of the release levels. The clone has no locked limits
+beside it, so ``lock`` was not applicable there. Run in the project
+checkout at commit ``d4b5af9`` with ``--only lock``, it passed 2 of 2
+items at each level. Release 1.2 is signed off.
 
 A stricter antenna probe
 ------------------------

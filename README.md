@@ -31,7 +31,9 @@ The figures come from the release run `release_1_2c`
 moved to commit `83a0eff`, where `make release-signoff` redid only the
 top's ECO stage and what follows it. Sign-off with `--release` of both
 levels ran on that build at commit `758892e`, with the run's views and
-record committed. The register map and `ID` are those of release 1.1.
+record committed. The clone has no locked limits beside it, so `lock`
+was not applicable there, and `--only lock` passed at both levels in the
+project checkout. The register map and `ID` are those of release 1.1.
 
 - A gate's first beat is taken only in the cycle in which the gate is
   dealt, so `wave_ready` stays low for it while its lane has no credit,

@@ -203,10 +203,11 @@ not listed completes with ``apb_pslverr`` and reads zero.
        into the input, dealer or lanes, no result or frame mark waiting, and
        no BIST. A first beat that waits at the port with ``wave_ready`` low
        does not make it busy, so a BIST started then runs first.
-       A lane is busy while a gate is written to it or held in its buffers,
-       while a pixel is computed, fitted or divided, while a result is held,
-       and while its BIST runs. Bit 1 can still read 1 in the cycle in which
-       bit 2 rises.
+       A lane is busy while it holds a gate in its buffers, while a pixel is
+       computed, fitted or divided, while a result is held, and while its
+       BIST runs. While a gate is written to a lane that holds no other gate,
+       that lane reads busy only in the cycle after each of its words. Bit 1
+       can still read 1 in the cycle in which bit 2 rises.
    * - 0x00C
      - ``LANE_ENABLE``
      - read and write

@@ -7,16 +7,16 @@ JOBS ?= 8
 # A release run passes --record, so that sign-off writes runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: views-copy all test tap-currents power-window liberty-case vectors check-vectors model-test bench coverage mutants early signoff pictures reset-x-rtl apb-reset-rtl scan-shift-placed sram-enables-rtl
+.PHONY: views-copy all test tap-currents power-window liberty-case vectors check-vectors model-test bench faults coverage mutants early signoff pictures reset-x-rtl apb-reset-rtl scan-shift-placed sram-enables-rtl
 
 all: vectors
 
 # Checks of every landing
 # The 150 MHz grade's checks run beside the release checks, with their log
 # in build/test_grade.log.
-TEST_RELEASE = model-test check-vectors bench coverage mutants fit_lane-check early \
+TEST_RELEASE = model-test check-vectors bench faults coverage mutants fit_lane-check early \
                reset-x-rtl apb-reset-rtl scan-shift-placed sram-enables-rtl
-TEST_GRADE = grade-bench fit_lane_150-check grade-early
+TEST_GRADE = grade-bench grade-faults fit_lane_150-check grade-early
 .PHONY: test-release test-grade
 test:
 	@mkdir -p build
@@ -44,6 +44,10 @@ model-test:
 # Function checks of the top level, which also test the lanes where they stand
 bench:
 	$(SIGNOFF) run signoff/karlo_tfm.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+
+# Planted faults, each of which the bench must catch
+faults:
+	$(SIGNOFF) run signoff/karlo_tfm.toml -j $(JOBS) --only faults --out build/signoff/faults
 
 coverage:
 	$(SIGNOFF) run signoff/karlo_tfm.toml -j $(JOBS) --only coverage --out build/signoff/coverage

@@ -41,7 +41,8 @@ Runs
        exactly the affected results, the error count
    * - ``tracking``
      - loss of lock on noise-only gates, a step change of thickness, walls at
-       ``S_min`` and ``S_max``
+       ``S_min`` and ``S_max``, seven new lines on one lane and the last four
+       of them back, each resuming from the context that the lane kept
    * - ``enables``
      - lane enables changed in traffic, with one and with three lanes on four
        interleaved lines, a line returning to a lane that still holds it,
@@ -231,8 +232,8 @@ results and ``registers`` sets its limit from its script, so both write none.
      - 9,784
      - 2
    * - ``tracking``
-     - 15,588
-     - 12
+     - 15,655
+     - 17
    * - ``enables``
      - 9,750
      - 5
@@ -312,7 +313,7 @@ Coverage and mutants
 --------------------
 
 ``THIN_COUNT`` saturates at 0xFFFF, which takes 65,535 counted results. The
-longest run has 46 results, so no run of the bench reaches the saturation.
+longest run has 57 results, so no run of the bench reaches the saturation.
 The model's own test checks the rule on a synthetic list. Coverage does not
 report the gap, because the saturation is a term of the count's sum, which
 line and branch coverage do not split, and no coverage exclusion was needed.
@@ -370,6 +371,33 @@ the runs shown, and they were not repeated on release 1.2.
      - ``frames``
    * - register decode of release 1.0, without words 14 and 15
      - 11 of 11
+
+Planted faults
+--------------
+
+Sign-off's ``faults`` check plants each patch that a configuration names
+under ``[[fault]]`` in a copy of the project and needs the bench to fail
+with it. ``make faults`` and ``make grade-faults`` run the check in ``make
+test``. The grade's patches (``*_150.patch``) plant the same faults in
+``build/grade/src``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch in ``tests/faults/``
+     - Fault
+     - Run named as failing
+   * - ``stuck_sram_bit.patch``
+     - data bit 9 stuck at 0 in the model of every 256 x 32 SRAM
+     - ``workload``
+   * - ``tracker_age_down.patch``
+     - the tracker ages a lane's younger contexts down instead of up
+       (``rtl/lane/tracker.sv``), so a new line on a full lane no longer
+       replaces the least recently used context
+     - ``tracking``
+
+With the ``tracking`` vectors that ended after lines 0x9C40 to 0x9C43, every
+run passed with the tracker fault, and the ``faults`` check failed on it.
 
 Own checks
 ----------

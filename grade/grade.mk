@@ -44,11 +44,14 @@ build/karlo_tfm_150/1_synth.hash: $(GRADE_SRC)/patched
 karlo_tfm_150_SETTINGS += $(GRADE_LANE_VIEWS)
 build/karlo_tfm_150/10_finish.hash: build/fit_lane_150/6_final.gds
 
-.PHONY: grade-bench grade-coverage grade-mutants grade-early grade-handoff grade-views-copy grade-lef-compare grade-signoff
+.PHONY: grade-bench grade-faults grade-coverage grade-mutants grade-early grade-handoff grade-views-copy grade-lef-compare grade-signoff
 
 # Function checks of the grade at its period
 grade-bench: grade-src
 	$(SIGNOFF) run signoff/karlo_tfm_150.toml -j $(JOBS) --only lock,design,bench --out build/signoff/grade-bench
+
+grade-faults: grade-src
+	$(SIGNOFF) run signoff/karlo_tfm_150.toml -j $(JOBS) --only faults --out build/signoff/grade-faults
 
 grade-coverage: grade-src
 	$(SIGNOFF) run signoff/karlo_tfm_150.toml -j $(JOBS) --only coverage --out build/signoff/grade-coverage

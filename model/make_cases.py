@@ -664,8 +664,31 @@ def run_tracking():
             seed = (8 << 20) ^ (line << 8) ^ column
             script.gate(line, column, resonance_gate(spacing, seed, harmonic=17))
     check_locked(script, first, lines, from_column=2)
+    script.wait_results()
+
+    # Replace the least recently used context of a full lane
+    # Seven new lines go to lane 0 alone, then the last four come back in
+    # order. The line map still holds those four, so each must resume from
+    # its own context, which the lane keeps only if it replaced the least
+    # recently used context at every new line.
+    script.apb_write(REG_LANE_ENABLE, 0x1, error=0)
+    lines = range(0x9C50, 0x9C57)
+    for column, returned in ((0, lines), (1, lines[3:])):
+        for line in returned:
+            spacing = 5090 + 4 * (line - lines[0])
+            seed = (8 << 20) ^ (line << 8) ^ column
+            script.gate(line, column, resonance_gate(spacing, seed, harmonic=17))
+    check_resumed(script, lines[3:], column=1)
     script.end()
     return script
+
+
+def check_resumed(script, lines, column):
+    for word in script.engine.results:
+        result = unpack_result(word)
+        if result["line"] in lines and result["column"] == column and result["width"] != 0:
+            raise AssertionError(f"{script.name}: line {result['line']:#x} column {column} "
+                                 f"searched at width {result['width']}, not from its context")
 
 
 def check_locked(script, first, lines, from_column):

@@ -70,6 +70,10 @@ to_ns = 354982.95
 patch = "tests/faults/stuck_sram_bit.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/tracker_age_down.patch"
+fails = "bench"
+
 # Inputs that the design does not read
 [[allow]]
 what = "unread_input"

@@ -74,6 +74,10 @@ to_ns = 330569.1
 patch = "tests/faults/stuck_sram_bit_150.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/tracker_age_down_150.patch"
+fails = "bench"
+
 # Inputs that the design does not read
 [[allow]]
 what = "unread_input"

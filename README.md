@@ -220,21 +220,21 @@ The test command is
     make test
 
 It runs the reference model's own tests, checks that the committed vectors
-equal the model's, runs `signoff run --only lock,design,bench`, coverage and
-the mutation check on the top level, builds the lane through detailed
-placement and holds it to the floorplan and scan targets, synthesizes the
-top, runs `signoff run --early` on both levels, and runs four own checks:
-the four-state reset simulation of the RTL, the APB reset simulation
-around the core's copy of an access (`make apb-reset-rtl`), the SRAM
-enable count of every testbench run, and a scan shift through the placed
-lane. Beside these it runs the 150 MHz grade's checks (`make test-grade`,
-log in `build/test_grade.log`): sign-off's bench on the grade's RTL at
-6.66 ns, the grade's lane built through placement and held to the
-floorplan and scan targets and to release 1.0's outline, pins and macro
-places, and `signoff run --early` on the grade's placed lane and
-synthesized top. `.ci/run` installs what it needs and calls it. On this
-machine the whole test took 14 min 11 s at commit `db052e5`, with sign-off and
-own checks of the release run beside it.
+equal the model's, runs `signoff run --only lock,design,bench`, the planted
+faults of `tests/faults/`, coverage and the mutation check on the top level,
+builds the lane through detailed placement and holds it to the floorplan and
+scan targets, synthesizes the top, runs `signoff run --early` on both
+levels, and runs four own checks: the four-state reset simulation of the
+RTL, the APB reset simulation around the core's copy of an access (`make
+apb-reset-rtl`), the SRAM enable count of every testbench run, and a scan
+shift through the placed lane. Beside these it runs the 150 MHz grade's
+checks (`make test-grade`, log in `build/test_grade.log`): sign-off's bench
+and planted faults on the grade's RTL at 6.66 ns, the grade's lane built
+through placement and held to the floorplan and scan targets and to release
+1.0's outline, pins and macro places, and `signoff run --early` on the
+grade's placed lane and synthesized top. `.ci/run` installs what it needs
+and calls it. On this machine the whole test took 14 min 11 s at commit
+`db052e5`, with sign-off and own checks of the release run beside it.
 
 `make release-signoff` rebuilds both levels of the release from the
 sources to GDS with their hand-off views, runs `signoff run` on each level

@@ -372,6 +372,16 @@ been run.
      - 0
      - 0 router violations
      - 1,545.60 x 812.70 um, 43,954 cells
+   * - `grade_lane_h <grade_lane_h.rst>`_
+     - ``fit_lane`` at 6.66 ns, ``grade/lane.patch``, built by ``make``
+       with the timing ECO stage (no round kept)
+     - GDS, views and sign-off (SIGNOFF FAIL, -0.465 ns)
+     - -0.634 ns (global route -1.239 ns)
+     - -12.149 ns
+     - +0.230 ns slow, +0.068 ns fast
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - 1,545.60 x 812.70 um, 44,900 cells
    * - `grade_top_probe <grade_top_probe.rst>`_
      - ``karlo_tfm`` at 6.66 ns, release 1.1 RTL, release 1.0 lane views
      - global route

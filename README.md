@@ -72,14 +72,17 @@ Release 2.0 is the release engine built again at a 6.66 ns core clock, a
 drop-in for the chip with the same function, register map, `ID`,
 outlines, pins, pin order and memories. It is **not signed off**, and its
 work waits behind release 1.2: its release run has not been made, and the
-one build of both grade levels gives SIGNOFF FAIL at both. The grade's
+one build of both grade levels gives SIGNOFF FAIL at both, as does the
+lane's later build. The grade's
 sources are the release 1.2 sources with the grade's patches, so they
 carry the mends, and CI runs the grade's bench on them. The figures below
 come from development runs at commit `3dd3402`, on the release 1.1
 sources before the mends (`runs/grade_lane.rst`, `runs/grade_clock.rst`,
-`runs/grade_top_probe.rst`, `runs/grade_top.rst`). No grade level has
-been built from the mended sources. Commit `2eca903` adds the lane's
-timing ECO stage, which has not run through `make`.
+`runs/grade_top_probe.rst`, `runs/grade_top.rst`), except where run
+`grade_lane_h` is named: the grade's lane built by `make` from the mended
+sources with the lane's timing ECO stage, and signed off at commit
+`6892726` (`runs/grade_lane_h.rst`). The grade's top has not been built
+from the mended sources.
 
 - The grade is configured in `signoff/fit_lane_150.toml` and
   `signoff/karlo_tfm_150.toml` with the locked limits of those names,
@@ -111,7 +114,11 @@ timing ECO stage, which has not run through `make`.
 - One build of both grade levels (runs `grade_lane_g` and `grade_top`,
   commit `3dd3402`, 6 threads) was signed off and checked by hand. It is
   not closed: the lane misses setup by 0.183 ns at sign-off and by
-  0.287 ns in its own timing. Against release 1.1 (run `release_1_1c`):
+  0.287 ns in its own timing. The lane built again by `make` with its
+  timing ECO stage (run `grade_lane_h`, signed off at commit `6892726`)
+  misses by 0.465 ns at sign-off and by 0.634 ns in its own timing, and
+  no top was built on it. The table compares the first build with
+  release 1.1 (run `release_1_1c`):
 
 | Figure | Release 1.1 | Grade build |
 |---|---|---|
@@ -349,7 +356,10 @@ Release 2.0 is not signed off, and these parts of it are open:
   builds of runs `grade_lane_g` and `grade_top` (commit `3dd3402`): the
   lane gave SIGNOFF FAIL on `slack`, `mutants`, `rebuilt` and `record`,
   the top on `slack`, `electrical`, `levels`, `rebuilt` and `record`, and
-  of the own checks flat timing and lane timing fail. `signoff/pending`
+  of the own checks flat timing and lane timing fail. The lane built by
+  `make` with its timing ECO stage (run `grade_lane_h`, signed off at
+  commit `6892726`) gives SIGNOFF FAIL on `electrical`, now listed, and
+  open `slack`, `mutants`, `rebuilt` and `record`. `signoff/pending`
   lists each of these.
 - The hand-off views of both grade levels. `views/fit_lane_150/`,
   `views/karlo_tfm_150/` and `views/manifest_150.csv` are not committed,
@@ -364,25 +374,30 @@ Release 2.0 is not signed off, and these parts of it are open:
   the fit unit's paths (0.09 to 0.10 ns against 0.10 to 0.11 ns). The
   grade's tree meets the mean arrival bound by its trunk spacing alone
   (1.753 ns at the tree stage).
-- Timing closure of the lane. The routed lane of run `grade_lane_g`
-  misses setup at six endpoints (-0.287 ns in the flow's timing with the
-  PDK Liberty, -0.183 ns at sign-off, on the tracker's weak drive, a bin
-  power path and `lane_busy`). The release's timing ECO, tried on that
-  lane in a folder of its own, left one miss: `lane_busy` at -0.067 ns
-  against its 5.5 ns output budget, whose register drives logic inside
-  the lane as well as the pin and is clocked 0.18 ns after the mean. The
-  lane's ECO stage is in the grade's settings from commit `2eca903`
-  (`grade/fit_lane_backend.tcl`) and has not yet run through `make`.
+- Timing closure of the lane. The lane of run `grade_lane_h`, built by
+  `make` with the lane's timing ECO stage (`grade/fit_lane_backend.tcl`),
+  misses setup by -0.465 ns at sign-off (-0.634 ns in the flow's timing
+  after routing), 23 endpoints from the tracker, and recovery from
+  `rst_n` by -0.166 ns at 8 endpoints. The ECO's first round took the
+  flow's setup to -1.858 ns and was dropped, so the routed lane stands,
+  and with it the one capacitance miss: the gate buffer SRAM's
+  `A_DOUT[10]` drives 70.41 fF against 64 fF. Why that round lost setup
+  was not looked into. The ECO's step that buffers SRAM outputs passes
+  over every SRAM pin of the lane without a word, because it looks pins
+  up by the name that timing prints, without the escaped brackets of the
+  lane's instance names (`runs/grade_lane_h.rst`). An earlier trial of
+  the release's ECO on the routed lane of run `grade_lane_g`, outside the
+  flow, left one miss: `lane_busy` at -0.067 ns against its 5.5 ns output
+  budget.
 - Timing closure of the top. The top's `clk` paths meet setup on the
   routed top of run `grade_top` (+0.03 ns), but its timing ECO gained
   nothing on the first round, so the ECO's slew, capacitance and fanout
   misses and a fast-corner hold miss of the routed top stand
   (`runs/grade_top.rst`).
-- Mutants of the grade's lane: 24 of 30 caught against the bar of 26
-  (`fit_lane_150:mutants`) on the release 1.1 sources, with four
-  survivors on logic of `grade/lane.patch`. The grade's mutants have not
-  been run on the mended sources, and no run has been added for these
-  survivors.
+- Mutants of the grade's lane: 25 of 30 caught against the bar of 26
+  (`fit_lane_150:mutants`, run `grade_lane_h`), with three survivors on
+  logic of `grade/lane.patch` and two on release lines. No run has been
+  added for these survivors.
 
 ### Other items
 

@@ -473,7 +473,10 @@ forms each subtraction in two halves, one a cycle, so the interpolation
 divide takes one cycle more, and the ``workload`` run at 6.66 ns measures
 4,171 cycles a pixel against 4,170 for release 1.x. Its other register
 stages move logic between existing registers and add no cycle, and the
-Goertzel loop keeps its eight registers.
+Goertzel loop keeps its eight registers. Its tracker compares the chosen
+context's search width with each width when it registers the choice, so
+that a pixel start waits neither for the context select nor for the
+compare with ``K_max``.
 
 The cosine server grants a lane all ``8 x D`` reads of its turnaround as one
 burst. Lanes that finish together are delayed once, by up to ``8 x D`` cycles

@@ -395,6 +395,12 @@ test``. The grade's patches (``*_150.patch``) plant the same faults in
        (``rtl/lane/tracker.sv``), so a new line on a full lane no longer
        replaces the least recently used context
      - ``tracking``
+   * - ``tracker_shift_stale_150.patch``
+     - the grade's tracker compares the chosen context's search width as it
+       was before the edge, so in the cycle after a fit ends the registered
+       compares can differ from the width that the context now holds
+     - ``workload``, by the tracker's assertion that the registered
+       compares agree with the chosen context's width
 
 With the ``tracking`` vectors that ended after lines 0x9C40 to 0x9C43, every
 run passed with the tracker fault, and the ``faults`` check failed on it.

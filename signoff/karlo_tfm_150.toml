@@ -78,6 +78,10 @@ fails = "bench"
 patch = "tests/faults/tracker_age_down_150.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/tracker_shift_stale_150.patch"
+fails = "bench"
+
 # Inputs that the design does not read
 [[allow]]
 what = "unread_input"

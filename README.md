@@ -95,9 +95,13 @@ from the mended sources.
   are in `grade/fit_lane_stages.tcl` and `grade/fit_lane_backend.tcl`.
 - RTL: the fit unit registers its selected energy, forms its subtractions
   in halves, and the bin power square and the sample subtraction move
-  between existing loop registers. The lane takes 4,171 cycles a pixel
-  (4,170 in release 1.x, at most 4,206) and its turnaround 75 of 110
-  cycles, and the Goertzel loop keeps its eight registers. The window
+  between existing loop registers. The tracker compares the chosen
+  context's search width with each width when it registers the choice,
+  so that a pixel start waits neither for the context select nor for the
+  compare with `K_max`, and it asserts in simulation that the registered
+  compares agree with that context's width. The lane takes 4,171 cycles
+  a pixel (4,170 in release 1.x, at most 4,206) and its turnaround 75 of
+  110 cycles, and the Goertzel loop keeps its eight registers. The window
   multiply of the top is recoded over its existing stages and adds no
   cycle. On the grade's RTL with the mends, the bench passes 16 of 16
   items at 6.66 ns (`make grade-bench`), and `resets` and `registers`

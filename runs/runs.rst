@@ -382,6 +382,17 @@ been run.
      - 0
      - 0 router violations; DRC and LVS clean
      - 1,545.60 x 812.70 um, 44,900 cells
+   * - `grade_lane_i <grade_lane_i.rst>`_
+     - ``fit_lane`` at 6.66 ns, ``grade/lane.patch`` with the tracker's
+       start width from registered compares, built by ``make`` with the
+       timing ECO stage (no round kept)
+     - GDS, views and sign-off (SIGNOFF FAIL, setup +0.001 ns)
+     - -0.299 ns (global route -0.893 ns)
+     - -1.149 ns
+     - +0.323 ns slow, +0.087 ns fast
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - 1,545.60 x 812.70 um, 44,225 cells
    * - `grade_top_probe <grade_top_probe.rst>`_
      - ``karlo_tfm`` at 6.66 ns, release 1.1 RTL, release 1.0 lane views
      - global route

@@ -78,11 +78,13 @@ sources are the release 1.2 sources with the grade's patches, so they
 carry the mends, and CI runs the grade's bench on them. The figures below
 come from development runs at commit `3dd3402`, on the release 1.1
 sources before the mends (`runs/grade_lane.rst`, `runs/grade_clock.rst`,
-`runs/grade_top_probe.rst`, `runs/grade_top.rst`), except where run
-`grade_lane_h` is named: the grade's lane built by `make` from the mended
-sources with the lane's timing ECO stage, and signed off at commit
-`6892726` (`runs/grade_lane_h.rst`). The grade's top has not been built
-from the mended sources.
+`runs/grade_top_probe.rst`, `runs/grade_top.rst`), except where runs
+`grade_lane_h` and `grade_lane_i` are named: the grade's lane built by
+`make` from the mended sources with the lane's timing ECO stage, and
+signed off, at commit `6892726` (`runs/grade_lane_h.rst`) and, with the
+tracker's start width from registered compares, at commit `96c6416`
+(`runs/grade_lane_i.rst`). The grade's top has not been built from the
+mended sources.
 
 - The grade is configured in `signoff/fit_lane_150.toml` and
   `signoff/karlo_tfm_150.toml` with the locked limits of those names,
@@ -119,10 +121,12 @@ from the mended sources.
   commit `3dd3402`, 6 threads) was signed off and checked by hand. It is
   not closed: the lane misses setup by 0.183 ns at sign-off and by
   0.287 ns in its own timing. The lane built again by `make` with its
-  timing ECO stage (run `grade_lane_h`, signed off at commit `6892726`)
-  misses by 0.465 ns at sign-off and by 0.634 ns in its own timing, and
-  no top was built on it. The table compares the first build with
-  release 1.1 (run `release_1_1c`):
+  timing ECO stage misses by 0.465 ns at sign-off (run `grade_lane_h`,
+  commit `6892726`), and meets setup at sign-off by +0.001 ns with the
+  tracker's start width from registered compares (run `grade_lane_i`,
+  commit `96c6416`, -0.299 ns in its own timing). No top was built on
+  either. The table compares the first build with release 1.1 (run
+  `release_1_1c`):
 
 | Figure | Release 1.1 | Grade build |
 |---|---|---|
@@ -363,8 +367,11 @@ Release 2.0 is not signed off, and these parts of it are open:
   of the own checks flat timing and lane timing fail. The lane built by
   `make` with its timing ECO stage (run `grade_lane_h`, signed off at
   commit `6892726`) gives SIGNOFF FAIL on `electrical`, now listed, and
-  open `slack`, `mutants`, `rebuilt` and `record`. `signoff/pending`
-  lists each of these.
+  open `slack`, `mutants`, `rebuilt` and `record`. The lane built again
+  with the tracker's start width from registered compares (run
+  `grade_lane_i`, commit `96c6416`) passes `slack` and gives SIGNOFF FAIL
+  on `electrical`, `mutants`, `rebuilt` and `record`, each open under a
+  row of `signoff/pending`.
 - The hand-off views of both grade levels. `views/fit_lane_150/`,
   `views/karlo_tfm_150/` and `views/manifest_150.csv` are not committed,
   so `rebuilt` fails in both grade configurations until a release run's
@@ -378,28 +385,27 @@ Release 2.0 is not signed off, and these parts of it are open:
   the fit unit's paths (0.09 to 0.10 ns against 0.10 to 0.11 ns). The
   grade's tree meets the mean arrival bound by its trunk spacing alone
   (1.753 ns at the tree stage).
-- Timing closure of the lane. The lane of run `grade_lane_h`, built by
-  `make` with the lane's timing ECO stage (`grade/fit_lane_backend.tcl`),
-  misses setup by -0.465 ns at sign-off (-0.634 ns in the flow's timing
-  after routing), 23 endpoints from the tracker, and recovery from
-  `rst_n` by -0.166 ns at 8 endpoints. The ECO's first round took the
-  flow's setup to -1.858 ns and was dropped, so the routed lane stands,
-  and with it the one capacitance miss: the gate buffer SRAM's
-  `A_DOUT[10]` drives 70.41 fF against 64 fF. Why that round lost setup
-  was not looked into. The ECO's step that buffers SRAM outputs passes
-  over every SRAM pin of the lane without a word, because it looks pins
-  up by the name that timing prints, without the escaped brackets of the
-  lane's instance names (`runs/grade_lane_h.rst`). An earlier trial of
-  the release's ECO on the routed lane of run `grade_lane_g`, outside the
-  flow, left one miss: `lane_busy` at -0.067 ns against its 5.5 ns output
-  budget.
+- Electrical closure of the lane. The lane of run `grade_lane_i`, built
+  by `make` with the lane's timing ECO stage (`grade/fit_lane_backend.tcl`),
+  meets setup at sign-off by +0.001 ns in a Goertzel datapath (-0.299 ns
+  in the flow's timing after routing) and recovery by +1.081 ns. The
+  ECO's first round took the flow's setup to -2.248 ns and was dropped,
+  so the routed lane stands, and with it the one capacitance miss: the
+  gate buffer SRAM's `A_DOUT[3]` drives 88.1 fF against 64 fF. That round
+  lost setup because its setup repair, unlike the lane's own repairs,
+  uses `repair_timing`'s buffer move, and strung 38 buffers in series on
+  a datapath side path (`runs/grade_lane_i.rst`). The ECO's step that
+  buffers SRAM outputs passes over every SRAM pin of the lane without a
+  word, because it looks pins up by the name that timing prints, without
+  the escaped brackets of the lane's instance names
+  (`runs/grade_lane_h.rst`).
 - Timing closure of the top. The top's `clk` paths meet setup on the
   routed top of run `grade_top` (+0.03 ns), but its timing ECO gained
   nothing on the first round, so the ECO's slew, capacitance and fanout
   misses and a fast-corner hold miss of the routed top stand
   (`runs/grade_top.rst`).
 - Mutants of the grade's lane: 25 of 30 caught against the bar of 26
-  (`fit_lane_150:mutants`, run `grade_lane_h`), with three survivors on
+  (`fit_lane_150:mutants`, run `grade_lane_i`), with three survivors on
   logic of `grade/lane.patch` and two on release lines. No run has been
   added for these survivors.
 
